@@ -1,0 +1,166 @@
+Oahu-MLSE design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each row gives the failing
+case that was shown, its severity, the fix now in the specification (or the
+reason for none) and the test or run that covers it. Runs are those of
+*Oahu-MLSE verification plan*; their results are in the run table of
+``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 34 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The two halves of the 16-state trellis never meet in an ACS. On a locked
+       LE 1M stream the true half gains about 56 a step and the other 32 to 40,
+       so their gap passes 256 within a few frames and a 9-bit modulo compare
+       then ranks the wrong half best.
+     - high
+     - Every comparison across states is made inside one half. A per-stream
+       8-bit gap register, updated once a burst from the growth of each half's
+       best metric, picks the leading half (specification, GFSK
+       add-compare-select). The halves need no common base, so the plan's
+       re-basing of the trailing half was dropped.
+     - le1m_offset (1,200 symbols, 30-degree phase, noise and frequency
+       offset, bit for bit against the model)
+   * - R2
+     - Rotation and branch metrics in one cycle before the first ACS step took
+       about 1,370 ps at SS with OCV and uncertainty, against 976.6 ps.
+     - high
+     - The context stores the frame's first phase, so no adder precedes the
+       cos and sin table. c1 takes the macro read and the table, c2 the
+       partial products, c3 the final add and branch metrics, and the first
+       ACS step is at c4. The derotator delivers pattern groups in the order
+       the lanes use them.
+     - placed timing at SS, reported by stage in the trial-netlist run record
+   * - R3
+     - Coded S = 2 at L = 8 took 14 cycles against the 12 allowed, and at
+       L = 4 the load passed 100%.
+     - high
+     - The next burst's prologue overlaps the current burst's ACS cycles with
+       double-buffered branch metrics. Lane occupancy is 8, 11 and 8 or 11
+       cycles at L = 8 (specification, Burst schedule).
+     - workload (160 streams, coded S = 2, input never idle, throughput
+       figure)
+   * - R4
+     - With out_ready low, a stream's next bursts overwrote survivor words
+       that its queued traceback had not read.
+     - high
+     - A per-stream traceback-pending flag joins the scheduler's interlock
+       until the traceback has read the stream's four words.
+     - backpressure (long out_ready stalls, back-to-back frames of one stream)
+   * - R5
+     - A traceback every fourth frame repeated coded bits, and the first LE 1M
+       traceback emitted bits from before the sequence started.
+     - high
+     - Tracebacks are due by the survivor position (every 16 GFSK or 32 code
+       steps), a window flag holds output back until the first full window,
+       and out_start marks the first beat of a sequence.
+     - enable, coded_s8, coded_s2_packet
+   * - R6
+     - A mode change inside every coded S = 2 packet reset the NCO, and the
+       link layer could not get the CI field in time.
+     - high
+     - S = 8 to S = 2 keeps NCO and GFSK metrics and restarts only the code
+       trellis, from a terminated flush. An end-of-block mark triggers the
+       flush at once, ahead of periodic tracebacks.
+     - coded_s2_packet (100 kHz offset), mode_change
+   * - R7
+     - Sixteen register writes to the reference table left bursts running on
+       a half-written table.
+     - medium
+     - Writes go to a shadow table, and a commit copies it into the active
+       table between two frames' correlations.
+     - table_commit
+   * - R8
+     - in_ready stayed 1 on the edge after reset was asserted, and the
+       handshake outputs were unknown while the clock was stopped.
+     - medium
+     - Superseded by second-review case 5: assertion and release are both
+       synchronous, and the gates close before the units enter reset. A
+       stopped clock completes no transfer, so the outputs may be unknown
+       until it runs (specification, Clocks and resets).
+     - core_reset, reg_reset; four-state reset simulation
+   * - R9
+     - Fractional drives are a third or more of a mapped netlist, and most
+       have no whole-drive twin, so the kit update could not keep 95% of cells
+       in place.
+     - high
+     - The frozen flow uses the platform's don't-use list of fractional
+       drives throughout, so only SDFHx1 scan flops are banned, each padded by
+       one site for its swap to SDFHx2.
+     - banned-cell count on every placed netlist (CI floorplan check)
+   * - R10
+     - With utilization over the free area, 52% gave a core too short for the
+       84 um macros.
+     - medium
+     - Utilization counts cells and macros over the core, the flow's own
+       convention.
+     - CI floorplan check (macro fit, band height, pin edges, utilization)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 34 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Soft values were taken over the newest symbol of the state, which has
+       made only about 11% of its phase change, so coded sensitivity was lost.
+     - high
+     - The soft value of a symbol is formed after the step whose interval
+       holds the main part of its pulse, over the state's older symbol. With
+       the pattern labelled around that symbol, a frame yields its own four
+       soft values and nothing is carried across frames.
+     - coded_s2_packet and coded_s8 against the model; model self-test
+       decoding the transmitted bits
+   * - 2
+     - With no frame-start mark, a core reset in mid-frame misaligned every
+       later frame.
+     - high
+     - ``in_first`` marks a frame's first beat. After reset the ingress
+       discards beats until a marked one, and every mark restarts the count.
+     - core_reset (reset in mid-frame with the source continuing)
+   * - 3
+     - Nothing marked the start of a coded block, so a second S = 8 packet
+       could pair its code bits wrongly.
+     - high
+     - ``in_mark = 1`` on the first frame of FEC block 1 discards the staged
+       bit and restarts the code trellis and window.
+     - coded_s2_packet (two packets on one stream with an odd gap)
+   * - 4
+     - The CI flush could wait about 6 us behind 159 periodic tracebacks.
+     - high
+     - Traceback requests are held per stream, and flushes are served before
+       every periodic request.
+     - flush_priority (latency bound checked)
+   * - 5
+     - An asynchronously asserted gate changed the handshake outputs inside
+       the neighbours' setup window.
+     - medium
+     - Reset assertion is synchronized too, and the gates are flops on the
+       port's clock that close before the units enter reset.
+     - core_reset, reg_reset
+   * - 6
+     - An S = 2 packet ends half way through a frame, and the flush came one
+       code step late, on noise.
+     - medium
+     - ``in_mark = 3`` says that only symbols 0 and 1 belong to the block; the
+       frame then runs one code step and flushes from state 0.
+     - coded_s2_packet (block ending in a half frame)

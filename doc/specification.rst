@@ -1,0 +1,450 @@
+Oahu-MLSE specification
+=======================
+
+Oahu-MLSE demodulates and decodes every BLE channel of the gateway at once.
+The channelizer delivers 4-symbol frames of 160 streams (40 channels on four
+sector antennas) at 4 samples per symbol. For each frame the block runs one
+burst on a shared array of ``L`` add-compare-select (ACS) lanes: it restores
+the stream's context from SRAM, correlates and derotates the four symbols,
+advances a 16-state GFSK trellis four steps and, in the coded modes, advances
+the 8-state BLE convolutional code on the same lanes. Decisions go to survivor
+SRAM, and one traceback engine turns them into decided bits on the east port.
+
+This document fixes the arithmetic, the memories, the burst schedule and the
+floorplan. The ports and registers are specified in the interface document
+(*Oahu-MLSE interface*), and the unit boundaries in *Oahu-MLSE
+microarchitecture*. The Python reference model (``model/mlse_model.py``)
+implements every rule below bit for bit, and the testbench compares the RTL
+with it.
+
+Signal and trellis
+------------------
+
+Each symbol ``a[n]`` is +1 (bit 1, positive frequency deviation) or -1 (bit 0).
+The modulation is GFSK with modulation index h = 1/2 and BT = 0.5, so each
+symbol turns the carrier phase by ``a[n] * pi/2`` in total. We truncate the
+Gaussian frequency pulse to three symbol intervals centred on the symbol's
+own interval. Symbol ``n`` makes about 11%, 79% and 11% of its phase change in
+intervals ``n-1``, ``n`` and ``n+1``.
+
+Interval ``n`` is therefore shaped by the pattern ``(a[n-1], a[n], a[n+1])``
+on top of a base phase ``phi[n] * pi/2``, where ``phi[n]`` is the sum of all
+symbols up to ``n-2`` modulo 4. The eight patterns are numbered
+
+``p = 4*b[n-1] + 2*b[n] + b[n+1]``
+
+with ``b`` the bit of each symbol. The trellis state after step ``n`` holds
+the base phase of the next interval and the two most recent symbols:
+
+``s = 4*phi[n+1] + 2*b[n] + b[n+1]``
+
+so bit 1 of the state is the older symbol ``b[n]`` (the one whose main part
+lies in interval ``n``) and bit 0 is the newest hypothesis ``b[n+1]``.
+Step ``n`` consumes the four samples of interval ``n``. The predecessors of
+state ``s' = (phi', y, x)`` are, for ``z`` in {0, 1},
+
+``pred(s', z) = 4*((phi' - (2z - 1)) mod 4) + 2*z + y``
+
+and the branch from ``pred(s', z)`` uses pattern ``p = 4z + 2y + x`` rotated by
+the predecessor's phase ``r = (phi' - (2z - 1)) mod 4``. The decision stored
+for ``s'`` is ``z``, the symbol that leaves the state.
+
+The phase state's parity flips at every step, and both predecessors of a state
+share a parity. The 16 states therefore form two halves of eight that never
+meet in an ACS, one for each 90-degree carrier hypothesis. At every burst
+boundary half A is the set of states with even ``phi`` and half B the states
+with odd ``phi``. Inside a burst, after step ``j`` (``j`` = 0 to 3), half A is
+the set with ``phi`` parity equal to ``(j + 1) mod 2``.
+
+Sample format and correlation
+-----------------------------
+
+Samples are 8-bit two's-complement I and Q. The reference table holds eight
+waveforms of four complex 8-bit samples each: ``r[p][k]`` for pattern ``p``
+and sample ``k``. The default table is the truncated BT = 0.5 pulse at
+h = 1/2 with amplitude 127, sampled at ``(k + 0.5)/4`` of the interval, as
+``model/reference_table.py`` prints it. The table is programmable, and the
+block holds no default: software writes it after every core reset.
+
+For symbol ``m`` of a frame with samples ``x[k]``:
+
+| ``Cre[p] = sum_k ( xI[k]*rI[p][k] + xQ[k]*rQ[p][k] )``
+| ``Cim[p] = sum_k ( xQ[k]*rI[p][k] - xI[k]*rQ[p][k] )``
+
+Both are exact 19-bit values. They are reduced to 13 bits by an arithmetic
+shift, ``C13 = C >>> 6`` (rounding toward minus infinity), which needs no
+saturation because ``|C| <= 2^17``.
+
+NCO and derotation
+------------------
+
+Each stream has a 12-bit phase ``theta`` (4096 units a turn) and a 12-bit
+two's-complement frequency ``f`` in phase units per symbol, which covers
++-0.5 cycle per symbol. The context stores the phase of the frame's first
+symbol. Symbol ``m`` of the frame (``m`` = 0 to 3) uses
+``theta_m = (theta + m*f) mod 4096``.
+
+The cosine and sine come from a 64-entry table indexed by ``idx = theta_m[11:6]``
+with no rounding adder ahead of it. Each entry is taken at the centre of its
+bin, so truncation adds no bias:
+
+``cos_q(idx) = round(127 * cos(2*pi*(idx + 0.5)/64))``, and ``sin_q`` alike.
+
+The rotation by ``-theta_m`` is
+
+| ``Zre = (C13re*cos_q + C13im*sin_q) >>> 7``
+| ``Zim = (C13im*cos_q - C13re*sin_q) >>> 7``
+
+Both fit in 13 bits. The branch metric of pattern ``p`` in rotation ``r`` is
+the real part of ``Z[p] * j^-r``, saturated and offset to be non-negative:
+
+============  ==================  ==================
+``r``         ``Re(Z * j^-r)``    ``Im(Z * j^-r)``
+============  ==================  ==================
+0             ``Zre``             ``Zim``
+1             ``Zim``             ``-Zre``
+2             ``-Zre``            ``-Zim``
+3             ``-Zim``            ``Zre``
+============  ==================  ==================
+
+``BM[p][r] = sat(Re(Z[p] * j^-r) >>> bm_shift, -32, 31) + 32``
+
+so every branch metric lies in 0 to 63 (6 bits). ``bm_shift`` is a register
+field (default 4). The four rotations cost only sign changes and swaps.
+
+GFSK add-compare-select
+-----------------------
+
+Path metrics are 9-bit values taken modulo 512, and the larger metric wins.
+For new state ``s'`` the two candidates are
+``c[z] = (M[pred(s', z)] + BM[p_z][r_z]) mod 512``. The new metric is
+``c[1]`` and the decision is 1 when ``(c[1] - c[0]) mod 512`` lies in 1 to 255,
+otherwise ``c[0]`` with decision 0. Equal candidates therefore take ``z = 0``.
+
+The modulo comparison is exact while two metrics of one half differ by less
+than 256. Any state of a half is reached from any other of the same half in
+three steps (two steps to set both symbols, one more to choose the phase),
+so after three steps every metric of a half is at least the half's best of
+three steps earlier, and no metric gains more than 3 x 63. The spread inside
+a half is therefore at most 189.
+
+The halves are never compared by metric. Each burst finds the best metric of
+each half at its start (after the context is loaded) and at its end, and the
+growth ``g = (best_end - best_start) mod 512`` of each half is exact because
+it lies in 0 to 4 x 63. An 8-bit gap register accumulates
+
+``G = sat(G + ((gA - gB) >>> 2), -128, 127)``
+
+once per burst, in units of four metric points. Half A leads while ``G >= 0``,
+otherwise half B. The leading half is fixed for a whole burst by the ``G``
+loaded with the context. This replaces the re-basing of the trailing half in
+the plan: the halves never meet in an ACS, so their metrics need no common
+base, and the gap register alone decides which half is used.
+
+Best state
+~~~~~~~~~~
+
+The best state of a set is the lowest-indexed state among those with the
+largest metric. A tournament tree in index order with ties going to the lower
+index gives exactly this.
+
+Soft values
+-----------
+
+The soft value of frame symbol ``m`` is formed after step ``m`` over the
+leading half, from the older symbol of each state (state bit 1), because by
+then the main part of that symbol's pulse has been received:
+
+``v[m] = (max{M[s] : s in lead, s[1] = 1} - max{M[s] : s in lead, s[1] = 0}) mod 512``
+
+read as a 9-bit signed value. Its true value lies within +-189. A frame thus
+yields the soft values of its own four symbols, and nothing is carried across
+frames for the soft values.
+
+Coded path
+----------
+
+The coded modes use the BLE convolutional code with rate 1/2 and constraint
+length 4, ``c0 = b[n] ^ b[n-1] ^ b[n-2] ^ b[n-3]`` and
+``c1 = b[n] ^ b[n-2] ^ b[n-3]``, with ``c0`` sent first. The code state is
+``t = 4*b[n-1] + 2*b[n-2] + b[n-3]``; the predecessors of ``t' = (x, y, z)``
+are ``(y, z, w)`` for ``w`` in {0, 1}, and the branch carries input bit ``x``
+and code bits ``c0 = x^y^z^w`` and ``c1 = x^z^w``.
+
+Soft code bits are 5-bit values in -15 to 15:
+
+* S = 2: each symbol is one code bit, ``q[m] = sat(v[m] >>> soft2_shift, -15, 15)``.
+  The frame carries two code steps, ``(q[0], q[1])`` and ``(q[2], q[3])``.
+* S = 8: the pattern mapper sends bit 1 as symbols 1100 and bit 0 as 0011, so
+  the frame's code bit is ``q = sat((v[0] + v[1] - v[2] - v[3]) >>> soft8_shift, -15, 15)``.
+  The first code bit of a pair is staged in the context, and the frame that
+  brings the second runs one code step.
+
+The code branch metric is ``BMc = (c0 ? qa : -qa) + (c1 ? qb : -qb) + 30``,
+in 0 to 60, with ``qa`` the soft value of the first code bit. Code metrics are
+9-bit modulo values with the same comparison and tie rule as the GFSK ACS
+(decision 1 when the ``w = 1`` candidate is strictly larger). All eight states
+are reached from any state in three steps, so their spread stays within
+3 x 60 = 180.
+
+A code restart sets state 0 to 0 and the other seven to 384 (that is -128).
+The spread then stays below 128 + 2 x 60 = 248 during the first two steps and
+within 180 after the third, so the modulo comparison remains exact.
+
+Phase loop
+----------
+
+After the burst's last GFSK step the loop takes the best state ``s* = (phi', y, x)``
+of the leading half, its decision ``d``, the predecessor phase
+``r = (phi' - (2d - 1)) mod 4`` and the pattern ``p = 4d + 2y + x``. The phase
+error is ``e = Im(Z3[p] * j^-r)`` of the frame's last symbol. Then
+
+| ``theta' = (theta + 4*f + (e >>> kp_shift)) mod 4096``
+| ``f' = sat(f + (e >>> ki_shift), -2048, 2047)``
+
+and both are written back with the context. ``kp_shift`` and ``ki_shift`` are
+register fields (defaults 1 and 6).
+
+Burst schedule
+--------------
+
+A step of the 16-state trellis is 16 radix-2 ACS operations, so it takes
+``F = 16/L`` cycles on ``L`` lanes. In cycle ``c`` of a step the lanes compute
+the new states whose two low state bits, shifted right by ``log2(L/4)``, equal
+``c``, and so only need the patterns with those two low bits. The derotator
+delivers the patterns of each symbol in that order, which lets the first step
+start before all 32 branch metrics of the symbol exist.
+
+==========  =========================================================================
+cycle       action
+==========  =========================================================================
+before c0   frame-buffer reads of the frame's two words, correlation of the four symbols
+c0          context read of both halves at address ``stream``
+c1          macro clock to output, cos and sin of ``theta`` into registers
+c2          partial products of the rotation for the first pattern group
+c3          final add, rotation signs, branch metrics of the first group into the
+            lane registers, metrics loaded into the metric bank
+c4          first ACS step
+c4 onwards  four GFSK steps, then the code steps of the coded modes
+end         context write-back, decision merge, traceback request when due
+==========  =========================================================================
+
+The ACS step is one cycle from metric register to metric register. Steps run
+back to back, and the branch-metric registers are double-buffered, so c0 to
+c3 of the next burst overlap the ACS cycles of the current one.
+
+Code steps use the same lanes after the four GFSK steps. A code step is eight
+ACS operations, ``max(1, 8/L)`` cycles. Soft values come from the metric
+registers through a two-stage pipeline (best of each group, then subtraction,
+quantization and code branch metrics), so the code step that needs the soft
+value of the last symbol starts two cycles after the last GFSK cycle, and an
+earlier code step fills one of those cycles where it can. The lane occupancy
+of a burst is then:
+
+=====  ======  =====================  ==========================  ===========================
+L      F       LE 1M                  coded S = 2                 coded S = 8 (with code step)
+=====  ======  =====================  ==========================  ===========================
+4      4       16                     16 + 2 x 2 = 20             16 + 2 + 2 = 20 (16 without)
+8      2       8                      8 + 1 + 1 + 1 = 11          8 + 2 + 1 = 11 (8 without)
+16     1       4                      4 + 1 + 1 + 1 = 7           4 + 2 + 1 = 7 (4 without)
+=====  ======  =====================  ==========================  ===========================
+
+At the real rate of 1 Msym/s a stream sends a frame every 4 us, so 160 streams
+send 40 M frames a second, one every 25.6 cycles of clk_core. At L = 8 the
+heaviest mode (S = 2) then loads the lanes to 11/25.6 = 43%, within the
+12-cycle burst that the requirements allow. At L = 4 the load is 20/25.6 = 78%.
+
+Memories
+--------
+
+All eight macros are ``fakeram_256x128`` behind ``mlse_sram_256x128``: single
+port, 256 words of 128 bits, whole-word writes, read data valid in the cycle
+after an enabled read and unknown otherwise. The wrapper adds no register,
+because the context read must reach the derotator's cos and sin table in c1.
+Every consumer captures the word in that cycle.
+
+Frame buffer
+~~~~~~~~~~~~
+
+``address = 4*stream + 2*slot + half`` (0 to 639) over FB0 to FB2, macro
+``address / 256`` and word ``address mod 256``. Half 0 holds symbols 0 and 1
+(beat 0 in bits 63:0) and half 1 symbols 2 and 3. Two slots a stream let a
+frame arrive while the previous one waits for its burst.
+
+Context word
+~~~~~~~~~~~~
+
+One 256-bit word per stream, bits 127:0 in CTX0 and 255:128 in CTX1, both at
+address ``stream``.
+
+=========  =====  ===========================================================
+bits       width  field
+=========  =====  ===========================================================
+143:0      144    GFSK metrics, state ``s`` in bits ``9s+8 : 9s``
+215:144    72     code metrics, state ``t`` in bits ``144+9t+8 : 144+9t``
+227:216    12     NCO phase ``theta`` of the next frame's first symbol
+239:228    12     NCO frequency ``f``
+244:240    5      staged S = 8 code bit ``q`` (two's complement)
+252:245    8      half gap ``G``
+255:253    3      zero
+=========  =====  ===========================================================
+
+Mode, slot flags, survivor position, window and the per-stream valid flag are
+in flops, because SRAM is not reset. A stream whose valid flag is clear
+ignores the word that it reads and starts from all-zero GFSK metrics, a code
+restart, ``theta = f = 0`` and ``G = 0``.
+
+Survivor store
+~~~~~~~~~~~~~~
+
+Each stream owns four words, ``address = 4*stream + word``, over SV0 to SV2
+like the frame buffer. The survivor position ``pos`` counts steps since the
+sequence started, modulo 64.
+
+* LE 1M: step ``k`` (``k = pos mod 32``) uses word ``k / 8`` bits
+  ``16*(k mod 8) + 15 : 16*(k mod 8)``, bit ``s`` being the decision of state ``s``.
+  A burst writes four steps, one half of a word.
+* Coded: code step ``k`` (``k = pos mod 64``) uses word ``k / 16`` bits
+  ``8*(k mod 16) + 7 : 8*(k mod 16)``.
+
+Words have no write mask, so each burst merges its decisions into the word by
+a read and a write.
+
+Traceback and output
+--------------------
+
+=============================  ===================  ====================
+item                           LE 1M                coded
+=============================  ===================  ====================
+steps held                     32                   64
+periodic traceback when        ``pos mod 16 = 0``   ``pos mod 32 = 0``
+start state                    best of leading half best of all 8
+steps walked                   32                   64
+bits emitted (oldest)          16, one beat         32, two beats
+first due at                   32 steps             64 steps
+=============================  ===================  ====================
+
+A per-stream window flag is set when the position first reaches the number of
+steps held, and is cleared at every sequence start. No periodic traceback is
+due before that, so no bit from before the sequence start is ever emitted.
+The walk visits one step per cycle. From state ``s`` with decision ``d`` the
+LE 1M bit is ``s[1]`` and the walk moves to ``pred(s, d)``, and the coded bit
+is ``t[2]`` and the walk moves to ``2*(t mod 4) + d``.
+
+A flush emits every step not yet emitted, oldest first, in beats of 16 with
+the last beat's count in ``out_count``. The number of such steps is
+
+* ``pos`` while the window flag is clear,
+* ``H/2 + (pos mod H/2)`` once it is set, with ``H`` the steps held,
+* ``H`` when a periodic traceback due at the same position has not run yet,
+  which the flush then replaces.
+
+A flush with nothing to emit sends one beat with ``out_count = 0``. A flush
+from an end-of-block mark sets ``out_last`` on its final beat.
+
+Traceback requests are kept per stream. The engine serves flushes before
+periodic tracebacks, and each kind round-robin from the stream last served.
+It reads the four survivor words, then walks, then writes its beats into an
+8-beat output FIFO. It starts a traceback only when the FIFO has room for all
+its beats, so it never stops half way.
+
+Modes and sequences
+-------------------
+
+The mode comes with each frame (LE 1M, coded S = 8, coded S = 2). A stream
+runs one sequence from its start until a restart.
+
+==============================================  ===============================================
+event                                            action
+==============================================  ===============================================
+enable (0 to 1), core reset                      valid flag cleared: the next frame starts a
+                                                 new sequence
+LE 1M to coded, coded to LE 1M                   flush the old sequence from its best state,
+                                                 then restart the stream with this frame
+S = 8 to S = 2 and back                          flush the code trellis from state 0, keep NCO,
+                                                 ``G`` and GFSK metrics, restart the code
+start-of-block mark (coded)                      discard the staged bit and the unemitted code
+                                                 steps, restart the code trellis and window
+                                                 before this frame's code steps
+end-of-block mark (coded)                        run this frame's code steps, then flush from
+                                                 state 0 with ``out_last``, then restart the code
+end-of-block mark, two symbols valid (S = 2)     run only the first code step of the frame
+                                                 (symbols 0 and 1), then flush as above
+marks in LE 1M                                   ignored
+==============================================  ===============================================
+
+At S = 8 an end-of-block mark that finds a code bit staged without its pair
+runs the last code step with ``qb = 0``. A code restart sets the code metrics
+to the restart values, the position to 0, and clears the window and staged
+flags; the next beat of the stream carries ``out_start``.
+
+The end-of-block flush goes ahead of every queued periodic traceback, so the
+decoded CI field leaves the block within a bounded time: the frame's wait in
+the descriptor FIFO, its burst (at most 20 cycles at L = 4), one traceback in
+progress and its own (at most 2 x 72 cycles), and the output FIFO. With
+``out_ready`` held high and no back-pressure this is under 1 us, well before
+the first frame of FEC block 2 arrives 4 us later.
+
+Hazards and interlocks
+----------------------
+
+The scheduler takes frame descriptors in arrival order and starts a burst
+only when all of these hold for its stream:
+
+* no earlier burst of the stream is still in flight (context write-back and
+  decision merge done); there is no bypass,
+* no traceback of the stream waits to read its survivor words,
+* the stream is enabled (a frame of a disabled stream is dropped here and its
+  slot freed).
+
+Back-pressure propagates backward: with ``out_ready`` low the output FIFO
+fills, tracebacks stop, streams with a traceback pending stop, the frame
+buffer fills and ``in_ready`` falls. No survivor word is overwritten before
+its traceback has read it.
+
+Reference table writes go to a shadow table. A write to the commit register
+copies the shadow table into the active table at the next boundary between
+two frames' correlations, so every burst uses one whole table. Reads return
+the shadow table.
+
+Clocks and resets
+-----------------
+
+=========  ==========================  ==================  =========================
+clock      period                      uncertainty         domain
+=========  ==========================  ==================  =========================
+clk_core   976.5625 ps (1.024 GHz)     setup 30, hold 8    everything but the
+                                                           register port's front end
+clk_reg    5 ns                        setup 150, hold 8   register port, bridge
+=========  ==========================  ==================  =========================
+
+Each domain has its own active-low reset. ``mlse_reset_sync`` passes the raw
+reset through three flops on the domain's clock, so both assertion and
+release are synchronous, and every output of the block changes only on its
+own clock edge. The handshake outputs and the internal use of ``in_valid`` and
+``reg_req`` are gated by a signal that closes one cycle before the units enter
+reset and opens one cycle after they leave it. In ``scan_mode`` the
+synchronizer is bypassed and the reset pin drives the units directly. All
+flops of the design use a synchronous reset, because no ASAP7 scan flop has
+an asynchronous one.
+
+A stopped clock during reset leaves the domain's outputs unknown until the
+clock runs; no transfer can complete without a clock edge either, so the
+neighbours see no transfer. This answers the first concern of review item R8
+in favour of the later finding that an asynchronously asserted gate changes
+the handshake inside the neighbours' setup window.
+
+Floorplan and sizing
+--------------------
+
+The figures of this section are derived once the first synthesis has counted
+the cells (see *Sizing runs* in the run table).
+
+ECO readiness
+-------------
+
+The kit update bans every fractional-drive cell and SDFHx1 and SDFLx1 in all
+three Vts. The frozen flow keeps the platform's don't-use list of fractional
+drives from synthesis through every repair, so the frozen netlist's only
+banned cells are its SDFHx1 scan flops. Each scan flop carries one site of
+placement padding, so its swap to SDFHx2 fits where it stands.
