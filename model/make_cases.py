@@ -1,0 +1,614 @@
+#!/usr/bin/env python3
+"""Write the testbench cases under tests/cases/ from the channel and the model."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+from channel import CodedPacket, StreamPlan
+from mlse_model import (ADDR_COMMIT, ADDR_CONTROL, ADDR_ENABLE, CODED_S2, CODED_S8, LE1M,
+                        STREAMS, Control, InputBeat, OutputBeat, StreamDecoder, run_case,
+                        table_from_words, write_hex)
+from reference_table import reference_table, table_words
+
+CONTROL = Control(bm_shift=4, soft2_shift=1, soft8_shift=3, kp_shift=0, ki_shift=3)
+AMPLITUDE = 64.0
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+# Burst cycles at L = 8, for the size estimate only
+BURST_CYCLES = {LE1M: 8, CODED_S8: 9.5, CODED_S2: 11}
+PACKET_OFFSET = 100e3
+RESET_PHASES = {"core_reset": {1}}
+GAP_FRAMES = 40
+
+
+def pack_symbol(samples):
+    data = 0
+    for k, (i_part, q_part) in enumerate(samples):
+        data |= (i_part & 0xFF) << (16 * k) | (q_part & 0xFF) << (16 * k + 8)
+    return data
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.regs = []
+        self.beats = []
+        self.resets = set()
+        self.expected = None
+        self.drops = None
+
+    # Register writes
+
+    def reg(self, phase, address, data):
+        self.regs.append((phase, (address, data)))
+
+    def enables(self, phase, streams):
+        for i in range(5):
+            word = sum(1 << j for j in range(32) if 32 * i + j in streams)
+            self.reg(phase, ADDR_ENABLE + i, word)
+
+    def setup(self, phase, streams, table=None, control=CONTROL):
+        for address, value in table_words(table or reference_table()):
+            self.reg(phase, address, value)
+        self.reg(phase, ADDR_COMMIT, 1)
+        self.reg(phase, ADDR_CONTROL, control.word())
+        self.enables(phase, set(streams))
+
+    # Input beats
+
+    def frame(self, phase, stream, frame, idle=0, count=4):
+        mode, mark, samples = frame
+        for m in range(count):
+            self.beats.append((phase, InputBeat(pack_symbol(samples[m]), stream, mode, mark,
+                                                int(m == 0), idle if m == 0 else 0)))
+
+    def stray(self, phase, stream=0, count=1):
+        for _ in range(count):
+            data = int(self.rng.integers(0, 1 << 62))
+            self.beats.append((phase, InputBeat(data, stream, LE1M, 0, 0, 0)))
+
+    def interleave(self, phase, frames, order="round", idle=0):
+        """Frames of several streams, whole frames at a time, each stream in its own order."""
+        queues = {s: list(f) for s, f in frames.items() if f}
+        while queues:
+            if order == "round":
+                streams = list(queues)
+            else:
+                streams = [list(queues)[int(self.rng.integers(0, len(queues)))]]
+            for s in streams:
+                gap = int(self.rng.integers(0, idle + 1)) if idle else 0
+                self.frame(phase, s, queues[s].pop(0), gap)
+                if not queues[s]:
+                    del queues[s]
+
+    # Model and files
+
+    def run(self):
+        self.expected, self.drops = run_case(self.regs, self.beats, self.resets)
+        return self.expected
+
+    def outputs(self, stream=None, phase=None):
+        result = []
+        for word in self.expected:
+            beat = OutputBeat.from_word(word)
+            if (stream is None or beat.stream == stream) and (phase is None or word >> 33 == phase):
+                result.append(beat)
+        return result
+
+    def write(self, root=ROOT):
+        if self.expected is None:
+            self.run()
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        write_hex(os.path.join(folder, "beats.hex"), [b.word(p) for p, b in self.beats], 22)
+        write_hex(os.path.join(folder, "expect.hex"), self.expected, 9)
+        write_hex(os.path.join(folder, "regs.hex"),
+                  [data | address << 32 | phase << 44 for phase, (address, data) in self.regs], 12)
+        write_hex(os.path.join(folder, "drops.hex"),
+                  [count | phase << 16 for phase, count in sorted(self.drops.items())], 5)
+
+    def summary(self):
+        frames = [b for _, b in self.beats if b.first]
+        cycles = len(self.beats) + sum(b.idle for _, b in self.beats)
+        bursts = sum(BURST_CYCLES.get(b.mode, 0) for b in frames if b.stream < STREAMS)
+        phases = sorted({p for p, _ in self.beats} | {p for p, _ in self.regs})
+        return (f"{self.name}: {len(phases)} phases, {len(self.regs)} writes, {len(frames)} frames, "
+                f"{len(self.beats)} beats, {len(self.expected)} output beats, "
+                f"about {max(cycles, bursts):.0f} cycles at L = 8")
+
+
+# Decoding checks
+
+def stream_bits(beats):
+    return [bit for beat in beats for bit in beat.bits()]
+
+
+def block_bits(beats):
+    """Bits of each end-of-block flush with the beats since the previous block or sequence start."""
+    blocks, current = [], []
+    for beat in beats:
+        if beat.start:
+            current = []
+        current += beat.bits()
+        if beat.last:
+            blocks.append(current)
+            current = []
+    return blocks
+
+
+def check(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def check_le1m(case, stream, plan, first=0, count=None):
+    bits = stream_bits(case.outputs(stream))
+    _, offset, sent = plan.blocks[0]
+    count = count or len(sent)
+    errors = sum(a != b for a, b in zip(bits[first:count], sent[first:count]))
+    check(len(bits) >= count and errors == 0,
+          f"{case.name}: stream {stream} LE 1M has {errors} errors in {len(bits)} decoded bits")
+
+
+def check_coded(case, stream, plan):
+    decoded = block_bits(case.outputs(stream))
+    sent = [info for kind, _, info in plan.blocks if kind == "coded"]
+    check(len(decoded) == len(sent), f"{case.name}: stream {stream} gives {len(decoded)} blocks, "
+          f"sent {len(sent)}")
+    for index, (got, want) in enumerate(zip(decoded, sent)):
+        errors = sum(a != b for a, b in zip(got, want)) + abs(len(got) - len(want))
+        check(errors == 0, f"{case.name}: stream {stream} block {index} has {errors} errors")
+
+
+def random_bits(rng, count):
+    return [int(b) for b in rng.integers(0, 2, count)]
+
+
+def channel(rng, offset_hz=0.0, noise=4.0, phase=None):
+    return dict(amplitude=AMPLITUDE, phase_deg=rng.uniform(0, 360) if phase is None else phase,
+                offset_hz=offset_hz, noise_rms=noise, rng=rng)
+
+
+def le1m_plan(rng, symbols):
+    plan = StreamPlan()
+    plan.le1m(random_bits(rng, symbols))
+    return plan
+
+
+def s8_block_plan(rng, info_bits, plan=None, end_mark=2, code_bits=None):
+    plan = plan or StreamPlan()
+    plan.coded_block(random_bits(rng, info_bits - 3) + [0, 0, 0], 8, end_mark=end_mark,
+                     code_bits=code_bits)
+    return plan
+
+
+def s2_block_plan(rng, info_bits, plan=None):
+    plan = plan or StreamPlan()
+    info = random_bits(rng, info_bits - 3) + [0, 0, 0]
+    end = 3 if (2 * len(info)) % 4 else 2
+    plan.coded_block(info, 2, end_mark=end)
+    return plan
+
+
+# Runs
+
+def le1m_offset(seed=101):
+    case = Case("le1m_offset", seed)
+    streams = {3: 20e3, 158: -20e3}
+    case.setup(0, streams)
+    plans, frames = {}, {}
+    for stream, offset in streams.items():
+        plans[stream] = StreamPlan()
+        plans[stream].le1m([0, 1] * 4 + random_bits(case.rng, 1224))
+        frames[stream] = plans[stream].frames(**channel(case.rng, offset, noise=6.0, phase=30.0))
+    case.interleave(0, frames)
+    case.run()
+    for stream, plan in plans.items():
+        check_le1m(case, stream, plan, first=8, count=1208)
+    return case
+
+
+def coded_s8():
+    case = Case("coded_s8", 102)
+    streams = {10: 0.0, 11: 15e3, 12: -10e3, 13: 40e3}
+    case.setup(0, streams)
+    plans = {s: StreamPlan() for s in streams}
+
+    # Short and long blocks, a mark-3 ending, an odd code-bit ending, a CI = 0 packet
+    s8_block_plan(case.rng, 40, plans[10])
+    s8_block_plan(case.rng, 120, plans[10])
+    s8_block_plan(case.rng, 24, plans[10], end_mark=3)
+    s8_block_plan(case.rng, 70, plans[11])
+    s8_block_plan(case.rng, 33, plans[11], code_bits=65)
+    s8_block_plan(case.rng, 50, plans[11])
+    plans[12].coded_packet(CodedPacket(case.rng, ci=0, pdu_bytes=6))
+    plans[13].silence(6, CODED_S8)
+    s8_block_plan(case.rng, 64, plans[13])
+    s8_block_plan(case.rng, 96, plans[13])
+
+    frames = {s: plans[s].frames(**channel(case.rng, offset, noise=5.0))
+              for s, offset in streams.items()}
+    case.interleave(0, frames, order="random", idle=3)
+    case.run()
+    for stream, plan in plans.items():
+        check_coded(case, stream, plan)
+    return case
+
+
+def coded_s2_packet(seed=1020):
+    case = Case("coded_s2_packet", seed)
+    main, other = 42, 43
+    case.setup(0, [main, other])
+    plan = StreamPlan()
+    plan.coded_packet(CodedPacket(case.rng, ci=1, pdu_bytes=10))
+    gap_start = len(plan.tags)
+    plan.silence(GAP_FRAMES, CODED_S8)
+    plan.coded_packet(CodedPacket(case.rng, ci=1, pdu_bytes=27))
+    second = StreamPlan()
+    second.silence(30, CODED_S8)
+    second.coded_packet(CodedPacket(case.rng, ci=1, pdu_bytes=4))
+
+    # The gap is air time without frames of the stream, so the NCO keeps its frequency
+    main_frames = plan.frames(**channel(case.rng, PACKET_OFFSET, noise=5.0))
+    main_frames = main_frames[:gap_start] + main_frames[gap_start + GAP_FRAMES:]
+    frames = {main: main_frames, other: second.frames(**channel(case.rng, 30e3, noise=5.0))}
+    case.interleave(0, frames, idle=2)
+    case.run()
+    check_coded(case, main, plan)
+    check_coded(case, other, second)
+    return case
+
+
+def mode_change():
+    case = Case("mode_change", 104)
+    streams = [20, 21, 22, 23]
+    case.setup(0, streams)
+    rng = case.rng
+    plans = {s: StreamPlan() for s in streams}
+
+    # LE 1M, S = 8 block, LE 1M, S = 2 block, LE 1M; changes at pos mod 16 = 0 and not
+    p = plans[20]
+    p.le1m(random_bits(rng, 64))
+    s8_block_plan(rng, 20, p)
+    p.le1m(random_bits(rng, 52))
+    s2_block_plan(rng, 40, p)
+    p.le1m(random_bits(rng, 40))
+
+    # S = 8 into S = 2 in mid-block without marks, then back, then LE 1M
+    p = plans[21]
+    p.coded_block(random_bits(rng, 70), 8, start=True, end_mark=0)
+    p.coded_block(random_bits(rng, 40), 2, start=False, end_mark=0)
+    p.coded_block(random_bits(rng, 33), 8, start=False, end_mark=0)
+    p.le1m(random_bits(rng, 48))
+
+    # Coded S = 2 with a start mark on the changing frame, LE 1M after a periodic traceback
+    p = plans[22]
+    p.le1m(random_bits(rng, 128))
+    s2_block_plan(rng, 70, p)
+    p.coded_block(random_bits(rng, 64), 2, start=True, end_mark=0)
+    p.le1m(random_bits(rng, 36))
+    s8_block_plan(rng, 12, p)
+
+    # Marks on LE 1M frames are ignored
+    p = plans[23]
+    p.le1m(random_bits(rng, 96))
+    frames = {s: plans[s].frames(**channel(rng, 5e3, noise=4.0)) for s in streams}
+    frames[23] = [(mode, (i % 4), samples) for i, (mode, _, samples) in enumerate(frames[23])]
+
+    case.interleave(0, frames, order="random", idle=4)
+    case.run()
+    return case
+
+
+def enable():
+    case = Case("enable", 105)
+    rng = case.rng
+    modes = {0: LE1M, 1: LE1M, 2: CODED_S8, 3: CODED_S8, 4: CODED_S2, 5: CODED_S2}
+    case.setup(0, modes)
+
+    def traffic(stream, frames_wanted):
+        plan = StreamPlan()
+        if modes[stream] == LE1M:
+            plan.le1m(random_bits(rng, 4 * frames_wanted))
+        elif modes[stream] == CODED_S8:
+            plan.coded_block(random_bits(rng, frames_wanted // 2), 8, end_mark=0)
+        else:
+            plan.coded_block(random_bits(rng, 2 * frames_wanted), 2, end_mark=0)
+        return plan.frames(**channel(rng, 0.0, noise=4.0))
+
+    # Phase 0: all six run
+    case.interleave(0, {s: traffic(s, 140 if modes[s] == CODED_S8 else 44) for s in modes},
+                    order="random", idle=2)
+
+    # Phase 1: odd streams disabled; their frames are dropped
+    case.enables(1, {0, 2, 4})
+    case.interleave(1, {s: traffic(s, 12) for s in modes}, idle=2)
+
+    # Phase 2: odd streams enabled again, even ones off, stream 100 new
+    case.enables(2, {1, 3, 5, 100})
+    phase2 = {s: traffic(s, 140 if modes[s] == CODED_S8 else 44) for s in (1, 3, 5)}
+    phase2.update({s: traffic(s, 6) for s in (0, 2, 4)})
+    modes[100] = LE1M
+    phase2[100] = traffic(100, 40)
+    case.interleave(2, phase2, order="random", idle=2)
+
+    # Phase 3: every stream on again, each restarts
+    case.enables(3, {0, 1, 2, 3, 4, 5, 100})
+    case.interleave(3, {s: traffic(s, 40) for s in modes}, idle=2)
+    case.run()
+    return case
+
+
+def table_commit():
+    case = Case("table_commit", 106)
+    rng = case.rng
+    test = 0
+    others = {1: LE1M, 2: LE1M, 3: CODED_S8, 4: CODED_S8, 5: CODED_S2, 6: CODED_S2}
+    table_a = reference_table()
+    table_b = reference_table(amplitude=100, bt=0.3)
+    case.setup(0, [test] + list(others), table=table_a)
+
+    def plan_for(mode, frames_wanted):
+        plan = StreamPlan()
+        if mode == LE1M:
+            plan.le1m(random_bits(rng, 4 * frames_wanted))
+        elif mode == CODED_S8:
+            plan.coded_block(random_bits(rng, frames_wanted // 2), 8, end_mark=0)
+        else:
+            plan.coded_block(random_bits(rng, 2 * frames_wanted), 2, end_mark=0)
+        return plan
+
+    lead, tail, after = 24, 32, 64
+    test_frames = plan_for(LE1M, lead + after).frames(**channel(rng, 10e3, noise=40.0))
+    other_frames = {s: plan_for(m, lead + tail + after).frames(**channel(rng, 5e3, noise=3.0))
+                    for s, m in others.items()}
+
+    # Phase 0: everyone, then a tail without the test stream
+    case.interleave(0, {test: test_frames[:lead], **{s: f[:lead] for s, f in other_frames.items()}})
+    case.interleave(0, {s: f[lead:lead + tail] for s, f in other_frames.items()})
+
+    # Phase 1: new table and commit while the tail is in flight, then everyone again
+    for address, value in table_words(table_b):
+        case.reg(1, address, value)
+    case.reg(1, ADDR_COMMIT, 1)
+    case.interleave(1, {test: test_frames[lead:], **{s: f[lead + tail:] for s, f in other_frames.items()}})
+    case.run()
+
+    # The test stream must see the new table
+    words_b = [v for _, v in table_words(table_b)]
+    words_a = [v for _, v in table_words(table_a)]
+    decoder_a, decoder_b = StreamDecoder(test), StreamDecoder(test)
+    beats_a, beats_b = [], []
+    for index, (mode, mark, samples) in enumerate(test_frames):
+        table = table_from_words(words_a if index < lead else words_b)
+        beats_a += decoder_a.frame(samples, mode, mark, table_from_words(words_a), CONTROL)
+        beats_b += decoder_b.frame(samples, mode, mark, table, CONTROL)
+    check([b for b in beats_b] == case.outputs(test), "table_commit: test stream model mismatch")
+    check(beats_a != beats_b, "table_commit: the test stream does not show the commit")
+
+    # Every other stream gives the same beats wherever the commit lands in the tail
+    for stream, frames in other_frames.items():
+        results = set()
+        for switch in range(lead, lead + tail + 1):
+            decoder, beats = StreamDecoder(stream), []
+            for index, (mode, mark, samples) in enumerate(frames):
+                table = table_from_words(words_a if index < switch else words_b)
+                beats += decoder.frame(samples, mode, mark, table, CONTROL)
+            results.add(tuple(beats))
+        check(len(results) == 1, f"table_commit: stream {stream} depends on the commit point")
+        check(list(results.pop()) == case.outputs(stream), f"table_commit: stream {stream} mismatch")
+    return case
+
+
+def backpressure():
+    case = Case("backpressure", 107)
+    rng = case.rng
+    busy = 77
+    streams = list(range(40, 72)) + [busy]
+    case.setup(0, streams)
+    frames = {}
+    for s in streams[:-1]:
+        mode = (LE1M, LE1M, CODED_S2)[s % 3]
+        plan = StreamPlan()
+        if mode == LE1M:
+            plan.le1m(random_bits(rng, 4 * 40))
+        else:
+            plan.coded_block(random_bits(rng, 80), 2, end_mark=0)
+        frames[s] = plan.frames(**channel(rng, 0.0, noise=4.0))
+    burst = StreamPlan()
+    burst.le1m(random_bits(rng, 4 * 240))
+    busy_frames = burst.frames(**channel(rng, 8e3, noise=4.0))
+
+    # Mixed traffic, then the one stream back to back, then mixed again
+    case.interleave(0, {s: f[:20] for s, f in frames.items()})
+    for frame in busy_frames[:200]:
+        case.frame(0, busy, frame)
+    case.interleave(0, {**{s: f[20:] for s, f in frames.items()}, busy: busy_frames[200:]})
+    case.run()
+    check_le1m(case, busy, burst, count=4 * 240 - 32)
+    return case
+
+
+def core_reset():
+    case = Case("core_reset", 108)
+    rng = case.rng
+    streams = {30: LE1M, 31: CODED_S8, 32: CODED_S2, 33: LE1M}
+
+    def traffic(mode, frames_wanted, offset=0.0):
+        plan = StreamPlan()
+        if mode == LE1M:
+            plan.le1m(random_bits(rng, 4 * frames_wanted))
+        elif mode == CODED_S8:
+            plan.coded_block(random_bits(rng, frames_wanted // 2), 8, end_mark=0)
+        else:
+            plan.coded_block(random_bits(rng, 2 * frames_wanted), 2, end_mark=0)
+        return plan.frames(**channel(rng, offset, noise=4.0))
+
+    # Phase 0: traffic, ending inside a frame; the core reset follows at once
+    case.setup(0, streams)
+    case.interleave(0, {s: traffic(m, 150 if m == CODED_S8 else 48) for s, m in streams.items()})
+    case.frame(0, 33, traffic(LE1M, 1)[0], count=2)
+
+    # Phase 1: from the first cycle after reset, a frame of a now disabled stream and two strays
+    case.resets |= RESET_PHASES["core_reset"]
+    case.frame(1, 30, traffic(LE1M, 1)[0])
+    case.stray(1, stream=30, count=2)
+
+    # Phase 2: setup again and fresh sequences
+    case.setup(2, streams)
+    case.stray(2, stream=31, count=1)
+    case.interleave(2, {s: traffic(m, 140 if m == CODED_S8 else 40) for s, m in streams.items()},
+                    idle=1)
+    case.run()
+    check(case.drops[1] == 1, "core_reset: drop count after phase 1")
+    return case
+
+
+def reg_reset():
+    case = Case("reg_reset", 109)
+    rng = case.rng
+    streams = {60: LE1M, 61: CODED_S8, 62: CODED_S2}
+
+    def traffic(mode, frames_wanted):
+        plan = StreamPlan()
+        if mode == LE1M:
+            plan.le1m(random_bits(rng, 4 * frames_wanted))
+        elif mode == CODED_S8:
+            plan.coded_block(random_bits(rng, frames_wanted // 2), 8, end_mark=0)
+        else:
+            plan.coded_block(random_bits(rng, 2 * frames_wanted), 2, end_mark=0)
+        return plan.frames(**channel(rng, 0.0, noise=4.0))
+
+    all_frames = {s: traffic(m, 200) for s, m in streams.items()}
+    case.setup(0, streams)
+    case.interleave(0, {s: f[:80] for s, f in all_frames.items()}, idle=4)
+
+    # Phase 1: rewrites with unchanged values, the register reset lands on one of them
+    case.reg(1, ADDR_CONTROL, CONTROL.word())
+    case.enables(1, set(streams))
+    case.reg(1, ADDR_CONTROL, CONTROL.word())
+    case.interleave(1, {s: f[80:] for s, f in all_frames.items()}, idle=4)
+    case.run()
+    return case
+
+
+def broken():
+    case = Case("broken", 110)
+    rng = case.rng
+    good = {0: LE1M, 1: CODED_S8, 2: CODED_S2, 130: LE1M, 159: LE1M}
+    case.setup(0, [0, 1, 2])
+    case.reg(0, ADDR_ENABLE + 4, 0xFFFFFFFF)
+    for address in (0x012, 0x01F, 0x025, 0x02F, 0x032, 0x03E, 0x040, 0x100, 0x7FF, 0xFFF):
+        case.reg(0, address, int(rng.integers(0, 1 << 32)))
+
+    frames = {}
+    for s, mode in good.items():
+        plan = StreamPlan()
+        if mode == LE1M:
+            plan.le1m(random_bits(rng, 4 * 40))
+        elif mode == CODED_S8:
+            plan.coded_block(random_bits(rng, 70), 8, end_mark=0)
+        else:
+            plan.coded_block(random_bits(rng, 80), 2, end_mark=0)
+        frames[s] = plan.frames(**channel(rng, 0.0, noise=4.0))
+    junk = StreamPlan()
+    junk.le1m(random_bits(rng, 4 * 40))
+    junk_frames = junk.frames(**channel(rng, 0.0, noise=4.0))
+
+    # Good frames with faults between them, at frame boundaries
+    queues = {s: list(f) for s, f in frames.items()}
+    fault = 0
+    while any(queues.values()):
+        for s in list(queues):
+            if queues[s]:
+                case.frame(0, s, queues[s].pop(0))
+        kind = fault % 7
+        mode, mark, samples = junk_frames[fault % len(junk_frames)]
+        if kind == 0:
+            case.frame(0, 160 + fault % 96, (mode, mark, samples))
+        elif kind == 1:
+            case.frame(0, 0, (3, 0, samples))
+        elif kind == 2:
+            case.frame(0, 1, (CODED_S8, 0, samples), count=1 + fault % 3)
+        elif kind == 3:
+            case.stray(0, stream=2, count=1 + fault % 2)
+        elif kind == 4:
+            case.frame(0, 50, (mode, mark, samples))
+        elif kind == 5:
+            case.frame(0, 200, (3, 0, samples), count=2)
+        else:
+            case.frame(0, 2, (CODED_S2, 0, samples), count=3)
+        fault += 1
+
+    # Close the last partial frame so the count does not wait on a later beat
+    case.frame(0, 50, junk_frames[0])
+    case.run()
+    return case
+
+
+def flush_priority():
+    case = Case("flush_priority", 111)
+    rng = case.rng
+    ender = 159
+    streams = list(range(STREAMS))
+    case.setup(0, streams)
+    plans = {}
+    for s in streams:
+        plan = StreamPlan()
+        if s == ender:
+            plan.coded_block(random_bits(rng, 61) + [0, 0, 0], 8, end_mark=2)
+        else:
+            plan.coded_block(random_bits(rng, 64), 8, end_mark=0)
+        plans[s] = plan
+    frames = {s: plans[s].frames(**channel(rng, float(rng.uniform(-5e3, 5e3)), noise=4.0))
+              for s in streams}
+    case.interleave(0, frames)
+    case.run()
+    check_coded(case, ender, plans[ender])
+    return case
+
+
+def workload():
+    case = Case("workload", 112)
+    rng = case.rng
+    streams = list(range(STREAMS))
+    case.setup(0, streams)
+    plans, frames = {}, {}
+    for s in streams:
+        plans[s] = StreamPlan()
+        plans[s].coded_block(random_bits(rng, 16), 2, start=False, end_mark=0)
+        plans[s].blocks.pop()
+        s2_block_plan(rng, 96, plans[s])
+        frames[s] = plans[s].frames(**channel(rng, float(rng.uniform(-10e3, 10e3)), noise=4.0))
+    case.interleave(0, frames)
+    case.run()
+    for s in streams:
+        check_coded(case, s, plans[s])
+    return case
+
+
+RUNS = {f.__name__: f for f in (le1m_offset, coded_s8, coded_s2_packet, mode_change, enable,
+                                 table_commit, backpressure, core_reset, reg_reset, broken,
+                                 flush_priority, workload)}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", default=ROOT, help="folder of the cases")
+    args = parser.parse_args()
+    for name in args.runs or RUNS:
+        if name not in RUNS:
+            parser.error(f"unknown run {name}")
+        case = RUNS[name]()
+        case.write(args.out)
+        print(case.summary())
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

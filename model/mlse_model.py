@@ -1,0 +1,609 @@
+#!/usr/bin/env python3
+"""Bit-true reference model of Oahu-MLSE."""
+
+import argparse
+import math
+import sys
+from dataclasses import dataclass, field
+from typing import List, NamedTuple
+
+LE1M, CODED_S8, CODED_S2, MODE_RESERVED = 0, 1, 2, 3
+MARK_NONE, MARK_START, MARK_END, MARK_END_HALF = 0, 1, 2, 3
+MODE_NAMES = {LE1M: "le1m", CODED_S8: "s8", CODED_S2: "s2", MODE_RESERVED: "rsv"}
+
+STREAMS = 160
+METRIC_MOD = 512
+CODE_RESTART = [0] + [384] * 7
+GFSK_HELD = 32
+CODE_HELD = 64
+
+ADDR_COMMIT = 0x010
+ADDR_CONTROL = 0x011
+ADDR_ENABLE = 0x020
+ADDR_DROPS = 0x030
+ADDR_STATUS = 0x031
+ADDR_ID = 0x03F
+ID_VALUE = 0x4D4C5345
+
+
+def sat(x, low, high):
+    return low if x < low else high if x > high else x
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def greater(a, b):
+    return 1 <= (a - b) % METRIC_MOD <= 255
+
+
+def tournament(metrics, states):
+    """Lowest-indexed state of the largest metric, pairwise in index order."""
+    nodes = list(states)
+    while len(nodes) > 1:
+        nodes = [b if greater(metrics[b], metrics[a]) else a
+                 for a, b in zip(nodes[0::2], nodes[1::2])]
+    return nodes[0]
+
+
+def _round(x):
+    return int(math.floor(abs(x) + 0.5)) * (1 if x >= 0 else -1)
+
+
+COS_TABLE = [_round(127 * math.cos(2 * math.pi * (i + 0.5) / 64)) for i in range(64)]
+SIN_TABLE = [_round(127 * math.sin(2 * math.pi * (i + 0.5) / 64)) for i in range(64)]
+
+
+def rotate_re(z, r):
+    re, im = z
+    return (re, im, -re, -im)[r]
+
+
+def rotate_im(z, r):
+    re, im = z
+    return (im, -re, -im, re)[r]
+
+
+# Trellis wiring
+
+def gfsk_pred(state, z):
+    phi = state >> 2
+    y = (state >> 1) & 1
+    r = (phi - (2 * z - 1)) % 4
+    return 4 * r + 2 * z + y, 4 * z + 2 * y + (state & 1), r
+
+
+GFSK_BRANCHES = [[gfsk_pred(s, z) for z in (0, 1)] for s in range(16)]
+
+
+def code_branch(state, w):
+    x, y, z = state >> 2, (state >> 1) & 1, state & 1
+    return 4 * y + 2 * z + w, x ^ y ^ z ^ w, x ^ z ^ w
+
+
+CODE_BRANCHES = [[code_branch(t, w) for w in (0, 1)] for t in range(8)]
+
+
+def half_states(parity):
+    return [s for s in range(16) if (s >> 2) & 1 == parity]
+
+
+# Registers
+
+@dataclass
+class Control:
+    bm_shift: int = 4
+    soft2_shift: int = 1
+    soft8_shift: int = 3
+    kp_shift: int = 1
+    ki_shift: int = 6
+
+    def word(self):
+        return (self.bm_shift | self.soft2_shift << 4 | self.soft8_shift << 8
+                | self.kp_shift << 12 | self.ki_shift << 16)
+
+    @classmethod
+    def from_word(cls, word):
+        return cls(word & 7, (word >> 4) & 7, (word >> 8) & 7, (word >> 12) & 7, (word >> 16) & 15)
+
+
+def table_from_words(words):
+    table = []
+    for p in range(8):
+        row = []
+        for h in range(2):
+            value = words[2 * p + h]
+            for j in range(2):
+                row.append((signed(value >> (16 * j), 8), signed(value >> (16 * j + 8), 8)))
+        table.append(row)
+    return table
+
+
+class OutputBeat(NamedTuple):
+    data: int
+    count: int
+    start: int
+    last: int
+    mode: int
+    stream: int
+
+    def word(self, phase):
+        return (self.data | self.count << 16 | self.start << 21 | self.last << 22
+                | self.mode << 23 | self.stream << 25 | phase << 33)
+
+    @classmethod
+    def from_word(cls, word):
+        return cls(word & 0xFFFF, (word >> 16) & 31, (word >> 21) & 1, (word >> 22) & 1,
+                   (word >> 23) & 3, (word >> 25) & 0xFF)
+
+    def bits(self):
+        return [(self.data >> i) & 1 for i in range(self.count)]
+
+
+# Burst arithmetic
+
+def correlate(samples, table):
+    """C13 of the eight patterns for one symbol (four (I, Q) samples)."""
+    result = []
+    for p in range(8):
+        c_re = c_im = 0
+        for (xi, xq), (ri, rq) in zip(samples, table[p]):
+            c_re += xi * ri + xq * rq
+            c_im += xq * ri - xi * rq
+        result.append((c_re >> 6, c_im >> 6))
+    return result
+
+
+def derotate(c13, theta_m):
+    index = (theta_m >> 6) & 63
+    cos_q, sin_q = COS_TABLE[index], SIN_TABLE[index]
+    return [((re * cos_q + im * sin_q) >> 7, (im * cos_q - re * sin_q) >> 7) for re, im in c13]
+
+
+def branch_metrics(z, bm_shift):
+    return [[sat(rotate_re(z[p], r) >> bm_shift, -32, 31) + 32 for r in range(4)]
+            for p in range(8)]
+
+
+def gfsk_step(metrics, bm):
+    new_metrics, decisions = [0] * 16, [0] * 16
+    for s in range(16):
+        (pred0, p0, r0), (pred1, p1, r1) = GFSK_BRANCHES[s]
+        c0 = (metrics[pred0] + bm[p0][r0]) % METRIC_MOD
+        c1 = (metrics[pred1] + bm[p1][r1]) % METRIC_MOD
+        d = 1 if greater(c1, c0) else 0
+        new_metrics[s], decisions[s] = (c1 if d else c0), d
+    return new_metrics, decisions
+
+
+def code_step(metrics, qa, qb):
+    new_metrics, decisions = [0] * 8, [0] * 8
+    candidates = [0, 0]
+    for t in range(8):
+        for w in (0, 1):
+            pred, c0, c1 = CODE_BRANCHES[t][w]
+            bm = (qa if c0 else -qa) + (qb if c1 else -qb) + 30
+            candidates[w] = (metrics[pred] + bm) % METRIC_MOD
+        d = 1 if greater(candidates[1], candidates[0]) else 0
+        new_metrics[t], decisions[t] = candidates[d], d
+    return new_metrics, decisions
+
+
+class Trace:
+    def __init__(self, out=sys.stdout, streams=None):
+        self.out = out
+        self.streams = streams
+
+    def wants(self, stream):
+        return self.streams is None or stream in self.streams
+
+    def line(self, text):
+        print(text, file=self.out)
+
+
+def _fmt(values, width=3):
+    return " ".join(f"{v:{width}d}" for v in values)
+
+
+# One stream
+
+@dataclass
+class StreamDecoder:
+    stream: int
+    valid: bool = False
+    mode: int = LE1M
+    metrics: List[int] = field(default_factory=lambda: [0] * 16)
+    code_metrics: List[int] = field(default_factory=lambda: list(CODE_RESTART))
+    theta: int = 0
+    freq: int = 0
+    gap: int = 0
+    staged: bool = False
+    staged_q: int = 0
+    steps: int = 0
+    window: bool = False
+    start_pending: bool = True
+    best_state: int = 0
+    survivors: dict = field(default_factory=dict)
+    bursts: int = 0
+
+    def start_sequence(self, mode):
+        self.valid = True
+        self.mode = mode
+        self.metrics = [0] * 16
+        self.theta = self.freq = self.gap = 0
+        self.best_state = 0
+        self.code_restart()
+
+    def code_restart(self):
+        self.code_metrics = list(CODE_RESTART)
+        self.staged = False
+        self.staged_q = 0
+        self.steps = 0
+        self.window = False
+        self.start_pending = True
+        self.survivors = {}
+
+    @property
+    def held(self):
+        return GFSK_HELD if self.mode == LE1M else CODE_HELD
+
+    def store(self, decisions):
+        self.survivors[self.steps] = decisions
+        self.survivors.pop(self.steps - CODE_HELD, None)
+        self.steps += 1
+        if self.steps >= self.held:
+            self.window = True
+
+    # Traceback and output
+
+    def walk(self, state, count):
+        bits = []
+        for k in range(self.steps - 1, self.steps - 1 - count, -1):
+            d = self.survivors[k][state]
+            if self.mode == LE1M:
+                bits.append((state >> 1) & 1)
+                state = GFSK_BRANCHES[state][d][0]
+            else:
+                bits.append(state >> 2)
+                state = 2 * (state & 3) + d
+        bits.reverse()
+        return bits
+
+    def beats(self, bits, last):
+        chunks = [bits[i:i + 16] for i in range(0, len(bits), 16)] or [[]]
+        result = []
+        for index, chunk in enumerate(chunks):
+            data = sum(b << i for i, b in enumerate(chunk))
+            result.append(OutputBeat(data, len(chunk), int(self.start_pending),
+                                     int(last and index == len(chunks) - 1),
+                                     self.mode, self.stream))
+            self.start_pending = False
+        return result
+
+    def periodic(self):
+        bits = self.walk(self.best_state, self.held)
+        return self.beats(bits[:self.held // 2], last=False)
+
+    def flush(self, state, last, replaces_periodic=False):
+        half = self.held // 2
+        if not self.window:
+            count = self.steps
+        elif replaces_periodic:
+            count = self.held
+        else:
+            count = half + self.steps % half
+        return self.beats(self.walk(state, count), last)
+
+    # Burst
+
+    def frame(self, samples, mode, mark, table, control, trace=None):
+        """Run one burst on a frame of four symbols; returns the output beats it causes."""
+        out = []
+        if trace and not trace.wants(self.stream):
+            trace = None
+
+        # Sequence and mode rules
+        if not self.valid:
+            self.start_sequence(mode)
+        elif mode != self.mode:
+            if LE1M in (mode, self.mode):
+                out += self.flush(self.best_state, last=False)
+                self.start_sequence(mode)
+            else:
+                out += self.flush(0, last=False)
+                self.code_restart()
+                self.mode = mode
+        coded = mode != LE1M
+        if coded and mark == MARK_START:
+            self.code_restart()
+
+        if trace:
+            trace.line(f"burst {self.bursts} stream {self.stream} mode {MODE_NAMES[mode]} "
+                       f"mark {mark} theta {self.theta} f {self.freq} G {self.gap} "
+                       f"pos {self.steps % 64} window {int(self.window)} staged {int(self.staged)}")
+            trace.line(f"  M0   {_fmt(self.metrics)}")
+        self.bursts += 1
+
+        # Correlation and derotation
+        rotated = []
+        for m in range(4):
+            c13 = correlate(samples[m], table)
+            theta_m = (self.theta + m * self.freq) % 4096
+            rotated.append(derotate(c13, theta_m))
+            if trace:
+                trace.line(f"  sym {m} theta {theta_m} C13 " + " ".join(f"{re},{im}" for re, im in c13))
+                trace.line("        Z " + " ".join(f"{re},{im}" for re, im in rotated[m]))
+
+        # GFSK steps
+        lead_a = self.gap >= 0
+        even, odd = half_states(0), half_states(1)
+        start_a = self.metrics[tournament(self.metrics, even)]
+        start_b = self.metrics[tournament(self.metrics, odd)]
+        soft = []
+        decisions = []
+        for m in range(4):
+            bm = branch_metrics(rotated[m], control.bm_shift)
+            self.metrics, dec = gfsk_step(self.metrics, bm)
+            decisions.append(dec)
+            parity = (m + 1) % 2 if lead_a else m % 2
+            lead = half_states(parity)
+            ones = [s for s in lead if (s >> 1) & 1]
+            zeros = [s for s in lead if not (s >> 1) & 1]
+            v = signed(self.metrics[tournament(self.metrics, ones)]
+                       - self.metrics[tournament(self.metrics, zeros)], 9)
+            soft.append(v)
+            if trace:
+                trace.line(f"  step {m} BM " + " ".join("/".join(str(x) for x in row) for row in bm))
+                trace.line(f"    M  {_fmt(self.metrics)}")
+                trace.line(f"    d  {''.join(str(x) for x in dec)} soft {v}")
+
+        # Half gap
+        end_a = self.metrics[tournament(self.metrics, even)]
+        end_b = self.metrics[tournament(self.metrics, odd)]
+        growth_a = (end_a - start_a) % METRIC_MOD
+        growth_b = (end_b - start_b) % METRIC_MOD
+        gap_before = self.gap
+        self.gap = sat(self.gap + ((growth_a - growth_b) >> 2), -128, 127)
+
+        # Phase loop
+        best = tournament(self.metrics, even if lead_a else odd)
+        d = decisions[3][best]
+        _, pattern, rotation = GFSK_BRANCHES[best][d]
+        error = rotate_im(rotated[3][pattern], rotation)
+        self.theta = (self.theta + 4 * self.freq + (error >> control.kp_shift)) % 4096
+        self.freq = sat(self.freq + (error >> control.ki_shift), -2048, 2047)
+        if trace:
+            trace.line(f"  lead {'A' if lead_a else 'B'} gA {growth_a} gB {growth_b} "
+                       f"G {gap_before}->{self.gap} best {best} d {d} p {pattern} r {rotation} "
+                       f"e {error} theta' {self.theta} f' {self.freq}")
+
+        if not coded:
+            self.best_state = best
+            for dec in decisions:
+                self.store(dec)
+            if self.window and self.steps % (GFSK_HELD // 2) == 0:
+                out += self.periodic()
+            return self._traced(out, trace)
+
+        # Code steps
+        pairs = []
+        if mode == CODED_S2:
+            q = [sat(v >> control.soft2_shift, -15, 15) for v in soft]
+            pairs.append((q[0], q[1]))
+            if mark != MARK_END_HALF:
+                pairs.append((q[2], q[3]))
+        else:
+            q = sat((soft[0] + soft[1] - soft[2] - soft[3]) >> control.soft8_shift, -15, 15)
+            if self.staged:
+                pairs.append((self.staged_q, q))
+                self.staged = False
+            else:
+                self.staged, self.staged_q = True, q
+            if mark in (MARK_END, MARK_END_HALF) and self.staged:
+                pairs.append((self.staged_q, 0))
+                self.staged = False
+        if trace:
+            trace.line(f"  soft {_fmt(soft)} q {q} staged {int(self.staged)}:{self.staged_q}")
+
+        for qa, qb in pairs:
+            self.code_metrics, dec = code_step(self.code_metrics, qa, qb)
+            self.store(dec)
+            self.best_state = tournament(self.code_metrics, range(8))
+            if trace:
+                trace.line(f"  code ({qa},{qb}) Mc {_fmt(self.code_metrics)} "
+                           f"d {''.join(str(x) for x in dec)} best {self.best_state}")
+
+        due = bool(pairs) and self.window and self.steps % (CODE_HELD // 2) == 0
+        if mark in (MARK_END, MARK_END_HALF):
+            out += self.flush(0, last=True, replaces_periodic=due)
+            self.code_restart()
+        elif due:
+            out += self.periodic()
+        return self._traced(out, trace)
+
+    @staticmethod
+    def _traced(out, trace):
+        if trace:
+            for beat in out:
+                trace.line(f"  out stream {beat.stream} mode {beat.mode} count {beat.count} "
+                           f"data {beat.data:04x} start {beat.start} last {beat.last}")
+        return out
+
+
+# Whole block
+
+class Block:
+    """Registers, ingress drop rules and the per-stream decoders."""
+
+    def __init__(self, trace=None):
+        self.trace = trace
+        self.core_reset()
+
+    def core_reset(self):
+        self.shadow = [0] * 16
+        self.active = table_from_words(self.shadow)
+        self.control = Control()
+        self.enables = [False] * STREAMS
+        self.drops = 0
+        self.decoders = [StreamDecoder(s) for s in range(STREAMS)]
+        self.open_frame = None
+
+    # Register port
+
+    def reg_write(self, address, data):
+        if address < 16:
+            self.shadow[address] = data & 0xFFFFFFFF
+        elif address == ADDR_COMMIT:
+            if data & 1:
+                self.active = table_from_words(self.shadow)
+        elif address == ADDR_CONTROL:
+            self.control = Control.from_word(data)
+        elif ADDR_ENABLE <= address < ADDR_ENABLE + 5:
+            base = 32 * (address - ADDR_ENABLE)
+            for j in range(32):
+                stream = base + j
+                if stream < STREAMS:
+                    enable = bool((data >> j) & 1)
+                    if enable and not self.enables[stream]:
+                        self.decoders[stream].valid = False
+                    self.enables[stream] = enable
+
+    def reg_read(self, address):
+        if address < 16:
+            return self.shadow[address]
+        if address == ADDR_CONTROL:
+            return self.control.word()
+        if ADDR_ENABLE <= address < ADDR_ENABLE + 5:
+            base = 32 * (address - ADDR_ENABLE)
+            return sum(1 << j for j in range(32) if base + j < STREAMS and self.enables[base + j])
+        if address == ADDR_DROPS:
+            return self.drops
+        if address == ADDR_ID:
+            return ID_VALUE
+        return 0
+
+    # Channelizer port
+
+    def _drop(self):
+        self.drops = min(self.drops + 1, 0xFFFF)
+
+    def beat(self, data, stream, mode, mark, first):
+        """Accept one input beat; returns the output beats of a frame it completes."""
+        if first:
+            if self.open_frame is not None and not self.open_frame["dropped"]:
+                self._drop()
+            dropped = stream >= STREAMS or mode == MODE_RESERVED or not self.enables[stream]
+            if dropped:
+                self._drop()
+            self.open_frame = dict(stream=stream, mode=mode, mark=mark, dropped=dropped, symbols=[])
+        elif self.open_frame is None:
+            return []
+
+        frame = self.open_frame
+        frame["symbols"].append([(signed(data >> (16 * k), 8), signed(data >> (16 * k + 8), 8))
+                                 for k in range(4)])
+        if len(frame["symbols"]) < 4:
+            return []
+        self.open_frame = None
+        if frame["dropped"]:
+            return []
+        if not self.enables[frame["stream"]]:
+            self._drop()
+            return []
+        decoder = self.decoders[frame["stream"]]
+        return decoder.frame(frame["symbols"], frame["mode"], frame["mark"], self.active,
+                             self.control, self.trace)
+
+
+# Test-case files
+
+class InputBeat(NamedTuple):
+    data: int
+    stream: int
+    mode: int
+    mark: int
+    first: int
+    idle: int = 0
+
+    def word(self, phase):
+        return (self.data | self.stream << 64 | self.mode << 72 | self.mark << 74
+                | self.first << 76 | phase << 77 | self.idle << 80)
+
+    @classmethod
+    def from_word(cls, word):
+        return cls(word & ((1 << 64) - 1), (word >> 64) & 0xFF, (word >> 72) & 3,
+                   (word >> 74) & 3, (word >> 76) & 1, (word >> 80) & 0xFF), (word >> 77) & 7
+
+
+def read_hex(path):
+    with open(path) as handle:
+        values = [int(token, 16) for token in handle.read().split()]
+    count, entries = values[0], values[1:]
+    if count != len(entries):
+        raise ValueError(f"{path}: header says {count} entries, found {len(entries)}")
+    return entries
+
+
+def write_hex(path, words, digits):
+    with open(path, "w") as handle:
+        handle.write(f"{len(words):0{digits}x}\n")
+        for word in words:
+            handle.write(f"{word:0{digits}x}\n")
+
+
+def run_case(regs, beats, resets=(), trace=None):
+    """Expected output words of a case.
+
+    regs and beats are (phase, item) lists in file order, and resets the
+    phases that begin with a core reset. A phase's writes are applied before
+    its beats.
+    """
+    block = Block(trace)
+    phases = sorted({p for p, _ in regs} | {p for p, _ in beats})
+    expected, drops = [], {}
+    for phase in phases:
+        if phase in resets:
+            block.core_reset()
+        for p, (address, data) in regs:
+            if p == phase:
+                block.reg_write(address, data)
+        for p, beat in beats:
+            if p == phase:
+                for out in block.beat(beat.data, beat.stream, beat.mode, beat.mark, beat.first):
+                    expected.append(out.word(phase))
+        drops[phase] = block.drops
+    return expected, drops
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Run the model on a test-case folder.")
+    parser.add_argument("case", help="folder with beats.hex, regs.hex and expect.hex")
+    parser.add_argument("--trace", action="store_true", help="print every burst's internal values")
+    parser.add_argument("--stream", type=int, action="append", help="trace only these streams")
+    parser.add_argument("--resets", type=int, action="append", default=[],
+                        help="phases that begin with a core reset")
+    args = parser.parse_args(argv)
+
+    regs = [((w >> 44) & 15, ((w >> 32) & 0xFFF, w & 0xFFFFFFFF))
+            for w in read_hex(f"{args.case}/regs.hex")]
+    beats = [(phase, beat) for beat, phase in map(InputBeat.from_word, read_hex(f"{args.case}/beats.hex"))]
+    trace = Trace(streams=set(args.stream) if args.stream else None) if args.trace else None
+    expected, _ = run_case(regs, beats, set(args.resets), trace)
+    try:
+        reference = read_hex(f"{args.case}/expect.hex")
+    except FileNotFoundError:
+        reference = None
+    if reference is None:
+        print(f"{len(expected)} output beats, no expect.hex to compare")
+        return 0
+    if reference != expected:
+        print(f"MISMATCH: model gives {len(expected)} beats, expect.hex holds {len(reference)}")
+        return 1
+    print(f"OK {len(expected)} output beats match expect.hex")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,112 @@
+"""Self-test of the reference model (pytest)."""
+
+import os
+import shutil
+
+import numpy as np
+import pytest
+
+import make_cases
+from channel import CodedPacket, StreamPlan, convolutional_encode
+from make_cases import CONTROL, RESET_PHASES, block_bits, random_bits, stream_bits
+from mlse_model import (CODED_S2, CODED_S8, OutputBeat, StreamDecoder, code_step, greater, main,
+                        read_hex, tournament, write_hex)
+from reference_table import reference_table, table_from_words, table_words
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+def decode(plan, control=CONTROL, **channel):
+    rng = np.random.default_rng(channel.pop("seed", 1))
+    decoder, beats = StreamDecoder(0), []
+    for mode, mark, samples in plan.frames(rng=rng, **channel):
+        beats += decoder.frame(samples, mode, mark, reference_table(), control)
+    return beats
+
+
+def test_modulo_compare_and_ties():
+    assert greater(1, 0) and greater(0, 300) and not greater(5, 5) and not greater(300, 0)
+    assert tournament([7, 9, 9, 3], range(4)) == 1
+    assert tournament([0, 0, 0, 0], range(4)) == 0
+
+
+def test_table_words_round_trip():
+    table = reference_table()
+    assert table_from_words(table_words(table)) == table
+    assert all(abs(i) <= 127 and abs(q) <= 127 for row in table for i, q in row)
+
+
+def test_clean_le1m_decodes():
+    rng = np.random.default_rng(3)
+    plan = StreamPlan()
+    plan.le1m(random_bits(rng, 400))
+    bits = stream_bits(decode(plan, amplitude=64.0, phase_deg=0.0))
+    assert len(bits) == 384 and bits == plan.blocks[0][2][:384]
+
+
+def test_le1m_offset_and_noise():
+    rng = np.random.default_rng(7)
+    plan = StreamPlan()
+    plan.le1m([0, 1] * 4 + random_bits(rng, 1224))
+    bits = stream_bits(decode(plan, amplitude=64.0, phase_deg=30.0, offset_hz=-20e3,
+                              noise_rms=6.0, seed=8))
+    assert bits[8:1208] == plan.blocks[0][2][8:1208]
+
+
+def test_coded_s8_block_decodes():
+    rng = np.random.default_rng(11)
+    plan = StreamPlan()
+    plan.coded_block(random_bits(rng, 77) + [0, 0, 0], 8)
+    blocks = block_bits(decode(plan, amplitude=64.0, phase_deg=50.0, offset_hz=10e3,
+                               noise_rms=5.0, seed=12))
+    assert blocks == [plan.blocks[0][2]]
+
+
+def test_coded_s2_packet_decodes():
+    rng = np.random.default_rng(13)
+    plan = StreamPlan()
+    plan.coded_packet(CodedPacket(rng, ci=1, pdu_bytes=12))
+    blocks = block_bits(decode(plan, amplitude=64.0, phase_deg=200.0, offset_hz=20e3,
+                               noise_rms=5.0, seed=14))
+    assert blocks == [plan.blocks[0][2], plan.blocks[1][2]]
+
+
+def test_encoder_matches_code_trellis():
+    bits = [1, 0, 1, 1, 0, 0, 1, 0, 0, 0]
+    code = convolutional_encode(bits)
+    decoder = StreamDecoder(0, mode=CODED_S2, valid=True)
+    metrics = list(decoder.code_metrics)
+    for i in range(len(bits)):
+        qa, qb = (15 if code[2 * i] else -15), (15 if code[2 * i + 1] else -15)
+        metrics, decisions = code_step(metrics, qa, qb)
+        decoder.code_metrics = metrics
+        decoder.store(decisions)
+    assert decoder.walk(0, len(bits)) == bits
+
+
+def test_empty_flush_sends_one_beat():
+    decoder = StreamDecoder(5, mode=CODED_S8, valid=True)
+    beats = decoder.flush(0, last=True)
+    assert beats == [OutputBeat(0, 0, 1, 1, CODED_S8, 5)]
+
+
+def test_wrong_expectation_is_detected(tmp_path):
+    source = os.path.join(CASES, "coded_s8")
+    if not os.path.isdir(source):
+        pytest.fail("tests/cases/coded_s8 is missing; run make_cases.py first")
+    folder = tmp_path / "coded_s8"
+    shutil.copytree(source, folder)
+    words = read_hex(folder / "expect.hex")
+    words[len(words) // 2] ^= 1 << 3
+    write_hex(folder / "expect.hex", words, 9)
+    assert main([str(folder)]) == 1
+
+
+@pytest.mark.parametrize("run", sorted(make_cases.RUNS))
+def test_case_files_match_model(run):
+    folder = os.path.join(CASES, run)
+    if not os.path.isdir(folder):
+        pytest.fail(f"tests/cases/{run} is missing; run make_cases.py first")
+    resets = [str(p) for p in RESET_PHASES.get(run, ())]
+    args = [folder] + sum((["--resets", p] for p in resets), [])
+    assert main(args) == 0
