@@ -81,8 +81,9 @@ A frame is dropped, and the drop counter counts it once, when
 * a beat with ``in_first = 1`` arrives before its fourth beat (the partial
   frame is dropped, and the new beat starts a frame).
 
-A beat with ``in_first = 0`` while no frame is open is discarded without being
-counted. This happens after a core reset until the channelizer's next frame
+A rejected frame is counted when its first beat enters the frame assembly,
+and a partial frame when the next first beat arrives. A beat with
+``in_first = 0`` while no frame is open is discarded without being counted. This happens after a core reset until the channelizer's next frame
 starts, so a reset in mid-frame never misaligns later frames. Every beat
 offered while ``in_ready`` is 1 is accepted, dropped or not.
 
@@ -155,7 +156,7 @@ address        access  contents
                        into the active table; reads 1 while the request waits
 0x011          RW      control: bits 2:0 ``bm_shift`` (reset 4), 6:4 ``soft2_shift``
                        (reset 1), 10:8 ``soft8_shift`` (reset 3), 14:12 ``kp_shift``
-                       (reset 1), 19:16 ``ki_shift`` (reset 6)
+                       (reset 0), 19:16 ``ki_shift`` (reset 3)
 0x020-0x024    RW      stream enables, stream ``32i + j`` in bit ``j`` of word
                        ``0x020 + i``; bits above stream 159 read 0; reset 0
 0x030          RO      dropped-frame count, 16 bits, saturating; cleared by core reset
@@ -171,7 +172,8 @@ control register applies to bursts that start after it is acknowledged.
 
 When a register write and the commit's copy meet in one cycle, the copy takes
 the shadow table as it was before that write. A second commit while one waits
-has no further effect.
+has no further effect, and a commit written in the cycle of a copy is served by
+that copy. A core reset clears both the shadow and the active table to 0.
 
 Resets
 ------

@@ -88,7 +88,8 @@ The cosine and sine come from a 64-entry table indexed by ``idx = theta_m[11:6]`
 with no rounding adder ahead of it. Each entry is taken at the centre of its
 bin, so truncation adds no bias:
 
-``cos_q(idx) = round(127 * cos(2*pi*(idx + 0.5)/64))``, and ``sin_q`` alike.
+``cos_q(idx) = round(127 * cos(2*pi*(idx + 0.5)/64))``, and ``sin_q`` alike,
+rounding half away from zero (no entry is a tie).
 
 The rotation by ``-theta_m`` is
 
@@ -203,7 +204,8 @@ error is ``e = Im(Z3[p] * j^-r)`` of the frame's last symbol. Then
 | ``f' = sat(f + (e >>> ki_shift), -2048, 2047)``
 
 and both are written back with the context. ``kp_shift`` and ``ki_shift`` are
-register fields (defaults 1 and 6).
+register fields (defaults 0 and 3). The first choice of 1 and 6 lost lock at a
+20 kHz offset in every one of 40 model runs.
 
 Burst schedule
 --------------
@@ -331,16 +333,26 @@ The walk visits one step per cycle. From state ``s`` with decision ``d`` the
 LE 1M bit is ``s[1]`` and the walk moves to ``pred(s, d)``, and the coded bit
 is ``t[2]`` and the walk moves to ``2*(t mod 4) + d``.
 
+The start state of a periodic traceback is the best state of the half that
+led the burst (by the ``G`` loaded with the context) in LE 1M, and the best of
+the eight code states in the coded modes. Each stream keeps the start state of
+its last burst, and a flush raised by a mode change starts there. A periodic
+traceback is due only in a burst that advances the position, so an S = 8
+frame that only stages its code bit requests none.
+
 A flush emits every step not yet emitted, oldest first, in beats of 16 with
 the last beat's count in ``out_count``. The number of such steps is
 
 * ``pos`` while the window flag is clear,
 * ``H/2 + (pos mod H/2)`` once it is set, with ``H`` the steps held,
-* ``H`` when a periodic traceback due at the same position has not run yet,
-  which the flush then replaces.
+* ``H`` for an end-of-block flush in a burst in which a periodic traceback is
+  also due, which the flush then replaces.
 
-A flush with nothing to emit sends one beat with ``out_count = 0``. A flush
-from an end-of-block mark sets ``out_last`` on its final beat.
+A mode-change flush is raised when the new frame's burst could start, so the
+stream's last periodic traceback has always run by then. A mode-change flush
+with nothing to emit sends no beat. An end-of-block flush always sends at least
+one beat, with ``out_count = 0`` if nothing is pending, and sets ``out_last`` on
+its final beat.
 
 Traceback requests are kept per stream. The engine serves flushes before
 periodic tracebacks, and each kind round-robin from the stream last served.
@@ -372,6 +384,12 @@ end-of-block mark, two symbols valid (S = 2)     run only the first code step of
                                                  (symbols 0 and 1), then flush as above
 marks in LE 1M                                   ignored
 ==============================================  ===============================================
+
+Mode rules apply before marks, so a start mark on a frame that also changes
+the mode only restarts the code trellis once more. A restart between LE 1M
+and a coded mode is a new sequence: GFSK metrics 0, a code restart and
+``theta = f = G = 0``. Disabling a stream neither flushes it nor cancels its
+requested tracebacks, so its unsent bits are lost.
 
 At S = 8 an end-of-block mark that finds a code bit staged without its pair
 runs the last code step with ``qb = 0``. A code restart sets the code metrics

@@ -156,8 +156,8 @@ module mlse_regs (
       bm_shift    <= 3'd4;
       soft2_shift <= 3'd1;
       soft8_shift <= 3'd3;
-      kp_shift    <= 3'd1;
-      ki_shift    <= 4'd6;
+      kp_shift    <= 3'd0;
+      ki_shift    <= 4'd3;
     end else if (write_access && control_hit) begin
       bm_shift    <= core_wdata[2:0];
       soft2_shift <= core_wdata[6:4];
