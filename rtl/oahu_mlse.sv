@@ -207,6 +207,222 @@ module oahu_mlse #(
   );
 
   // burst datapath
+  logic            burst_start;
+  logic [7:0]      burst_stream;
+  logic            burst_fresh;
+  logic            burst_code_restart;
+  logic            burst_code_a;
+  logic            burst_code_b;
+  logic [1:0]      burst_mode;
+  logic            burst_staged;
+  logic            burst_end_mark;
+  logic [11:0]     ctx_theta;
+  logic [11:0]     ctx_freq;
+  logic [4:0]      ctx_q;
+  logic [143:0]    stage_metrics;
+  logic [71:0]     stage_code;
+  logic [7:0]      stage_gap;
+  logic            wb_done;
+  logic [13*L-1:0] corr;
+  logic [12*L-1:0] group_bm;
+  logic            rotated_valid;
+  logic [1:0]      rotated_symbol;
+  logic [1:0]      rotated_group;
+  logic [13*L-1:0] rotated;
+  logic [11:0]     loop_theta;
+  logic [11:0]     loop_freq;
+  logic [23:0]     code_bm;
+  logic            dec_valid;
+  logic            dec_code;
+  logic [15:0]     dec_word;
+  logic            group_valid;
+  logic [1:0]      group_step;
+  logic            group_lead_b;
+  logic [35:0]     group_max;
+  logic [2:0]      lead_place;
+  logic            gfsk_done;
+  logic [143:0]    final_metrics;
+  logic            code_done;
+  logic [71:0]     final_code;
+  logic            burst_done;
+  logic [7:0]      final_gap;
+  logic [3:0]      best_state;
+  logic [2:0]      code_best;
+  logic [11:0]     new_theta;
+  logic [11:0]     new_freq;
+  logic [4:0]      new_q;
+
+  mlse_scheduler #(.L(L)) u_scheduler (
+    .clk                (clk_core),
+    .rst_n              (core_rst_n_sync),
+    .desc_valid         (desc_valid),
+    .desc_ready         (desc_ready),
+    .desc_stream        (desc_stream),
+    .desc_slot          (desc_slot),
+    .desc_mode          (desc_mode),
+    .desc_mark          (desc_mark),
+    .slot_free          (slot_free),
+    .slot_free_stream   (slot_free_stream),
+    .slot_free_slot     (slot_free_slot),
+    .fb_read            (fb_read),
+    .fb_read_addr       (fb_read_addr),
+    .enable             (enable),
+    .enable_rise        (enable_rise),
+    .drop               (scheduler_drop),
+    .busy               (scheduler_busy),
+    .burst_start        (burst_start),
+    .burst_stream       (burst_stream),
+    .burst_fresh        (burst_fresh),
+    .burst_code_restart (burst_code_restart),
+    .burst_code_a       (burst_code_a),
+    .burst_code_b       (burst_code_b),
+    .burst_mode         (burst_mode),
+    .burst_staged       (burst_staged),
+    .burst_end_mark     (burst_end_mark),
+    .wb_done            (wb_done),
+    .dec_valid          (dec_valid),
+    .dec_code           (dec_code),
+    .dec_word           (dec_word),
+    .burst_done         (burst_done),
+    .best_state         (best_state),
+    .code_best          (code_best),
+    .merge_valid        (merge_valid),
+    .merge_ready        (merge_ready),
+    .merge_addr         (merge_addr),
+    .merge_mask         (merge_mask),
+    .merge_data         (merge_data),
+    .merge_done         (merge_done),
+    .tb_valid           (tb_valid),
+    .tb_ready           (tb_ready),
+    .tb_stream          (tb_stream),
+    .tb_mode            (tb_mode),
+    .tb_code            (tb_code),
+    .tb_state           (tb_state),
+    .tb_pos             (tb_pos),
+    .tb_walk            (tb_walk),
+    .tb_emit            (tb_emit),
+    .tb_first           (tb_first),
+    .tb_last            (tb_last),
+    .tb_read_done       (tb_read_done),
+    .tb_read_stream     (tb_read_stream)
+  );
+
+  mlse_context u_context (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n_sync),
+    .test_enable      (scan_en),
+    .ctx_read         (burst_start),
+    .ctx_stream       (burst_stream),
+    .ctx_fresh        (burst_fresh),
+    .ctx_code_restart (burst_code_restart),
+    .ctx_theta        (ctx_theta),
+    .ctx_freq         (ctx_freq),
+    .ctx_q            (ctx_q),
+    .stage_metrics    (stage_metrics),
+    .stage_code       (stage_code),
+    .stage_gap        (stage_gap),
+    .gfsk_done        (gfsk_done),
+    .final_metrics    (final_metrics),
+    .code_done        (code_done),
+    .final_code       (final_code),
+    .burst_done       (burst_done),
+    .final_gap        (final_gap),
+    .new_theta        (new_theta),
+    .new_freq         (new_freq),
+    .new_q            (new_q),
+    .wb_done          (wb_done)
+  );
+
+  mlse_correlator #(.L(L)) u_correlator (
+    .clk            (clk_core),
+    .rst_n          (core_rst_n_sync),
+    .test_enable    (scan_en),
+    .shadow_table   (shadow_table),
+    .commit_pending (commit_pending),
+    .commit_done    (commit_done),
+    .fb_read        (fb_read),
+    .fb_read_half   (fb_read_addr[0]),
+    .fb_read_valid  (fb_read_valid),
+    .fb_read_data   (fb_read_data),
+    .corr           (corr)
+  );
+
+  mlse_derotator #(.L(L)) u_derotator (
+    .clk            (clk_core),
+    .rst_n          (core_rst_n_sync),
+    .burst_start    (burst_start),
+    .ctx_theta      (ctx_theta),
+    .ctx_freq       (ctx_freq),
+    .bm_shift       (bm_shift),
+    .corr           (corr),
+    .group_bm       (group_bm),
+    .rotated_valid  (rotated_valid),
+    .rotated_symbol (rotated_symbol),
+    .rotated_group  (rotated_group),
+    .rotated        (rotated),
+    .loop_theta     (loop_theta),
+    .loop_freq      (loop_freq)
+  );
+
+  mlse_acs_array #(.L(L)) u_acs_array (
+    .clk           (clk_core),
+    .rst_n         (core_rst_n_sync),
+    .burst_start   (burst_start),
+    .burst_code_a  (burst_code_a),
+    .burst_code_b  (burst_code_b),
+    .init_metrics  (stage_metrics),
+    .init_code     (stage_code),
+    .init_gap      (stage_gap),
+    .group_bm      (group_bm),
+    .code_bm       (code_bm),
+    .dec_valid     (dec_valid),
+    .dec_code      (dec_code),
+    .dec_word      (dec_word),
+    .group_valid   (group_valid),
+    .group_step    (group_step),
+    .group_lead_b  (group_lead_b),
+    .group_max     (group_max),
+    .lead_place    (lead_place),
+    .gfsk_done     (gfsk_done),
+    .final_metrics (final_metrics),
+    .code_done     (code_done),
+    .final_code    (final_code),
+    .burst_done    (burst_done),
+    .final_gap     (final_gap),
+    .best_state    (best_state),
+    .code_best     (code_best)
+  );
+
+  mlse_soft_demap #(.L(L)) u_soft_demap (
+    .clk            (clk_core),
+    .rst_n          (core_rst_n_sync),
+    .burst_start    (burst_start),
+    .burst_mode     (burst_mode),
+    .burst_staged   (burst_staged),
+    .burst_end_mark (burst_end_mark),
+    .ctx_q          (ctx_q),
+    .soft2_shift    (soft2_shift),
+    .soft8_shift    (soft8_shift),
+    .kp_shift       (kp_shift),
+    .ki_shift       (ki_shift),
+    .group_valid    (group_valid),
+    .group_step     (group_step),
+    .group_lead_b   (group_lead_b),
+    .group_max      (group_max),
+    .lead_place     (lead_place),
+    .gfsk_done      (gfsk_done),
+    .dec_word       (dec_word),
+    .rotated_valid  (rotated_valid),
+    .rotated_symbol (rotated_symbol),
+    .rotated_group  (rotated_group),
+    .rotated        (rotated),
+    .loop_theta     (loop_theta),
+    .loop_freq      (loop_freq),
+    .code_bm        (code_bm),
+    .new_theta      (new_theta),
+    .new_freq       (new_freq),
+    .new_q          (new_q)
+  );
 
   // Survivors and traceback
   mlse_survivor u_survivor (
