@@ -156,7 +156,8 @@ address        access  contents
                        into the active table; reads 1 while the request waits
 0x011          RW      control: bits 2:0 ``bm_shift`` (reset 4), 6:4 ``soft2_shift``
                        (reset 1), 10:8 ``soft8_shift`` (reset 3), 14:12 ``kp_shift``
-                       (reset 0), 19:16 ``ki_shift`` (reset 3)
+                       (reset 0), 19:16 ``ki_shift`` (reset 3), 22:20
+                       ``kf_shift`` (reset 1)
 0x020-0x024    RW      stream enables, stream ``32i + j`` in bit ``j`` of word
                        ``0x020 + i``; bits above stream 159 read 0; reset 0
 0x030          RO      dropped-frame count, 16 bits, saturating; cleared by core reset

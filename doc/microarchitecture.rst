@@ -86,7 +86,7 @@ correlator, which the scheduler tells which word is arriving.
 Registers to datapath: ``shadow_table[511:0]``, ``commit_pending``,
 ``commit_done`` (pulse back from the correlator when it has copied),
 ``bm_shift[2:0]``, ``soft2_shift[2:0]``, ``soft8_shift[2:0]``,
-``kp_shift[2:0]``, ``ki_shift[3:0]``, ``enable[159:0]``,
+``kp_shift[2:0]``, ``ki_shift[3:0]``, ``kf_shift[2:0]``, ``enable[159:0]``,
 ``enable_rise[159:0]`` (a one-cycle pulse for each stream whose enable went
 from 0 to 1).
 

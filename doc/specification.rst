@@ -195,17 +195,54 @@ within 180 after the third, so the modulo comparison remains exact.
 Phase loop
 ----------
 
-After the burst's last GFSK step the loop takes the best state ``s* = (phi', y, x)``
-of the leading half, its decision ``d``, the predecessor phase
+The loop runs once per burst after the last GFSK step and updates the
+stream's ``theta`` and ``f`` for the context write-back. A phase term acts in
+every mode, and a frequency term only on S = 8 frames.
+
+Both terms follow the best path of the leading half through the burst. Its
+last state ``s3`` is the best state of the leading half after step 3, and the
+burst's own decisions give the states after steps 2, 1 and 0:
+
+``s(m-1) = pred(s(m), d_m[s(m)])`` for ``m`` = 3, 2, 1
+
+where ``d_m[s]`` is the decision of state ``s`` in step ``m``. For
+``s3 = (phi', y, x)`` with decision ``d = d_3[s3]``, the predecessor phase is
 ``r = (phi' - (2d - 1)) mod 4`` and the pattern ``p = 4d + 2y + x``. The phase
-error is ``e = Im(Z3[p] * j^-r)`` of the frame's last symbol. Then
+error is the 13-bit value ``e = Im(Z3[p] * j^-r)`` of the frame's last symbol.
+The frame rotation ``n = s0[1] + s1[1] + s2[1] + s3[1] - 2`` lies in -2 to 2,
+and the frequency term is ``t = (256*n) >>> kf_shift`` when the frame's mode is
+S = 8 and the leading half grew by ``g >= 160`` in this burst (``g`` being
+``gA`` or ``gB`` of the half gap), otherwise ``t = 0``. Then
 
 | ``theta' = (theta + 4*f + (e >>> kp_shift)) mod 4096``
-| ``f' = sat(f + (e >>> ki_shift), -2048, 2047)``
+| ``f' = sat(f + (e >>> ki_shift) + t, -2048, 2047)``
 
-and both are written back with the context. ``kp_shift`` and ``ki_shift`` are
-register fields (defaults 0 and 3). The first choice of 1 and 6 lost lock at a
-20 kHz offset in every one of 40 model runs.
+with ``f`` as loaded with the context in both lines. The sum ahead of the
+saturation needs 14 bits.
+
+============  =====  =====  ==========================================
+field         bits   reset  use
+============  =====  =====  ==========================================
+``kp_shift``  14:12  0      phase term into ``theta``
+``ki_shift``  19:16  3      phase term into ``f``
+``kf_shift``  22:20  1      frequency term into ``f``, S = 8 frames only
+============  =====  =====  ==========================================
+
+The phase detector sees the phase once a frame, and only modulo the 180
+degrees between the states of one half. With ``e`` alone the loop has stable
+false locks 125 kHz from the true offset, and from ``f = 0`` a 100 kHz offset
+lies nearer the false lock at -25 kHz. In a false lock the trellis absorbs the
+extra half turn a frame with one wrong symbol, so a decided S = 8 frame holds
+one or three 1s where its chip patterns 1100 and 0011 hold two, and the sign
+of ``n`` tells on which side the offset lies. Every coded packet starts with
+S = 8 frames (the preamble and FEC block 1), so a stream has left a false lock
+before its S = 2 block. The threshold on ``g`` keeps noise-only frames, whose
+half grows by about 4 x 32 a burst, from walking ``f``. In the model, coded
+S = 2 packets at +100 and -100 kHz decode in 40 of 40 runs each, against 4 and
+6 with ``e`` alone. The first gains, ``kp_shift`` 1 and ``ki_shift`` 6, lost
+lock at +20 kHz in every one of 40 runs. A detector from the drift between
+the path's first and last residual phasors was tried and rejected, because
+the wrong symbol of a false lock absorbs that drift too.
 
 Burst schedule
 --------------

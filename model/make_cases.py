@@ -13,7 +13,7 @@ from mlse_model import (ADDR_COMMIT, ADDR_CONTROL, ADDR_ENABLE, CODED_S2, CODED_
                         table_from_words, write_hex)
 from reference_table import reference_table, table_words
 
-CONTROL = Control(bm_shift=4, soft2_shift=1, soft8_shift=3, kp_shift=0, ki_shift=3)
+CONTROL = Control(bm_shift=4, soft2_shift=1, soft8_shift=3, kp_shift=0, ki_shift=3, kf_shift=1)
 AMPLITUDE = 64.0
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -196,8 +196,8 @@ def s2_block_plan(rng, info_bits, plan=None):
 
 # Runs
 
-def le1m_offset(seed=101):
-    case = Case("le1m_offset", seed)
+def le1m_offset():
+    case = Case("le1m_offset", 101)
     streams = {3: 20e3, 158: -20e3}
     case.setup(0, streams)
     plans, frames = {}, {}
@@ -239,8 +239,8 @@ def coded_s8():
     return case
 
 
-def coded_s2_packet(seed=1020):
-    case = Case("coded_s2_packet", seed)
+def coded_s2_packet():
+    case = Case("coded_s2_packet", 103)
     main, other = 42, 43
     case.setup(0, [main, other])
     plan = StreamPlan()

@@ -16,6 +16,7 @@ METRIC_MOD = 512
 CODE_RESTART = [0] + [384] * 7
 GFSK_HELD = 32
 CODE_HELD = 64
+LOCK_GROWTH = 160
 
 ADDR_COMMIT = 0x010
 ADDR_CONTROL = 0x011
@@ -97,16 +98,18 @@ class Control:
     bm_shift: int = 4
     soft2_shift: int = 1
     soft8_shift: int = 3
-    kp_shift: int = 1
-    ki_shift: int = 6
+    kp_shift: int = 0
+    ki_shift: int = 3
+    kf_shift: int = 1
 
     def word(self):
         return (self.bm_shift | self.soft2_shift << 4 | self.soft8_shift << 8
-                | self.kp_shift << 12 | self.ki_shift << 16)
+                | self.kp_shift << 12 | self.ki_shift << 16 | self.kf_shift << 20)
 
     @classmethod
     def from_word(cls, word):
-        return cls(word & 7, (word >> 4) & 7, (word >> 8) & 7, (word >> 12) & 7, (word >> 16) & 15)
+        return cls(word & 7, (word >> 4) & 7, (word >> 8) & 7, (word >> 12) & 7, (word >> 16) & 15,
+                   (word >> 20) & 7)
 
 
 def table_from_words(words):
@@ -294,6 +297,8 @@ class StreamDecoder:
             count = self.held
         else:
             count = half + self.steps % half
+        if count == 0 and not last:
+            return []
         return self.beats(self.walk(state, count), last)
 
     # Burst
@@ -372,12 +377,24 @@ class StreamDecoder:
         d = decisions[3][best]
         _, pattern, rotation = GFSK_BRANCHES[best][d]
         error = rotate_im(rotated[3][pattern], rotation)
+
+        # Frame rotation along the best path
+        path = [best]
+        for m in (3, 2, 1):
+            path.insert(0, GFSK_BRANCHES[path[0]][decisions[m][path[0]]][0])
+        net = sum((s >> 1) & 1 for s in path) - 2
+        growth = growth_a if lead_a else growth_b
+        pull = 0
+        if mode == CODED_S8 and growth >= LOCK_GROWTH:
+            pull = (256 * net) >> control.kf_shift
+
         self.theta = (self.theta + 4 * self.freq + (error >> control.kp_shift)) % 4096
-        self.freq = sat(self.freq + (error >> control.ki_shift), -2048, 2047)
+        self.freq = sat(self.freq + (error >> control.ki_shift) + pull, -2048, 2047)
         if trace:
             trace.line(f"  lead {'A' if lead_a else 'B'} gA {growth_a} gB {growth_b} "
                        f"G {gap_before}->{self.gap} best {best} d {d} p {pattern} r {rotation} "
-                       f"e {error} theta' {self.theta} f' {self.freq}")
+                       f"e {error} path {' '.join(map(str, path))} n {net} t {pull} "
+                       f"theta' {self.theta} f' {self.freq}")
 
         if not coded:
             self.best_state = best

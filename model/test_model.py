@@ -9,8 +9,8 @@ import pytest
 import make_cases
 from channel import CodedPacket, StreamPlan, convolutional_encode
 from make_cases import CONTROL, RESET_PHASES, block_bits, random_bits, stream_bits
-from mlse_model import (CODED_S2, CODED_S8, OutputBeat, StreamDecoder, code_step, greater, main,
-                        read_hex, tournament, write_hex)
+from mlse_model import (CODED_S2, CODED_S8, Control, OutputBeat, StreamDecoder, code_step, greater,
+                        main, read_hex, tournament, write_hex)
 from reference_table import reference_table, table_from_words, table_words
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -71,6 +71,26 @@ def test_coded_s2_packet_decodes():
     assert blocks == [plan.blocks[0][2], plan.blocks[1][2]]
 
 
+@pytest.mark.parametrize("offset", [100e3, -100e3])
+def test_coded_s2_pull_in(offset):
+    failed = []
+    for seed in range(8):
+        rng = np.random.default_rng(seed)
+        plan = StreamPlan()
+        plan.coded_packet(CodedPacket(rng, ci=1, pdu_bytes=10))
+        blocks = block_bits(decode(plan, amplitude=64.0, phase_deg=float(rng.uniform(0, 360)),
+                                   offset_hz=offset, noise_rms=5.0, seed=100 + seed))
+        if blocks != [plan.blocks[0][2], plan.blocks[1][2]]:
+            failed.append(seed)
+    assert not failed
+
+
+def test_control_word():
+    assert CONTROL.word() == 0x00130314
+    assert Control.from_word(0xFFFFFFFF) == Control(7, 7, 7, 7, 15, 7)
+    assert Control().word() == 0x00130314
+
+
 def test_encoder_matches_code_trellis():
     bits = [1, 0, 1, 1, 0, 0, 1, 0, 0, 0]
     code = convolutional_encode(bits)
@@ -88,6 +108,11 @@ def test_empty_flush_sends_one_beat():
     decoder = StreamDecoder(5, mode=CODED_S8, valid=True)
     beats = decoder.flush(0, last=True)
     assert beats == [OutputBeat(0, 0, 1, 1, CODED_S8, 5)]
+
+
+def test_empty_mode_change_flush_sends_nothing():
+    decoder = StreamDecoder(5, mode=CODED_S8, valid=True)
+    assert decoder.flush(0, last=False) == []
 
 
 def test_wrong_expectation_is_detected(tmp_path):
