@@ -1,8 +1,8 @@
 # Oahu-MLSE build
 
-L ?= 8
+L ?= 4
 THREADS ?= 4
-BUILD ?= build$(if $(filter-out 8,$(L)),/lanes$(L))
+BUILD ?= build$(if $(filter-out 4,$(L)),/lanes$(L))
 PLATFORM ?= /opt/orfs/flow/platforms/asap7
 
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
@@ -98,6 +98,7 @@ picture: $(LAYOUT_DIR)/layout.png
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 	FLOW_DEF=$(LAYOUT_DIR)/3_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	convert $@ -resize 900x -colors 32 $@
 
 # Cells that the kit update bans
 banned: $(LAYOUT_DIR)/3_place.odb

@@ -9,7 +9,7 @@
 // best states and the half gap, all off the loop.
 
 module mlse_acs_array #(
-  parameter int L = 8
+  parameter int L = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -8,7 +8,7 @@
 // the last group of one frame and the first of the next.
 
 module mlse_correlator #(
-  parameter int L = 8
+  parameter int L = 4
 ) (
   input  logic              clk,
   input  logic              rst_n,

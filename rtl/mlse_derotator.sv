@@ -8,7 +8,7 @@
 // register at the end of c3.
 
 module mlse_derotator #(
-  parameter int L = 8
+  parameter int L = 4
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -11,7 +11,7 @@
 // restart the stream with the waiting frame.
 
 module mlse_scheduler #(
-  parameter int L = 8
+  parameter int L = 4
 ) (
   input  logic           clk,
   input  logic           rst_n,

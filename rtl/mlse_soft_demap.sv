@@ -8,7 +8,7 @@
 // updates theta and f one cycle later.
 
 module mlse_soft_demap #(
-  parameter int L = 8
+  parameter int L = 4
 ) (
   input  logic              clk,
   input  logic              rst_n,

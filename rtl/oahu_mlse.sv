@@ -1,7 +1,7 @@
 // Oahu-MLSE top level
 
 module oahu_mlse #(
-  parameter int L = 8
+  parameter int L = 4
 ) (
   input  logic         clk_core,
   input  logic         clk_reg,
