@@ -67,7 +67,9 @@ Signals between units
 
 Ingress to scheduler (descriptor FIFO, valid/ready):
 ``desc_valid``, ``desc_ready``, ``desc_stream[7:0]``, ``desc_slot``,
-``desc_mode[1:0]``, ``desc_mark[1:0]``.
+``desc_mode[1:0]``, ``desc_mark[1:0]``, and ``desc_select[159:0]``, a
+registered one-hot copy of the head's stream, so that the scheduler's 160-way
+lookups start at a flop.
 
 Scheduler to ingress: ``slot_free``, ``slot_free_stream[7:0]``,
 ``slot_free_slot`` (a pulse when a burst has read both words of a slot, or

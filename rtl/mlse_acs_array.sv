@@ -33,11 +33,11 @@ module mlse_acs_array #(
   output logic             dec_code,
   output logic [15:0]      dec_word,
 
-  // Group maxima after a step
+  // Group maxima of the leading half after a step
   output logic             group_valid,
   output logic [1:0]       group_step,
   output logic             group_lead_b,
-  output logic [35:0]      group_max,
+  output logic [17:0]      lead_max,
   output logic [2:0]       lead_place,
 
   // End of burst
@@ -67,15 +67,44 @@ module mlse_acs_array #(
     return ~difference[8] & (difference != 9'd0);
   endfunction
 
+  // Best of four in index order, ties to the lower index: the better of 0
+  // and 1 against the better of 2 and 3. The last comparison is chosen from
+  // the four cross comparisons, made beside the first two, so that only one
+  // comparison is on the path. Returns the place (2 bits) and the value.
+  function automatic logic [10:0] best_of_four(input logic [8:0] m0, input logic [8:0] m1,
+                                               input logic [8:0] m2, input logic [8:0] m3);
+    logic       low_place;
+    logic       high_place;
+    logic       high_wins;
+    logic [1:0] place;
+    logic [8:0] value;
+    low_place  = greater(m1, m0);
+    high_place = greater(m3, m2);
+    case ({high_place, low_place})
+      2'b11:   high_wins = greater(m3, m1);
+      2'b10:   high_wins = greater(m3, m0);
+      2'b01:   high_wins = greater(m2, m1);
+      default: high_wins = greater(m2, m0);
+    endcase
+    place = {high_wins, high_wins ? high_place : low_place};
+    case (place)
+      2'd0:    value = m0;
+      2'd1:    value = m1;
+      2'd2:    value = m2;
+      default: value = m3;
+    endcase
+    return {place, value};
+  endfunction
+
   // Code branch metric index of tap w = 0 for new code state t
-  function automatic int code_index(input int t);
+  function automatic logic [1:0] code_index(input int t);
     int x;
     int y;
     int z;
     x = (t >> 2) & 1;
     y = (t >> 1) & 1;
     z = t & 1;
-    return 2 * (x ^ y ^ z) + (x ^ z);
+    return 2'(2 * (x ^ y ^ z) + (x ^ z));
   endfunction
 
   logic rst_q;
@@ -546,7 +575,7 @@ module mlse_acs_array #(
       for (int i = 0; i < 4; i++) begin
         if (next_code) begin
           lane_branch0[i] <= code_field[code_index(4 * int'(next_code_phase) + i)];
-          lane_branch1[i] <= code_field[3 - code_index(4 * int'(next_code_phase) + i)];
+          lane_branch1[i] <= code_field[~code_index(4 * int'(next_code_phase) + i)];
         end else begin
           lane_branch0[i] <= group_field[0][(i + 1) % 4];
           lane_branch1[i] <= group_field[1][(i + 3) % 4];
@@ -646,29 +675,17 @@ module mlse_acs_array #(
 
   // Group maxima: group 2q+b holds the states of phase parity q and bit 1 = b,
   // taken pairwise in index order
-  logic [8:0] group_value [4];
-  logic [1:0] group_place [4];
-  logic [7:0] group_index;
+  logic [8:0]  group_value [4];
+  logic [1:0]  group_place [4];
+  logic [35:0] group_max;
+  logic        lead_parity;
+  logic [3:0]  lead_index;
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       int base;
-      logic [8:0] low;
-      logic [8:0] high;
-      logic       low_place;
-      logic       high_place;
-      base       = 4 * (g >> 1) + 2 * (g & 1);
-      low_place  = greater(snap[base + 1], snap[base]);
-      high_place = greater(snap[base + 9], snap[base + 8]);
-      low        = low_place ? snap[base + 1] : snap[base];
-      high       = high_place ? snap[base + 9] : snap[base + 8];
-      if (greater(high, low)) begin
-        group_value[g] = high;
-        group_place[g] = {1'b1, high_place};
-      end else begin
-        group_value[g] = low;
-        group_place[g] = {1'b0, low_place};
-      end
+      base = 4 * (g >> 1) + 2 * (g & 1);
+      {group_place[g], group_value[g]} = best_of_four(snap[base], snap[base + 1], snap[base + 8], snap[base + 9]);
     end
   end
 
@@ -680,30 +697,37 @@ module mlse_acs_array #(
     end
   end
 
+  // The groups of the leading half are picked here, so that the soft values
+  // and the best state start from flops. After step m half A has phase
+  // parity (m+1) mod 2.
+  logic snap_parity;
+
+  assign snap_parity = ~snap_step[0] ^ snap_lead_b;
+
   always_ff @(posedge clk) begin
     if (snap_fresh) begin
       for (int g = 0; g < 4; g++) begin
-        group_max[9*g +: 9]   <= group_value[g];
-        group_index[2*g +: 2] <= group_place[g];
+        group_max[9*g +: 9] <= group_value[g];
       end
       group_step   <= snap_step;
       group_lead_b <= snap_lead_b;
+      lead_parity  <= snap_parity;
+      lead_max     <= {group_value[2*int'(snap_parity) + 1], group_value[2*int'(snap_parity)]};
+      lead_index   <= {group_place[2*int'(snap_parity) + 1], group_place[2*int'(snap_parity)]};
     end
   end
 
-  // Best state of the leading half; after step m half A has phase parity (m+1) mod 2
-  logic       lead_parity;
+  // Best state of the leading half
   logic [8:0] lead_value0;
   logic [8:0] lead_value1;
   logic [3:0] lead_state0;
   logic [3:0] lead_state1;
   logic [3:0] lead_best;
 
-  assign lead_parity = ~group_step[0] ^ group_lead_b;
-  assign lead_value0 = group_max[18*lead_parity +: 9];
-  assign lead_value1 = group_max[18*lead_parity + 9 +: 9];
-  assign lead_state0 = {group_index[4*lead_parity + 1], lead_parity, 1'b0, group_index[4*lead_parity]};
-  assign lead_state1 = {group_index[4*lead_parity + 3], lead_parity, 1'b1, group_index[4*lead_parity + 2]};
+  assign lead_value0 = lead_max[8:0];
+  assign lead_value1 = lead_max[17:9];
+  assign lead_state0 = {lead_index[1], lead_parity, 1'b0, lead_index[0]};
+  assign lead_state1 = {lead_index[3], lead_parity, 1'b1, lead_index[2]};
 
   always_comb begin
     if (greater(lead_value1, lead_value0)
@@ -765,11 +789,7 @@ module mlse_acs_array #(
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      logic [8:0] low;
-      logic [8:0] high;
-      low         = greater(metric_init[4*g + 1], metric_init[4*g]) ? metric_init[4*g + 1] : metric_init[4*g];
-      high        = greater(metric_init[4*g + 3], metric_init[4*g + 2]) ? metric_init[4*g + 3] : metric_init[4*g + 2];
-      quad_max[g] <= greater(high, low) ? high : low;
+      quad_max[g] <= 9'(best_of_four(metric_init[4*g], metric_init[4*g + 1], metric_init[4*g + 2], metric_init[4*g + 3]));
     end
   end
 
@@ -815,21 +835,10 @@ module mlse_acs_array #(
   always_ff @(posedge clk) begin
     if (end_strobe) begin
       for (int h = 0; h < 2; h++) begin
-        logic       low_place;
-        logic       high_place;
-        logic [8:0] low;
-        logic [8:0] high;
-        low_place  = greater(code_store[4*h + 1], code_store[4*h]);
-        high_place = greater(code_store[4*h + 3], code_store[4*h + 2]);
-        low        = low_place ? code_store[4*h + 1] : code_store[4*h];
-        high       = high_place ? code_store[4*h + 3] : code_store[4*h + 2];
-        if (greater(high, low)) begin
-          code_quad_value[h] <= high;
-          code_quad_state[h] <= 3'(4*h + 2 + int'(high_place));
-        end else begin
-          code_quad_value[h] <= low;
-          code_quad_state[h] <= 3'(4*h + int'(low_place));
-        end
+        logic [10:0] best;
+        best = best_of_four(code_store[4*h], code_store[4*h + 1], code_store[4*h + 2], code_store[4*h + 3]);
+        code_quad_value[h] <= best[8:0];
+        code_quad_state[h] <= {1'(h), best[10:9]};
       end
     end
     if (tail_pipe[0]) begin

@@ -78,8 +78,8 @@ module mlse_correlator #(
   // Group counter, k = F*symbol + group from c0, started as word 0 arrives
   logic       running;
   logic [3:0] count;
-  logic [1:0] symbol;
-  logic [1:0] group;
+  logic [3:0] count_next;
+  logic [1:0] symbol_next;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -91,27 +91,67 @@ module mlse_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (fb_read_valid && !read_half) begin
-      count <= 4'd0;
+      count_next = 4'd0;
     end else if (running) begin
-      count <= count + 4'd1;
+      count_next = count + 4'd1;
+    end else begin
+      count_next = count;
     end
   end
 
-  assign symbol = 2'(count / 4'(F));
-  assign group  = 2'(count % 4'(F));
+  always_ff @(posedge clk) begin
+    count <= count_next;
+  end
 
-  // Samples of the symbol and references of the group
+  assign symbol_next = 2'(count_next / 4'(F));
+
+  // The samples and references of a group are chosen a cycle ahead, from
+  // the frame words and the table as they will stand, and held in
+  // registers, so that the counter and the selects stay off the products.
+  logic [127:0]      frame_next [2];
+  logic [63:0]       beat;
   logic signed [7:0] sample_i [4];
   logic signed [7:0] sample_q [4];
-  logic [63:0]       beat;
 
-  assign beat = symbol[0] ? frame[symbol[1]][127:64] : frame[symbol[1]][63:0];
+  for (genvar h = 0; h < 2; h++) begin : g_frame_next
+    assign frame_next[h] = fb_read_valid && read_half == 1'(h) ? fb_read_data : frame[h];
+  end
+
+  always_ff @(posedge clk) begin
+    beat <= symbol_next[0] ? frame_next[symbol_next[1]][127:64] : frame_next[symbol_next[1]][63:0];
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_sample
     assign sample_i[k] = beat[16*k +: 8];
     assign sample_q[k] = beat[16*k + 8 +: 8];
+  end
+
+  logic [63:0] row [Slots];
+
+  if (F == 1) begin : g_fixed_rows
+    // One group a step, so the rows never change
+    for (genvar j = 0; j < Slots; j++) begin : g_slot
+      assign row[j] = active[64*j +: 64];
+    end
+  end else begin : g_rows
+    logic [1:0]   group_next;
+    logic [511:0] active_next;
+
+    assign group_next  = 2'(count_next % 4'(F));
+    assign active_next = copy ? shadow_table : active;
+
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < Slots; j++) begin
+        row[j] <= active_next[64*(4*(j / PerHalf) + (j % PerHalf)) +: 64];
+        for (int g = 1; g < F; g++) begin
+          if (group_next == 2'(g)) begin
+            row[j] <= active_next[64*(4*(j / PerHalf) + g*PerHalf + (j % PerHalf)) +: 64];
+          end
+        end
+      end
+    end
   end
 
   // Stage A: two partial sums per part, over samples 0-1 and 2-3
@@ -119,22 +159,12 @@ module mlse_correlator #(
   logic signed [17:0] part_im [Slots][2];
 
   for (genvar j = 0; j < Slots; j++) begin : g_slot
-    logic [63:0]       pattern_row;
     logic signed [7:0] ref_i [4];
     logic signed [7:0] ref_q [4];
 
-    always_comb begin
-      pattern_row = active[64*(4*(j / PerHalf) + (j % PerHalf)) +: 64];
-      for (int g = 1; g < F; g++) begin
-        if (group == 2'(g)) begin
-          pattern_row = active[64*(4*(j / PerHalf) + g*PerHalf + (j % PerHalf)) +: 64];
-        end
-      end
-    end
-
     for (genvar k = 0; k < 4; k++) begin : g_ref
-      assign ref_i[k] = pattern_row[16*k +: 8];
-      assign ref_q[k] = pattern_row[16*k + 8 +: 8];
+      assign ref_i[k] = row[j][16*k +: 8];
+      assign ref_q[k] = row[j][16*k + 8 +: 8];
     end
 
     always_ff @(posedge clk) begin

@@ -144,8 +144,9 @@ module mlse_derotator #(
   logic [11:0]       theta_acc;
   logic [11:0]       freq;
   logic [11:0]       theta_next;
-  logic signed [7:0] cos_q;
-  logic signed [7:0] sin_q;
+  logic [5:0]        table_index;
+  logic signed [7:0] cos_q [Slots];
+  logic signed [7:0] sin_q [Slots];
   logic [2:0]        shift;
   logic              advance;
   logic [11:0]       theta4;
@@ -156,15 +157,36 @@ module mlse_derotator #(
   assign theta4     = theta_next + freq;
   assign advance    = nco_run && nco_count % 4'(F) == 4'd0;
 
+  // With two or more cycles a symbol, theta_acc and f have stood still for
+  // at least a cycle when the symbol advances, so the table index comes from
+  // a register and the adder stays off the path into cos and sin.
+  if (F == 1) begin : g_index_direct
+    assign table_index = theta_next[11:6];
+  end else begin : g_index_staged
+    always_ff @(posedge clk) begin
+      table_index <= theta_next[11:6];
+    end
+  end
+
+  // cos and sin have a copy for each slot, to split their fan-out into the
+  // products
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < Slots; j++) begin
+      if (start1) begin
+        {cos_q[j], sin_q[j]} <= trig(ctx_theta[11:6]);
+      end else if (advance) begin
+        {cos_q[j], sin_q[j]} <= trig(table_index);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start1) begin
-      {cos_q, sin_q} <= trig(ctx_theta[11:6]);
-      theta_acc      <= ctx_theta;
-      freq           <= ctx_freq;
-      shift          <= bm_shift;
+      theta_acc <= ctx_theta;
+      freq      <= ctx_freq;
+      shift     <= bm_shift;
     end else if (advance) begin
-      {cos_q, sin_q} <= trig(theta_next[11:6]);
-      theta_acc      <= theta_next;
+      theta_acc <= theta_next;
     end
     if (advance && nco_count == 4'(3 * F)) begin
       theta4_stage <= theta4;
@@ -234,15 +256,17 @@ module mlse_derotator #(
     logic signed [20:0] re_sin;
 
     always_ff @(posedge clk) begin
-      re_cos <= 21'(c_re * cos_q);
-      im_sin <= 21'(c_im * sin_q);
-      im_cos <= 21'(c_im * cos_q);
-      re_sin <= 21'(c_re * sin_q);
+      re_cos <= 21'(c_re * cos_q[j]);
+      im_sin <= 21'(c_im * sin_q[j]);
+      im_cos <= 21'(c_im * cos_q[j]);
+      re_sin <= 21'(c_re * sin_q[j]);
     end
 
     // c3: sums, rotations, branch metrics
     logic signed [20:0] sum_re;
     logic signed [20:0] sum_im;
+    logic signed [20:0] below_re;
+    logic signed [20:0] below_im;
     logic signed [13:0] z_re;
     logic signed [13:0] z_im;
 
@@ -254,10 +278,17 @@ module mlse_derotator #(
     assign rotated[26*j +: 13]      = z_re[12:0];
     assign rotated[26*j + 13 +: 13] = z_im[12:0];
 
+    // The metrics of -Z take no negation after the sum: (-z) >>> a equals
+    // ~((z - 1) >>> a), z - 1 is (sum - 128) >>> 7, and the saturation and
+    // offset commute with the inversion, so BM(-z) = ~BM(z - 1). The sums
+    // minus 128 are formed beside the sums.
+    assign below_re = re_cos + im_sin - 21'sd128;
+    assign below_im = im_cos - re_sin - 21'sd128;
+
     assign group_bm[6*(4*j)     +: 6] = branch_metric(z_re, r1_shift);
     assign group_bm[6*(4*j + 1) +: 6] = branch_metric(z_im, r1_shift);
-    assign group_bm[6*(4*j + 2) +: 6] = branch_metric(-z_re, r1_shift);
-    assign group_bm[6*(4*j + 3) +: 6] = branch_metric(-z_im, r1_shift);
+    assign group_bm[6*(4*j + 2) +: 6] = ~branch_metric(14'(below_re >>> 7), r1_shift);
+    assign group_bm[6*(4*j + 3) +: 6] = ~branch_metric(14'(below_im >>> 7), r1_shift);
   end
 
 endmodule

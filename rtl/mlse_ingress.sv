@@ -6,7 +6,9 @@
 // off the assembly logic. Assembly takes the held beat, applies the drop
 // rules, pairs beats into frame-buffer words and, once a frame's last word is
 // written, queues its descriptor. A frame gets a slot and a descriptor credit
-// on its first beat, and waits there while either is missing.
+// on its first beat, and waits there while either is missing. The head of the
+// descriptor FIFO is held in registers, its stream also one-hot for the
+// scheduler.
 
 module mlse_ingress (
   input  logic         clk,
@@ -29,6 +31,7 @@ module mlse_ingress (
   output logic         desc_slot,
   output logic [1:0]   desc_mode,
   output logic [1:0]   desc_mark,
+  output logic [159:0] desc_select,
 
   input  logic         slot_free,
   input  logic [7:0]   slot_free_stream,
@@ -367,15 +370,25 @@ module mlse_ingress (
   logic [3:0]           desc_write_pointer;
   logic [3:0]           desc_read_pointer;
   logic [4:0]           desc_count;
+  logic [4:0]           desc_count_next;
   logic                 desc_push;
   logic                 desc_pop;
+  logic                 push_waiting;
+  logic [DescWidth-1:0] push_word;
 
-  assign desc_push = write_done & write_last;
-  assign desc_pop  = desc_valid & desc_ready;
+  assign push_waiting    = write_valid & write_last;
+  assign desc_push       = write_done & write_last;
+  assign desc_pop        = desc_valid & desc_ready;
+  assign desc_count_next = desc_count + 5'(desc_push) - 5'(desc_pop);
+  assign push_word       = {fb_write_addr[9:1], write_mode, write_mark};
 
+  // The entry is written while the frame's last word waits for the frame
+  // buffer, so that fb_write_ready (late, behind the scheduler's issue) only
+  // moves the pointers. The frame holds a credit, so the FIFO has a free
+  // entry at the write pointer.
   always_ff @(posedge clk) begin
-    if (desc_push) begin
-      descriptors[desc_write_pointer] <= {fb_write_addr[9:1], write_mode, write_mark};
+    if (push_waiting) begin
+      descriptors[desc_write_pointer] <= push_word;
     end
   end
 
@@ -384,6 +397,7 @@ module mlse_ingress (
       desc_write_pointer <= 4'd0;
       desc_read_pointer  <= 4'd0;
       desc_count         <= 5'd0;
+      desc_valid         <= 1'b0;
       credits            <= 5'(DescDepth);
     end else begin
       if (desc_push) begin
@@ -392,13 +406,42 @@ module mlse_ingress (
       if (desc_pop) begin
         desc_read_pointer <= desc_read_pointer + 4'd1;
       end
-      desc_count <= desc_count + 5'(desc_push) - 5'(desc_pop);
+      desc_count <= desc_count_next;
+      desc_valid <= desc_count_next != 5'd0;
       credits    <= credits - 5'(allocate) + 5'(drop_partial) + 5'(desc_pop);
     end
   end
 
-  assign desc_valid = desc_count != 5'd0;
-  assign {desc_stream, desc_slot, desc_mode, desc_mark} = descriptors[desc_read_pointer];
+  // Head of the FIFO in registers, with its stream decoded one-hot, so that
+  // the scheduler's per-stream lookups start at a flop. A pop loads the entry
+  // behind the head. While the FIFO is empty, or empties in this cycle, the
+  // waiting descriptor is loaded even before its push goes ahead, because
+  // desc_valid says whether the head holds one.
+  function automatic logic [Streams-1:0] decode(input logic [7:0] stream);
+    logic [Streams-1:0] select;
+    for (int s = 0; s < Streams; s++) begin
+      select[s] = stream == 8'(s);
+    end
+    return select;
+  endfunction
+
+  logic [DescWidth-1:0] second_word;
+  logic                 take_second;
+  logic                 take_push;
+
+  assign second_word = descriptors[desc_read_pointer + 4'd1];
+  assign take_second = desc_pop && desc_count != 5'd1;
+  assign take_push   = push_waiting && (desc_count == 5'd0 || (desc_count == 5'd1 && desc_pop));
+
+  always_ff @(posedge clk) begin
+    if (take_second) begin
+      {desc_stream, desc_slot, desc_mode, desc_mark} <= second_word;
+      desc_select <= decode(second_word[12:5]);
+    end else if (take_push) begin
+      {desc_stream, desc_slot, desc_mode, desc_mark} <= push_word;
+      desc_select <= decode(push_word[12:5]);
+    end
+  end
 
   // Frames in flight
   always_ff @(posedge clk) begin

@@ -23,6 +23,7 @@ module mlse_scheduler #(
   input  logic           desc_slot,
   input  logic [1:0]     desc_mode,
   input  logic [1:0]     desc_mark,
+  input  logic [159:0]   desc_select,
 
   output logic           slot_free,
   output logic [7:0]     slot_free_stream,
@@ -129,15 +130,33 @@ module mlse_scheduler #(
   logic       head_drop;
   logic       request_flush;
 
-  assign head_enabled  = enable[desc_stream];
-  assign head_valid    = valid[desc_stream] & ~enable_rise[desc_stream];
-  assign head_old_mode = mode[desc_stream];
+  // The head's stream comes one-hot, so every lookup is an and-or tree
+  logic [5:0] head_pos;
+  logic       head_window;
+  logic       head_staged;
+  logic       head_first;
+  logic       head_restart;
+
+  always_comb begin
+    head_old_mode = 2'd0;
+    head_pos      = 6'd0;
+    for (int s = 0; s < Streams; s++) begin
+      head_old_mode = head_old_mode | (mode[s] & {2{desc_select[s]}});
+      head_pos      = head_pos | (pos[s] & {6{desc_select[s]}});
+    end
+  end
+
+  assign head_enabled  = |(enable & desc_select);
+  assign head_valid    = |(valid & ~enable_rise & desc_select);
+  assign head_window   = |(window & desc_select);
+  assign head_staged   = |(staged & desc_select);
+  assign head_first    = |(first & desc_select);
+  assign head_restart  = |(restart_code & desc_select);
+  assign head_free     = ~|((stream_busy | periodic | flush | reading) & desc_select);
   assign head_coded    = desc_mode != ModeLe;
   assign big_change    = head_valid && ((desc_mode == ModeLe) != (head_old_mode == ModeLe));
   assign small_change  = head_valid && head_coded && head_old_mode != ModeLe && desc_mode != head_old_mode;
   assign need_flush    = (big_change | small_change) & ~head_flushed;
-  assign head_free     = ~stream_busy[desc_stream] & ~periodic[desc_stream] & ~flush[desc_stream]
-                         & ~reading[desc_stream];
 
   // Drops wait one cycle after an issue so that two slot frees never meet
   assign head_drop     = desc_valid & ~head_enabled & ~issued_last;
@@ -174,12 +193,11 @@ module mlse_scheduler #(
   logic [4:0] lane_cycles;
 
   assign fresh        = ~head_valid | big_change;
-  assign code_restart = fresh | small_change | (head_coded && desc_mark == MarkStart)
-                        | restart_code[desc_stream];
-  assign pos_start    = code_restart ? 6'd0 : pos[desc_stream];
-  assign window_start = ~code_restart & window[desc_stream];
-  assign staged_start = ~code_restart & staged[desc_stream];
-  assign first_start  = code_restart | first[desc_stream];
+  assign code_restart = fresh | small_change | (head_coded && desc_mark == MarkStart) | head_restart;
+  assign pos_start    = code_restart ? 6'd0 : head_pos;
+  assign window_start = ~code_restart & head_window;
+  assign staged_start = ~code_restart & head_staged;
+  assign first_start  = code_restart | head_first;
   assign end_mark     = head_coded && desc_mark[1];
 
   always_comb begin
@@ -510,36 +528,71 @@ module mlse_scheduler #(
   // Traceback candidates, round-robin from the stream last served, flushes first
   logic [Streams-1:0] flush_ready;
   logic [Streams-1:0] periodic_ready;
-  logic [7:0]         last_flush;
-  logic [7:0]         last_periodic;
+  logic [Streams-1:0] flush_behind;
+  logic [Streams-1:0] periodic_behind;
   logic               candidate_valid;
   logic               candidate_flush;
   logic [7:0]         candidate;
+  logic [Streams-1:0] candidate_select;
 
   assign flush_ready    = flush & ~stream_busy;
   assign periodic_ready = periodic & ~flush & ~stream_busy;
 
-  function automatic logic [8:0] round_robin(input logic [Streams-1:0] request, input logic [7:0] last);
-    logic [8:0] pick;
-    pick = 9'd0;
-    for (int s = Streams - 1; s >= 0; s--) begin
-      if (request[s]) begin
-        pick = {1'b1, 8'(s)};
+  // Lowest requesting stream, in a tree of two-way choices
+  function automatic logic [8:0] lowest(input logic [Streams-1:0] request);
+    logic       any [256];
+    logic [7:0] index [256];
+    for (int s = 0; s < 256; s++) begin
+      any[s]   = 1'b0;
+      index[s] = 8'(s);
+    end
+    for (int s = 0; s < Streams; s++) begin
+      any[s] = request[s];
+    end
+    for (int width = 1; width < 256; width *= 2) begin
+      for (int s = 0; s < 256; s += 2 * width) begin
+        if (!any[s]) begin
+          any[s]   = any[s + width];
+          index[s] = index[s + width];
+        end
       end
     end
-    for (int s = Streams - 1; s >= 0; s--) begin
-      if (request[s] && 8'(s) > last) begin
-        pick = {1'b1, 8'(s)};
-      end
+    return {any[0], index[0]};
+  endfunction
+
+  // The first request above the stream last served, else the lowest. The
+  // streams up to the last served are marked in flops when it is served, so
+  // that no comparison with it is on the path. Stream 0 is never above it.
+  function automatic logic [8:0] round_robin(input logic [Streams-1:0] request,
+                                             input logic [Streams-1:0] behind);
+    logic [8:0] after;
+    after = lowest(request & ~behind & ~Streams'(1));
+    return after[8] ? after : lowest(request);
+  endfunction
+
+  function automatic logic [Streams-1:0] behind_of(input logic [7:0] last);
+    logic [Streams-1:0] behind;
+    for (int s = 0; s < Streams; s++) begin
+      behind[s] = 8'(s) <= last;
     end
-    return pick;
+    return behind;
+  endfunction
+
+  function automatic logic [Streams-1:0] decode(input logic [7:0] stream);
+    logic [Streams-1:0] select;
+    for (int s = 0; s < Streams; s++) begin
+      select[s] = stream == 8'(s);
+    end
+    return select;
   endfunction
 
   logic [8:0] flush_pick;
   logic [8:0] periodic_pick;
+  logic [7:0] pick;
 
-  assign flush_pick    = round_robin(flush_ready, last_flush);
-  assign periodic_pick = round_robin(periodic_ready, last_periodic);
+  assign flush_pick    = round_robin(flush_ready, flush_behind);
+  assign periodic_pick = round_robin(periodic_ready, periodic_behind);
+  assign pick          = flush_pick[8] ? flush_pick[7:0] : periodic_pick[7:0];
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -550,8 +603,9 @@ module mlse_scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    candidate_flush <= flush_pick[8];
-    candidate       <= flush_pick[8] ? flush_pick[7:0] : periodic_pick[7:0];
+    candidate_flush  <= flush_pick[8];
+    candidate        <= pick;
+    candidate_select <= decode(pick);
   end
 
   // The candidate is one cycle old, so its flags are checked again
@@ -560,20 +614,42 @@ module mlse_scheduler #(
   logic       job_flush;
   logic [1:0] job_mode;
   logic [5:0] job_pos;
+  logic [3:0] job_best;
+  logic       job_window;
+  logic       job_periodic;
+  logic       job_first;
+  logic       job_end;
+  logic       job_zero;
+  logic       job_ready;
   logic [6:0] held;
   logic [6:0] count;
 
-  assign offer    = ~tb_valid & candidate_valid
-                    & (candidate_flush ? flush_ready[candidate] : periodic_ready[candidate]);
-  assign accept   = tb_valid & tb_ready;
-  assign job_mode = mode[candidate];
-  assign job_pos  = pos[candidate];
-  assign held     = job_mode == ModeLe ? 7'd32 : 7'd64;
+  always_comb begin
+    job_mode = 2'd0;
+    job_pos  = 6'd0;
+    job_best = 4'd0;
+    for (int s = 0; s < Streams; s++) begin
+      job_mode = job_mode | (mode[s] & {2{candidate_select[s]}});
+      job_pos  = job_pos | (pos[s] & {6{candidate_select[s]}});
+      job_best = job_best | (best[s] & {4{candidate_select[s]}});
+    end
+  end
+
+  assign job_window   = |(window & candidate_select);
+  assign job_periodic = |(periodic & candidate_select);
+  assign job_first    = |(first & candidate_select);
+  assign job_end      = |(flush_end & candidate_select);
+  assign job_zero     = |(flush_zero & candidate_select);
+  assign job_ready    = |((candidate_flush ? flush_ready : periodic_ready) & candidate_select);
+
+  assign offer  = ~tb_valid & candidate_valid & job_ready;
+  assign accept = tb_valid & tb_ready;
+  assign held   = job_mode == ModeLe ? 7'd32 : 7'd64;
 
   always_comb begin
-    if (!window[candidate]) begin
+    if (!job_window) begin
       count = {1'b0, job_pos};
-    end else if (periodic[candidate]) begin
+    end else if (job_periodic) begin
       count = held;
     end else if (job_mode == ModeLe) begin
       count = 7'd16 + {3'd0, job_pos[3:0]};
@@ -599,14 +675,14 @@ module mlse_scheduler #(
       tb_mode   <= job_mode;
       tb_code   <= job_mode != ModeLe;
       tb_pos    <= job_pos;
-      tb_first  <= first[candidate];
+      tb_first  <= job_first;
       if (candidate_flush) begin
-        tb_state <= flush_end[candidate] | flush_zero[candidate] ? 4'd0 : best[candidate];
+        tb_state <= job_end | job_zero ? 4'd0 : job_best;
         tb_walk  <= count;
         tb_emit  <= count;
-        tb_last  <= flush_end[candidate];
+        tb_last  <= job_end;
       end else begin
-        tb_state <= best[candidate];
+        tb_state <= job_best;
         tb_walk  <= held;
         tb_emit  <= held >> 1;
         tb_last  <= 1'b0;
@@ -616,10 +692,10 @@ module mlse_scheduler #(
 
   always_ff @(posedge clk) begin
     if (accept && job_flush) begin
-      last_flush <= tb_stream;
+      flush_behind <= behind_of(tb_stream);
     end
     if (accept && !job_flush) begin
-      last_periodic <= tb_stream;
+      periodic_behind <= behind_of(tb_stream);
     end
   end
 
@@ -641,11 +717,11 @@ module mlse_scheduler #(
       logic done_here;
       logic accept_here;
       logic request_here;
-      issue_here   = issue && desc_stream == 8'(s);
+      issue_here   = issue && desc_select[s];
       retire_here  = retire && retire_stream == 8'(s);
       done_here    = burst_done && done_stream == 8'(s);
       accept_here  = accept && tb_stream == 8'(s);
-      request_here = request_flush && desc_stream == 8'(s);
+      request_here = request_flush && desc_select[s];
 
       if (!rst_q) begin
         valid[s]        <= 1'b0;

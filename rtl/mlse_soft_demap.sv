@@ -1,7 +1,7 @@
 // Soft demapper
 //
 // After each GFSK step the ACS array hands over the best metric of each
-// group, and one cycle here turns the leading half's groups into the soft_value
+// group of the leading half, and one cycle here turns them into the soft
 // value, the quantized code bit and, when a code step is due, its four code
 // branch metrics. The phase loop picks the error term of the leading half's
 // best state from candidates prepared in the cycle after the last step, and
@@ -29,7 +29,7 @@ module mlse_soft_demap #(
   input  logic              group_valid,
   input  logic [1:0]        group_step,
   input  logic              group_lead_b,
-  input  logic [35:0]       group_max,
+  input  logic [17:0]       lead_max,
   input  logic [2:0]        lead_place,
   input  logic              gfsk_done,
   input  logic [15:0]       dec_word,
@@ -132,11 +132,9 @@ module mlse_soft_demap #(
   end
 
   // Soft value of the step over the leading half
-  logic              lead_parity;
   logic signed [8:0] soft_value;
 
-  assign lead_parity = ~group_step[0] ^ group_lead_b;
-  assign soft_value        = group_max[18*lead_parity + 9 +: 9] - group_max[18*lead_parity +: 9];
+  assign soft_value = lead_max[17:9] - lead_max[8:0];
 
   function automatic logic signed [4:0] clip15(input logic signed [10:0] value);
     if (value > 11'sd15) begin

@@ -88,6 +88,7 @@ module oahu_mlse #(
   logic         desc_slot;
   logic [1:0]   desc_mode;
   logic [1:0]   desc_mark;
+  logic [159:0] desc_select;
 
   // Scheduler to ingress
   logic         slot_free;
@@ -182,6 +183,7 @@ module oahu_mlse #(
     .desc_slot        (desc_slot),
     .desc_mode        (desc_mode),
     .desc_mark        (desc_mark),
+    .desc_select      (desc_select),
     .slot_free        (slot_free),
     .slot_free_stream (slot_free_stream),
     .slot_free_slot   (slot_free_slot),
@@ -238,7 +240,7 @@ module oahu_mlse #(
   logic            group_valid;
   logic [1:0]      group_step;
   logic            group_lead_b;
-  logic [35:0]     group_max;
+  logic [17:0]     lead_max;
   logic [2:0]      lead_place;
   logic            gfsk_done;
   logic [143:0]    final_metrics;
@@ -261,6 +263,7 @@ module oahu_mlse #(
     .desc_slot          (desc_slot),
     .desc_mode          (desc_mode),
     .desc_mark          (desc_mark),
+    .desc_select        (desc_select),
     .slot_free          (slot_free),
     .slot_free_stream   (slot_free_stream),
     .slot_free_slot     (slot_free_slot),
@@ -381,7 +384,7 @@ module oahu_mlse #(
     .group_valid   (group_valid),
     .group_step    (group_step),
     .group_lead_b  (group_lead_b),
-    .group_max     (group_max),
+    .lead_max      (lead_max),
     .lead_place    (lead_place),
     .gfsk_done     (gfsk_done),
     .final_metrics (final_metrics),
@@ -408,7 +411,7 @@ module oahu_mlse #(
     .group_valid    (group_valid),
     .group_step     (group_step),
     .group_lead_b   (group_lead_b),
-    .group_max      (group_max),
+    .lead_max       (lead_max),
     .lead_place     (lead_place),
     .gfsk_done      (gfsk_done),
     .dec_word       (dec_word),
