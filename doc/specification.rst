@@ -492,8 +492,48 @@ the handshake inside the neighbours' setup window.
 Floorplan and sizing
 --------------------
 
-The figures of this section are derived once the first synthesis has counted
-the cells (see *Sizing runs* in the run table).
+The block is an east-west strip between the radio subsystem to the north and
+the application cluster to the south, with pins on its short edges only.
+Clocks, resets, the channelizer input, the register port and the scan inputs
+are on the west edge, and the decided-bit output and the scan outputs on the
+east edge, all on M4. Signals route on M2 to M7, and M8 and M9 carry power.
+
+The eight macros stand against the north edge in data-flow order, upright and
+in four back-to-back pairs. In each pair the western macro is R0, with its pin
+edge facing west, and the eastern one MY, facing east:
+
+=======  ==========  =========  ===============================================
+pair     west (R0)   east (MY)  bays their pins face
+=======  ==========  =========  ===============================================
+1        FB0         FB1        A (ingress, registers) and B (correlator)
+2        FB2         CTX0       B and C (context, derotator, ACS, scheduler)
+3        CTX1        SV0        C and D (survivor)
+4        SV1         SV2        D and E (traceback, output)
+=======  ==========  =========  ===============================================
+
+The two context macros thus face each other across bay C, where the
+derotator and the ACS array sit, so the 256-bit context word needs no stage
+for transport. Each bay is at least 16 um wide and shares the spare width in
+proportion to its units' cell area. Macros keep a 2 um halo, and a band along
+the south edge joins the bays.
+
+Utilization is standard-cell area (logic, scan flops at their scan size and
+clock gates, without taps, fill or decap) plus macro area, over core area:
+52% at the first placement. At L = 4 the trial placement (run
+``trial_place_l4``) had 8,129 um2 of cells and 11,236 um2 of macros
+(8 x 16.72 x 84.0 um), so
+
+``core area = (8,129 + 11,236) / 0.52 = 37,240 um2``
+
+which at the 3:1 aspect gives a core of 334.0 x 111.5 um and a die of
+338.3 x 115.8 um with a 2.16 um margin. The 84 um macros and their halos then
+leave a band of about 25 um along the south edge. The standard cells fill
+about 31% of the area that the macros leave, which leaves the kit update room.
+The outline is fixed at RTL freeze from the frozen netlist.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and a mesh of M7
+(0.544 um straps at 10.8 um), M8 and M9 (1.6 um at 21.6 um) with the block's
+supply pins on M9. Taps stand every 25 um along the rows.
 
 ECO readiness
 -------------
