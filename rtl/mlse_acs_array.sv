@@ -39,6 +39,7 @@ module mlse_acs_array #(
   output logic             group_lead_b,
   output logic [17:0]      lead_max,
   output logic [2:0]       lead_place,
+  output logic             lead_grown,
 
   // End of burst
   output logic             gfsk_done,
@@ -251,18 +252,23 @@ module mlse_acs_array #(
   // Burst values, head for the steps and tail for the end of the burst
   logic [7:0] head_gap;
   logic [8:0] head_start_diff;
+  logic [8:0] head_lead_start;
   logic [7:0] tail_gap;
   logic [8:0] tail_start_diff;
+  logic [8:0] tail_lead_start;
   logic [8:0] start_diff;
+  logic [8:0] lead_start;
 
   always_ff @(posedge clk) begin
     if (load) begin
       head_gap        <= init_gap;
       head_start_diff <= start_diff;
+      head_lead_start <= lead_start;
     end
     if (step3_end) begin
       tail_gap        <= head_gap;
       tail_start_diff <= head_start_diff;
+      tail_lead_start <= head_lead_start;
     end
   end
 
@@ -765,6 +771,19 @@ module mlse_acs_array #(
     end
   end
 
+  // Growth of the leading half, for the frequency term of the phase loop
+  logic [8:0] lead_end;
+  logic [8:0] lead_growth;
+
+  assign lead_end    = tail_gap[7] ? best_b : best_a;
+  assign lead_growth = lead_end - tail_lead_start;
+
+  always_ff @(posedge clk) begin
+    if (group_valid && group_step == 2'd3) begin
+      lead_grown <= lead_growth >= 9'd160;
+    end
+  end
+
   // G + ((gA - gB) >>> 2), saturated; gA - gB is exact in 9 bits
   logic signed [8:0] growth_diff;
   logic signed [9:0] gap_sum;
@@ -799,6 +818,7 @@ module mlse_acs_array #(
   assign start_a    = greater(quad_max[2], quad_max[0]) ? quad_max[2] : quad_max[0];
   assign start_b    = greater(quad_max[3], quad_max[1]) ? quad_max[3] : quad_max[1];
   assign start_diff = start_a - start_b;
+  assign lead_start = init_gap[7] ? start_b : start_a;
 
   // End-of-burst strobes
   logic       end_strobe;

@@ -26,6 +26,7 @@ module mlse_regs (
   output logic [2:0]   soft8_shift,
   output logic [2:0]   kp_shift,
   output logic [3:0]   ki_shift,
+  output logic [2:0]   kf_shift,
   output logic [159:0] enable,
   output logic [159:0] enable_rise,
 
@@ -158,12 +159,14 @@ module mlse_regs (
       soft8_shift <= 3'd3;
       kp_shift    <= 3'd0;
       ki_shift    <= 4'd3;
+      kf_shift    <= 3'd1;
     end else if (write_access && control_hit) begin
       bm_shift    <= core_wdata[2:0];
       soft2_shift <= core_wdata[6:4];
       soft8_shift <= core_wdata[10:8];
       kp_shift    <= core_wdata[14:12];
       ki_shift    <= core_wdata[19:16];
+      kf_shift    <= core_wdata[22:20];
     end
   end
 
@@ -219,7 +222,7 @@ module mlse_regs (
     read_data = shadow_word | enable_word;
     case (core_addr)
       CommitAddr:  read_data = {31'd0, commit_pending};
-      ControlAddr: read_data = {12'd0, ki_shift, 1'b0, kp_shift, 1'b0, soft8_shift,
+      ControlAddr: read_data = {9'd0, kf_shift, ki_shift, 1'b0, kp_shift, 1'b0, soft8_shift,
                                 1'b0, soft2_shift, 1'b0, bm_shift};
       DropAddr:    read_data = {16'd0, drop_count};
       StatusAddr:  read_data = {31'd0, busy};

@@ -8,7 +8,8 @@
 // from its issue until its context is written back and its decisions are
 // merged, and a stream with a traceback pending or reading waits too. Mode
 // changes first flush the old sequence through the traceback engine and then
-// restart the stream with the waiting frame.
+// restart the stream with the waiting frame. A mode change with no step left
+// to emit raises no flush, so it sends no beat.
 
 module mlse_scheduler #(
   parameter int L = 4
@@ -121,6 +122,7 @@ module mlse_scheduler #(
   logic       head_coded;
   logic       big_change;
   logic       small_change;
+  logic       head_pending;
   logic       need_flush;
   logic       head_free;
   logic       issued_last;
@@ -156,7 +158,8 @@ module mlse_scheduler #(
   assign head_coded    = desc_mode != ModeLe;
   assign big_change    = head_valid && ((desc_mode == ModeLe) != (head_old_mode == ModeLe));
   assign small_change  = head_valid && head_coded && head_old_mode != ModeLe && desc_mode != head_old_mode;
-  assign need_flush    = (big_change | small_change) & ~head_flushed;
+  assign head_pending  = head_window | head_pos != 6'd0;
+  assign need_flush    = (big_change | small_change) & head_pending & ~head_flushed;
 
   // Drops wait one cycle after an issue so that two slot frees never meet
   assign head_drop     = desc_valid & ~head_enabled & ~issued_last;

@@ -3,9 +3,10 @@
 // After each GFSK step the ACS array hands over the best metric of each
 // group of the leading half, and one cycle here turns them into the soft
 // value, the quantized code bit and, when a code step is due, its four code
-// branch metrics. The phase loop picks the error term of the leading half's
-// best state from candidates prepared in the cycle after the last step, and
-// updates theta and f one cycle later.
+// branch metrics. For the phase loop we prepare, in the cycle after the last
+// step, the error term and the frame rotation of each of the eight leading
+// states, tracing each back through the burst's decisions. The next cycle
+// picks the leading half's best state, and theta and f follow one cycle later.
 
 module mlse_soft_demap #(
   parameter int L = 4
@@ -24,6 +25,7 @@ module mlse_soft_demap #(
   input  logic [2:0]        soft8_shift,
   input  logic [2:0]        kp_shift,
   input  logic [3:0]        ki_shift,
+  input  logic [2:0]        kf_shift,
 
   // ACS array
   input  logic              group_valid,
@@ -31,7 +33,10 @@ module mlse_soft_demap #(
   input  logic              group_lead_b,
   input  logic [17:0]       lead_max,
   input  logic [2:0]        lead_place,
+  input  logic              lead_grown,
   input  logic              gfsk_done,
+  input  logic              dec_valid,
+  input  logic              dec_code,
   input  logic [15:0]       dec_word,
 
   // Derotator
@@ -95,6 +100,7 @@ module mlse_soft_demap #(
   logic [2:0]        head_soft8;
   logic [2:0]        head_kp;
   logic [3:0]        head_ki;
+  logic [2:0]        head_kf;
 
   always_ff @(posedge clk) begin
     if (start_pipe[0]) begin
@@ -106,6 +112,7 @@ module mlse_soft_demap #(
       head_soft8  <= soft8_shift;
       head_kp     <= kp_shift;
       head_ki     <= ki_shift;
+      head_kf     <= kf_shift;
     end
   end
 
@@ -117,6 +124,7 @@ module mlse_soft_demap #(
   logic [2:0]        work_soft8;
   logic [2:0]        work_kp;
   logic [3:0]        work_ki;
+  logic [2:0]        work_kf;
 
   always_ff @(posedge clk) begin
     if (start_pipe[3 + F]) begin
@@ -128,6 +136,7 @@ module mlse_soft_demap #(
       work_soft8  <= head_soft8;
       work_kp     <= head_kp;
       work_ki     <= head_ki;
+      work_kf     <= head_kf;
     end
   end
 
@@ -234,6 +243,9 @@ module mlse_soft_demap #(
   logic signed [12:0] error;
   logic [11:0]        error_kp;
   logic signed [12:0] error_ki;
+  logic signed [2:0]  rotation_net;
+  logic signed [10:0] rotation_scaled;
+  logic signed [10:0] pull;
 
   always_ff @(posedge clk) begin
     if (gfsk_done) begin
@@ -256,6 +268,48 @@ module mlse_soft_demap #(
     end
   end
 
+  // Decisions of steps 1 and 2, for the trace back from step 3
+  logic [15:0] dec_step2;
+  logic [15:0] dec_step1;
+
+  always_ff @(posedge clk) begin
+    if (dec_valid && !dec_code) begin
+      dec_step2 <= dec_word;
+      dec_step1 <= dec_step2;
+    end
+  end
+
+  function automatic logic [3:0] predecessor(input logic [1:0] phi, input logic y, input logic z);
+    return {z ? phi - 2'd1 : phi + 2'd1, z, y};
+  endfunction
+
+  // The trace takes its own copy of the leading half, to keep load off
+  // group_lead_b, which feeds the error candidates in the same cycle
+  logic trace_lead_b;
+
+  always_ff @(posedge clk) begin
+    if (group_valid) begin
+      trace_lead_b <= group_lead_b;
+    end
+  end
+
+  // Older symbols s0[1] to s3[1] along the path into each leading state
+  logic [2:0] path_ones [8];
+
+  always_ff @(posedge clk) begin
+    if (gfsk_done) begin
+      for (int i = 0; i < 8; i++) begin
+        logic [3:0] s3;
+        logic [3:0] s2;
+        logic [3:0] s1;
+        s3 = {1'(i >> 2), trace_lead_b, 2'(i & 3)};
+        s2 = predecessor(s3[3:2], s3[1], dec_word[s3]);
+        s1 = predecessor(s2[3:2], s2[1], dec_step2[s2]);
+        path_ones[i] <= 3'(s3[1]) + 3'(s2[1]) + 3'(s1[1]) + 3'(dec_step1[s1]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       pick   <= 1'b0;
@@ -266,21 +320,29 @@ module mlse_soft_demap #(
     end
   end
 
-  // The shifts are applied here because the next burst may reload the work
-  // values before the update
   assign error = candidate[lead_place];
 
+  // Frame rotation n = s0[1] + s1[1] + s2[1] + s3[1] - 2, in -2 to 2
+  assign rotation_net    = signed'(path_ones[lead_place] - 3'd2);
+  assign rotation_scaled = {rotation_net, 8'd0};
+
+  // The shifts are applied here because the next burst may reload the work
+  // values before the update
   always_ff @(posedge clk) begin
     if (pick) begin
       error_kp <= 12'(error >>> work_kp);
       error_ki <= error >>> work_ki;
+      pull     <= work_mode == ModeS8 ? rotation_scaled >>> work_kf : 11'sd0;
     end
   end
 
-  // theta + 4f + (e >>> kp) and sat(f + (e >>> ki))
+  // theta + 4f + (e >>> kp) and sat(f + (e >>> ki) + t), with t gated by
+  // the growth of the leading half
+  logic signed [10:0] pull_gated;
   logic signed [13:0] freq_sum;
 
-  assign freq_sum = 14'(signed'(loop_freq)) + 14'(error_ki);
+  assign pull_gated = lead_grown ? pull : 11'sd0;
+  assign freq_sum   = 14'(signed'(loop_freq)) + 14'(error_ki) + 14'(pull_gated);
 
   always_ff @(posedge clk) begin
     if (update) begin

@@ -116,6 +116,7 @@ module oahu_mlse #(
   logic [2:0]   soft8_shift;
   logic [2:0]   kp_shift;
   logic [3:0]   ki_shift;
+  logic [2:0]   kf_shift;
   logic [159:0] enable;
   logic [159:0] enable_rise;
 
@@ -242,6 +243,7 @@ module oahu_mlse #(
   logic            group_lead_b;
   logic [17:0]     lead_max;
   logic [2:0]      lead_place;
+  logic            lead_grown;
   logic            gfsk_done;
   logic [143:0]    final_metrics;
   logic            code_done;
@@ -386,6 +388,7 @@ module oahu_mlse #(
     .group_lead_b  (group_lead_b),
     .lead_max      (lead_max),
     .lead_place    (lead_place),
+    .lead_grown    (lead_grown),
     .gfsk_done     (gfsk_done),
     .final_metrics (final_metrics),
     .code_done     (code_done),
@@ -408,12 +411,16 @@ module oahu_mlse #(
     .soft8_shift    (soft8_shift),
     .kp_shift       (kp_shift),
     .ki_shift       (ki_shift),
+    .kf_shift       (kf_shift),
     .group_valid    (group_valid),
     .group_step     (group_step),
     .group_lead_b   (group_lead_b),
     .lead_max       (lead_max),
     .lead_place     (lead_place),
+    .lead_grown     (lead_grown),
     .gfsk_done      (gfsk_done),
+    .dec_valid      (dec_valid),
+    .dec_code       (dec_code),
     .dec_word       (dec_word),
     .rotated_valid  (rotated_valid),
     .rotated_symbol (rotated_symbol),
@@ -516,6 +523,7 @@ module oahu_mlse #(
     .soft8_shift    (soft8_shift),
     .kp_shift       (kp_shift),
     .ki_shift       (ki_shift),
+    .kf_shift       (kf_shift),
     .enable         (enable),
     .enable_rise    (enable_rise),
     .ingress_drop   (ingress_drop),
