@@ -10,3 +10,7 @@ reference = gatesyn ref --top oahu_mlse $(addprefix --lib ,$(SLOW_LIBS)) \
 # Layout
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 layout = laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1)
+
+# The tree builder's own bounds: skew (ps) and slew at the register clock
+# pins, and no inverters in the trees
+TREE_OPTIONS := -max_skew 25 -max_slew 55 -no_inverters
