@@ -17,7 +17,8 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global place ci-flow check-place early picture banned clean-layout FORCE
+.PHONY: all synth floorplan global place cts grt route final gds handoff signoff clock-report check-final banned-final \
+	ci-flow check-place early picture banned clean-layout FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -69,9 +70,119 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha
 		$(call layout,flow/detail_place.tcl,$(LAYOUT_DIR)/3_place.log)
 	@cat $(LAYOUT_DIR)/summary.txt
 
+$(LAYOUT_DIR)/4_cts.sha: $(LAYOUT_DIR)/3_place.odb FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/3_place.def $(FLOW_COMMON) flow/clock_tree.tcl flow/repair.tcl flow/scan.tcl scripts/clock_report.tcl,$(LAYOUT_VERSION) $(TREE_OPTIONS))
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha
+	$(layout_env) FLOW_DB=$(LAYOUT_DIR)/3_place.odb FLOW_TREE_OPTIONS="$(TREE_OPTIONS)" \
+		$(call layout,flow/clock_tree.tcl,$(LAYOUT_DIR)/4_cts.log)
+	@cat $(LAYOUT_DIR)/4_cts_summary.txt $(LAYOUT_DIR)/4_cts_clock.txt
+
+$(LAYOUT_DIR)/5_1_grt.sha: $(LAYOUT_DIR)/4_cts.odb FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/4_cts.def $(FLOW_COMMON) flow/global_route.tcl flow/repair.tcl flow/scan.tcl,$(LAYOUT_VERSION))
+
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/5_1_grt.sha
+	$(layout_env) FLOW_DB=$(LAYOUT_DIR)/4_cts.odb \
+		$(call layout,flow/global_route.tcl,$(LAYOUT_DIR)/5_1_grt.log)
+	@cat $(LAYOUT_DIR)/5_1_grt_summary.txt
+
+# Detailed routing starts only from a global route whose setup WNS is within
+# ROUTE_GATE ps, about 5% of the core clock's period.
+ROUTE_GATE ?= 50
+
+$(LAYOUT_DIR)/5_2_route.sha: $(LAYOUT_DIR)/5_1_grt.odb FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/5_1_grt.def $(FLOW_COMMON) flow/detail_route.tcl,$(LAYOUT_VERSION))
+
+$(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/5_2_route.sha
+	$(layout_env) FLOW_DB=$(LAYOUT_DIR)/5_1_grt.odb FLOW_ROUTE_GATE=$(ROUTE_GATE) \
+		$(call layout,flow/detail_route.tcl,$(LAYOUT_DIR)/5_2_route.log)
+
+$(LAYOUT_DIR)/6_final.sha: $(LAYOUT_DIR)/5_2_route.odb FORCE
+	$(call hash_inputs,$(LAYOUT_DIR)/5_2_route.def $(FLOW_COMMON) flow/final.tcl flow/repair.tcl scripts/clock_report.tcl,$(LAYOUT_VERSION))
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha
+	$(layout_env) FLOW_DB=$(LAYOUT_DIR)/5_2_route.odb \
+		$(call layout,flow/final.tcl,$(LAYOUT_DIR)/6_final.log)
+	@cat $(LAYOUT_DIR)/6_final_summary.txt $(LAYOUT_DIR)/6_final_clock.txt
+
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 global: $(LAYOUT_DIR)/2_global.odb
 place: $(LAYOUT_DIR)/3_place.odb
+cts: $(LAYOUT_DIR)/4_cts.odb
+grt: $(LAYOUT_DIR)/5_1_grt.odb
+route: $(LAYOUT_DIR)/5_2_route.odb
+final: $(LAYOUT_DIR)/6_final.odb
+
+# GDS
+# The cells come in as instances of the kit's layouts. The kit has no layout
+# of the SRAM, so it stays an empty cell, a black box with the LEF's pins.
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x128.lef
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(CELL_LEF)" \
+		-rd cells="$(CELL_GDS)" -rd design=$(LAYOUT_DIR)/6_final.def -rd top=oahu_mlse \
+		-rd out=$@ > $(LAYOUT_DIR)/6_final_gds.log 2>&1 || { tail $(LAYOUT_DIR)/6_final_gds.log; exit 1; }
+
+gds: $(LAYOUT_DIR)/6_final.gds
+
+# Hand-off views
+# Each Liberty view comes from a session with its corner alone, and from the
+# constraints without set_driving_cell, whose slow cell would be counted into
+# every arc of the model.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF := $(addprefix $(HANDOFF_DIR)/oahu_mlse,.gds .lef .v .spef .sdc _slow.lib _fast.lib)
+
+$(HANDOFF_DIR)/oahu_mlse.gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/oahu_mlse.%: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/6_final.$* $@
+
+$(HANDOFF_DIR)/model.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/oahu_mlse_%.lib: $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/model.sdc flow/timing_model.tcl
+	FLOW_OUT=$(HANDOFF_DIR) FLOW_THREADS=$(THREADS) FLOW_SDC=$(HANDOFF_DIR)/model.sdc FLOW_CORNER=$* \
+		FLOW_DB=$(LAYOUT_DIR)/6_final.odb FLOW_SPEF=$(LAYOUT_DIR)/6_final.spef FLOW_MODEL=$@ \
+		$(call layout,flow/timing_model.tcl,$(HANDOFF_DIR)/model_$*.log)
+
+handoff: $(HANDOFF)
+
+# Clock skew, insertion delay and port registers of the final layout
+clock-report: $(LAYOUT_DIR)/6_final.odb
+	$(layout_env) FLOW_DB=$(LAYOUT_DIR)/6_final.odb FLOW_SPEF=$(LAYOUT_DIR)/6_final.spef \
+		$(call layout,scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_report.log)
+
+# Floorplan and scan targets on the routed layout, before fill takes the
+# spare sites beside the scan flops (the kit update removes fill first)
+check-final: $(LAYOUT_DIR)/6_final.odb
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/5_2_route.def
+
+# Sign-off
+# The sign-off command runs alone (about 25 minutes at L = 4), then the
+# project's own checks. Every check runs, and the target fails if any of them
+# failed.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := scan-shift reset-sim vt-share check-final banned-final clock-report
+
+signoff: $(SYNTH_DIR)/oahu_mlse.v $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
+	status=0; \
+	signoff run signoff/oahu_mlse.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# The final layout's banned cells must be its SDFHx1 scan flops alone.
+banned-final: $(LAYOUT_DIR)/6_final.odb
+	python3 scripts/count_banned.py $(LAYOUT_DIR)/6_final.def > $(LAYOUT_DIR)/6_final_banned.txt
+	@cat $(LAYOUT_DIR)/6_final_banned.txt
+	@! grep -vE '^(cell |SDFHx1_|total )' $(LAYOUT_DIR)/6_final_banned.txt > /dev/null || \
+		{ echo "banned cells other than the SDFHx1 scan flops"; exit 1; }
 
 # Continuous integration: through global placement, then the checks
 MODES := func shift
@@ -90,7 +201,7 @@ check-place: $(LAYOUT_DIR)/3_place.odb
 
 # Sign-off constraints and taps on the placed layout
 early: $(LAYOUT_DIR)/3_place.odb
-	signoff run signoff/oahu_mlse.toml --early $(LAYOUT_DIR)/3_place.def
+	signoff run signoff/oahu_mlse.toml -D build=$(BUILD) --early $(LAYOUT_DIR)/3_place.def
 
 # Layout picture
 picture: $(LAYOUT_DIR)/layout.png
@@ -108,3 +219,92 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 FORCE:
+
+# Own checks and continuous integration
+# Equivalence, scan shift, reset simulation and SLVT share, with the tool
+# commands in tools/equiv.mk and tools/sim.mk. Each check fails once on a
+# broken input in check-faults (see tests/faults/README.rst).
+
+include tools/equiv.mk tools/sim.mk
+
+.PHONY: equiv scan-shift reset-sim vt-share check-faults ci
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_STAGE ?= 6_final
+EQUIV_NETLIST ?= $(LAYOUT_DIR)/2_global.v
+EQUIV_DIR ?= $(CHECKS_DIR)/equiv
+SCAN_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+SCAN_DIR ?= $(CHECKS_DIR)/scan_shift
+SCAN_SIMULATOR ?= $(scan_simulator)
+RESET_NETLIST ?= $(SYNTH_DIR)/oahu_mlse.v
+RESET_DIR ?= $(CHECKS_DIR)/reset
+VT_LAYOUT ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
+
+# Equivalence of the last netlist of the CI flow with the RTL
+equiv: $(LAYOUT_DIR)/2_global.odb
+	$(call equivalence,$(EQUIV_NETLIST),$(EQUIV_DIR))
+
+# Every chain shifted in the simulator on the final netlist
+# CHECK_STAGE=3_place runs this and vt-share on the placed layout, and
+# SCAN_SIMULATOR=icarus runs Icarus Verilog instead.
+scan-shift: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR) \
+		--simulator '$(SCAN_SIMULATOR)'
+
+# Handshake outputs after both resets, in four states
+reset-sim: $(SYNTH_DIR)/oahu_mlse.v
+	rm -rf $(RESET_DIR)
+	python3 scripts/cell_models.py $(RESET_DIR)/cells > /dev/null
+	$(call reset_simulation,$(RESET_NETLIST),$(RESET_DIR))
+
+vt-share: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+	python3 scripts/vt_share.py $(VT_LAYOUT)
+
+# Broken inputs
+# Every check must fail on its own fault, with the message that names it.
+FAULTS_DIR := $(CHECKS_DIR)/faults
+
+check-faults: $(LAYOUT_DIR)/2_global.odb $(LAYOUT_DIR)/$(CHECK_STAGE).odb $(SYNTH_DIR)/oahu_mlse.v
+	rm -rf $(FAULTS_DIR)
+	python3 tests/faults/make_faults.py gate $(LAYOUT_DIR)/2_global.v $(FAULTS_DIR)/gate.v
+	python3 tests/faults/make_faults.py chains $(LAYOUT_DIR)/scan_chains.txt $(FAULTS_DIR)/chains.txt
+	python3 tests/faults/make_faults.py open $(SYNTH_DIR)/oahu_mlse.v $(FAULTS_DIR)/open.v
+	python3 tests/faults/make_faults.py vt $(LAYOUT_DIR)/$(CHECK_STAGE).def $(FAULTS_DIR)/vt.def
+	@caught=0; \
+	expect() { name=$$1; pattern=$$2; shift 2; \
+		if "$$@" > $(FAULTS_DIR)/$$name.log 2>&1; then echo "$$name: not caught"; \
+		elif grep -q -- "$$pattern" $(FAULTS_DIR)/$$name.log; then caught=$$((caught + 1)); \
+			echo "$$name: caught"; grep -m 3 -- "$$pattern" $(FAULTS_DIR)/$$name.log; \
+		else echo "$$name: failed without '$$pattern', see $(FAULTS_DIR)/$$name.log"; fi; }; \
+	expect equiv 'exit 1$$' $(MAKE) --no-print-directory equiv \
+		EQUIV_NETLIST=$(FAULTS_DIR)/gate.v EQUIV_DIR=$(FAULTS_DIR)/equiv; \
+	expect scan_shift 'chains FAIL' $(MAKE) --no-print-directory scan-shift \
+		SCAN_CHAINS=$(FAULTS_DIR)/chains.txt SCAN_DIR=$(FAULTS_DIR)/scan_shift; \
+	expect reset_sim 'RESET FAIL' $(MAKE) --no-print-directory reset-sim \
+		RESET_NETLIST=$(FAULTS_DIR)/open.v RESET_DIR=$(FAULTS_DIR)/reset; \
+	expect vt_share 'vt share: FAIL' python3 scripts/vt_share.py $(FAULTS_DIR)/vt.def; \
+	echo "$$caught of 4 faults caught"; \
+	test $$caught -eq 4
+
+# Continuous integration, called by .ci/run
+# Every step runs and is counted. The equivalence and early steps need the
+# globally placed layout, so they fail at once if the flow left none.
+ci:
+	@passed=0; failed=0; \
+	step() { name=$$1; shift; start=$$(date +%s); echo "=== $$name"; \
+		if "$$@"; then passed=$$((passed + 1)); result=pass; else failed=$$((failed + 1)); result=FAIL; fi; \
+		echo "=== $$name: $$result in $$(($$(date +%s) - start)) s"; }; \
+	placed() { test -f $(LAYOUT_DIR)/2_global.odb -a -f $(LAYOUT_DIR)/2_global.v || \
+		{ echo "no globally placed layout"; return 1; }; }; \
+	equivalence() { placed && $(MAKE) --no-print-directory equiv; }; \
+	early() { placed && signoff run signoff/oahu_mlse.toml -j $(THREADS) -D build=$(BUILD) \
+		--early $(LAYOUT_DIR)/2_global.def --out $(BUILD)/signoff/ci-early; }; \
+	step function signoff run signoff/oahu_mlse.toml -j $(THREADS) -D build=$(BUILD) \
+		--only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function; \
+	step flow $(MAKE) --no-print-directory ci-flow; \
+	step equivalence equivalence; \
+	step early early; \
+	step model python3 -m pytest -q model/test_model.py; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

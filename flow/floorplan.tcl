@@ -80,7 +80,10 @@ if {$spare_width < 0} {
 set total_area [tcl::mathop::+ {*}$bay_area]
 set bay_width [lmap area $bay_area {expr {$bay_least + $spare_width * $area / $total_area}}]
 
-set macro_y [expr {$core_margin + $core_height - $macro_height}]
+# The macro row is taken down onto a multiple of the M4 track pitch (48 nm),
+# which puts the macros' M4 pins on tracks. Off the tracks the router finds
+# no way into them (DRT-0073).
+set macro_y [expr {floor(($core_margin + $core_height - $macro_height) / 0.048) * 0.048}]
 set x $core_margin
 foreach pair $macro_pairs width [lrange $bay_width 0 end-1] {
     set x [expr {round(($x + $width) / $site_width) * $site_width}]

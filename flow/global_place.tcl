@@ -21,3 +21,4 @@ global_placement -incremental -density $place_density
 
 global_connect
 save_stage 2_global
+write_verilog $out_dir/2_global.v

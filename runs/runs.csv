@@ -3,3 +3,8 @@ size_l4,2026-12-20,cf3f8d2,4,synthesis,52187,10879,,,,,,,,count nearest 50000; c
 size_l8,2026-12-20,cf3f8d2,8,placement,59514,11243,,342.3x114.5,-45.9,-15600,,,,placed at slow corner before the tree
 size_l16,2026-12-20,cf3f8d2,16,placement,75459,12055,,360.5x120.2,18.5,0,,,,placed at slow corner before the tree
 trial_place_l4,2026-12-20,2ae3c1d,4,placement,62013,10879,8129,334.0x111.5,-25.4,-697,-12.2,,,SS setup and FF hold with ideal clocks and placement parasitics
+route_l4,2026-12-20,644b7de,4,gds,63595,11729,9339,337.1x112.6,17.6,0,5.5,0,0,flow's SS setup and FF hold on extracted wires; first detailed route stopped on off-track SRAM pins
+signoff_l4,2026-12-20,644b7de,4,signoff,63595,11729,9339,337.1x112.6,29.1,0,-59.2,0,0,SIGNOFF FAIL: bench on the RTL; shift hold at the reset pins; slew; port buffers; sdc and crossings entries
+route_l4_b,2026-12-20,644b7de,4,gds,64751,,9482,,30.2,0,6.5,0,,sign-off timing and layout: setup +39.2 ps and hold +4.1 ps; drop 1.99%; slew misses on the scan_en tree
+route_l4_c,2026-12-20,644b7de,4,gds,,11840,,,46.1,0,8.6,0,,sign-off electrical and slack pass; 1826 scan flops lost their free site
+route_l4_fix,2026-12-20,644b7de,4,gds,66081,11840,9564,337.9x112.9,36.4,0,8.1,0,,flow's figures; sign-off placement electrical and slack pass at +47.0 and +2.6 ps; own checks pass

@@ -12,6 +12,48 @@ synth = "$build/synth/oahu_mlse.v"
 def = "$build/layout/6_final.def"
 gds = "$build/layout/6_final.gds"
 
+# Supply bumps
+# Two rows of 10 um bumps, at y = 31 and 85 um, one on each M9 strap, with
+# VDD and VSS taking turns along a row and between the rows. Each bump feeds
+# its strap at three points under its pad.
+[power]
+sources.VDD = [
+    ["M9", 8.76, 27.0], ["M9", 8.76, 31.0], ["M9", 8.76, 35.0],
+    ["M9", 51.96, 27.0], ["M9", 51.96, 31.0], ["M9", 51.96, 35.0],
+    ["M9", 95.16, 27.0], ["M9", 95.16, 31.0], ["M9", 95.16, 35.0],
+    ["M9", 138.36, 27.0], ["M9", 138.36, 31.0], ["M9", 138.36, 35.0],
+    ["M9", 181.56, 27.0], ["M9", 181.56, 31.0], ["M9", 181.56, 35.0],
+    ["M9", 224.76, 27.0], ["M9", 224.76, 31.0], ["M9", 224.76, 35.0],
+    ["M9", 267.96, 27.0], ["M9", 267.96, 31.0], ["M9", 267.96, 35.0],
+    ["M9", 311.16, 27.0], ["M9", 311.16, 31.0], ["M9", 311.16, 35.0],
+    ["M9", 30.36, 81.0], ["M9", 30.36, 85.0], ["M9", 30.36, 89.0],
+    ["M9", 73.56, 81.0], ["M9", 73.56, 85.0], ["M9", 73.56, 89.0],
+    ["M9", 116.76, 81.0], ["M9", 116.76, 85.0], ["M9", 116.76, 89.0],
+    ["M9", 159.96, 81.0], ["M9", 159.96, 85.0], ["M9", 159.96, 89.0],
+    ["M9", 203.16, 81.0], ["M9", 203.16, 85.0], ["M9", 203.16, 89.0],
+    ["M9", 246.36, 81.0], ["M9", 246.36, 85.0], ["M9", 246.36, 89.0],
+    ["M9", 289.56, 81.0], ["M9", 289.56, 85.0], ["M9", 289.56, 89.0],
+    ["M9", 332.76, 81.0], ["M9", 332.76, 85.0], ["M9", 332.76, 89.0],
+]
+sources.VSS = [
+    ["M9", 27.76, 27.0], ["M9", 27.76, 31.0], ["M9", 27.76, 35.0],
+    ["M9", 70.96, 27.0], ["M9", 70.96, 31.0], ["M9", 70.96, 35.0],
+    ["M9", 114.16, 27.0], ["M9", 114.16, 31.0], ["M9", 114.16, 35.0],
+    ["M9", 157.36, 27.0], ["M9", 157.36, 31.0], ["M9", 157.36, 35.0],
+    ["M9", 200.56, 27.0], ["M9", 200.56, 31.0], ["M9", 200.56, 35.0],
+    ["M9", 243.76, 27.0], ["M9", 243.76, 31.0], ["M9", 243.76, 35.0],
+    ["M9", 286.96, 27.0], ["M9", 286.96, 31.0], ["M9", 286.96, 35.0],
+    ["M9", 330.16, 27.0], ["M9", 330.16, 31.0], ["M9", 330.16, 35.0],
+    ["M9", 6.16, 81.0], ["M9", 6.16, 85.0], ["M9", 6.16, 89.0],
+    ["M9", 49.36, 81.0], ["M9", 49.36, 85.0], ["M9", 49.36, 89.0],
+    ["M9", 92.56, 81.0], ["M9", 92.56, 85.0], ["M9", 92.56, 89.0],
+    ["M9", 135.76, 81.0], ["M9", 135.76, 85.0], ["M9", 135.76, 89.0],
+    ["M9", 178.96, 81.0], ["M9", 178.96, 85.0], ["M9", 178.96, 89.0],
+    ["M9", 222.16, 81.0], ["M9", 222.16, 85.0], ["M9", 222.16, 89.0],
+    ["M9", 265.36, 81.0], ["M9", 265.36, 85.0], ["M9", 265.36, 89.0],
+    ["M9", 308.56, 81.0], ["M9", 308.56, 85.0], ["M9", 308.56, 89.0],
+]
+
 # Functional and scan shift modes
 [[mode]]
 name = "func"
@@ -32,3 +74,17 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after the floorplan"
+
+# Scan ports in functional use: the budget of their edge
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.49]
+
+# Tester budget in scan shift, every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
