@@ -169,7 +169,9 @@ Writes reach the registers in the order they are acknowledged. A change of
 enable takes effect for every frame whose first beat is accepted, and every
 burst that starts, after the write is acknowledged. A stream whose enable
 goes from 0 to 1 starts a new sequence with its next frame. A write to the
-control register applies to bursts that start after it is acknowledged.
+control register applies to bursts that start after it is acknowledged; a
+burst that starts while the write is in flight may use the old or the new
+value.
 
 When a register write and the commit's copy meet in one cycle, the copy takes
 the shadow table as it was before that write. A second commit while one waits

@@ -394,8 +394,10 @@ its final beat.
 Traceback requests are kept per stream. The engine serves flushes before
 periodic tracebacks, and each kind round-robin from the stream last served.
 It reads the four survivor words, then walks, then writes its beats into an
-8-beat output FIFO. It starts a traceback only when the FIFO has room for all
-its beats, so it never stops half way.
+8-beat output FIFO. It starts a traceback only when the FIFO has room for four
+beats, the most that one job sends, so it never stops half way. With
+``out_ready`` low the block therefore holds at most six beats of output
+(five in the FIFO and one in the output register) before tracebacks stop.
 
 Modes and sequences
 -------------------
@@ -488,6 +490,91 @@ clock runs; no transfer can complete without a clock edge either, so the
 neighbours see no transfer. This answers the first concern of review item R8
 in favour of the later finding that an asynchronously asserted gate changes
 the handshake inside the neighbours' setup window.
+
+Clock trees
+~~~~~~~~~~~
+
+Both clock ports are on the west edge, and each clock has one buffered tree
+that starts at its port. ``clk_core`` has 11,753 register clock pins across
+the whole strip, plus the eight SRAM clock pins. ``clk_reg`` has 87 pins in
+the register port and the bridge, all in the west bay. The tree is built
+after detailed placement, from the figures below. Skew and insertion delay
+are measured at the register clock pins, midway between the early and late
+arrival, as sign-off measures them.
+
+========  ======  ==============  ==============  ===========  ============
+clock     corner  insertion, ps   skew, ps        port window  SRAM window
+========  ======  ==============  ==============  ===========  ============
+clk_core  SS      at most 330     at most 40      48.8 ps      60 ps
+clk_core  FF      at most 200     at most 30      48.8 ps      60 ps
+clk_reg   SS      at most 200     at most 40      250 ps       none
+clk_reg   FF      at most 120     at most 30      250 ps       none
+========  ======  ==============  ==============  ===========  ============
+
+The port window is the sign-off bar for registers on port paths: each must
+lie within the larger of 5% of its period and 30 ps of the clock's mean
+arrival, at every corner. The SRAM window bounds how far an SRAM clock pin
+may lie from the mean arrival of the flops.
+
+Cells and wires
+^^^^^^^^^^^^^^^
+
+The trees use whole-drive buffers of the flops' Vt (LVT) alone: BUFx4 at the
+leaves, BUFx6f, BUFx8 and BUFx12f inside, and BUFx16f at the roots. No
+inverter and no fractional drive is used, so the kit update finds nothing to
+swap in the trees. The builder's skew bound is 25 ps, which also keeps it from
+spending skew on data paths and so keeps the port registers near the mean.
+Clock wires are estimated as M5 wires and routed on M4 to M7.
+
+The 45 clock gates (``ICGx1`` behind ``mlse_clock_gate``) are sinks of the
+root tree, and the registers behind each gate get their own branch, which
+the builder balances against the free branches.
+
+SRAM clock pins
+^^^^^^^^^^^^^^^
+
+Left on the root net, the eight SRAMs would get a tree of their own and be
+clocked well ahead of the flops that feed and read them. Their clock pins
+are therefore taken off the net before the tree is built. Afterwards each is
+hung on its own ungated leaf of the ``clk_core`` tree, the one whose driver
+stands nearest to the pin. An SRAM clock pin loads 25 fF, as much as about
+fifty flop clock pins, so the driver of that leaf becomes a BUFx16f. The
+SRAMs then lie 23 to 27 ps after the flops' mean at SS and FF on the
+routed layout.
+
+After the tree
+^^^^^^^^^^^^^^
+
+Once the tree stands, the constraints are read again, so that the port
+budgets count from the tree's mean arrival. Setup and hold are then repaired
+at SS and FF together. Hold is padded with BUFx2 alone (10 ps margin), and
+the HB delay cells stay barred with the other fractional drives. Hold buffers
+that setup repair adds on its own are turned into BUFx2 of the same Vt before
+the hold pass. One more hold pass covers the reset pins, whose path to the
+first synchronizer stage needs hold in scan shift although the functional
+constraints waive it. Detailed placement follows. The same repair runs again
+on the global routes.
+
+Measured
+^^^^^^^^
+
+On the routed and extracted layout of run ``route_l4_fix`` at L = 4
+(``scripts/clock_report.tcl``),
+with 880 buffers in the ``clk_core`` tree and 32 in the ``clk_reg`` tree:
+
+========  ======  ==============  ========  ===============  ==========  ==========
+clock     corner  insertion, ps   skew, ps  port offset, ps  SRAM, ps    slew, ps
+========  ======  ==============  ========  ===============  ==========  ==========
+clk_core  SS      267.8           20.5      10.3             +23.0       59.0
+clk_core  FF      162.4           14.1      4.3              +27.0
+clk_reg   SS      136.6           6.2       3.1
+clk_reg   FF      79.3            4.2       2.2
+========  ======  ==============  ========  ===============  ==========  ==========
+
+The slew is the worst at a register clock pin at SS. 309 registers lie on
+port paths. Every figure is within the plan. On an earlier layout of the same
+flow, sign-off read 32.0 ps of skew, 13.9 ps of port offset and 42.0 ps of
+clock slew at TT (its limit is 60 ps).
 
 Floorplan and sizing
 --------------------

@@ -61,22 +61,28 @@ run                what it shows                                               c
 =================  ==========================================================  ===========
 le1m_offset        LE 1M, 1,200 symbols with a 30-degree carrier phase,        R1
                    noise and a 20 kHz frequency offset
-coded_s8           coded S = 8 blocks with start and end marks                 R5, R6
+coded_s8           coded S = 8 blocks with start and end marks, then three     R5, R6
+                   other control words with offsets up to 450 kHz and
+                   silences for the frequency term and its gate
 coded_s2_packet    full coded S = 2 packets (preamble, FEC block 1 at S = 8,   R6, second
                    FEC block 2 at S = 2 ending in a half frame) with a         review 1, 3, 6
                    100 kHz offset, two packets on one stream with a gap
-mode_change        LE 1M to coded and back on running streams                  R6
+mode_change        LE 1M to coded and back on running streams, then every      R6
+                   stream through each mode change and a block without a
+                   start mark, with periodic tracebacks requested alone
 enable             enable and disable in every mode, first beat of each        R5
                    new sequence, no missing or repeated bit
 table_commit       a new reference table committed during traffic              R7
 backpressure       long ``out_ready`` stalls with every buffer full, one       R4
-                   stream's frames back to back
+                   stream's frames back to back, a blocked queue head with
+                   the descriptor queue filled behind it
 core_reset         clk_core reset alone in mid-traffic and in mid-frame,       R8, second
-                   a beat in the first cycle after, no transfer while gated    review 2, 5
+                   a beat in the first cycle after, no transfer while gated,   review 2, 5
+                   coded sequences after it without a start mark
 reg_reset          clk_reg reset alone in mid-traffic, a request in the        R8
                    first cycle after
 broken             partial frames, stream numbers above 159, mode 3,           interface
-                   unused register addresses, drop counter
+                   unused register addresses, drop counter up to saturation
 flush_priority     160 synchronized S = 8 streams, one ending a block while    second
                    159 periodic tracebacks wait; bounded end-of-block latency  review 4
 workload           160 streams in coded S = 2, input never idle, prints        R3

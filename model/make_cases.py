@@ -2,18 +2,23 @@
 """Write the testbench cases under tests/cases/ from the channel and the model."""
 
 import argparse
+import io
 import os
+import re
 import sys
 
 import numpy as np
 
 from channel import CodedPacket, StreamPlan
 from mlse_model import (ADDR_COMMIT, ADDR_CONTROL, ADDR_ENABLE, CODED_S2, CODED_S8, LE1M,
-                        STREAMS, Control, InputBeat, OutputBeat, StreamDecoder, run_case,
-                        table_from_words, write_hex)
+                        LOCK_GROWTH, STREAMS, Control, InputBeat, OutputBeat, StreamDecoder, Trace,
+                        run_case, table_from_words, write_hex)
 from reference_table import reference_table, table_words
 
 CONTROL = Control(bm_shift=4, soft2_shift=1, soft8_shift=3, kp_shift=0, ki_shift=3, kf_shift=1)
+OTHER_CONTROLS = [Control(bm_shift=3, soft2_shift=6, soft8_shift=2, kp_shift=1, ki_shift=0, kf_shift=0),
+                  Control(bm_shift=5, soft2_shift=0, soft8_shift=4, kp_shift=2, ki_shift=6, kf_shift=2),
+                  Control(bm_shift=4, soft2_shift=5, soft8_shift=5, kp_shift=4, ki_shift=9, kf_shift=7)]
 AMPLITUDE = 64.0
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -22,6 +27,9 @@ BURST_CYCLES = {LE1M: 8, CODED_S8: 9.5, CODED_S2: 11}
 PACKET_OFFSET = 100e3
 RESET_PHASES = {"core_reset": {1}}
 GAP_FRAMES = 40
+ALONE_FRAMES = 12
+BLOCKER = 78
+SATURATING_DROPS = 65600
 
 
 def pack_symbol(samples):
@@ -233,10 +241,45 @@ def coded_s8():
     frames = {s: plans[s].frames(**channel(case.rng, offset, noise=5.0))
               for s, offset in streams.items()}
     case.interleave(0, frames, order="random", idle=3)
+
+    # Phases 1 to 3: other control words, large offsets, silences
+    pulled = {14: 100e3, 15: -100e3, 16: 60e3, 17: -20e3, 18: 450e3, 19: -450e3}
+    case.enables(1, set(streams) | set(pulled))
+    for phase, control in enumerate(OTHER_CONTROLS, start=1):
+        case.reg(phase, ADDR_CONTROL, control.word())
+        frames = {}
+        for s, offset in pulled.items():
+            plan = StreamPlan()
+            plan.silence(4, CODED_S8)
+            s8_block_plan(case.rng, 24, plan)
+            plan.silence(4, CODED_S8)
+            s2_block_plan(case.rng, 24, plan)
+            s8_block_plan(case.rng, 17, plan, code_bits=33)
+            frames[s] = plan.frames(**channel(case.rng, offset, noise=5.0))
+        case.interleave(phase, frames, order="random", idle=3)
     case.run()
     for stream, plan in plans.items():
         check_coded(case, stream, plan)
+    check_frequency_term(case, pulled)
     return case
+
+
+def check_frequency_term(case, streams):
+    """Some S = 8 bursts must move f by the frequency term, and some must be held by the gate."""
+    buffer = io.StringIO()
+    run_case(case.regs, case.beats, case.resets, Trace(out=buffer, streams=set(streams)))
+    moved = held = 0
+    mode = None
+    for line in buffer.getvalue().splitlines():
+        if line.startswith("burst"):
+            mode = line.split()[5]
+        match = re.search(r"lead (.) gA (\d+) gB (\d+) .* n (-?\d+) t (-?\d+)", line)
+        if match and mode == "s8":
+            growth = int(match.group(2) if match.group(1) == "A" else match.group(3))
+            moved += int(match.group(5)) != 0
+            held += growth < LOCK_GROWTH and int(match.group(4)) != 0
+    check(moved > 0 and held > 0, f"{case.name}: frequency term moved f in {moved} bursts, "
+          f"gate held {held}")
 
 
 def coded_s2_packet():
@@ -300,8 +343,49 @@ def mode_change():
     frames[23] = [(mode, (i % 4), samples) for i, (mode, _, samples) in enumerate(frames[23])]
 
     case.interleave(0, frames, order="random", idle=4)
+
+    # Phase 1: every stream. Each runs alone first, so that its periodic
+    # tracebacks are the only requests. The rounds after it go in neighbour
+    # order, so that streams one address bit apart wait in the frame buffer
+    # together.
+    everyone = list(range(STREAMS))
+    case.enables(1, everyone)
+    plans = {s: every_change_plan(rng) for s in everyone}
+    frames = {s: plans[s].frames(**channel(rng, float(rng.uniform(-5e3, 5e3)), noise=4.0))
+              for s in everyone}
+    for s in everyone:
+        for frame in frames[s][:ALONE_FRAMES]:
+            case.frame(1, s, frame)
+    order = neighbour_order()
+    rounds = len(frames[0]) - ALONE_FRAMES
+    for index in range(rounds):
+        for s in order if index % 2 == 0 else order[::-1]:
+            case.frame(1, s, frames[s][ALONE_FRAMES + index])
     case.run()
     return case
+
+
+def every_change_plan(rng):
+    """LE 1M alone, then every mode change and block boundary that a flush or restart follows."""
+    plan = StreamPlan()
+    plan.le1m(random_bits(rng, 4 * ALONE_FRAMES))
+    plan.coded_block(random_bits(rng, 4), 8, end_mark=0, code_bits=7)
+    plan.le1m(random_bits(rng, 8))
+    plan.coded_block(random_bits(rng, 4), 2, end_mark=2)
+    plan.silence(1, CODED_S2)
+    plan.coded_block(random_bits(rng, 6), 2, start=False, end_mark=2)
+    plan.coded_block(random_bits(rng, 2), 8, start=False, end_mark=2)
+    plan.le1m(random_bits(rng, 4))
+    return plan
+
+
+def neighbour_order():
+    """All streams, in groups of five apart in bits 5 to 7, the groups in Gray-code order."""
+    order = []
+    for i in range(32):
+        low = i ^ (i >> 1)
+        order += [low + 128, low, low + 32, low + 96, low + 64]
+    return order
 
 
 def enable():
@@ -428,6 +512,19 @@ def backpressure():
     for frame in busy_frames[:200]:
         case.frame(0, busy, frame)
     case.interleave(0, {**{s: f[20:] for s, f in frames.items()}, busy: busy_frames[200:]})
+
+    # Phase 1: out_ready held low. The fillers' tracebacks fill the output, so
+    # the blocker's ninth frame waits at the head behind its own traceback, and
+    # single frames of other streams fill the descriptor queue behind it.
+    fillers = list(range(120, 132))
+    singles = [BLOCKER ^ (1 << b) for b in range(7)] + [BLOCKER + 64] + list(range(100, 108))
+    case.enables(1, set(streams) | set(fillers) | {BLOCKER} | set(singles))
+    filler_frames = {s: le1m_plan(rng, 32).frames(**channel(rng, 0.0, noise=4.0)) for s in fillers}
+    case.interleave(1, filler_frames)
+    for frame in le1m_plan(rng, 40).frames(**channel(rng, 0.0, noise=4.0)):
+        case.frame(1, BLOCKER, frame)
+    for s in singles:
+        case.frame(1, s, le1m_plan(rng, 4).frames(**channel(rng, 0.0, noise=4.0))[0])
     case.run()
     check_le1m(case, busy, burst, count=4 * 240 - 32)
     return case
@@ -438,14 +535,14 @@ def core_reset():
     rng = case.rng
     streams = {30: LE1M, 31: CODED_S8, 32: CODED_S2, 33: LE1M}
 
-    def traffic(mode, frames_wanted, offset=0.0):
+    def traffic(mode, frames_wanted, offset=0.0, start=True):
         plan = StreamPlan()
         if mode == LE1M:
             plan.le1m(random_bits(rng, 4 * frames_wanted))
         elif mode == CODED_S8:
-            plan.coded_block(random_bits(rng, frames_wanted // 2), 8, end_mark=0)
+            plan.coded_block(random_bits(rng, frames_wanted // 2), 8, start=start, end_mark=0)
         else:
-            plan.coded_block(random_bits(rng, 2 * frames_wanted), 2, end_mark=0)
+            plan.coded_block(random_bits(rng, 2 * frames_wanted), 2, start=start, end_mark=0)
         return plan.frames(**channel(rng, offset, noise=4.0))
 
     # Phase 0: traffic, ending inside a frame; the core reset follows at once
@@ -458,11 +555,11 @@ def core_reset():
     case.frame(1, 30, traffic(LE1M, 1)[0])
     case.stray(1, stream=30, count=2)
 
-    # Phase 2: setup again and fresh sequences
+    # Phase 2: setup again and fresh sequences, the coded ones without a start mark
     case.setup(2, streams)
     case.stray(2, stream=31, count=1)
-    case.interleave(2, {s: traffic(m, 140 if m == CODED_S8 else 40) for s, m in streams.items()},
-                    idle=1)
+    case.interleave(2, {s: traffic(m, 140 if m == CODED_S8 else 40, start=False)
+                        for s, m in streams.items()}, idle=1)
     case.run()
     check(case.drops[1] == 1, "core_reset: drop count after phase 1")
     return case
@@ -546,7 +643,13 @@ def broken():
 
     # Close the last partial frame so the count does not wait on a later beat
     case.frame(0, 50, junk_frames[0])
+
+    # Phase 1: enough one-beat frames of mode 3 to saturate the drop counter
+    for index in range(SATURATING_DROPS):
+        data = int(rng.integers(0, 1 << 62))
+        case.beats.append((1, InputBeat(data, index % 256, 3, 0, 1, 0)))
     case.run()
+    check(case.drops[1] == 0xFFFF, f"broken: drop count {case.drops[1]} after phase 1")
     return case
 
 

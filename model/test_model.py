@@ -115,6 +115,21 @@ def test_empty_mode_change_flush_sends_nothing():
     assert decoder.flush(0, last=False) == []
 
 
+def test_neighbour_order_pairs_every_address_bit():
+    order = make_cases.neighbour_order()
+    assert sorted(order) == list(range(160))
+    pairs = set()
+    for i, a in enumerate(order):
+        for b in order[i + 1:i + 9]:
+            difference = (4 * a) ^ (4 * b)
+            if difference & (difference - 1) == 0:
+                pairs.add((difference.bit_length() - 1, (4 * a) >> 8, (4 * b) >> 8))
+    wanted = {(bit, macro, macro) for bit in range(2, 7) for macro in range(3)}
+    wanted |= {(7, 0, 0), (7, 1, 1)}
+    assert wanted <= pairs
+    assert {bit for bit, _, _ in pairs} >= {8, 9}
+
+
 def test_wrong_expectation_is_detected(tmp_path):
     source = os.path.join(CASES, "coded_s8")
     if not os.path.isdir(source):

@@ -99,6 +99,8 @@ module oahu_mlse_tb;
   bit flush_bound_on = 0;
   bit measure_throughput = 0;
   bit need_full_stall = 0;
+  int hold_phase = -1;
+  int hold_frames = 0;
   int transition [PHASES];
 
   // case files, entry 0 holds the count
@@ -181,6 +183,9 @@ module oahu_mlse_tb;
   bit sending = 0;
   bit shadow_scrambled = 0;
   int busy_checks = 0;
+  bit holding = 0;
+  int phase_frames = 0;
+  int hold_checks = 0;
 
   int error_count = 0;
   longint first_error_cycle = 0;
@@ -285,6 +290,8 @@ module oahu_mlse_tb;
       "backpressure": begin
         stall_mode = STALL_LONG;
         need_full_stall = 1;
+        hold_phase = 1;
+        hold_frames = 120;
       end
       "core_reset": begin
         stall_mode = STALL_RANDOM;
@@ -413,7 +420,7 @@ module oahu_mlse_tb;
   always @(negedge clk_core) begin
     stall_noise = {stall_noise[30:0], stall_noise[31] ^ stall_noise[21] ^ stall_noise[1] ^ stall_noise[0]};
     stall_cycle++;
-    if (!judging)
+    if (!judging || holding)
       out_ready = 0;
     else if (quiet_check || stall_mode == STALL_NONE)
       out_ready = 1;
@@ -517,6 +524,7 @@ module oahu_mlse_tb;
       frame_beats++;
       if (frame_beats == 4) begin
         frame_open = 0;
+        phase_frames++;
         if (!frame_bad) begin
           frames_since_commit++;
           if (frame_mode != 0 && frame_mark >= 2) begin
@@ -697,6 +705,11 @@ module oahu_mlse_tb;
                address, reg_wdata, rdata, reg_ack);
     if (!reg_ack)
       fail($sformatf("no reg_ack for the access to address %03h", address));
+
+    // The master may keep reg_req up for a while after reg_ack, and the block
+    // must neither start the access again nor drop reg_ack meanwhile.
+    if (next_noise() % 4 == 0)
+      repeat (int'(next_noise() % 12)) @(negedge clk_reg);
     reg_req = 0;
     idle_registers();
     waited = 0;
@@ -1003,6 +1016,22 @@ module oahu_mlse_tb;
     end
   endtask
 
+  // The case blocks the head of the descriptor queue behind a stream whose
+  // traceback cannot start, then offers frames of other streams. in_ready may
+  // only fall once the queue is full, so at least hold_frames whole frames of
+  // the phase must be in by then.
+  task automatic hold_output();
+    holding = 1;
+    wait (full_stall_streak >= 1000 || !sending);
+    if (!sending)
+      fail("the phase went in without the port closing behind the blocked stream");
+    else if (phase_frames < hold_frames)
+      fail($sformatf("in_ready fell with %0d frames of the phase in, before the %0d that fill the queue", phase_frames, hold_frames));
+    $display("port closed with %0d frames of phase %0d in", phase_frames, current_phase);
+    holding = 0;
+    hold_checks++;
+  endtask
+
   task automatic finish_run();
     if (error_count > 0)
       $display("BENCH FAIL %s: %0d errors", test, error_count);
@@ -1082,6 +1111,7 @@ module oahu_mlse_tb;
         probe_unused_addresses();
 
       sending = 1;
+      phase_frames = 0;
       fork
         begin
           if (kind == RESET_BUSY)
@@ -1096,6 +1126,8 @@ module oahu_mlse_tb;
           cut_reads(last - first);
         if (need_full_stall)
           probe_busy();
+        if (p == hold_phase)
+          hold_output();
       join
       offered = 0;
 
@@ -1153,6 +1185,8 @@ module oahu_mlse_tb;
         fail($sformatf("no stall filled every buffer (in_ready low for at most %0d cycles)", full_stall_best));
       $display("longest full stall: %0d cycles", full_stall_best);
     end
+    if (hold_phase >= 0 && hold_checks == 0)
+      fail("no phase held out_ready low");
     if (!shadow_scrambled)
       fail("phase 0 ended before the shadow table could be overwritten");
     if (test == "core_reset" && core_resets != 2)
