@@ -171,7 +171,7 @@ check-final: $(LAYOUT_DIR)/6_final.odb
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := scan-shift reset-sim vt-share check-final banned-final clock-report
 
-signoff: $(SYNTH_DIR)/oahu_mlse.v $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
+signoff: $(SYNTH_DIR)/oahu_mlse.v $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds handoff
 	status=0; \
 	signoff run signoff/oahu_mlse.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -301,7 +301,7 @@ ci:
 	early() { placed && signoff run signoff/oahu_mlse.toml -j $(THREADS) -D build=$(BUILD) \
 		--early $(LAYOUT_DIR)/2_global.def --out $(BUILD)/signoff/ci-early; }; \
 	step function signoff run signoff/oahu_mlse.toml -j $(THREADS) -D build=$(BUILD) \
-		--only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function; \
+		--only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step equivalence equivalence; \
 	step early early; \

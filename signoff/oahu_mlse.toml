@@ -88,3 +88,35 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request", "u_regs.core_ack"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through mlse_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.core_addr", "u_reg_bridge.core_wdata", "u_reg_bridge.core_write"]
+reason = "access fields loaded with the request and held while it is up; clk_core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+to = ["u_reg_bridge.reg_rdata"]
+reason = "read data held while the acknowledge is up; clk_reg loads it only after the synchronized acknowledge"
+
+# Reset pins, asynchronous at the pins and synchronized in mlse_reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "the core reset pin reaches only the first stage of its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage"]
+modes = ["func"]
+reason = "the register reset pin reaches only the first stage of its synchronizer"
