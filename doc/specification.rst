@@ -606,17 +606,24 @@ the south edge joins the bays.
 
 Utilization is standard-cell area (logic, scan flops at their scan size and
 clock gates, without taps, fill or decap) plus macro area, over core area:
-52% at the first placement. At L = 4 the trial placement (run
-``trial_place_l4``) had 8,129 um2 of cells and 11,236 um2 of macros
+52% at the first placement.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 8c7224a, at L = 4. From then on an RTL change
+needs a reason from a report, a review or a failing test. The frozen netlist
+has 54,386 cells and 11,840 registers at synthesis, which give 8,596 um2 of
+standard cells at the floorplan, beside 11,236 um2 of macros
 (8 x 16.72 x 84.0 um), so
 
-``core area = (8,129 + 11,236) / 0.52 = 37,240 um2``
+``core area = (8,596 + 11,236) / 0.52 = 38,139 um2``
 
-which at the 3:1 aspect gives a core of 334.0 x 111.5 um and a die of
-338.3 x 115.8 um with a 2.16 um margin. The 84 um macros and their halos then
-leave a band of about 25 um along the south edge. The standard cells fill
-about 31% of the area that the macros leave, which leaves the kit update room.
-The outline is fixed at RTL freeze from the frozen netlist.
+At the 3:1 aspect this is a core of 337.93 x 112.86 um and, with a 2.16 um
+margin, a die of 342.25 x 117.18 um (die_area_um2 = 40,105). The 84 um macros
+and their halos leave a band of about 27 um along the south edge, and the
+standard cells fill about 32% of the area that the macros leave, which leaves
+the kit update room. This outline is fixed.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, and a mesh of M7
 (0.544 um straps at 10.8 um), M8 and M9 (1.6 um at 21.6 um) with the block's

@@ -15,6 +15,9 @@ set aspect_ratio 3.0
 set macro_height 84.0
 set south_band 25.0
 set core_margin 2.16
+
+# Core outline fixed at RTL freeze, from the frozen netlist at 52%
+set core_outline {337.932 112.860}
 set macro_halo 2.0
 set pin_channel 10.0
 
