@@ -32,7 +32,8 @@ First review
        add-compare-select). The halves need no common base, so the plan's
        re-basing of the trailing half was dropped.
      - le1m_offset (1,200 symbols, 30-degree phase, noise and frequency
-       offset, bit for bit against the model)
+       offset, bit for bit against the model): passes in run
+       signoff_freeze
    * - R2
      - Rotation and branch metrics in one cycle before the first ACS step took
        about 1,370 ps at SS with OCV and uncertainty, against 976.6 ps.
@@ -42,7 +43,8 @@ First review
        partial products, c3 the final add and branch metrics, and the first
        ACS step is at c4. The derotator delivers pattern groups in the order
        the lanes use them.
-     - placed timing at SS, reported by stage in the trial-netlist run record
+     - placed timing at SS in run trial_place_l4 and the timing fixes that
+       followed; sign-off setup +47.0 ps at SS in run signoff_freeze
    * - R3
      - Coded S = 2 at L = 8 took 14 cycles against the 12 allowed, and at
        L = 4 the load passed 100%.
@@ -50,15 +52,16 @@ First review
      - The next burst's prologue overlaps the current burst's ACS cycles with
        double-buffered branch metrics. Lane occupancy is 8, 11 and 8 or 11
        cycles at L = 8 (specification, Burst schedule).
-     - workload (160 streams, coded S = 2, input never idle, throughput
-       figure)
+     - workload (160 streams, coded S = 2, input never idle): 197 Msym/s
+       against 160 in run signoff_freeze
    * - R4
      - With out_ready low, a stream's next bursts overwrote survivor words
        that its queued traceback had not read.
      - high
      - A per-stream traceback-pending flag joins the scheduler's interlock
        until the traceback has read the stream's four words.
-     - backpressure (long out_ready stalls, back-to-back frames of one stream)
+     - backpressure (long out_ready stalls, back-to-back frames of one
+       stream): passes
    * - R5
      - A traceback every fourth frame repeated coded bits, and the first LE 1M
        traceback emitted bits from before the sequence started.
@@ -66,7 +69,7 @@ First review
      - Tracebacks are due by the survivor position (every 16 GFSK or 32 code
        steps), a window flag holds output back until the first full window,
        and out_start marks the first beat of a sequence.
-     - enable, coded_s8, coded_s2_packet
+     - enable, coded_s8, coded_s2_packet: pass
    * - R6
      - A mode change inside every coded S = 2 packet reset the NCO, and the
        link layer could not get the CI field in time.
@@ -74,14 +77,16 @@ First review
      - S = 8 to S = 2 keeps NCO and GFSK metrics and restarts only the code
        trellis, from a terminated flush. An end-of-block mark triggers the
        flush at once, ahead of periodic tracebacks.
-     - coded_s2_packet (100 kHz offset), mode_change
+     - coded_s2_packet (100 kHz offset), mode_change: pass. The model
+       decodes such packets in 40 of 40 runs at +-100 kHz with the
+       frequency term of the phase loop, which was added for this case
    * - R7
      - Sixteen register writes to the reference table left bursts running on
        a half-written table.
      - medium
      - Writes go to a shadow table, and a commit copies it into the active
        table between two frames' correlations.
-     - table_commit
+     - table_commit: passes
    * - R8
      - in_ready stayed 1 on the edge after reset was asserted, and the
        handshake outputs were unknown while the clock was stopped.
@@ -90,7 +95,7 @@ First review
        synchronous, and the gates close before the units enter reset. A
        stopped clock completes no transfer, so the outputs may be unknown
        until it runs (specification, Clocks and resets).
-     - core_reset, reg_reset; four-state reset simulation
+     - core_reset, reg_reset, and the four-state reset simulation: pass
    * - R9
      - Fractional drives are a third or more of a mapped netlist, and most
        have no whole-drive twin, so the kit update could not keep 95% of cells
@@ -99,14 +104,15 @@ First review
      - The frozen flow uses the platform's don't-use list of fractional
        drives throughout, so only SDFHx1 scan flops are banned, each padded by
        one site for its swap to SDFHx2.
-     - banned-cell count on every placed netlist (CI floorplan check)
+     - banned-cell count on every placed and routed netlist: 11,444 cells,
+       all SDFHx1, in run signoff_freeze
    * - R10
      - With utilization over the free area, 52% gave a core too short for the
        84 um macros.
      - medium
      - Utilization counts cells and macros over the core, the flow's own
        convention.
-     - CI floorplan check (macro fit, band height, pin edges, utilization)
+     - floorplan check in CI and on the routed layout: passes
 
 Second review
 -------------
@@ -128,39 +134,39 @@ Second review
        holds the main part of its pulse, over the state's older symbol. With
        the pattern labelled around that symbol, a frame yields its own four
        soft values and nothing is carried across frames.
-     - coded_s2_packet and coded_s8 against the model; model self-test
-       decoding the transmitted bits
+     - coded_s2_packet and coded_s8 against the model, and the model's own
+       test decoding the transmitted bits: pass
    * - 2
      - With no frame-start mark, a core reset in mid-frame misaligned every
        later frame.
      - high
      - ``in_first`` marks a frame's first beat. After reset the ingress
        discards beats until a marked one, and every mark restarts the count.
-     - core_reset (reset in mid-frame with the source continuing)
+     - core_reset (reset in mid-frame with the source continuing): passes
    * - 3
      - Nothing marked the start of a coded block, so a second S = 8 packet
        could pair its code bits wrongly.
      - high
      - ``in_mark = 1`` on the first frame of FEC block 1 discards the staged
        bit and restarts the code trellis and window.
-     - coded_s2_packet (two packets on one stream with an odd gap)
+     - coded_s2_packet (two packets on one stream with a gap): passes
    * - 4
      - The CI flush could wait about 6 us behind 159 periodic tracebacks.
      - high
      - Traceback requests are held per stream, and flushes are served before
        every periodic request.
-     - flush_priority (latency bound checked)
+     - flush_priority (latency under 1,024 cycles checked): passes
    * - 5
      - An asynchronously asserted gate changed the handshake outputs inside
        the neighbours' setup window.
      - medium
      - Reset assertion is synchronized too, and the gates are flops on the
        port's clock that close before the units enter reset.
-     - core_reset, reg_reset
+     - core_reset, reg_reset: pass
    * - 6
      - An S = 2 packet ends half way through a frame, and the flush came one
        code step late, on noise.
      - medium
      - ``in_mark = 3`` says that only symbols 0 and 1 belong to the block; the
        frame then runs one code step and flushes from state 0.
-     - coded_s2_packet (block ending in a half frame)
+     - coded_s2_packet and coded_s8 (blocks ending in a half frame): pass

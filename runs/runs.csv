@@ -8,3 +8,4 @@ signoff_l4,2026-12-20,644b7de,4,signoff,63595,11729,9339,337.1x112.6,29.1,0,-59.
 route_l4_b,2026-12-20,644b7de,4,gds,64751,,9482,,30.2,0,6.5,0,,sign-off timing and layout: setup +39.2 ps and hold +4.1 ps; drop 1.99%; slew misses on the scan_en tree
 route_l4_c,2026-12-20,644b7de,4,gds,,11840,,,46.1,0,8.6,0,,sign-off electrical and slack pass; 1826 scan flops lost their free site
 route_l4_fix,2026-12-20,644b7de,4,gds,66081,11840,9564,337.9x112.9,36.4,0,8.1,0,,flow's figures; sign-off placement electrical and slack pass at +47.0 and +2.6 ps; own checks pass
+signoff_freeze,2026-12-20,5d03090,4,signoff,66081,11840,9564,337.9x112.9,47.0,0,2.6,0,0,SIGNOFF FAIL: ir drop/VDD 2.19% only; 27 checks pass
