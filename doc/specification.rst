@@ -626,8 +626,12 @@ standard cells fill about 32% of the area that the macros leave, which leaves
 the kit update room. This outline is fixed.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, and a mesh of M7
-(0.544 um straps at 10.8 um), M8 and M9 (1.6 um at 21.6 um) with the block's
-supply pins on M9. Taps stand every 25 um along the rows.
+(0.544 um straps at 10.8 um), M8 (2.0 um at 10.8 um) and M9 (2.0 um at
+21.6 um) with the block's supply pins on M9. The supply enters at bumps on the
+M9 straps, and M9 is thin, so most of the static drop builds up in M9 and M8
+close to each bump. These two layers carry no signals, so their straps are as
+wide as the kit allows, and M8 has twice as many straps as M9 to take the
+current off M9 sooner. Taps stand every 25 um along the rows.
 
 ECO readiness
 -------------

@@ -18,22 +18,22 @@ gds = "$build/layout/6_final.gds"
 # its strap at three points under its pad.
 [power]
 sources.VDD = [
-    ["M9", 8.76, 27.0], ["M9", 8.76, 31.0], ["M9", 8.76, 35.0],
-    ["M9", 51.96, 27.0], ["M9", 51.96, 31.0], ["M9", 51.96, 35.0],
-    ["M9", 95.16, 27.0], ["M9", 95.16, 31.0], ["M9", 95.16, 35.0],
-    ["M9", 138.36, 27.0], ["M9", 138.36, 31.0], ["M9", 138.36, 35.0],
-    ["M9", 181.56, 27.0], ["M9", 181.56, 31.0], ["M9", 181.56, 35.0],
-    ["M9", 224.76, 27.0], ["M9", 224.76, 31.0], ["M9", 224.76, 35.0],
-    ["M9", 267.96, 27.0], ["M9", 267.96, 31.0], ["M9", 267.96, 35.0],
-    ["M9", 311.16, 27.0], ["M9", 311.16, 31.0], ["M9", 311.16, 35.0],
-    ["M9", 30.36, 81.0], ["M9", 30.36, 85.0], ["M9", 30.36, 89.0],
-    ["M9", 73.56, 81.0], ["M9", 73.56, 85.0], ["M9", 73.56, 89.0],
-    ["M9", 116.76, 81.0], ["M9", 116.76, 85.0], ["M9", 116.76, 89.0],
-    ["M9", 159.96, 81.0], ["M9", 159.96, 85.0], ["M9", 159.96, 89.0],
-    ["M9", 203.16, 81.0], ["M9", 203.16, 85.0], ["M9", 203.16, 89.0],
-    ["M9", 246.36, 81.0], ["M9", 246.36, 85.0], ["M9", 246.36, 89.0],
-    ["M9", 289.56, 81.0], ["M9", 289.56, 85.0], ["M9", 289.56, 89.0],
-    ["M9", 332.76, 81.0], ["M9", 332.76, 85.0], ["M9", 332.76, 89.0],
+    ["M9", 9.16, 27.0], ["M9", 9.16, 31.0], ["M9", 9.16, 35.0],
+    ["M9", 52.36, 27.0], ["M9", 52.36, 31.0], ["M9", 52.36, 35.0],
+    ["M9", 95.56, 27.0], ["M9", 95.56, 31.0], ["M9", 95.56, 35.0],
+    ["M9", 138.76, 27.0], ["M9", 138.76, 31.0], ["M9", 138.76, 35.0],
+    ["M9", 181.96, 27.0], ["M9", 181.96, 31.0], ["M9", 181.96, 35.0],
+    ["M9", 225.16, 27.0], ["M9", 225.16, 31.0], ["M9", 225.16, 35.0],
+    ["M9", 268.36, 27.0], ["M9", 268.36, 31.0], ["M9", 268.36, 35.0],
+    ["M9", 311.56, 27.0], ["M9", 311.56, 31.0], ["M9", 311.56, 35.0],
+    ["M9", 30.76, 81.0], ["M9", 30.76, 85.0], ["M9", 30.76, 89.0],
+    ["M9", 73.96, 81.0], ["M9", 73.96, 85.0], ["M9", 73.96, 89.0],
+    ["M9", 117.16, 81.0], ["M9", 117.16, 85.0], ["M9", 117.16, 89.0],
+    ["M9", 160.36, 81.0], ["M9", 160.36, 85.0], ["M9", 160.36, 89.0],
+    ["M9", 203.56, 81.0], ["M9", 203.56, 85.0], ["M9", 203.56, 89.0],
+    ["M9", 246.76, 81.0], ["M9", 246.76, 85.0], ["M9", 246.76, 89.0],
+    ["M9", 289.96, 81.0], ["M9", 289.96, 85.0], ["M9", 289.96, 89.0],
+    ["M9", 333.16, 81.0], ["M9", 333.16, 85.0], ["M9", 333.16, 89.0],
 ]
 sources.VSS = [
     ["M9", 27.76, 27.0], ["M9", 27.76, 31.0], ["M9", 27.76, 35.0],
