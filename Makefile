@@ -169,11 +169,12 @@ check-final: $(LAYOUT_DIR)/6_final.odb
 # project's own checks. Every check runs, and the target fails if any of them
 # failed.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift reset-sim vt-share check-final banned-final clock-report
 
 signoff: $(SYNTH_DIR)/oahu_mlse.v $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds handoff
 	status=0; \
-	signoff run signoff/oahu_mlse.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) || status=1; \
+	signoff run signoff/oahu_mlse.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
