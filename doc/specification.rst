@@ -640,4 +640,19 @@ The kit update bans every fractional-drive cell and SDFHx1 and SDFLx1 in all
 three Vts. The frozen flow keeps the platform's don't-use list of fractional
 drives from synthesis through every repair, so the frozen netlist's only
 banned cells are its SDFHx1 scan flops. Each scan flop carries one site of
-placement padding, so its swap to SDFHx2 fits where it stands.
+placement padding, so its swap to SDFHx2 fits where it stands. The one-site
+spacer FILLERxp5 has no drive and is read as outside the ban. Fill takes the
+free sites in the final layout, so the ECO removes fill before the swaps and
+fills again after them.
+
+SDFHx1 is 1.350 um wide and SDFHx2 1.404 um, exactly one 0.054 um site more,
+so with the site of padding on its right each scan flop can be swapped where
+it stands, with its origin unchanged. On the frozen layout (run
+``signoff_freeze``) the banned cells are 11,444 SDFHx1 flops and nothing else,
+out of 66,081 placed standard cells (fill aside). The 95% rule then leaves at
+most 3,304 of those cells free to move, and the swaps themselves use none of
+that budget. The budget is for the cells that legalization has to shift
+around the buffers that repair adds under the raised wire capacitance, so the
+first sign-off keeps setup margin (+47 ps at SS) to keep that repair small.
+An own script (``scripts/count_banned.py``) counts the banned cells of every
+placed and routed netlist by type.
