@@ -10,3 +10,4 @@ route_l4_c,2026-12-20,644b7de,4,gds,,11840,,,46.1,0,8.6,0,,sign-off electrical a
 route_l4_fix,2026-12-20,644b7de,4,gds,66081,11840,9564,337.9x112.9,36.4,0,8.1,0,,flow's figures; sign-off placement electrical and slack pass at +47.0 and +2.6 ps; own checks pass
 signoff_freeze,2026-12-20,5d03090,4,signoff,66081,11840,9564,337.9x112.9,47.0,0,2.6,0,0,SIGNOFF FAIL: ir drop/VDD 2.19% only; 27 checks pass
 ir_grid,2026-12-20,37a6511,4,gds,66025,11840,,337.9x112.9,42.7,0,8.4,0,0,M8 and M9 2.0 um and M8 at 10.8 um; sign-off ir drop/VDD 1.51% and VSS 1.26%; grid routing drc pass
+signoff_final,2026-12-20,f8d1eff,4,signoff,66025,11840,9560,337.9x112.9,56.8,0,3.5,0,0,SIGNOFF PASS: 28 checks pass; IR drop 1.51% on VDD

@@ -1,15 +1,15 @@
 name,figure,value
 oahu_mlse,bench_throughput_msym_s,197
-oahu_mlse,cell_area_um2,9563.62
+oahu_mlse,cell_area_um2,9559.65
 oahu_mlse,core_area_um2,38139
 oahu_mlse,die_area_um2,40105.1
 oahu_mlse,excepted_endpoints,3764
 oahu_mlse,exceptions,24
-oahu_mlse,hold_slack_ns,0.002582
+oahu_mlse,hold_slack_ns,0.003475
 oahu_mlse,max_delays_ns,15.9766
 oahu_mlse,period_ns,0.976562
-oahu_mlse,power_mw,67.5454
-oahu_mlse,setup_slack_ns,0.046972
+oahu_mlse,power_mw,67.5336
+oahu_mlse,setup_slack_ns,0.05677
 oahu_mlse,synth_cells,54378
 oahu_mlse,timed_endpoints,49794
-oahu_mlse,wire_length_um,460362
+oahu_mlse,wire_length_um,461062
