@@ -77,3 +77,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_throughput_msym_s"
 min = 160
+
+# Outline fixed at RTL freeze: 52% utilization at the first placement
+[[goal]]
+figure = "die_area_um2"
+max = 40106
