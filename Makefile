@@ -17,7 +17,7 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global place cts grt route final gds handoff signoff clock-report check-final banned-final \
+.PHONY: all synth floorplan global place cts grt route final gds frozen handoff signoff clock-report check-final banned-final \
 	ci-flow check-place early picture banned clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -127,6 +127,19 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/stream.py
 		-rd out=$@ > $(LAYOUT_DIR)/6_final_gds.log 2>&1 || { tail $(LAYOUT_DIR)/6_final_gds.log; exit 1; }
 
 gds: $(LAYOUT_DIR)/6_final.gds
+
+# Frozen reference
+# The first sign-off database, rebuilt into a folder of its own from the
+# frozen RTL and the frozen stages' scripts at a pinned thread count. The
+# kit-update ECO starts from it and measures its 95% against it, so the
+# hashes of its final DEF, netlist and GDS must equal the recorded ones.
+FROZEN_BUILD ?= build/frozen
+FROZEN_THREADS := 4
+
+frozen:
+	$(MAKE) --no-print-directory BUILD=$(FROZEN_BUILD) THREADS=$(FROZEN_THREADS) L=4 gds
+	cd $(FROZEN_BUILD)/layout && sha256sum 6_final.def 6_final.v 6_final.gds > ../frozen.sha256
+	@cat $(FROZEN_BUILD)/frozen.sha256
 
 # Hand-off views
 # Each Liberty view comes from a session with its corner alone, and from the

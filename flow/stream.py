@@ -41,5 +41,8 @@ if unexpected:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top_cell.cell_index():
         cell.prune_cell()
-layout.write(out)
+# No time stamps, so that the same DEF always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"wrote {out}")
