@@ -244,6 +244,31 @@ lock at +20 kHz in every one of 40 runs. A detector from the drift between
 the path's first and last residual phasors was tried and rejected, because
 the wrong symbol of a false lock absorbs that drift too.
 
+Lock range
+~~~~~~~~~~
+
+Each mode was run in the model at carrier offsets up to 300 kHz of either
+sign, 40 seeded runs for each offset, and a run counts as failed on any bit
+error after the LE 1M preamble or in either FEC block of a coded packet
+(*Oahu-MLSE reference model*, section Lock range, which gives the command and
+the whole table). The coded modes decode in every run well past the 150 kHz
+that BLE allows, because the frequency term acts on the S = 8 preamble and
+FEC block 1 of every packet. LE 1M has only the phase term. It fails in 15 of
+40 runs at +20 kHz and in every run from 50 kHz of either sign, and its one
+failure at +5 and +10 kHz is a single error in the first symbol after the
+preamble.
+
+=====  =====================  ===================  ===================
+mode   locked in all 40 runs  first failure above  first failure below
+=====  =====================  ===================  ===================
+LE 1M  -25 to 0 kHz           +5 kHz, 1 of 40      -30 kHz, 1 of 40
+S = 8  -240 to +300 kHz       none to +300 kHz     -250 kHz, 1 of 40
+S = 2  -230 to +220 kHz       +230 kHz, 1 of 40    -240 kHz, 1 of 40
+=====  =====================  ===================  ===================
+
+The offset is constant over a packet and the model has no channelizer
+filter, so drift and the filter's edge are not covered.
+
 Burst schedule
 --------------
 

@@ -6,6 +6,7 @@ import shutil
 import numpy as np
 import pytest
 
+import lock_range
 import make_cases
 from channel import CodedPacket, StreamPlan, convolutional_encode
 from make_cases import CONTROL, RESET_PHASES, block_bits, random_bits, stream_bits
@@ -83,6 +84,14 @@ def test_coded_s2_pull_in(offset):
         if blocks != [plan.blocks[0][2], plan.blocks[1][2]]:
             failed.append(seed)
     assert not failed
+
+
+def test_lock_range_counts_failures():
+    failures = lock_range.measure(["le1m", "s8"], [0, 150], runs=2, processes=2)
+    assert failures == {("le1m", -150): 2, ("le1m", 0): 0, ("le1m", 150): 2,
+                        ("s8", -150): 0, ("s8", 0): 0, ("s8", 150): 0}
+    assert lock_range.lock_range(failures, "le1m", [0, 150]) == {1: (0, 150), -1: (0, -150)}
+    assert lock_range.lock_range(failures, "s8", [0, 150]) == {1: (150, None), -1: (150, None)}
 
 
 def test_control_word():
