@@ -138,8 +138,128 @@ FROZEN_THREADS := 4
 
 frozen:
 	$(MAKE) --no-print-directory BUILD=$(FROZEN_BUILD) THREADS=$(FROZEN_THREADS) L=4 gds
-	cd $(FROZEN_BUILD)/layout && sha256sum 6_final.def 6_final.v 6_final.gds > ../frozen.sha256
+	cd $(FROZEN_BUILD)/layout && sha256sum 6_final.def 6_final.v 6_final.gds > ../frozen.sha256.new
+	@if cmp -s $(FROZEN_BUILD)/frozen.sha256.new $(FROZEN_BUILD)/frozen.sha256; then rm $(FROZEN_BUILD)/frozen.sha256.new; \
+		else mv $(FROZEN_BUILD)/frozen.sha256.new $(FROZEN_BUILD)/frozen.sha256; fi
 	@cat $(FROZEN_BUILD)/frozen.sha256
+	@cmp -s runs/frozen.sha256 $(FROZEN_BUILD)/frozen.sha256 || \
+		{ echo "the frozen database differs from runs/frozen.sha256"; exit 1; }
+
+# Kit update by ECO
+# The updated kit is written from the installed one into the ECO's build
+# folder. The ECO starts from a copy of the frozen final database and saves
+# a database after each stage: the first what-if, the swaps, the new routes
+# of the swapped flops' nets with the second what-if, the repair rounds and
+# the final views. The frozen stages' scripts are only read.
+ECO_BUILD ?= build/eco
+KIT_DIR := $(ECO_BUILD)/kit
+ECO_DIR := $(ECO_BUILD)/layout
+FROZEN_LAYOUT := $(FROZEN_BUILD)/layout
+ECO_ROUNDS ?= 3
+ECO_COMMON := flow/config.tcl flow/eco_setup.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+KIT_FILES := $(KIT_DIR)/banned.txt $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/setRC.tcl
+eco_env = FLOW_OUT=$(ECO_DIR) FLOW_THREADS=$(THREADS) FLOW_KIT=$(KIT_DIR)
+
+.PHONY: kit rc-example eco-whatif eco-swap eco-reroute eco-repair eco-final eco eco-gds eco-measure eco-clock-report eco-timing
+
+$(FROZEN_BUILD)/frozen.sha256: FORCE
+	$(MAKE) --no-print-directory frozen
+
+KIT_SOURCES := $(sort $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_*_nldm_*.lib*)))) \
+	$(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/rcx_patterns.rules $(PLATFORM)/setRC.tcl
+
+$(KIT_DIR)/kit.sha: FORCE
+	$(call hash_inputs,scripts/kit_update.py scripts/count_banned.py,$(KIT_SOURCES))
+
+# A Liberty file left from an older kit would fail the script's count of
+# lib/, so the folder is cleared first.
+$(KIT_DIR)/banned.txt: $(KIT_DIR)/kit.sha
+	rm -rf $(KIT_DIR)/lib
+	python3 scripts/kit_update.py --platform $(PLATFORM) --out $(KIT_DIR) --jobs $(THREADS)
+
+kit: $(KIT_DIR)/banned.txt
+
+# Capacitance of three nets of the routed frozen layout with the installed
+# and the updated extraction rules
+rc-example: $(KIT_DIR)/banned.txt $(FROZEN_BUILD)/frozen.sha256
+	FLOW_PLATFORM=$(PLATFORM) FLOW_DEF=$(FROZEN_LAYOUT)/6_final.def FLOW_RULES=$(KIT_DIR)/rcx_patterns.rules \
+		openroad -no_init -no_splash -exit scripts/rc_example.tcl > $(KIT_DIR)/rc_example.log 2>&1 || \
+		{ tail $(KIT_DIR)/rc_example.log; exit 1; }
+	@tail -5 $(KIT_DIR)/rc_example.log
+
+$(ECO_DIR)/eco_0_whatif.sha: $(FROZEN_BUILD)/frozen.sha256 $(KIT_DIR)/banned.txt FORCE
+	$(call hash_inputs,$(FROZEN_BUILD)/frozen.sha256 $(KIT_FILES) $(ECO_COMMON) flow/eco_whatif.tcl,$(LAYOUT_VERSION))
+
+$(ECO_DIR)/eco_0_whatif_timing.txt: $(ECO_DIR)/eco_0_whatif.sha
+	$(eco_env) FLOW_DB=$(FROZEN_LAYOUT)/6_final.odb FLOW_LIBRARIES=installed \
+		$(call layout,flow/eco_whatif.tcl,$(ECO_DIR)/eco_0_whatif.log)
+
+$(ECO_DIR)/eco_1_swap.sha: $(FROZEN_BUILD)/frozen.sha256 $(KIT_DIR)/banned.txt FORCE
+	$(call hash_inputs,$(FROZEN_BUILD)/frozen.sha256 $(KIT_FILES) $(ECO_COMMON) flow/eco_swap.tcl \
+		scripts/eco_padding_nets.py,$(LAYOUT_VERSION))
+
+$(ECO_DIR)/eco_1_swap.odb: $(ECO_DIR)/eco_1_swap.sha
+	python3 scripts/eco_padding_nets.py $(FROZEN_LAYOUT)/6_final.def --lef $(CELL_LEF) \
+		--out $(ECO_DIR)/eco_padding_nets.txt
+	$(eco_env) FLOW_DB=$(FROZEN_LAYOUT)/6_final.odb \
+		$(call layout,flow/eco_swap.tcl,$(ECO_DIR)/eco_1_swap.log)
+	@cat $(ECO_DIR)/eco_1_swap_summary.txt
+
+$(ECO_DIR)/eco_2_reroute.sha: $(ECO_DIR)/eco_1_swap.odb FORCE
+	$(call hash_inputs,$(ECO_DIR)/eco_1_swap.def $(KIT_FILES) $(ECO_COMMON) flow/eco_reroute.tcl,$(LAYOUT_VERSION))
+
+$(ECO_DIR)/eco_2_reroute.odb: $(ECO_DIR)/eco_2_reroute.sha
+	$(eco_env) FLOW_DB=$(ECO_DIR)/eco_1_swap.odb \
+		$(call layout,flow/eco_reroute.tcl,$(ECO_DIR)/eco_2_reroute.log)
+	@cat $(ECO_DIR)/eco_2_reroute_summary.txt
+
+$(ECO_DIR)/eco_3_repair.sha: $(ECO_DIR)/eco_2_reroute.odb FORCE
+	$(call hash_inputs,$(ECO_DIR)/eco_2_reroute.def $(KIT_FILES) $(ECO_COMMON) flow/eco_repair.tcl,$(LAYOUT_VERSION) $(ECO_ROUNDS))
+
+$(ECO_DIR)/eco_3_repair.odb: $(ECO_DIR)/eco_3_repair.sha
+	$(eco_env) FLOW_DB=$(ECO_DIR)/eco_2_reroute.odb FLOW_SPEF=$(ECO_DIR)/eco_2_reroute.spef FLOW_ROUNDS=$(ECO_ROUNDS) \
+		$(call layout,flow/eco_repair.tcl,$(ECO_DIR)/eco_3_repair.log)
+
+$(ECO_DIR)/eco_final.sha: $(ECO_DIR)/eco_3_repair.odb FORCE
+	$(call hash_inputs,$(ECO_DIR)/eco_3_repair.def $(KIT_FILES) $(ECO_COMMON) flow/eco_final.tcl,$(LAYOUT_VERSION))
+
+$(ECO_DIR)/eco_final.odb: $(ECO_DIR)/eco_final.sha
+	$(eco_env) FLOW_DB=$(ECO_DIR)/eco_3_repair.odb \
+		$(call layout,flow/eco_final.tcl,$(ECO_DIR)/eco_final.log)
+	@cat $(ECO_DIR)/eco_final_timing.txt
+
+$(ECO_DIR)/eco_final.gds: $(ECO_DIR)/eco_final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(CELL_LEF)" \
+		-rd cells="$(CELL_GDS)" -rd design=$(ECO_DIR)/eco_final.def -rd top=oahu_mlse \
+		-rd out=$@ > $(ECO_DIR)/eco_final_gds.log 2>&1 || { tail $(ECO_DIR)/eco_final_gds.log; exit 1; }
+
+eco-whatif: $(ECO_DIR)/eco_0_whatif_timing.txt
+eco-swap: $(ECO_DIR)/eco_1_swap.odb
+eco-reroute: $(ECO_DIR)/eco_2_reroute.odb
+eco-repair: $(ECO_DIR)/eco_3_repair.odb
+eco-final: $(ECO_DIR)/eco_final.odb
+eco-gds: $(ECO_DIR)/eco_final.gds
+eco: eco-whatif eco-gds
+
+# Clock skew, insertion delay and port registers of the ECO layout. The
+# report reads the installed Liberty, whose cells that the ECO uses are
+# those of the updated kit, with the ECO's own extraction.
+eco-clock-report: $(ECO_DIR)/eco_final.odb
+	FLOW_OUT=$(ECO_DIR) FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC) FLOW_DB=$(ECO_DIR)/eco_final.odb \
+		FLOW_SPEF=$(ECO_DIR)/eco_final.spef $(call layout,scripts/clock_report.tcl,$(ECO_DIR)/clock_report.log)
+
+# The sign-off command's timing group on the ECO layout, which the ECO's
+# repair loop runs before a whole sign-off
+eco-timing: $(ECO_DIR)/eco_final.gds
+	signoff run signoff/oahu_mlse_eco.toml -j $(SIGNOFF_JOBS) -D build=$(ECO_BUILD) -D frozen=$(FROZEN_BUILD) \
+		--only timing --out $(ECO_BUILD)/signoff/timing
+
+# ECO measures
+# Kept placement, held macros and banned cells of the ECO against the frozen
+# layout, which the sign-off command does not measure
+eco-measure: $(ECO_DIR)/eco_final.odb
+	python3 scripts/eco_measure.py $(FROZEN_LAYOUT)/6_final.def $(ECO_DIR)/eco_final.def --netlist $(ECO_DIR)/eco_final.v
 
 # Hand-off views
 # Each Liberty view comes from a session with its corner alone, and from the
@@ -241,7 +361,7 @@ FORCE:
 
 include tools/equiv.mk tools/sim.mk
 
-.PHONY: equiv scan-shift reset-sim vt-share check-faults ci
+.PHONY: equiv scan-shift reset-sim vt-share merge-check check-faults ci
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_STAGE ?= 6_final
@@ -275,6 +395,14 @@ reset-sim: $(SYNTH_DIR)/oahu_mlse.v
 vt-share: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
 	python3 scripts/vt_share.py $(VT_LAYOUT)
 
+# Every bench run on the RTL, with the merge-queue check bound into the
+# scheduler
+MERGE_RTL ?= rtl
+MERGE_DIR ?= $(CHECKS_DIR)/merge_check
+
+merge-check:
+	python3 scripts/merge_check.py --rtl $(MERGE_RTL) --out $(MERGE_DIR) --threads $(THREADS)
+
 # Broken inputs
 # Every check must fail on its own fault, with the message that names it.
 FAULTS_DIR := $(CHECKS_DIR)/faults
@@ -285,6 +413,13 @@ check-faults: $(LAYOUT_DIR)/2_global.odb $(LAYOUT_DIR)/$(CHECK_STAGE).odb $(SYNT
 	python3 tests/faults/make_faults.py chains $(LAYOUT_DIR)/scan_chains.txt $(FAULTS_DIR)/chains.txt
 	python3 tests/faults/make_faults.py open $(SYNTH_DIR)/oahu_mlse.v $(FAULTS_DIR)/open.v
 	python3 tests/faults/make_faults.py vt $(LAYOUT_DIR)/$(CHECK_STAGE).def $(FAULTS_DIR)/vt.def
+	python3 tests/faults/make_faults.py eco_moved $(LAYOUT_DIR)/$(CHECK_STAGE).def $(FAULTS_DIR)/eco_moved.def
+	python3 tests/faults/make_faults.py eco_added $(LAYOUT_DIR)/$(CHECK_STAGE).def $(FAULTS_DIR)/eco_added.def
+	python3 tests/faults/make_faults.py eco_macro $(LAYOUT_DIR)/$(CHECK_STAGE).def $(FAULTS_DIR)/eco_macro.def
+	python3 tests/faults/make_faults.py eco_banned $(LAYOUT_DIR)/$(CHECK_STAGE).def $(FAULTS_DIR)/eco_banned.def
+	mkdir -p $(FAULTS_DIR)/merge_ready
+	cp -r rtl $(FAULTS_DIR)/merge_ready/
+	patch -s -d $(FAULTS_DIR)/merge_ready -p1 < tests/faults/merge_ready.patch
 	@caught=0; \
 	expect() { name=$$1; pattern=$$2; shift 2; \
 		if "$$@" > $(FAULTS_DIR)/$$name.log 2>&1; then echo "$$name: not caught"; \
@@ -298,8 +433,18 @@ check-faults: $(LAYOUT_DIR)/2_global.odb $(LAYOUT_DIR)/$(CHECK_STAGE).odb $(SYNT
 	expect reset_sim 'RESET FAIL' $(MAKE) --no-print-directory reset-sim \
 		RESET_NETLIST=$(FAULTS_DIR)/open.v RESET_DIR=$(FAULTS_DIR)/reset; \
 	expect vt_share 'vt share: FAIL' python3 scripts/vt_share.py $(FAULTS_DIR)/vt.def; \
-	echo "$$caught of 4 faults caught"; \
-	test $$caught -eq 4
+	expect eco_moved 'placement kept: FAIL' python3 scripts/eco_measure.py \
+		$(LAYOUT_DIR)/$(CHECK_STAGE).def $(FAULTS_DIR)/eco_moved.def; \
+	expect eco_added 'placement kept: FAIL, [0-9]* kept is [0-9.]*% of the ECO' python3 scripts/eco_measure.py \
+		$(LAYOUT_DIR)/$(CHECK_STAGE).def $(FAULTS_DIR)/eco_added.def; \
+	expect eco_macro 'macros: FAIL' python3 scripts/eco_measure.py \
+		$(LAYOUT_DIR)/$(CHECK_STAGE).def $(FAULTS_DIR)/eco_macro.def; \
+	expect eco_banned 'banned: FAIL.*NAND2xp5_ASAP7_75t_R' python3 scripts/eco_measure.py \
+		$(LAYOUT_DIR)/$(CHECK_STAGE).def $(FAULTS_DIR)/eco_banned.def; \
+	expect merge_check 'merge queue: a merge waits while the survivor store is busy' $(MAKE) --no-print-directory merge-check \
+		MERGE_RTL=$(FAULTS_DIR)/merge_ready/rtl MERGE_DIR=$(FAULTS_DIR)/merge_check; \
+	echo "$$caught of 9 faults caught"; \
+	test $$caught -eq 9
 
 # Continuous integration, called by .ci/run
 # Every step runs and is counted. The equivalence and early steps need the
@@ -319,6 +464,7 @@ ci:
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step equivalence equivalence; \
 	step early early; \
+	step merge-check $(MAKE) --no-print-directory merge-check; \
 	step model python3 -m pytest -q model/test_model.py; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
