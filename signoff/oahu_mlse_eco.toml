@@ -9,9 +9,13 @@ build = "build/eco"
 frozen = "build/frozen"
 
 # Updated kit: Liberty without the banned cells, and extraction rules with
-# the raised wire capacitance
+# the raised wire capacitance. The frozen check reads the start layout with
+# these libraries, and its SDFHx1 flops have no view in the updated kit, so
+# a library of just those cells from the installed kit stands beside it. No
+# ECO instance uses it, which the project's own measure shows.
 [[corner]]
 name = "SS"
+extra_lib = ["$build/frozen_views/frozen_views_SS.lib"]
 role = "slow"
 rc = "max"
 rcx = "$build/kit/rcx_patterns.rules"
@@ -36,6 +40,7 @@ lib = [
 
 [[corner]]
 name = "TT"
+extra_lib = ["$build/frozen_views/frozen_views_TT.lib"]
 role = "typical"
 rc = "nom"
 rcx = "$build/kit/rcx_patterns.rules"
@@ -60,6 +65,7 @@ lib = [
 
 [[corner]]
 name = "FF"
+extra_lib = ["$build/frozen_views/frozen_views_FF.lib"]
 role = "fast"
 rc = "min"
 rcx = "$build/kit/rcx_patterns.rules"
