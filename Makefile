@@ -160,7 +160,7 @@ ECO_COMMON := flow/config.tcl flow/eco_setup.tcl flow/constraints/func.sdc flow/
 KIT_FILES := $(KIT_DIR)/banned.txt $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/setRC.tcl
 eco_env = FLOW_OUT=$(ECO_DIR) FLOW_THREADS=$(THREADS) FLOW_KIT=$(KIT_DIR)
 
-.PHONY: kit rc-example eco-whatif eco-swap eco-reroute eco-repair eco-final eco eco-gds eco-measure eco-clock-report eco-timing
+.PHONY: eco-picture eco-scan-shift eco-reset-sim eco-vt-share eco-check-final kit rc-example eco-whatif eco-swap eco-reroute eco-repair eco-final eco eco-gds eco-measure eco-clock-report eco-timing
 
 $(FROZEN_BUILD)/frozen.sha256: FORCE
 	$(MAKE) --no-print-directory frozen
@@ -179,6 +179,15 @@ $(KIT_DIR)/banned.txt: $(KIT_DIR)/kit.sha
 	python3 scripts/kit_update.py --platform $(PLATFORM) --out $(KIT_DIR) --jobs $(THREADS)
 
 kit: $(KIT_DIR)/banned.txt
+
+# Views of the banned cells that the frozen layout holds. The sign-off
+# command's frozen check reads the start layout with the ECO's Liberty, in
+# which those cells no longer exist, so they are given to it beside the
+# updated kit. No ECO instance uses them (eco-measure).
+FROZEN_VIEWS := $(ECO_BUILD)/frozen_views
+
+$(FROZEN_VIEWS)/frozen_views_SS.lib: $(FROZEN_BUILD)/frozen.sha256 scripts/frozen_views.py scripts/kit_update.py
+	python3 scripts/frozen_views.py $(FROZEN_LAYOUT)/6_final.def --platform $(PLATFORM) --out $(FROZEN_VIEWS)
 
 # Capacitance of three nets of the routed frozen layout with the installed
 # and the updated extraction rules
@@ -239,7 +248,7 @@ eco-swap: $(ECO_DIR)/eco_1_swap.odb
 eco-reroute: $(ECO_DIR)/eco_2_reroute.odb
 eco-repair: $(ECO_DIR)/eco_3_repair.odb
 eco-final: $(ECO_DIR)/eco_final.odb
-eco-gds: $(ECO_DIR)/eco_final.gds
+eco-gds: $(ECO_DIR)/eco_final.gds $(FROZEN_VIEWS)/frozen_views_SS.lib
 eco: eco-whatif eco-gds
 
 # Clock skew, insertion delay and port registers of the ECO layout. The
@@ -262,28 +271,38 @@ eco-measure: $(ECO_DIR)/eco_final.odb
 	python3 scripts/eco_measure.py $(FROZEN_LAYOUT)/6_final.def $(ECO_DIR)/eco_final.def --netlist $(ECO_DIR)/eco_final.v
 
 # Hand-off views
-# Each Liberty view comes from a session with its corner alone, and from the
-# constraints without set_driving_cell, whose slow cell would be counted into
-# every arc of the model.
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF := $(addprefix $(HANDOFF_DIR)/oahu_mlse,.gds .lef .v .spef .sdc _slow.lib _fast.lib)
+# The views come from the ECO database and the updated kit. Each Liberty view
+# comes from a session with its corner alone, and from the functional
+# constraints without set_driving_cell, whose slow cell would be counted
+# into every arc of the model. The kit has one set of extraction rules, so
+# the SPEF of both corners is the same extraction.
+HANDOFF_DIR := $(ECO_BUILD)/handoff
+HANDOFF := $(addprefix $(HANDOFF_DIR)/oahu_mlse,.gds .lef .v _SS.spef _FF.spef _func.sdc _shift.sdc _SS.lib _FF.lib)
 
-$(HANDOFF_DIR)/oahu_mlse.gds: $(LAYOUT_DIR)/6_final.gds
+$(HANDOFF_DIR)/oahu_mlse.gds: $(ECO_DIR)/eco_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/oahu_mlse.%: $(LAYOUT_DIR)/6_final.odb
+$(HANDOFF_DIR)/oahu_mlse.%: $(ECO_DIR)/eco_final.odb
 	@mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/6_final.$* $@
+	cp $(ECO_DIR)/eco_final.$* $@
+
+$(HANDOFF_DIR)/oahu_mlse_%.spef: $(ECO_DIR)/eco_final.odb
+	@mkdir -p $(@D)
+	cp $(ECO_DIR)/eco_final_$*.spef $@
+
+$(HANDOFF_DIR)/oahu_mlse_%.sdc: $(ECO_DIR)/eco_final.odb
+	@mkdir -p $(@D)
+	cp $(ECO_DIR)/eco_final_$*.sdc $@
 
 $(HANDOFF_DIR)/model.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/oahu_mlse_%.lib: $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/model.sdc flow/timing_model.tcl
-	FLOW_OUT=$(HANDOFF_DIR) FLOW_THREADS=$(THREADS) FLOW_SDC=$(HANDOFF_DIR)/model.sdc FLOW_CORNER=$* \
-		FLOW_DB=$(LAYOUT_DIR)/6_final.odb FLOW_SPEF=$(LAYOUT_DIR)/6_final.spef FLOW_MODEL=$@ \
-		$(call layout,flow/timing_model.tcl,$(HANDOFF_DIR)/model_$*.log)
+$(HANDOFF_DIR)/oahu_mlse_%.lib: $(ECO_DIR)/eco_final.odb $(HANDOFF_DIR)/model.sdc flow/eco_timing_model.tcl
+	FLOW_OUT=$(HANDOFF_DIR) FLOW_THREADS=$(THREADS) FLOW_KIT=$(KIT_DIR) FLOW_SDC=$(HANDOFF_DIR)/model.sdc \
+		FLOW_CORNER=$* FLOW_DB=$(ECO_DIR)/eco_final.odb FLOW_SPEF=$(ECO_DIR)/eco_final_$*.spef FLOW_MODEL=$@ \
+		$(call layout,flow/eco_timing_model.tcl,$(HANDOFF_DIR)/model_$*.log)
 
 handoff: $(HANDOFF)
 
@@ -298,18 +317,44 @@ check-final: $(LAYOUT_DIR)/6_final.odb
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/5_2_route.def
 
 # Sign-off
-# The sign-off command runs alone (about 25 minutes at L = 4), then the
-# project's own checks. Every check runs, and the target fails if any of them
-# failed.
+# Both levels, one after the other, since a whole sign-off takes about 36 GB:
+# the frozen database under the installed kit with its own checks, then the
+# ECO database under the updated kit with its own checks. Every check runs,
+# and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift reset-sim vt-share check-final banned-final clock-report
+ECO_CHECKS := eco-measure eco-scan-shift eco-reset-sim eco-vt-share eco-check-final eco-clock-report
 
-signoff: $(SYNTH_DIR)/oahu_mlse.v $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds handoff
+signoff:
 	status=0; \
-	signoff run signoff/oahu_mlse.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory frozen || status=1; \
+	signoff run signoff/oahu_mlse.toml -j $(SIGNOFF_JOBS) -D build=$(FROZEN_BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory BUILD=$(FROZEN_BUILD) $$check || status=1; done; \
+	$(MAKE) --no-print-directory eco-gds handoff || status=1; \
+	signoff run signoff/oahu_mlse_eco.toml -j $(SIGNOFF_JOBS) -D build=$(ECO_BUILD) -D frozen=$(FROZEN_BUILD) \
+		$(SIGNOFF_FLAGS) || status=1; \
+	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# Own checks of the ECO layout. The scan chains and the reset paths are
+# those of the frozen layout, so the frozen chain table serves.
+ECO_CHECKS_DIR := $(ECO_BUILD)/checks
+
+eco-scan-shift: $(ECO_DIR)/eco_final.odb
+	$(MAKE) --no-print-directory BUILD=$(FROZEN_BUILD) scan-shift SCAN_NETLIST=$(ECO_DIR)/eco_final.v \
+		SCAN_CHAINS=$(FROZEN_LAYOUT)/scan_chains.txt SCAN_DIR=$(ECO_CHECKS_DIR)/scan_shift
+
+eco-reset-sim: $(ECO_DIR)/eco_final.odb
+	$(MAKE) --no-print-directory BUILD=$(FROZEN_BUILD) reset-sim RESET_NETLIST=$(ECO_DIR)/eco_final.v \
+		RESET_DIR=$(ECO_CHECKS_DIR)/reset
+
+eco-vt-share: $(ECO_DIR)/eco_final.odb
+	python3 scripts/vt_share.py $(ECO_DIR)/eco_final.def
+
+# Floorplan and scan targets on the routed ECO layout, before fill
+eco-check-final: $(ECO_DIR)/eco_final.odb
+	python3 scripts/check_floorplan.py --eco $(ECO_DIR)/eco_3_repair.def
 
 # The final layout's banned cells must be its SDFHx1 scan flops alone.
 banned-final: $(LAYOUT_DIR)/6_final.odb
@@ -343,6 +388,14 @@ picture: $(LAYOUT_DIR)/layout.png
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 	FLOW_DEF=$(LAYOUT_DIR)/3_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	convert $@ -resize 900x -colors 32 $@
+
+# Picture of the ECO layout, before fill, which would cover the rows
+eco-picture: $(ECO_DIR)/eco_picture.png
+
+$(ECO_DIR)/eco_picture.png: $(ECO_DIR)/eco_3_repair.odb flow/picture.tcl
+	FLOW_DEF=$(ECO_DIR)/eco_3_repair.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1
 	convert $@ -resize 900x -colors 32 $@
 
 # Cells that the kit update bans

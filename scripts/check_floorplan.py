@@ -187,7 +187,7 @@ class Layout:
         return source
 
 
-def check_utilization(layout):
+def check_utilization(layout, band=True):
     settings = layout.settings
     core = layout.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -200,7 +200,7 @@ def check_utilization(layout):
     utilization = area / core_area
     target = float(settings["utilization"])
     layout.notes.append(f"utilization {100 * utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+    if band and abs(utilization - target) > UTILIZATION_TOLERANCE:
         layout.fault(f"utilization {100 * utilization:.1f}% is not within {100 * UTILIZATION_TOLERANCE:.0f} points of {100 * target:.0f}%")
 
 
@@ -413,12 +413,16 @@ def natural(text):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
 
 
-def run_checks(design, masters, settings, limits, legal):
+# After the kit update's swaps the scan flops fill their padding sites, and
+# the repair adds cells to a placement that keeps its frozen origins, so the
+# padding and the band around the first placement's utilization are held on
+# the frozen layout instead.
+def run_checks(design, masters, settings, limits, legal, eco=False):
     layout = Layout(design, masters, settings)
     layout.legal = legal
-    check_utilization(layout)
+    check_utilization(layout, band=not eco)
     check_macros(layout, legal)
-    if legal:
+    if legal and not eco:
         check_padding(layout)
     check_pins(layout)
     check_layers(layout, limits)
@@ -513,6 +517,8 @@ def main():
     parser.add_argument("--limits", default=str(ROOT / "signoff/oahu_mlse.limits.toml"))
     parser.add_argument("--global", dest="legal", action="store_false",
                         help="after global placement: cells may still stand in the keep-outs")
+    parser.add_argument("--eco", action="store_true",
+                        help="the ECO's layout: no padding sites and no utilization band")
     parser.add_argument("--self-test", action="store_true",
                         help="spoil the layout in each known way and require every one to be rejected")
     options = parser.parse_args()
@@ -522,7 +528,7 @@ def main():
     limits = tomllib.loads(Path(options.limits).read_text())
     design = read_def(options.def_file)
 
-    layout = run_checks(design, masters, settings, limits, options.legal)
+    layout = run_checks(design, masters, settings, limits, options.legal, options.eco)
     if not options.self_test:
         for note in layout.notes:
             print(f"note: {note}")
@@ -536,9 +542,12 @@ def main():
         return 1
     rejected = missed = 0
     for name, tweak in TWEAKS.items():
+        if options.eco and name == "padding":
+            print("tweak padding: not judged on the ECO's layout")
+            continue
         spoiled = copy.deepcopy(design)
         tweak(spoiled, layout)
-        result = run_checks(spoiled, masters, settings, limits, options.legal)
+        result = run_checks(spoiled, masters, settings, limits, options.legal, options.eco)
         if result.faults:
             rejected += 1
             print(f"tweak {name}: rejected ({result.faults[0]})")
