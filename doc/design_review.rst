@@ -170,3 +170,40 @@ Second review
      - ``in_mark = 3`` says that only symbols 0 and 1 belong to the block; the
        frame then runs one code step and flushes from state 0.
      - coded_s2_packet and coded_s8 (blocks ending in a half frame): pass
+
+Review of the first sign-off
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 34 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A pending row stood for the limits' cell figure, which is a ceiling of
+       twice the plan's estimate and no miss.
+     - low
+     - The row was removed. The plan's estimate and the measured count stand
+       in the specification (Sizing).
+     - the lock check of every CI run
+   * - 2
+     - A surviving mutant of the survivor merge handshake was argued harmless
+       at L = 4, not shown.
+     - medium
+     - A check bound into the scheduler fails a run whenever a merge is
+       offered while the survivor store is not ready, the condition that the
+       mutant needs to matter.
+     - ``make merge-check``: 12 of 12 bench runs hold it, and all 12 fail on
+       ``tests/faults/merge_ready.patch``
+   * - 3
+     - The frequency offset that each mode tolerates was not stated, and LE 1M
+       failed to pull in at +20 kHz in 15 of 40 model runs.
+     - medium
+     - The lock range of each mode is measured and stated (specification,
+       Lock range). LE 1M's pull-in stays an open item, since the RTL is
+       frozen.
+     - ``python3 model/lock_range.py`` (40 seeds per offset, both signs)

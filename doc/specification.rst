@@ -681,3 +681,153 @@ around the buffers that repair adds under the raised wire capacitance, so the
 first sign-off keeps setup margin (+47 ps at SS) to keep that repair small.
 An own script (``scripts/count_banned.py``) counts the banned cells of every
 placed and routed netlist by type.
+
+Frozen reference
+----------------
+
+The first sign-off database is the frozen reference of the kit update. It is
+what ``make frozen`` builds into ``build/frozen`` from the frozen RTL
+(8c7224a) and the frozen stages' scripts at four threads, from synthesis to
+GDS, and its final DEF, netlist and GDS must hash to the values in
+``runs/frozen.sha256``. Two rebuilds from empty folders gave the same three
+files (run ``frozen_reference``). The scripts and inputs of those stages
+(``tools/synth.tcl``, ``flow/config.tcl``, ``flow/setup.tcl``, the stage
+scripts from ``flow/floorplan.tcl`` to ``flow/final.tcl``, ``flow/scan.tcl``,
+``flow/grid.tcl``, ``flow/repair.tcl``, ``flow/stream.py``, the functional
+constraints and the RTL) are not edited from now on. The ECO only reads them
+and has files and targets of its own, so the content hashes of the frozen
+stages stay as they are.
+
+Kit update
+----------
+
+The foundry's late update is applied at build time by
+``scripts/kit_update.py``, which reads the installed ASAP7 platform and
+writes the updated kit into ``build/eco/kit``. The platform itself is never
+changed. The updated kit holds every Liberty file that the flow and sign-off
+read (AO, INVBUF, OA, SIMPLE and SEQ in LVT, RVT and SLVT, at SS, TT and FF)
+with the banned cells removed, the SRAM's Liberty as it is, and scaled copies
+of the extraction rules and of the per-layer wire RC for estimates. The
+script stops with an error if a file is missing, if its parse of a Liberty
+file does not account for every cell group, or if a banned cell is left in a
+file that it wrote.
+
+A cell is banned when the drive suffix of its name has a fractional part,
+which is an ``x``, digits or none, then ``p`` and digits. This covers
+``xp2``, ``xp25`` to ``xp75``, ``x1p5``, ``x2p67``, ``x5p33``, ``x6p67`` and
+``x9p33``, and so takes in NAND5xp2, the CKINVDC inverters and the ICG...DC
+clock gates. The smallest scan flops, SDFHx1 and SDFLx1, are banned as well.
+The rule holds in all three Vts. The kit's list, the count on the frozen
+layout and the count after the ECO all come from the same function in
+``scripts/count_banned.py``.
+
+FILLERxp5 matches the pattern but is read as outside the ban. It is a spacer
+(LEF class CORE SPACER) one site wide, with supply pins only and no Liberty
+view, so ``xp5`` names its width and not a drive. The fill needs it to close
+gaps of an odd number of sites, because FILLER is two sites wide.
+
+The updated kit bans 213 cells (``build/eco/kit/banned.txt``):
+
+=====  ==  ======  ==  ======  ===  =====
+Vt     AO  INVBUF  OA  SIMPLE  SEQ  total
+=====  ==  ======  ==  ======  ===  =====
+LVT    19  9       19  19      5    71
+RVT    19  9       19  19      5    71
+SLVT   19  9       19  19      5    71
+=====  ==  ======  ==  ======  ===  =====
+
+The five SEQ cells are ICGx2p67DC, ICGx5p33DC, ICGx6p67DC, SDFHx1 and SDFLx1.
+Of these 213 cells the frozen layout holds only SDFHx1 in LVT, 11,452 times.
+
+The wire capacitance rises by 10% on M1 to M3 and by 6% on M4 to M7, and the
+resistance is unchanged. M8, M9 and Pad keep their values. In the extraction
+rules every OVER, UNDER, OVERUNDER and DIAGUNDER table of a wire on layer N
+has its coupling and fringe columns multiplied by the factor of N, while
+distances and resistance stay as they are. The RESOVER tables hold
+resistance alone and are copied unchanged. Each table belongs to the wire on
+its own layer, so the capacitance of a wire on N to a layer above or below
+is scaled by the factor of N and not by that of the other layer. For
+example, the fringe of an M4 wire over M3 rises by 6%, and that of an M3
+wire under M4 by 10%.
+
+For estimates, the ``set_layer_rc`` capacitance of M1 to M7 rises by the
+same factors. The ``set_wire_rc`` averages rise by 7.5% for signal wires and
+7.9% for clock wires, the layer factors weighted by each layer's share of
+wire capacitance in the frozen layout. The flow takes the clock wire RC from
+M5, so its clock estimates rise by 6%.
+
+``make rc-example`` extracts the routed frozen layout with the installed
+and then with the updated rules, and picks the longest signal net of three
+kinds. The ratio follows the share of a net's wire on M1 to M3.
+
+=========  ==================  ==========  ==========  ===========  ==========  =====
+kind       net                 M1-M3 (um)  M4-M7 (um)  before (fF)  after (fF)  ratio
+=========  ==================  ==========  ==========  ===========  ==========  =====
+M2 and M3  ``net3376``         76.1        2.5         7.781        8.546       1.098
+M4 to M7   ``net1453``         2.2         220.5       33.867       35.912      1.060
+mixed      ``_018995_``        40.6        58.1        16.881       18.167      1.076
+all        67,874 signal nets  171,678     268,603     67,907       73,056      1.076
+=========  ==================  ==========  ==========  ===========  ==========  =====
+
+Kit-update ECO
+--------------
+
+The ECO runs on a copy of the frozen final database in ``build/eco`` and
+saves a database after each stage (``make eco``). Every stage reads the
+updated Liberty, so no banned cell can be chosen, and times both modes at
+both corners in one session: each mode keeps its own constraints, and the
+four scenes (``func_slow``, ``func_fast``, ``shift_slow``, ``shift_fast``)
+are timed and repaired together. Shift is timed with ``scan_en`` free.
+Held at 1, it would pass no edge through the clock gates whose test enable
+it drives, and the scan links behind them would go untimed, while the
+sign-off command times them.
+
+==================  ==================================================================
+stage               work
+==================  ==================================================================
+``eco_0_whatif``    the frozen netlist timed with the installed Liberty, extracted with
+                    the installed and then with the updated rules
+``eco_1_swap``      fill removed, each banned instance swapped to its whole-drive twin
+                    of the same Vt with origin and orientation unchanged, and the wires
+                    of the nets on its changed pins removed
+``eco_2_reroute``   those nets routed again, clock leaf nets first, then extracted with
+                    the updated rules and timed (the second what-if)
+``eco_3_repair``    rounds of repair until every scene is clean, each routed, extracted
+                    and timed again
+``eco_final``       fill, the final database, DEF, netlist, abstract, SPEF and the
+                    constraints of each mode as read on the layout
+==================  ==================================================================
+
+The swap keeps the placed corner of each flop. SDFHx2 is one site wider than
+SDFHx1, and the padding site on its right takes the extra width. A mirrored
+flop (FN or S) would grow to the left around its own origin, onto its
+neighbour, so its placed corner is set back after the swap. SDFHx2 draws CLK,
+D, SI and QN differently from SDFHx1 (QN's bar moves 54 nm east, D and SI
+lose their M2 stubs), so every net on those pins loses its wires. SE is
+drawn alike and keeps them. Nets of other cells with a first-metal shape
+inside a new outline are listed from the frozen DEF
+(``scripts/eco_padding_nets.py``) and lose their wires too. Signals route on
+M2 to M7, so that list is expected to be empty, and it was.
+
+A repair round works on the last extraction. It repairs slew and capacitance
+(the trees of the scan controls too, which both modes hold constant), then
+setup by sizing and buffering with no cell moved and no logic rebuilt, then
+hold with BUFx2 alone to a margin of 10 ps. Legalization then runs with
+every unchanged instance locked, so that only new and resized cells can
+move. Each net whose pins, cells or places changed loses its wires, the
+incremental global route and the detailed router route those nets, and the
+layout is extracted and timed again. A round ends the loop when every scene
+meets setup, hold by 5 ps and every limit.
+
+The ECO is measured against the frozen layout by ``scripts/eco_measure.py``
+(``make eco-measure``). Taps and fill are left out of every count, since
+they never move or are placed anew. A kept instance is a frozen logic
+instance still present at its frozen origin and orientation, resized or not.
+Kept instances must be at least 95% of the frozen count and at least 95% of
+the ECO's count, so that added buffers count too (moved + removed + 0.95 x
+added at most 5% of the frozen count). Every macro must keep its origin and
+orientation, and the ECO netlist must hold no banned cell. Pins, pin order
+and outline are held by the sign-off command's frozen check in
+``signoff/oahu_mlse_eco.toml``, whose corners name the updated Liberty and
+extraction rules. The ECO needs no change of RTL or test, so the project has
+no ``eco/`` folder of patches.
