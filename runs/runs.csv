@@ -11,3 +11,5 @@ route_l4_fix,2026-12-20,644b7de,4,gds,66081,11840,9564,337.9x112.9,36.4,0,8.1,0,
 signoff_freeze,2026-12-20,5d03090,4,signoff,66081,11840,9564,337.9x112.9,47.0,0,2.6,0,0,SIGNOFF FAIL: ir drop/VDD 2.19% only; 27 checks pass
 ir_grid,2026-12-20,37a6511,4,gds,66025,11840,,337.9x112.9,42.7,0,8.4,0,0,M8 and M9 2.0 um and M8 at 10.8 um; sign-off ir drop/VDD 1.51% and VSS 1.26%; grid routing drc pass
 signoff_final,2026-12-20,f8d1eff,4,signoff,66025,11840,9560,337.9x112.9,56.8,0,3.5,0,0,SIGNOFF PASS: 28 checks pass; IR drop 1.51% on VDD
+frozen_reference,2026-12-20,6685ed9,4,gds,66025,11840,,337.9x112.9,42.7,0,8.4,0,0,two rebuilds from empty folders: equal final DEF netlist and GDS
+eco_first,2026-12-20,eb8b4f3,4,signoff,67745,11840,9852,337.9x112.9,46.2,0,13.8,0,0,SIGNOFF FAIL: frozen (no view of SDFHx1 in the updated kit) and record only; 11452 swaps 1720 hold buffers 0 moved; kept 100% and 97.46%
