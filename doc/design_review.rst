@@ -207,3 +207,73 @@ Review of the first sign-off
        Lock range). LE 1M's pull-in stays an open item, since the RTL is
        frozen.
      - ``python3 model/lock_range.py`` (40 seeds per offset, both signs)
+
+Kit-update ECO review
+---------------------
+
+The ECO plan was reviewed in the same way, by reading the requirements, the
+plan's section on the kit-update ECO, the installed kit's files and the
+sign-off command's help. Runs ``eco_first`` and ``signoff_clean`` are in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 34 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ban rule listed xp25 to xp75 and missed xp2 (NAND5xp2, NOR5xp2),
+       and a stock adder map or a repair could place HAxp5 or a fractional
+       CKINVDC inverter, which have no whole-drive twin in place.
+     - high
+     - One rule (``x``, digits or none, ``p``, digits) serves the kit's list,
+       the frozen count and the ECO count, from ``scripts/count_banned.py``.
+       The frozen flow keeps every banned type but SDFHx1 out from synthesis
+       on, and the swap stops on a banned cell without a twin.
+     - the kit's list with 71 cells in each Vt (specification, Kit update);
+       frozen count 11,452 SDFHx1 and nothing else (``make banned-final``);
+       ECO count 0 in the DEF and the netlist (``make eco-measure``)
+   * - E2
+     - The swapped flops' D, QN, SI and clock leaf nets must be routed again,
+       and repairing hold before that, with 3.5 ps in hand, or signing off
+       without timing the new wires would let their delay slip past.
+     - high
+     - Swap, route those nets (clock leaves first), extract with the updated
+       rules, then time and repair (hold to 10 ps), route the changes,
+       extract and time both modes at both corners, in rounds until clean.
+       The sign-off command's timing group runs before the whole run.
+     - ``eco_first``: table of setup and hold after each stage; hold at FF
+       in shift went from +4.1 ps after the new routes to +13.9 ps; timing
+       group passed before the whole run
+   * - E3
+     - With taps counted and added buffers left out, 3,400 moved cells and
+       1,200 added buffers would read 95.07% kept, while the logic cells
+       alone read 94.85% of the frozen count and 93.2% of the ECO's.
+     - medium
+     - Taps, endcaps and fill are out of every count, and kept instances must
+       be at least 95% of both the frozen and the ECO counts.
+     - ``make check-faults``: a DEF with 5.1% of cells moved and one with
+       3,632 added buffers (still 100% of the frozen count) both fail;
+       ``eco_first``: 100% of the frozen and 97.46% of the ECO count
+   * - E4
+     - With ``scan_en`` held at 1, the timer passes no edge through the clock
+       gates whose test enable it drives, so the scan links behind them
+       would first be timed at sign-off.
+     - medium
+     - The ECO times and repairs shift with ``scan_en`` free, in the same
+       session as the functional mode, after every routed stage.
+     - ``eco_first``: shift hold at FF +13.9 ps in the flow and +13.8 ps in
+       the sign-off command's timing group
+   * - E5
+     - SDFHx2 puts its QN into the site that was free on the right of
+       SDFHx1, and a wire of another net left there on M1 would short.
+     - medium
+     - Every net of another cell with a first-metal shape inside a swapped
+       flop's new outline is listed from the frozen DEF and routed again with
+       the changed nets. Signals route on M2 to M7, and the list was empty.
+     - ``eco_first`` and ``signoff_clean``: routing, DRC and LVS clean in
+       the ECO sign-off
