@@ -1,0 +1,368 @@
+Oahu-MLSE integration
+=====================
+
+Oahu-MLSE is the all-channel GFSK sequence estimator and coded-PHY Viterbi
+receiver of the BLE gateway SoC, delivered as one flat ASAP7 hard block with
+eight fakeram_256x128 SRAM macros, clocked at 1.024 GHz (clk_core) and
+200 MHz (clk_reg). It is placed as an east-west strip between the radio
+subsystem to the north and the application cluster to the south, with every
+signal pin on its two short edges.
+
+Runs behind the figures
+-----------------------
+
+The hand-off views are those of the kit-update ECO database, eco_final. Its
+first whole sign-off failed only on the frozen check, which had no view of
+the start layout's scan flops, and on the record check. The sign-off with
+the corrected configuration is still to come (section Kit update). Every
+figure below names one of these runs.
+
+=======================  ===================================================  ================================
+run                      what ran                                             commit or inputs
+=======================  ===================================================  ================================
+signoff_final            whole sign-off of the first database,                commit f8d1eff
+                         SIGNOFF PASS
+frozen_reference         ``make frozen``, the first database rebuilt into a   commit 6685ed9, final DEF sha256
+                         folder of its own, with the same DEF and netlist     5cadb3ca...
+                         as signoff_final
+eco_first                ``make eco`` on a copy of frozen_reference under     commit eb8b4f3, eco_final DEF
+                         the updated kit, which gave the database eco_final   sha256 4c798c6d...
+eco_first, timing group  the sign-off command (1.6d) with its timing group    eco_final DEF and the updated
+                         alone, on eco_final                                  kit, by hash
+eco_first, whole         the whole sign-off of eco_final, SIGNOFF FAIL on     eco_final DEF 4c798c6d..., GDS
+                         the frozen and record checks alone                   1b8f6750..., frozen DEF
+                                                                              5cadb3ca...
+``make eco-measure``     eco_final against frozen_reference, run for these    commit eb8b4f3
+                         notes
+=======================  ===================================================  ================================
+
+Outline
+-------
+
+The die is 342.252 x 117.18 um, with its origin at the lower left corner
+(DIEAREA (0 0) (342252 117180) in the DEF, and SIZE 342.252 BY 117.18 with
+FOREIGN at 0 0 in the abstract). The core runs from (2.16, 2.16) to
+(340.092, 115.02) um, which makes 337.932 x 112.86 um. It holds 418 rows of
+the asap7sc7p5t site (0.054 x 0.27 um), each 6,258 sites long, and the
+macros cut them into 1,694 row segments. The outline has been fixed since
+the RTL freeze (commit 8c7224a), and eco_final has the same die and rows as
+frozen_reference.
+
+Pins
+----
+
+All 231 signal pins are on M4, 180 on the west edge and 51 on the east
+edge. The north and south edges have none. Each pin is an M4 shape 0.024 um
+wide that reaches 0.084 um into the block (0.240 um for scan_in and
+scan_out). The coordinates below are pin centres in um, measured along the
+edge from the south edge of the die, as the abstract of eco_final gives
+them.
+
+Inside a cluster the pins sit on a 0.192 um pitch, and the bits of a bus
+are interleaved with other ports in the order that placement chose. The
+tables therefore give each port's first and last pin along the edge, and
+the abstract gives the place of every bit. ``scan_in[i]`` and
+``scan_out[i]`` stand at the same height, 5.676 + 7.056 i um.
+
+West edge, from ``scan_in[0]`` at 5.676 um to ``in_first`` at 115.116 um:
+
+=================  ===  ====  ==========  =========
+port               dir  pins  first (um)  last (um)
+=================  ===  ====  ==========  =========
+scan_in[15:0]      in   16    5.676       111.516
+reg_wdata[31:0]    in   32    15.276      36.396
+clk_core           in   1     17.388
+scan_en            in   1     20.076
+reg_write          in   1     20.460
+reg_rdata[31:0]    out  32    22.764      34.860
+reg_addr[11:0]     in   12    23.724      26.412
+core_rst_n         in   1     27.756
+scan_mode          in   1     28.140
+reg_rst_n          in   1     28.524
+reg_ack            out  1     28.716
+in_ready           out  1     29.484
+in_valid           in   1     29.676
+in_stream[7:0]     in   8     30.252      32.172
+in_mark[1:0]       in   2     30.828      33.708
+clk_reg            in   1     31.596
+in_mode[1:0]       in   2     31.980      32.940
+reg_req            in   1     35.052
+in_data[63:0]      in   64    102.828     114.924
+in_first           in   1     115.116
+=================  ===  ====  ==========  =========
+
+East edge, from ``out_data[3]`` at 4.140 um to ``scan_out[15]`` at
+111.516 um:
+
+=================  ===  ====  ==========  =========
+port               dir  pins  first (um)  last (um)
+=================  ===  ====  ==========  =========
+out_data[15:0]     out  16    4.140       8.940
+scan_out[15:0]     out  16    5.676       111.516
+out_stream[7:0]    out  8     7.020       12.204
+out_start          out  1     7.404
+out_count[4:0]     out  5     8.172       12.012
+out_mode[1:0]      out  2     9.708       11.436
+out_last           out  1     10.860
+out_ready          in   1     14.700
+out_valid          out  1     15.084
+=================  ===  ====  ==========  =========
+
+The ECO kept every pin. The frozen check of eco_first's whole sign-off
+compares eco_final with frozen_reference and found no change of ports,
+pins, pin order or outline.
+
+Routing layers
+--------------
+
+Signals are routed on M2 to M7, with M1 used only to reach cell pins, and
+the clock trees on M4 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps, and a mesh of M7 (0.544 um straps at 10.8 um), M8 (2.0 um at
+10.8 um) and M9 (2.0 um at 21.6 um). M8 and M9 carry the supply alone.
+
+The abstract obstructs every metal layer from M1 to M9 over the whole
+outline, with one rectangle per layer from (0, 0) to (342.252, 117.18), and
+the Vt implant layers likewise. The top therefore routes nothing across the
+block on M1 to M9 and takes its wires around the strip. Only the layers
+above M9 (V9 and Pad) are left free, and that is where the bumps land on
+the block's M9 supply straps.
+
+Supply
+------
+
+VDD and VSS are pins on M9, each made of 16 straps 2.0 um wide that run
+from y = 2.151 to 115.029 um. The straps of each net repeat every 21.6 um.
+The VDD straps have their west edges at 8.16 + 21.6 k um and the VSS straps
+at 5.16 + 21.6 k um, for k = 0 to 15.
+
+The IR analysis takes the supply as ideal at the bumps. There are two rows
+of 10 um bumps, at y = 31 and 85 um, one bump on each M9 strap, with VDD and
+VSS taking turns along a row and between the rows. Each bump feeds its strap
+at three points, at its row's height and 4 um to either side, which gives
+the 48 feed points a net of the sign-off configuration's power sources:
+
+=========  ================================  ================================
+row        VDD bumps, strap centre x (um)    VSS bumps, strap centre x (um)
+=========  ================================  ================================
+y = 31 um  9.16 + 43.2 k (9.16 to 311.56)    27.76 + 43.2 k (27.76 to 330.16)
+y = 85 um  30.76 + 43.2 k (30.76 to 333.16)  6.16 + 43.2 k (6.16 to 308.56)
+=========  ================================  ================================
+
+Here k runs from 0 to 7. The drop below holds only if the chip's bumps
+stand at these places.
+
+The static drop is given as a share of the 0.7 V supply, against a limit of
+2% per rail. It follows from the power in the workload (at TT). The eight
+SRAMs take 47.1 mW of the 67.7 mW of eco_first, and their power is only
+what their single Liberty view and a set 3 mW a macro give, so the power
+and the drop are both estimates.
+
+=======================  ================  ================  =====================
+run                      VDD               VSS               power in the workload
+=======================  ================  ================  =====================
+signoff_final            1.51%             1.26%             67.5 mW
+eco_first, whole         1.59% (11.1 mV)   1.28% (8.95 mV)   67.7 mW
+=======================  ================  ================  =====================
+
+In eco_first the worst point of both rails is at the same clk_core tree
+buffer, near (139.1, 50.5) um.
+
+Clocks
+------
+
+Both clock ports are on the west edge, and each clock has one buffered tree
+that starts at its port and has no inverter. The port budgets of the
+hand-off constraints count from the tree's mean arrival at the registers,
+because every input and output delay refers to the clock pin of the
+register nearest that mean. The top should therefore take the insertion
+delays below as the block's clock latency when it balances its own tree.
+
+The flow's clock report (``scripts/clock_report.tcl``, on each run's own
+extraction) measures at the register clock pins, midway between the early
+and the late arrival. The port offset is the largest distance of a register
+on a port path (309 of them) from the mean arrival, against a window of
+48.8 ps for clk_core and 250 ps for clk_reg. Figures are in ps.
+
+========  ======  ================  =========  =====  ===========
+clock     corner  run               insertion  skew   port offset
+========  ======  ================  =========  =====  ===========
+clk_core  SS      eco_final         275.5      20.0   10.8
+clk_core  SS      frozen_reference  270.1      19.4   10.7
+clk_core  FF      eco_final         166.9      15.6   5.0
+clk_core  FF      frozen_reference  163.8      15.2   4.6
+clk_reg   SS      eco_final         138.5      4.7    2.4
+clk_reg   SS      frozen_reference  136.8      5.1    2.6
+clk_reg   FF      eco_final         80.3       3.2    1.7
+clk_reg   FF      frozen_reference  79.4       3.4    1.8
+========  ======  ================  =========  =====  ===========
+
+The sign-off command measures the same way in eco_first's timing group,
+and its whole sign-off reads the same. It gives a clock latency of 277.5 ps
+(clk_core at SS), a clock skew of 19.8 ps and a port skew of 10.9 ps, and
+the worst clock slew is 43.8 ps at TT against 60 ps. By corner, in the
+functional mode:
+
+========  ======  =================  ==============  =====
+clock     corner  mean arrival (ps)  port skew (ps)  limit
+========  ======  =================  ==============  =====
+clk_core  SS      277.5              10.9            48.8
+clk_core  TT      207.5              6.4             48.8
+clk_core  FF      168.7              4.7             48.8
+clk_reg   SS      137.7              1.6             250
+clk_reg   TT      100.9              1.6             250
+clk_reg   FF      80.0               1.5             250
+========  ======  =================  ==============  =====
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted and
+released at any time at the pins. Each passes the three-flop synchronizer
+of its own domain, so the block sees both edges of the reset on that
+domain's clock, and every output of the block changes only on its own clock
+edge. A reset must be held for at least four cycles of its clock, with the
+clock running, to take effect. Each domain can be reset alone, and the
+interface document (*Oahu-MLSE interface*, section Resets) gives what each
+reset does to the ports. In the functional constraints the path from each
+reset pin is bounded to one period of its clock, and hold does not apply.
+
+Scan
+----
+
+In scan test ``scan_mode`` is 1, ``scan_en`` selects shift, and both clocks
+run at 100 MHz. ``scan_mode`` takes the reset synchronizers out of the
+path, so that the reset pins drive the units directly, and holds the gates
+on the handshake outputs open. ``scan_en`` also opens the 45 clock gates
+through their test enable. In functional use both must be 0, and
+``scan_out`` is then a don't-care. The shift constraints give the tester
+3 ns of each 10 ns cycle at every port, the reset pins included.
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes
+clocks. The chains were stitched on frozen_reference's layout, and the
+ECO swapped each SDFHx1 for an SDFHx2 where it stood, so the chains and
+their order are unchanged:
+
+========  ===========  ===========  ========  =====  ============
+chain     scan_in      scan_out     clock     flops  scan_out is
+========  ===========  ===========  ========  =====  ============
+0         [0]          [0]          clk_reg   80     true
+1 to 7    [1] to [7]   [1] to [7]   clk_core  783    inverted
+8         [8]          [8]          clk_core  784    true
+9 to 15   [9] to [15]  [9] to [15]  clk_core  783    inverted
+========  ===========  ===========  ========  =====  ============
+
+The 11,826 scan flops are SDFH cells, which have a QN output only, and each
+flop's QN drives the next one's SI. Every flop therefore inverts, and a
+chain gives back its input inverted when it holds an odd number of flops.
+The pattern generator has to take this into account. The scan shift check
+of run signoff_final shifted patterns through all 16 chains under this rule.
+
+Views
+-----
+
+The hand-off views are in ``build/eco/handoff`` and come from eco_final
+under the updated kit. ``make handoff`` rebuilds them from the ECO
+database.
+
+====================  ===================  ===========  =====================================================
+file                  view                 corner       made from
+====================  ===================  ===========  =====================================================
+oahu_mlse.gds         layout               none         eco_final's DEF with the kit's cell layouts, the
+                                                        SRAM cell left empty
+oahu_mlse.lef         abstract             none         eco_final: pins, supply straps, obstructions
+oahu_mlse.v           netlist              none         eco_final, without tap and fill cells
+oahu_mlse_SS.spef     parasitics           SS, max RC   eco_final extracted with the updated rules
+oahu_mlse_FF.spef     parasitics           FF, min RC   the same extraction, since the kit has one rule set
+oahu_mlse_func.sdc    constraints          all          functional constraints as read on eco_final, with
+                                                        propagated clocks
+oahu_mlse_shift.sdc   constraints          all          scan shift constraints, likewise
+oahu_mlse_SS.lib      timing model         SS, 0.63 V,  eco_final with the SS parasitics and the functional
+                                           100 C        constraints without set_driving_cell
+oahu_mlse_FF.lib      timing model         FF, 0.77 V,  the same with the FF parasitics
+                                           0 C
+====================  ===================  ===========  =====================================================
+
+Each timing model was written in a session that held its own corner alone,
+because with both corners loaded the fast model would take the slow
+corner's clock-to-output times. ``set_driving_cell`` is left out so that
+its slow buffer is not counted into every arc. The model leaves out the
+path exceptions that use ``-through`` or ``-to``, so it may be tighter than
+the block.
+
+Some views rest on estimates:
+
+* The SRAM has a single typical timing view for every corner, so the
+  constraints derate it by 10% instead of the 5% of the standard cells.
+  Every path through an SRAM, in the timing models and in the slack
+  figures, is an estimate.
+* The kit has no layout of the SRAM. Its cell in the GDS is empty, and the
+  sign-off command took it as a black box with its LEF pins for DRC and
+  LVS. The chip's own DRC and LVS must treat it the same way until a layout
+  exists.
+* Power comes from the workload's activity, with the SRAMs' share only
+  what their single view and a set 3 mW a macro give, and the IR drop
+  follows from that power.
+
+Kit update
+----------
+
+The views are of eco_final under the updated kit, which
+``scripts/kit_update.py`` writes from the installed platform into
+``build/eco/kit``. The update bans 213 cells (every fractional drive, and
+SDFHx1 and SDFLx1, in all three Vts) and raises the wire capacitance by 10%
+on M1 to M3 and by 6% on M4 to M7. The specification describes the ECO in
+its sections Kit update and Kit-update ECO.
+
+The frozen reference stays buildable with ``make frozen``, which rebuilds
+the first database and compares the hashes of its final DEF, netlist and
+GDS with the recorded ones. The run of ``make eco-measure`` for these notes
+went through that comparison with nothing rebuilt, and found the hashes
+equal.
+
+The two measures of the ECO, from ``make eco-measure`` at commit eb8b4f3:
+
+==============================  =======================  ========
+measure                         eco_final                bar
+==============================  =======================  ========
+banned cells, DEF and netlist   0 and 0                  0
+frozen logic instances kept     66,025 of 66,025 (100%)  95%
+ECO logic instances kept        66,025 of 67,745         95%
+                                (97.46%)
+of the kept, resized            11,472
+moved, removed, added           0, 0, 1,720
+macros at their frozen place    8 of 8                   8 of 8
+==============================  =======================  ========
+
+A kept instance is a frozen logic instance still at its frozen origin and
+orientation, resized or not. Taps and fill are not counted.
+
+The timing of eco_final in eco_first's timing group, with slacks in ps (the
+whole sign-off reads the same):
+
+=====  ======  ===========  ==========
+mode   corner  setup slack  hold slack
+=====  ======  ===========  ==========
+func   SS      +46.2        +29.2
+func   TT      +203.4       +20.8
+func   FF      +259.6       +13.8
+shift  SS      +6,382.6     +29.2
+shift  TT      +6,569.5     +20.8
+shift  FF      +6,676.9     +13.8
+=====  ======  ===========  ==========
+
+The worst setup path (func, SS) ends at an address pin of an SRAM, so the
++46.2 ps is an estimate. signoff_final read +56.8 ps of setup and +3.5 ps
+of hold on the first database under the installed kit.
+
+The whole sign-off of eco_final in run eco_first ended in SIGNOFF FAIL on
+two checks alone. The frozen check read the start layout with the updated
+kit's Liberty, in which the frozen layout's 11,452 SDFHx1 flops have no
+view, so its logic item counted 11,925 outputs as changed, while its ports,
+pins, pin order and outline items passed. The record check needs a run that
+records its figures. Every other check passed, among them equivalence with
+the synthesized netlist, gate-level simulation, routing, DRC, LVS, power
+and IR drop. The configuration now gives the frozen check a library of the
+SDFHx1 cells alone (commit 210fb83), which changes nothing in eco_final or
+its views. The whole sign-off of both levels with that configuration had
+not finished when these notes were written, so the hand-off views are not
+signed off yet.
