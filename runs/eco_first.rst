@@ -35,6 +35,23 @@ frozen netlist, and the swaps alone gain 1.1 ps back. Hold at FF in shift
 is the tightest check throughout, on the scan links behind the clock gates,
 which the flow times with ``scan_en`` free.
 
+Worst paths of the two what-ifs, from the flow's reports
+(``eco_0_whatif_*`` and ``eco_2_reroute_*`` in ``build/eco/layout``)::
+
+  frozen, updated rules
+    setup func SS  +36.1 ps  u_correlator.row[0][24] -> u_correlator.part_re[0][0][10]
+    hold  func FF   +8.5 ps  u_traceback.g_entry[4].stored[2]/SI
+    hold  shift FF  +4.3 ps  u_reg_bridge.rst_q/D
+  swaps and new routes
+    setup func SS  +37.2 ps  u_correlator.row[0][24] -> u_correlator.part_re[0][0][10]
+    setup func SS  +39.3 ps  u_ingress.desc_select[48] -> u_frame_buffer.u_fb2.u_macro
+    hold  func FF   +8.7 ps  u_context.u_ctx0.u_macro/wd_in[66]
+    hold  shift FF  +4.1 ps  u_reg_bridge.rst_q/D
+
+The repair was sized from these: no setup repair was needed, and hold had
+to be padded to 10 ps at the scan links, the SRAM write data and the reset
+synchronizer's first stage under scan_mode.
+
 What the ECO changed
 --------------------
 
