@@ -50,7 +50,7 @@ Worst paths of the two what-ifs, from the flow's reports
 
 The repair was sized from these: no setup repair was needed, and hold had
 to be padded to 10 ps at the scan links, the SRAM write data and the reset
-synchronizer's first stage under scan_mode.
+register of the register bridge.
 
 What the ECO changed
 --------------------
