@@ -331,7 +331,7 @@ signoff:
 	$(MAKE) --no-print-directory frozen || status=1; \
 	signoff run signoff/oahu_mlse.toml -j $(SIGNOFF_JOBS) -D build=$(FROZEN_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory BUILD=$(FROZEN_BUILD) $$check || status=1; done; \
-	$(MAKE) --no-print-directory eco-gds handoff || status=1; \
+	$(MAKE) --no-print-directory eco handoff || status=1; \
 	signoff run signoff/oahu_mlse_eco.toml -j $(SIGNOFF_JOBS) -D build=$(ECO_BUILD) -D frozen=$(FROZEN_BUILD) \
 		$(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
