@@ -13,3 +13,17 @@ oahu_mlse,setup_slack_ns,0.05677
 oahu_mlse,synth_cells,54378
 oahu_mlse,timed_endpoints,49794
 oahu_mlse,wire_length_um,461062
+oahu_mlse_eco,bench_throughput_msym_s,197
+oahu_mlse_eco,cell_area_um2,9851.72
+oahu_mlse_eco,core_area_um2,38139
+oahu_mlse_eco,die_area_um2,40105.1
+oahu_mlse_eco,excepted_endpoints,3764
+oahu_mlse_eco,exceptions,24
+oahu_mlse_eco,hold_slack_ns,0.013819
+oahu_mlse_eco,max_delays_ns,15.9766
+oahu_mlse_eco,period_ns,0.976562
+oahu_mlse_eco,power_mw,67.6765
+oahu_mlse_eco,setup_slack_ns,0.046179
+oahu_mlse_eco,synth_cells,54378
+oahu_mlse_eco,timed_endpoints,49794
+oahu_mlse_eco,wire_length_um,463371
