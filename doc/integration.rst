@@ -11,11 +11,11 @@ signal pin on its two short edges.
 Runs behind the figures
 -----------------------
 
-The hand-off views are those of the kit-update ECO database, eco_final. Its
-first whole sign-off failed only on the frozen check, which had no view of
-the start layout's scan flops, and on the record check. The sign-off with
-the corrected configuration is still to come (section Kit update). Every
-figure below names one of these runs.
+The hand-off views are those of the kit-update ECO database, eco_final.
+One ``make signoff`` from a clean checkout (run signoff_clean) rebuilt the
+frozen and the ECO databases and signed both off with SIGNOFF PASS. It gave
+the same eco_final as the first ECO build (run eco_first), by hash, so the
+figures of both runs hold for the views. Every figure below names its run.
 
 =======================  ===================================================  ================================
 run                      what ran                                             commit or inputs
@@ -34,6 +34,8 @@ eco_first, whole         the whole sign-off of eco_final, SIGNOFF FAIL on     ec
                                                                               5cadb3ca...
 ``make eco-measure``     eco_final against frozen_reference, run for these    commit eb8b4f3
                          notes
+signoff_clean            ``make signoff`` from a clean checkout: both levels  commit 51bbbfb, the same
+                         rebuilt, SIGNOFF PASS for each, own checks passed    eco_final DEF and GDS
 =======================  ===================================================  ================================
 
 Outline
@@ -108,9 +110,9 @@ out_ready          in   1     14.700
 out_valid          out  1     15.084
 =================  ===  ====  ==========  =========
 
-The ECO kept every pin. The frozen check of eco_first's whole sign-off
-compares eco_final with frozen_reference and found no change of ports,
-pins, pin order or outline.
+The ECO kept every pin. The frozen check of signoff_clean compares
+eco_final with the frozen database and found no change of ports, pins, pin
+order, outline or logic.
 
 Routing layers
 --------------
@@ -354,15 +356,11 @@ The worst setup path (func, SS) ends at an address pin of an SRAM, so the
 +46.2 ps is an estimate. signoff_final read +56.8 ps of setup and +3.5 ps
 of hold on the first database under the installed kit.
 
-The whole sign-off of eco_final in run eco_first ended in SIGNOFF FAIL on
-two checks alone. The frozen check read the start layout with the updated
-kit's Liberty, in which the frozen layout's 11,452 SDFHx1 flops have no
-view, so its logic item counted 11,925 outputs as changed, while its ports,
-pins, pin order and outline items passed. The record check needs a run that
-records its figures. Every other check passed, among them equivalence with
-the synthesized netlist, gate-level simulation, routing, DRC, LVS, power
-and IR drop. The configuration now gives the frozen check a library of the
-SDFHx1 cells alone (commit 210fb83), which changes nothing in eco_final or
-its views. The whole sign-off of both levels with that configuration had
-not finished when these notes were written, so the hand-off views are not
-signed off yet.
+The first whole sign-off of eco_final (run eco_first) failed on two checks
+alone. The frozen check read the start layout with the updated kit's
+Liberty, in which the frozen layout's 11,452 SDFHx1 flops have no view, and
+the record check needs a run that records its figures. The configuration
+now gives the frozen check a library of the SDFHx1 cells alone, which
+changes nothing in eco_final or its views. With it, the whole sign-off of
+run signoff_clean passed every check of both levels (SIGNOFF PASS), the
+frozen check with all five items.
