@@ -90,3 +90,16 @@ workload           160 streams in coded S = 2, input never idle, prints        R
 =================  ==========================================================  ===========
 
 Every run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Bound checks
+------------
+
+The bench itself only sees the ports, because the sign-off command also runs
+it on flat netlists. A check that needs a unit's own signals is therefore
+bound into the unit from a file of its own and runs on the RTL only.
+``tb/merge_queue_check.sv`` is bound into the scheduler and fails a run
+when a merge is offered while the survivor store is not ready, so that no
+merge ever waits in the scheduler's queue. ``make merge-check`` builds the
+bench with it in Verilator and runs all twelve cases, and CI runs it on
+every landing. It fails every case on ``tests/faults/merge_ready.patch``
+(``make check-faults``).
