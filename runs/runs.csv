@@ -14,3 +14,4 @@ signoff_final,2026-12-20,f8d1eff,4,signoff,66025,11840,9560,337.9x112.9,56.8,0,3
 frozen_reference,2026-12-20,6685ed9,4,gds,66025,11840,,337.9x112.9,42.7,0,8.4,0,0,two rebuilds from empty folders: equal final DEF netlist and GDS
 eco_first,2026-12-20,eb8b4f3,4,signoff,67745,11840,9852,337.9x112.9,46.2,0,13.8,0,0,SIGNOFF FAIL: frozen (no view of SDFHx1 in the updated kit) and record only; 11452 swaps 1720 hold buffers 0 moved; kept 100% and 97.46%
 signoff_clean,2026-12-20,51bbbfb,4,signoff,67745,11840,9852,337.9x112.9,46.2,0,13.8,0,0,clean checkout: SIGNOFF PASS frozen (setup 56.8 hold 3.5 IR 1.51%) and ECO (setup 46.2 hold 13.8 IR 1.59%); own checks pass; kept 100% and 97.46%; banned 0
+release_1_0,2026-12-21,7c99b85,4,signoff,67745,11840,9852,337.9x112.9,46.2,0,13.8,0,0,--release on both levels (databases of signoff_clean): SIGNOFF PASS frozen 29 checks and ECO 30 checks; lock and record pass
