@@ -355,6 +355,7 @@ eco-vt-share: $(ECO_DIR)/eco_final.odb
 # Floorplan and scan targets on the routed ECO layout, before fill
 eco-check-final: $(ECO_DIR)/eco_final.odb
 	python3 scripts/check_floorplan.py --eco $(ECO_DIR)/eco_3_repair.def
+	python3 scripts/check_floorplan.py --eco --self-test $(ECO_DIR)/eco_3_repair.def
 
 # The final layout's banned cells must be its SDFHx1 scan flops alone.
 banned-final: $(LAYOUT_DIR)/6_final.odb
