@@ -11,8 +11,19 @@ PREAMBLE_CODED = [0, 0, 1, 1, 1, 1, 0, 0] * 10
 TERM = [0, 0, 0]
 
 
+def drift_turns(times, rate_hz_per_us, limit_hz):
+    """Phase in turns of a carrier that drifts at rate_hz_per_us from time 0 until limit_hz."""
+    if rate_hz_per_us == 0:
+        return np.zeros_like(times)
+    rate = rate_hz_per_us * 1e6
+    ramp_end = abs(limit_hz / rate)
+    inside = np.minimum(times / SYMBOL_RATE, ramp_end)
+    beyond = np.maximum(times / SYMBOL_RATE - ramp_end, 0.0)
+    return 0.5 * rate * inside ** 2 + np.sign(rate) * abs(limit_hz) * beyond
+
+
 def modulate(bits, amplitude=64.0, phase_deg=0.0, offset_hz=0.0, noise_rms=0.0,
-             rng=None, bt=0.5, start_symbol=0):
+             rng=None, bt=0.5, start_symbol=0, drift_hz_per_us=0.0, drift_limit_hz=50e3):
     """8-bit I/Q samples of the bits, SAMPLES_PER_SYMBOL a symbol, as an (n, 4, 2) array.
 
     The pulse is truncated and sampled exactly as the reference table, and
@@ -36,7 +47,8 @@ def modulate(bits, amplitude=64.0, phase_deg=0.0, offset_hz=0.0, noise_rms=0.0,
         [sample_instant(k) for k in range(SAMPLES_PER_SYMBOL)])[None, :]
 
     angle = (phase * math.pi / 2 + math.radians(phase_deg)
-             + 2 * math.pi * offset_hz / SYMBOL_RATE * (times + start_symbol))
+             + 2 * math.pi * offset_hz / SYMBOL_RATE * (times + start_symbol)
+             + 2 * math.pi * drift_turns(times, drift_hz_per_us, drift_limit_hz))
     envelope = np.broadcast_to(np.asarray(amplitude, dtype=float), (count,))
     signal = envelope[:, None] * np.exp(1j * angle)
     if noise_rms > 0:
@@ -156,9 +168,10 @@ class StreamPlan:
         self._append([0] * (4 * frames), on=False)
         self._tag(4 * frames, mode)
 
-    def frames(self, amplitude=64.0, phase_deg=0.0, offset_hz=0.0, noise_rms=0.0, rng=None):
+    def frames(self, amplitude=64.0, phase_deg=0.0, offset_hz=0.0, noise_rms=0.0, rng=None,
+               **drift):
         """(mode, mark, samples) per frame, samples as nested lists [symbol][sample] = (I, Q)."""
         samples = modulate(self.bits, amplitude * np.array(self.envelope), phase_deg,
-                           offset_hz, noise_rms, rng)
+                           offset_hz, noise_rms, rng, **drift)
         return [(mode, mark, samples[4 * i:4 * i + 4].tolist())
                 for i, (mode, mark) in enumerate(self.tags)]

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Seeded pull-in runs of the model per mode over a ladder of carrier offsets."""
+"""Seeded pull-in runs of the model per mode, lead-in and carrier offset."""
 
 import argparse
+import copy
 import sys
 import textwrap
 import time
@@ -9,88 +10,191 @@ from multiprocessing import Pool
 
 import numpy as np
 
-from channel import CodedPacket, StreamPlan
+from channel import CodedPacket, StreamPlan, noise_only
 from make_cases import CONTROL, block_bits, random_bits, stream_bits
-from mlse_model import StreamDecoder
+from mlse_model import CODED_S8, LE1M, MARK_START, RELEASES, StreamDecoder
 from reference_table import reference_table
 
 MODES = {"le1m": "LE 1M", "s8": "S = 8", "s2": "S = 2"}
+LEADS = {"fresh": "fresh stream", "noise": "10 ms of noise", "gap": "saturating gap",
+         "packet": "earlier packet"}
 OFFSETS_KHZ = [0, 5, 10, 15, 20, 25, 30, 35, 40, 45, 50, 75, 100, 125, 150, 175, 200,
                210, 220, 230, 240, 250, 275, 300]
 RUNS = 40
-PROCESSES = 6
+PROCESSES = 12
 
 LE1M_PREAMBLE = [0, 1] * 4
 LE1M_CHECKED = 1200
-LE1M_PHASE = 30.0
 LE1M_NOISE = 6.0
 CODED_NOISE = 5.0
 AMPLITUDE = 64.0
+NOISE_FRAMES = 2500
+GAP_FRAMES = 20000
+SPACE_FRAMES = 38
+EARLIER_KHZ = 150
+DRIFT_HZ = 50e3
+DRIFT_STARTS_KHZ = [-150, -100, -50, 0, 50, 100, 150]
+DRIFTS = [(1, "steep"), (-1, "steep"), (1, "linear"), (-1, "linear")]
 
 CRITERION = (
     "Seed k (0 to N-1) draws every bit, phase and noise sample from its own generator, so a "
-    "table depends only on N and the offsets. LE 1M sends an 8-symbol 0101 preamble and "
-    f"{LE1M_CHECKED + 24} random symbols at {LE1M_PHASE:.0f} degrees and noise "
+    "table depends only on N, the lead-in and the offsets. LE 1M sends an 8-symbol 0101 "
+    f"preamble, marked on its first frame, and {LE1M_CHECKED + 24} random symbols at noise "
     f"{LE1M_NOISE:.0f}, and fails on any error in the {LE1M_CHECKED} symbols after the "
     "preamble. S = 8 is a CI = 0 packet (PDU 6 bytes) and S = 2 a CI = 1 packet (PDU 10 "
-    f"bytes), at a random phase and noise {CODED_NOISE:.0f}, and they fail on any error in "
-    "either FEC block. Amplitude 64, reset control word 0x00130314.")
+    f"bytes) at noise {CODED_NOISE:.0f}, and they fail on any error in either FEC block. "
+    "Every packet has a random initial phase. Amplitude 64, reset control word 0x00130314. "
+    f"Lead-ins: none (fresh stream); {NOISE_FRAMES} frames (10 ms) of noise; {GAP_FRAMES} "
+    f"frames ({GAP_FRAMES * 4 // 1000} ms) of noise, which saturates f in release 1.0; an "
+    f"earlier packet of the same mode at {EARLIER_KHZ} kHz of the sign opposite to the "
+    f"offset (minus for 0), then {SPACE_FRAMES} frames of noise. Lead-in noise is in LE 1M "
+    "for LE 1M and in S = 8 for the coded modes.")
 
 
-def decode(plan, control=CONTROL, **channel):
-    table = reference_table()
-    decoder, beats = StreamDecoder(0), []
-    for mode, mark, samples in plan.frames(**channel):
-        beats += decoder.frame(samples, mode, mark, table, control)
+def mode_number(mode):
+    return {"le1m": LE1M, "s8": CODED_S8, "s2": 2}[mode]
+
+
+def noise_level(mode):
+    return LE1M_NOISE if mode == "le1m" else CODED_NOISE
+
+
+def run_frames(decoder, frames, table):
+    beats = []
+    for mode, mark, samples in frames:
+        beats += decoder.frame(samples, mode, mark, table, CONTROL)
     return beats
 
 
-def le1m_fails(seed, offset_hz):
-    rng = np.random.default_rng(seed)
-    plan = StreamPlan()
-    plan.le1m(LE1M_PREAMBLE + random_bits(rng, LE1M_CHECKED + 24))
-    beats = decode(plan, amplitude=AMPLITUDE, phase_deg=LE1M_PHASE, offset_hz=offset_hz,
-                   noise_rms=LE1M_NOISE, rng=rng)
-    first, last = len(LE1M_PREAMBLE), len(LE1M_PREAMBLE) + LE1M_CHECKED
-    return stream_bits(beats)[first:last] != plan.blocks[0][2][first:last]
+def noise_frames(mode, frames, rng):
+    samples = noise_only(4 * frames, noise_level(mode), rng).tolist()
+    code = CODED_S8 if mode == "s2" else mode_number(mode)
+    return [(code, 0, samples[4 * i:4 * i + 4]) for i in range(frames)]
 
 
-def coded_fails(seed, offset_hz, ci):
-    rng = np.random.default_rng(seed)
-    packet = CodedPacket(rng, ci=ci, pdu_bytes=10 if ci == 1 else 6)
-    phase = float(rng.uniform(0, 360))
+def packet_plan(mode, rng):
+    """The plan of one packet and what its check compares."""
     plan = StreamPlan()
+    if mode == "le1m":
+        bits = LE1M_PREAMBLE + random_bits(rng, LE1M_CHECKED + 24)
+        plan.le1m(bits)
+        plan.tags[0] = (LE1M, MARK_START)
+        return plan, bits
+    packet = CodedPacket(rng, ci=0 if mode == "s8" else 1, pdu_bytes=6 if mode == "s8" else 10)
     plan.coded_packet(packet)
-    beats = decode(plan, amplitude=AMPLITUDE, phase_deg=phase, offset_hz=offset_hz,
-                   noise_rms=CODED_NOISE, rng=rng)
-    return block_bits(beats) != [packet.block1_info, packet.block2_info]
+    return plan, [packet.block1_info, packet.block2_info]
+
+
+def packet_frames(plan, mode, offset_hz, rng, drift=None):
+    """drift: (sign, profile), where 'steep' is 400 Hz/us up to 50 kHz and 'linear' 50 kHz over
+    the packet."""
+    extra = {}
+    if drift:
+        sign, profile = drift
+        rate = 400.0 if profile == "steep" else DRIFT_HZ / len(plan.bits)
+        extra = dict(drift_hz_per_us=sign * rate, drift_limit_hz=DRIFT_HZ)
+    return plan.frames(amplitude=AMPLITUDE, phase_deg=float(rng.uniform(0, 360)),
+                       offset_hz=offset_hz, noise_rms=noise_level(mode), rng=rng, **extra)
+
+
+def packet_fails(mode, beats, reference, behind):
+    """behind: symbols of the lead-in that the stream had not yet put out."""
+    if mode == "le1m":
+        first, last = len(LE1M_PREAMBLE), len(LE1M_PREAMBLE) + LE1M_CHECKED
+        return stream_bits(beats)[behind + first:behind + last] != reference[first:last]
+    return block_bits(beats) != reference
+
+
+def lead_in(release, mode, lead, seed, sign):
+    """The decoder after the lead-in, and the lead-in symbols it has not yet put out."""
+    table = reference_table()
+    decoder = StreamDecoder(0, release=release)
+    rng = np.random.default_rng([seed, 1 + list(LEADS).index(lead), sign + 1])
+    frames = []
+    if lead == "noise":
+        frames = noise_frames(mode, NOISE_FRAMES, rng)
+    elif lead == "gap":
+        frames = noise_frames(mode, GAP_FRAMES, rng)
+    elif lead == "packet":
+        plan, _ = packet_plan(mode, rng)
+        frames = packet_frames(plan, mode, -sign * EARLIER_KHZ * 1e3, rng)
+        frames += noise_frames(mode, SPACE_FRAMES, rng)
+    beats = run_frames(decoder, frames, table)
+    return decoder, 4 * len(frames) - len(stream_bits(beats))
 
 
 def one_run(job):
-    mode, offset_hz, seed = job
-    if mode == "le1m":
-        return le1m_fails(seed, offset_hz)
-    return coded_fails(seed, offset_hz, 0 if mode == "s8" else 1)
+    release, mode, lead, offset_hz, seed, start = job
+    decoder, behind = start
+    decoder = copy.deepcopy(decoder)
+    rng = np.random.default_rng(seed)
+    plan, reference = packet_plan(mode, rng)
+    frames = packet_frames(plan, mode, offset_hz, rng)
+    beats = run_frames(decoder, frames, reference_table())
+    return packet_fails(mode, beats, reference, behind), decoder.freq
 
 
-def measure(modes, offsets_khz, runs, processes):
-    """Failing runs per (mode, signed offset in kHz)."""
-    signed = sorted({sign * k for k in offsets_khz for sign in (1, -1)})
-    keys = [(mode, offset) for mode in modes for offset in signed]
-    jobs = [(mode, 1e3 * offset, seed) for mode, offset in keys for seed in range(runs)]
+def drift_run(job):
+    release, mode, offset_hz, seed, drift = job
+    rng = np.random.default_rng(seed)
+    plan, reference = packet_plan(mode, rng)
+    frames = packet_frames(plan, mode, offset_hz, rng, drift)
+    beats = run_frames(StreamDecoder(0, release=release), frames, reference_table())
+    return packet_fails(mode, beats, reference, 0)
+
+
+def drift_report(release, modes, runs, processes):
+    keys = [(mode, start, drift) for mode in modes for start in DRIFT_STARTS_KHZ for drift in DRIFTS]
+    jobs = [(release, mode, 1e3 * start, seed, drift) for mode, start, drift in keys
+            for seed in range(runs)]
     with Pool(processes) as pool:
-        failed = pool.map(one_run, jobs, chunksize=4)
-    return {key: sum(failed[i * runs:(i + 1) * runs]) for i, key in enumerate(keys)}
+        failed = pool.map(drift_run, jobs, chunksize=4)
+    failures = {key: sum(failed[i * runs:(i + 1) * runs]) for i, key in enumerate(keys)}
+    header = ["mode", "start, kHz"] + [f"{'+' if sign > 0 else '-'}50 kHz {profile}"
+                                        for sign, profile in DRIFTS]
+    rows = [[MODES[mode], f"{start:+}" if start else "0"]
+            + [str(failures[(mode, start, drift)]) for drift in DRIFTS]
+            for mode in modes for start in DRIFT_STARTS_KHZ]
+    return "\n".join([f"Drift from a fresh stream: failing runs of {runs}. 'steep' drifts at "
+                      "400 Hz/us until 50 kHz, 'linear' by 50 kHz evenly over the packet.", "",
+                      rst_table(header, rows), ""])
 
 
-def lock_range(failures, mode, offsets_khz):
+def lead_job(job):
+    return lead_in(*job)
+
+
+def measure(release, modes, leads, offsets_khz, runs, processes):
+    """Failing runs per (mode, lead, signed offset in kHz), and the lead-ins' f."""
+    signed = sorted({sign * k for k in offsets_khz for sign in (1, -1)})
+    start_keys = [(mode, lead, seed, sign) for mode in modes for lead in leads
+                  for seed in range(runs) for sign in ((1, -1) if lead == "packet" else (1,))]
+    with Pool(processes) as pool:
+        starts = dict(zip(start_keys, pool.map(
+            lead_job, [(release, *key) for key in start_keys], chunksize=1)))
+        keys = [(mode, lead, offset) for mode in modes for lead in leads for offset in signed]
+        jobs = []
+        for mode, lead, offset in keys:
+            sign = 1 if lead != "packet" or offset >= 0 else -1
+            for seed in range(runs):
+                jobs.append((release, mode, lead, 1e3 * offset, seed, starts[(mode, lead, seed, sign)]))
+        results = pool.map(one_run, jobs, chunksize=4)
+    failed = [r[0] for r in results]
+    failures = {key: sum(failed[i * runs:(i + 1) * runs]) for i, key in enumerate(keys)}
+    walked = {}
+    for (mode, lead, seed, sign), (decoder, _) in starts.items():
+        walked.setdefault((mode, lead), []).append(decoder.freq)
+    return failures, walked
+
+
+def lock_range(failures, mode, lead, offsets_khz):
     """Offsets locked in every run on each side of 0, and the first failing offset per side."""
     ladder = sorted(set(offsets_khz))
     result = {}
     for sign in (1, -1):
-        locked, first = 0, None
+        locked, first = None, None
         for k in ladder:
-            if failures[(mode, sign * k)]:
+            if failures[(mode, lead, sign * k)]:
                 first = sign * k
                 break
             locked = k
@@ -106,49 +210,74 @@ def rst_table(header, rows):
     return "\n".join(lines + [rule])
 
 
-def report(failures, modes, offsets_khz, runs):
+def khz(units):
+    return f"{units * 1e3 / 4096:+.0f}"
+
+
+def report(failures, walked, modes, leads, offsets_khz, runs):
     ladder = sorted(set(offsets_khz))
+    text = []
+    for mode in modes:
+        header = ["offset, kHz"] + [LEADS[lead] for lead in leads]
+        rows = []
+        for k in ladder:
+            cells = [str(failures[(mode, lead, k)]) if k == 0
+                     else f"{failures[(mode, lead, k)]}, {failures[(mode, lead, -k)]}"
+                     for lead in leads]
+            rows.append([str(k)] + cells)
+        text += [f"{MODES[mode]}: failing runs of {runs}, at +offset and -offset", "",
+                 rst_table(header, rows), ""]
 
-    # Failing runs per offset
-    header = ["offset, kHz"] + [MODES[m] for m in modes]
     rows = []
-    for k in ladder:
-        cells = [str(failures[(m, k)]) if k == 0 else f"{failures[(m, k)]}, {failures[(m, -k)]}"
-                 for m in modes]
-        rows.append([str(k)] + cells)
-    text = [f"Failing runs of {runs}, at +offset and -offset", "", rst_table(header, rows), ""]
-
-    # Lock range per mode
-    rows = []
-    for m in modes:
-        sides = lock_range(failures, m, offsets_khz)
-        locked = " to ".join(f"{k:+}" if k else "0" for k in (-sides[-1][0], sides[1][0]))
-        firsts = [f"{first:+} ({failures[(m, first)]} of {runs})" if first is not None
-                  else "none" for first in (sides[1][1], sides[-1][1])]
-        rows.append([MODES[m], locked] + firsts)
-    header = ["mode", "locked in every run, kHz", "first failing above, kHz",
-              "first failing below, kHz"]
+    for mode in modes:
+        for lead in leads:
+            sides = lock_range(failures, mode, lead, offsets_khz)
+            if sides[1][0] is None or sides[-1][0] is None:
+                locked = "none"
+            else:
+                locked = " to ".join(f"{k:+}" if k else "0" for k in (-sides[-1][0], sides[1][0]))
+            firsts = [f"{first:+} ({failures[(mode, lead, first)]} of {runs})" if first is not None
+                      else "none" for first in (sides[1][1], sides[-1][1])]
+            values = walked[(mode, lead)]
+            rows.append([MODES[mode], LEADS[lead], locked] + firsts
+                        + [f"{khz(min(values))} to {khz(max(values))}"])
+    header = ["mode", "lead-in", "locked in every run, kHz", "first failing above, kHz",
+              "first failing below, kHz", "f after the lead-in, kHz"]
     text += [rst_table(header, rows), ""]
     return "\n".join(text)
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--runs", type=int, default=RUNS, help="seeds per mode and offset")
+    parser.add_argument("--release", choices=RELEASES, default=RELEASES[-1])
+    parser.add_argument("--runs", type=int, default=RUNS, help="seeds per mode, lead-in and offset")
     parser.add_argument("--offsets", type=float, nargs="+", default=OFFSETS_KHZ,
                         help="offsets in kHz, each run at both signs")
     parser.add_argument("--modes", nargs="+", choices=list(MODES), default=list(MODES))
+    parser.add_argument("--leads", nargs="+", choices=list(LEADS), default=list(LEADS))
     parser.add_argument("--processes", type=int, default=PROCESSES)
+    parser.add_argument("--drift", action="store_true",
+                        help="run the drift table from a fresh stream instead")
     args = parser.parse_args(argv)
+    if args.drift:
+        start = time.monotonic()
+        print(f"Release {args.release}")
+        print()
+        print(drift_report(args.release, args.modes, args.runs, args.processes))
+        print(f"in {time.monotonic() - start:.0f} s on {args.processes} processes")
+        return 0
     offsets = [int(k) if float(k).is_integer() else k for k in map(abs, args.offsets)]
     if 0 not in offsets:
         offsets.append(0)
 
     start = time.monotonic()
-    failures = measure(args.modes, offsets, args.runs, args.processes)
+    failures, walked = measure(args.release, args.modes, args.leads, offsets, args.runs,
+                               args.processes)
+    print(f"Release {args.release}")
+    print()
     print(textwrap.fill(CRITERION, 78))
     print()
-    print(report(failures, args.modes, offsets, args.runs))
+    print(report(failures, walked, args.modes, args.leads, offsets, args.runs))
     print(f"{len(failures) * args.runs} runs in {time.monotonic() - start:.0f} s "
           f"on {args.processes} processes")
     return 0

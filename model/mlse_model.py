@@ -18,6 +18,16 @@ GFSK_HELD = 32
 CODE_HELD = 64
 LOCK_GROWTH = 160
 
+# Releases: 1.0 as signed off, 1.1 with the LE 1M preamble estimator
+RELEASES = ("1.0", "1.1")
+ESTIMATE_SHIFT = 3
+ESTIMATE_PATTERN = 5
+ALTERNATION_SHIFT = 4
+CORDIC_STEPS = 12
+CORDIC_TABLE = [int(math.floor(math.atan(2.0 ** -i) * 65536 / (2 * math.pi) + 0.5))
+                for i in range(CORDIC_STEPS)]
+SEED_GAP = 127
+
 ADDR_COMMIT = 0x010
 ADDR_CONTROL = 0x011
 ADDR_ENABLE = 0x020
@@ -47,6 +57,53 @@ def tournament(metrics, states):
         nodes = [b if greater(metrics[b], metrics[a]) else a
                  for a, b in zip(nodes[0::2], nodes[1::2])]
     return nodes[0]
+
+
+def cordic_angle(x, y):
+    """Angle of (x, y) in units of a 4096th of a turn, -2048 to 2047, by 12 vectoring steps."""
+    angle = 0
+    if x < 0:
+        x, y, angle = -x, -y, 32768
+    for i, step in enumerate(CORDIC_TABLE):
+        if y >= 0:
+            x, y, angle = x + (y >> i), y - (x >> i), angle + step
+        else:
+            x, y, angle = x - (y >> i), y + (x >> i), angle - step
+    return signed((angle + 8) >> 4, 12)
+
+
+def magnitude(z):
+    """max + min / 2 of the absolute parts, an estimate of |z|."""
+    a, b = abs(z[0]), abs(z[1])
+    return max(a, b) + (min(a, b) >> 1)
+
+
+def alternation(raw):
+    """Whether the four symbols alternate as 0101 (polarity A) or as 1010 (polarity B).
+
+    The magnitudes of patterns 5 and 2 trade places from one symbol of a 0101
+    preamble to the next, whatever the carrier offset, and stay put on a run
+    of equal symbols.
+    """
+    lean = [magnitude(c[5]) - magnitude(c[2]) for c in raw]
+    size = [magnitude(c[5]) + magnitude(c[2]) for c in raw]
+    fit_a = fit_b = True
+    for m in (1, 2, 3):
+        step = lean[m] - lean[m - 1]
+        margin = size[m] >> ALTERNATION_SHIFT
+        even = m % 2 == 0
+        fit_a &= (step > margin) if even else (-step > margin)
+        fit_b &= (-step > margin) if even else (step > margin)
+    return fit_a, fit_b
+
+
+def reduce(z):
+    """A raw C13 value scaled to 8 bits for the estimator."""
+    return (sat(z[0] >> ESTIMATE_SHIFT, -127, 127), sat(z[1] >> ESTIMATE_SHIFT, -127, 127))
+
+
+def times_conj(a, b):
+    return (a[0] * b[0] + a[1] * b[1], a[1] * b[0] - a[0] * b[1])
 
 
 def _round(x):
@@ -230,6 +287,11 @@ class StreamDecoder:
     best_state: int = 0
     survivors: dict = field(default_factory=dict)
     bursts: int = 0
+    release: str = "1.0"
+    integral: str = "gated"
+    pending: bool = False
+    partial: tuple = ()
+    loads: int = 0
 
     def start_sequence(self, mode):
         self.valid = True
@@ -237,6 +299,7 @@ class StreamDecoder:
         self.metrics = [0] * 16
         self.theta = self.freq = self.gap = 0
         self.best_state = 0
+        self.pending = False
         self.code_restart()
 
     def code_restart(self):
@@ -258,6 +321,53 @@ class StreamDecoder:
         self.steps += 1
         if self.steps >= self.held:
             self.window = True
+
+    # LE 1M preamble estimator (release 1.1)
+
+    def estimate(self, raw, mark, trace=None):
+        """Raw correlations of the marked frame and the next; loads f, theta, metrics and G."""
+        fit_a, fit_b = alternation(raw)
+        z = [reduce(c[ESTIMATE_PATTERN]) for c in raw]
+        if mark == MARK_START:
+            products = [times_conj(z[2], z[0]), times_conj(z[3], z[1])]
+            partial = (products[0][0] + products[1][0], products[0][1] + products[1][1])
+            self.partial = (z[2], z[3], partial, fit_a, fit_b)
+            self.pending = True
+            if trace:
+                trace.line(f"  estimate marked fits {int(fit_a)}{int(fit_b)} z2 {z[2]} z3 {z[3]} "
+                           f"p1 {partial}")
+            return
+        if not self.pending:
+            return
+        self.pending = False
+        z2, z3, partial, first_a, first_b = self.partial
+        products = [times_conj(z[0], z2), times_conj(z[1], z3), times_conj(z[2], z[0])]
+        sum_re = partial[0] + sum(p[0] for p in products)
+        sum_im = partial[1] + sum(p[1] for p in products)
+        freq = cordic_angle(sum_re >> 3, sum_im >> 3) >> 1
+
+        # Carrier phase at symbol 5 of the preamble for each polarity, with the modulation removed
+        c2 = [reduce(c[2]) for c in raw]
+        c5 = [reduce(c[5]) for c in raw]
+        u_a = (-c5[0][1] + c2[1][0] - c5[2][1], c5[0][0] + c2[1][1] + c5[2][0])
+        u_b = (c2[0][1] + c5[1][0] + c2[2][1], -c2[0][0] + c5[1][1] - c2[2][0])
+        load_a = first_a and fit_a
+        load_b = first_b and fit_b
+        if trace:
+            trace.line(f"  estimate fits {int(first_a)}{int(first_b)}{int(fit_a)}{int(fit_b)} "
+                       f"sum {sum_re},{sum_im} f {freq} uA {u_a} uB {u_b}")
+        if not (load_a or load_b):
+            return
+        u = u_a if load_a else u_b
+        quarter = -1024 if load_a else 1024
+        self.freq = freq
+        self.theta = (cordic_angle(*u) + 3 * freq + quarter) % 4096
+        ones = 1 if load_a else 0
+        self.metrics = [0 if s >> 1 == ones else 384 for s in range(16)]
+        self.gap = SEED_GAP
+        self.loads += 1
+        if trace:
+            trace.line(f"  load {'A' if load_a else 'B'} theta {self.theta} f {self.freq}")
 
     # Traceback and output
 
@@ -332,9 +442,10 @@ class StreamDecoder:
         self.bursts += 1
 
         # Correlation and derotation
-        rotated = []
+        rotated, raw = [], []
         for m in range(4):
             c13 = correlate(samples[m], table)
+            raw.append(c13)
             theta_m = (self.theta + m * self.freq) % 4096
             rotated.append(derotate(c13, theta_m))
             if trace:
@@ -388,8 +499,14 @@ class StreamDecoder:
         if mode == CODED_S8 and growth >= LOCK_GROWTH:
             pull = (256 * net) >> control.kf_shift
 
+        integral = error >> control.ki_shift
+        if self.release != "1.0":
+            if self.integral == "gated" and growth < LOCK_GROWTH:
+                integral = 0
+            elif self.integral == "nearest" and control.ki_shift:
+                integral = (error + (1 << (control.ki_shift - 1))) >> control.ki_shift
         self.theta = (self.theta + 4 * self.freq + (error >> control.kp_shift)) % 4096
-        self.freq = sat(self.freq + (error >> control.ki_shift) + pull, -2048, 2047)
+        self.freq = sat(self.freq + integral + pull, -2048, 2047)
         if trace:
             trace.line(f"  lead {'A' if lead_a else 'B'} gA {growth_a} gB {growth_b} "
                        f"G {gap_before}->{self.gap} best {best} d {d} p {pattern} r {rotation} "
@@ -398,6 +515,8 @@ class StreamDecoder:
 
         if not coded:
             self.best_state = best
+            if self.release != "1.0":
+                self.estimate(raw, mark, trace)
             for dec in decisions:
                 self.store(dec)
             if self.window and self.steps % (GFSK_HELD // 2) == 0:
@@ -454,8 +573,9 @@ class StreamDecoder:
 class Block:
     """Registers, ingress drop rules and the per-stream decoders."""
 
-    def __init__(self, trace=None):
+    def __init__(self, trace=None, release=RELEASES[0]):
         self.trace = trace
+        self.release = release
         self.core_reset()
 
     def core_reset(self):
@@ -464,7 +584,7 @@ class Block:
         self.control = Control()
         self.enables = [False] * STREAMS
         self.drops = 0
-        self.decoders = [StreamDecoder(s) for s in range(STREAMS)]
+        self.decoders = [StreamDecoder(s, release=self.release) for s in range(STREAMS)]
         self.open_frame = None
 
     # Register port
@@ -570,14 +690,14 @@ def write_hex(path, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
-def run_case(regs, beats, resets=(), trace=None):
+def run_case(regs, beats, resets=(), trace=None, release=RELEASES[0]):
     """Expected output words of a case.
 
     regs and beats are (phase, item) lists in file order, and resets the
     phases that begin with a core reset. A phase's writes are applied before
     its beats.
     """
-    block = Block(trace)
+    block = Block(trace, release)
     phases = sorted({p for p, _ in regs} | {p for p, _ in beats})
     expected, drops = [], {}
     for phase in phases:
@@ -601,13 +721,15 @@ def main(argv=None):
     parser.add_argument("--stream", type=int, action="append", help="trace only these streams")
     parser.add_argument("--resets", type=int, action="append", default=[],
                         help="phases that begin with a core reset")
+    parser.add_argument("--release", choices=RELEASES, default=RELEASES[0],
+                        help="1.0 as signed off, or 1.1 with the LE 1M preamble estimator")
     args = parser.parse_args(argv)
 
     regs = [((w >> 44) & 15, ((w >> 32) & 0xFFF, w & 0xFFFFFFFF))
             for w in read_hex(f"{args.case}/regs.hex")]
     beats = [(phase, beat) for beat, phase in map(InputBeat.from_word, read_hex(f"{args.case}/beats.hex"))]
     trace = Trace(streams=set(args.stream) if args.stream else None) if args.trace else None
-    expected, _ = run_case(regs, beats, set(args.resets), trace)
+    expected, _ = run_case(regs, beats, set(args.resets), trace, args.release)
     try:
         reference = read_hex(f"{args.case}/expect.hex")
     except FileNotFoundError:

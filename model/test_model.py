@@ -87,11 +87,41 @@ def test_coded_s2_pull_in(offset):
 
 
 def test_lock_range_counts_failures():
-    failures = lock_range.measure(["le1m", "s8"], [0, 150], runs=2, processes=2)
-    assert failures == {("le1m", -150): 2, ("le1m", 0): 0, ("le1m", 150): 2,
-                        ("s8", -150): 0, ("s8", 0): 0, ("s8", 150): 0}
-    assert lock_range.lock_range(failures, "le1m", [0, 150]) == {1: (0, 150), -1: (0, -150)}
-    assert lock_range.lock_range(failures, "s8", [0, 150]) == {1: (150, None), -1: (150, None)}
+    failures, walked = lock_range.measure("1.0", ["le1m", "s8"], ["fresh"], [0, 150], runs=2,
+                                          processes=2)
+    assert failures == {("le1m", "fresh", -150): 2, ("le1m", "fresh", 0): 0,
+                        ("le1m", "fresh", 150): 2, ("s8", "fresh", -150): 0,
+                        ("s8", "fresh", 0): 0, ("s8", "fresh", 150): 0}
+    assert walked[("le1m", "fresh")] == [0, 0]
+    assert lock_range.lock_range(failures, "le1m", "fresh", [0, 150]) == {1: (0, 150),
+                                                                          -1: (0, -150)}
+    assert lock_range.lock_range(failures, "s8", "fresh", [0, 150]) == {1: (150, None),
+                                                                        -1: (150, None)}
+
+
+def test_preamble_load_after_noise():
+    failures, walked = lock_range.measure("1.1", ["le1m"], ["noise"], [150], runs=2,
+                                          processes=2)
+    assert failures == {("le1m", "noise", -150): 0, ("le1m", "noise", 150): 0}
+    assert walked[("le1m", "noise")] == [0, 0]
+
+
+def test_false_mark_on_constant_data_loads_nothing():
+    for bit in (0, 1):
+        plan = StreamPlan()
+        plan.le1m([0, 1] * 16 + [bit] * 8 + [0, 1] * 12)
+        plan.tags[8] = (0, 1)
+        decoder = StreamDecoder(0, release="1.1")
+        rng = np.random.default_rng(3)
+        for mode, mark, samples in plan.frames(offset_hz=50e3, noise_rms=4.0, rng=rng):
+            decoder.frame(samples, mode, mark, reference_table(), CONTROL)
+        assert decoder.loads == 0 and not decoder.pending
+        plan.tags[8] = (0, 0)
+        plan.tags[0] = (0, 1)
+        decoder = StreamDecoder(0, release="1.1")
+        for mode, mark, samples in plan.frames(offset_hz=50e3, noise_rms=4.0, rng=rng):
+            decoder.frame(samples, mode, mark, reference_table(), CONTROL)
+        assert decoder.loads == 1
 
 
 def test_control_word():
