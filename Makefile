@@ -264,6 +264,31 @@ eco-timing: $(ECO_DIR)/eco_final.gds
 	signoff run signoff/oahu_mlse_eco.toml -j $(SIGNOFF_JOBS) -D build=$(ECO_BUILD) -D frozen=$(FROZEN_BUILD) \
 		--only timing --out $(ECO_BUILD)/signoff/timing
 
+# LE 1M frequency ECO (release 1.1)
+# The frozen RTL and bench are only read: make copies them into the build
+# folder and applies the patches of eco/le1m there. The functional ECO
+# starts from the kit-update ECO's final database, and its stages are in
+# flow/le1m.mk.
+LE1M_BUILD ?= build/le1m
+LE1M_SRC := $(LE1M_BUILD)/src
+LE1M_PATCHES := $(sort $(wildcard eco/le1m/*.patch))
+
+.PHONY: le1m-src
+
+$(LE1M_SRC)/src.sha: FORCE
+	$(call hash_inputs,$(RTL) tb/oahu_mlse_tb.sv $(LE1M_PATCHES),$(LE1M_PATCHES))
+
+$(LE1M_SRC)/patched: $(LE1M_SRC)/src.sha
+	rm -rf $(LE1M_SRC)/rtl $(LE1M_SRC)/tb
+	cp -r rtl tb $(LE1M_SRC)/
+	for patch in $(LE1M_PATCHES); do \
+		patch -d $(LE1M_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	touch $@
+
+le1m-src: $(LE1M_SRC)/patched
+
+-include flow/le1m.mk
+
 # ECO measures
 # Kept placement, held macros and banned cells of the ECO against the frozen
 # layout, which the sign-off command does not measure

@@ -72,6 +72,26 @@ another frame may come between them.
 
 At S = 8 mark 3 acts as mark 2.
 
+LE 1M start mark
+~~~~~~~~~~~~~~~~
+
+Release 1.0 ignores ``in_mark`` in LE 1M. Release 1.1 reads mark 1 on an LE
+1M frame as the start of a packet, and the channelizer must keep this
+contract:
+
+* the marked frame holds the packet's preamble symbols 0 to 3, and the
+  stream's next frame holds symbols 4 to 7;
+* no other frame of the packet carries a mark, and marks 2 and 3 are not used
+  in LE 1M;
+* the preamble is the 8-symbol alternating preamble of either polarity.
+
+The block then acquires the carrier from those two frames (specification,
+section LE 1M frequency acquisition). An LE 1M packet without a mark is
+decoded as in 1.0, from wherever the stream's loop stands. A mark on a frame
+that does not hold a preamble is rejected by the preamble check in nearly
+every case (never on a frame pair of equal symbols in the model's runs), and
+the packet then decodes as if the mark were absent.
+
 A frame is dropped, and the drop counter counts it once, when
 
 * its stream number is above 159,

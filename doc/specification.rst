@@ -269,6 +269,16 @@ S = 2  -230 to +220 kHz       +230 kHz, 1 of 40    -240 kHz, 1 of 40
 The offset is constant over a packet and the model has no channelizer
 filter, so drift and the filter's edge are not covered.
 
+These runs start each packet from a fresh stream at a phase of 30 degrees,
+which a live stream never is. Between packets a stream runs bursts on
+noise, and the integral term walks ``f`` down. Rerun with a random phase per
+packet and with lead-ins (section Lock range of release 1.1, run
+``lock_range_1_0``), release 1.0's LE 1M locks from a fresh stream only from
+-15 to +20 kHz, and fails at 0 kHz in 39 of 40 runs after 10 ms of noise
+(``f`` then stood at -184 to -34 kHz), in 40 of 40 after 80 ms, and in 18 of
+40 after an earlier packet 150 kHz off. This is release 1.0's main weakness,
+and release 1.1 removes it.
+
 Burst schedule
 --------------
 
@@ -831,3 +841,258 @@ and outline are held by the sign-off command's frozen check in
 ``signoff/oahu_mlse_eco.toml``, whose corners name the updated Liberty and
 extraction rules. The ECO needs no change of RTL or test, so the project has
 no ``eco/`` folder of patches.
+
+LE 1M frequency acquisition (release 1.1)
+-----------------------------------------
+
+Release 1.1 lets an LE 1M stream acquire its carrier from the packet's
+preamble, wherever the stream's loop stands. In 1.0 an LE 1M stream has only
+the phase term, which false-locks 125 kHz apart, and between packets the
+integral term walks ``f`` on noise (section Lock range). In 1.1 the
+channelizer marks the first frame of each LE 1M packet (``in_mark = 1``, see
+*Oahu-MLSE interface*, section LE 1M start mark), and an estimator in the
+burst datapath measures the preamble's frequency and phase from the raw
+correlations of the marked frame and the next. When both frames pass a
+preamble check, the second frame's context write-back loads ``f``,
+``theta``, the GFSK metrics and ``G`` from the preamble alone, and the
+frame's own loop results are dropped. Otherwise both frames update as in
+1.0. The ports, the burst schedule and the context word's width do not
+change, and release 1.0's RTL stays as it is: 1.1 is a functional ECO (see
+section Functional ECO).
+
+Estimator
+~~~~~~~~~
+
+The estimator reads the correlator's C13 values of patterns 0, 2, 5 and 7 of
+every symbol, ahead of the NCO, so that the stream's ``theta`` and ``f`` play
+no part in the estimate. Symbols are numbered ``k`` = 0 to 7 over the two
+frames (the marked frame holds 0 to 3). Two reductions are used:
+
+* ``mag(z) = max(|Re z|, |Im z|) + (min(|Re z|, |Im z|) >> 1)``, 14 bits;
+* ``red(z) = (sat(Re z >>> 3, -127, 127), sat(Im z >>> 3, -127, 127))``, 8 bits
+  a part.
+
+Preamble check. A 0101 preamble makes the magnitudes of patterns 5 (101)
+and 2 (010) trade places from one symbol to the next, whatever the carrier
+offset, while a run of equal symbols leaves them in place. With
+``lean(k) = mag(C5(k)) - mag(C2(k))`` and
+``size(k) = mag(C5(k)) + mag(C2(k))``, symbol ``k`` fits polarity A (0101
+from symbol 0, so pattern 5 on even symbols) when
+
+| ``lean(k) - lean(k-1) > size(k) >> 4`` for even ``k``
+| ``lean(k-1) - lean(k) > size(k) >> 4`` for odd ``k``
+
+and polarity B with the two conditions swapped. Each frame tests its symbols
+1, 2 and 3 against the one before, within the frame. The load needs all six
+tests of one polarity to pass. The marked frame's two results travel to the
+next frame in the context word.
+
+Frequency. With ``z(k) = red(C5(k))``, the sum
+``S = sum of z(k) * conj(z(k-2))`` over ``k`` = 2 to 6 cancels the 0101
+modulation and turns by two symbols of carrier. The marked frame forms the
+terms of ``k`` = 2 and 3, each 17 bits a part, and stores their sum (18 bits a
+part) with ``z(2)`` and ``z(3)``. The next frame adds the terms of ``k`` = 4,
+5 and 6 (19 bits a part). Then ``f = angle(S >>> 3) >>> 1``, which is
+unambiguous to 250 kHz.
+
+Phase. With the modulation of the chosen polarity removed, pattern 5 on even
+symbols turned by +90 degrees (A) and pattern 2 on odd symbols as it is,
+``U = j*red(C5(4)) + red(C2(5)) + j*red(C5(6))`` for A, and
+``U = -j*red(C2(4)) + red(C5(5)) - j*red(C2(6))`` for B (10 bits a part). Its
+angle is the carrier phase at symbol 5. The next frame's first symbol is
+symbol 8, so ``theta = (angle(U) + 3*f - 1024) mod 4096`` for A and
+``(angle(U) + 3*f + 1024) mod 4096`` for B, the quarter turn being the phase
+that the preamble's own symbols add up to symbol 8.
+
+Angles. Both angles come from 12 vectoring steps of a CORDIC in units of
+1/65536 of a turn: a vector with ``x < 0`` is first negated and given 32768;
+then each step ``i`` (0 to 11) adds ``sign(y) * T(i)`` with
+``T(i) = round(atan(2^-i) * 65536 / 2pi)`` (8192, 4836, 2555, 1297, 651, 326,
+163, 81, 41, 20, 10, 5) while ``x`` and ``y`` move by ``y >>> i`` and
+``x >>> i``. The result is ``(a + 8) >> 4`` taken as a 12-bit two's complement
+angle in NCO units. ``f`` is then in -1024 to 1023.
+
+Load. The trellis starts again from the preamble's end: the two states with
+``phi = 0`` and ``y`` equal to the last preamble symbol (states 2 and 3 for A,
+0 and 1 for B) get metric 0 and the other fourteen 384, so the first
+access-address symbol is free. ``G`` is loaded with 127, because with
+``phi = 0`` after symbol 7 the even half leads at every frame end. The code
+metrics are not used in LE 1M.
+
+=========  =====  ===================================================================
+bits       width  LE 1M use of the context word in release 1.1
+=========  =====  ===================================================================
+151:144    8      ``Re z(2)``, after a marked frame
+159:152    8      ``Im z(2)``
+167:160    8      ``Re z(3)``
+175:168    8      ``Im z(3)``
+193:176    18     ``Re`` of the marked frame's frequency terms
+211:194    18     ``Im`` of the marked frame's frequency terms
+212        1      the marked frame fits polarity A
+213        1      the marked frame fits polarity B
+215:214    2      zero
+253        1      pending: this LE 1M frame was marked, so the next one may load
+=========  =====  ===================================================================
+
+A frame is the second preamble frame when its stream's word has the pending
+bit and the frame itself is LE 1M and unmarked. A marked frame always starts
+a new estimate. Every burst writes the pending bit (1 only for a marked LE 1M
+frame), so a coded frame, a stream restart or a fresh stream (whose word
+reads as zero) clears it. In a coded frame the code field is the code
+metrics, as in 1.0.
+
+Integral term
+~~~~~~~~~~~~~
+
+In 1.1 the integral term is gated like the frequency term, by the growth of
+the leading half:
+
+| ``f' = sat(f + (g >= 160 ? e >>> ki_shift : 0) + t, -2048, 2047)``
+
+so that frames of noise leave ``f`` where it stands. In 1.0,
+``e >>> ki_shift`` rounds toward minus infinity, so noise walks ``f`` down by
+about 10 to 45 kHz a millisecond until it saturates at -500 kHz. An S = 8
+frame of a packet grows its leading half well past 160, so the integral term
+still tracks there. The gate applies in every mode.
+
+Error budget
+~~~~~~~~~~~~
+
+The figures of this section come from ``model/preamble_study.py`` (run
+``preamble_study``, in ``runs/``): the estimate against the truth at the load
+over 40 seeded packets at each offset from -150 to +150 kHz, and the errors
+that the decoder tolerates when ``f`` or ``theta`` is loaded off the truth.
+
+The estimate is unbiased to within 1 kHz and 1 degree at every offset. Over
+all 520 packets its error was 1.5 kHz rms (worst 4.4 kHz) in ``f`` and 2.9
+degrees rms (worst 10 degrees) in ``theta``. The decoder tolerates much
+more. With ``f`` loaded 20 kHz off the truth, none of 120 packets at -150, 0
+and +150 kHz failed, and at 30 kHz 9 did. With ``theta`` 30 degrees off none
+failed, and at 45 degrees 8 and 13 did. The margins are therefore about four
+times the worst estimate in both.
+
+=====================  ==========  ==================  =================
+quantity               rms error   worst of 520 runs   tolerated (0/120)
+=====================  ==========  ==================  =================
+``f``                  1.5 kHz     4.4 kHz             20 kHz
+``theta``              2.9 deg     10 deg              30 deg
+=====================  ==========  ==================  =================
+
+Rejected alternatives
+~~~~~~~~~~~~~~~~~~~~~
+
+Each alternative was run in the model over 40 seeded packets per offset
+from a fresh stream (run ``preamble_study``).
+
+* Loading ``f`` alone at the second frame's write-back, as first planned,
+  leaves the trellis on metrics built with the old rotation. It failed 2 to
+  17 of 40 runs at offsets from 50 to 150 kHz of either sign.
+* The S = 8 frequency term applied on both preamble frames, without an
+  estimator, failed 29 to 40 of 40 runs from 75 kHz of either sign.
+* A preamble check on magnitudes alone (each symbol's pattern against the
+  pattern with its middle symbol flipped) rejected 10 and 11 of 200
+  preambles at -150 and +150 kHz, because a 54-degree turn a symbol makes the
+  two patterns look alike. The alternation check of patterns 5 and 2 rejected
+  none.
+* Rounding ``e >>> ki_shift`` to nearest instead of gating it walked ``f`` on
+  10 ms of noise to between +124 and +236 kHz in 12 runs, where 1.0 walked it
+  to between -146 and -89 kHz and the gate keeps it at 0.
+
+Lock range of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs of ``model/lock_range.py`` (runs ``lock_range_1_0`` and
+``lock_range_1_1``) take 40 seeded packets per offset and lead-in, with a
+random initial phase per packet: a fresh stream; 10 ms (2,500 frames) of
+noise; 80 ms of noise, a gap in which 1.0 saturates ``f``; and an earlier
+packet of the same mode 150 kHz off on the other side of 0, followed by 38
+frames of noise. Lead-in noise is in LE 1M for LE 1M and in S = 8 for the
+coded modes. Each entry is the range in which every run decoded, from a
+ladder with steps of 5 kHz to 50 kHz, 25 kHz to 200 kHz, then 10 and 25 kHz.
+
+=====  ==============  ==================  ==================
+mode   lead-in         release 1.0, kHz    release 1.1, kHz
+=====  ==============  ==================  ==================
+LE 1M  fresh stream    -15 to +20          -240 to +240
+LE 1M  10 ms of noise  none (39/40 at 0)   -240 to +240
+LE 1M  80 ms gap       none (40/40 at 0)   -240 to +240
+LE 1M  earlier packet  none (18/40 at 0)   -240 to +240
+S = 8  fresh stream    -240 to +300        -240 to +300
+S = 8  10 ms of noise  -300 to +75         -250 to +230
+S = 8  80 ms gap       none (15/40 at 0)   -240 to +220
+S = 8  earlier packet  -75 to +45          -100 to +75
+S = 2  fresh stream    -230 to +220        -230 to +220
+S = 2  10 ms of noise  -300 to +50         -240 to +210
+S = 2  80 ms gap       none (21/40 at 0)   -230 to +210
+S = 2  earlier packet  -100 to +50         -75 to +50
+=====  ==============  ==================  ==================
+
+LE 1M now decodes every run from -240 to +240 kHz whatever the lead-in, and
+the coded modes keep their fresh-stream range after noise, where 1.0 lost
+it. Two entries fall short of 1.0. After 10 ms of noise, 1.0's walked ``f``
+stood at -204 to -69 kHz and helped S = 8 and S = 2 down to -300 kHz, where
+1.1 reaches -250 and -240 kHz, well outside BLE's 150 kHz. After an earlier
+packet at +150 kHz, S = 2 at -100 kHz failed 1 of 40 runs in 1.1 and none in
+1.0, and both releases fail now and then from 75 kHz in that lead-in (2 to 5
+of 40), because the coded modes have no preamble estimate and must pull
+``f`` across up to 300 kHz. That miss is listed in the README.
+
+DRIFT_TABLE
+
+Functional ECO
+--------------
+
+Release 1.1 is built as a functional ECO on the kit-update ECO's final
+database, under the updated kit. Resynthesizing a changed unit renames its
+cells, and the scheduler alone is about 24,000 cells, so a resynthesized
+design would keep far fewer than 95% of the cells in place. The changes are
+therefore kept to one new module and a few small edits.
+
+RTL. The frozen RTL and bench stay as they are. ``eco/le1m`` holds the
+patches (RTL and bench) and the 1.1 test cases, and ``make le1m-src`` copies
+``rtl/`` and ``tb/`` into ``build/le1m/src`` and applies the patches there.
+The estimator is the new module ``mlse_preamble`` (instance ``u_preamble``)
+in its own file. The edits to existing units are the scheduler's LE 1M mark
+bit (two flops that carry the mark from the issue to the burst, like its
+mode), the context store's write word (the selects of the load and of the
+marked frame's fields, and the pending bit) and read word (bits 215:144 and
+253 out to the estimator), and the soft demapper's gate on the integral
+term.
+
+Cell budget. The estimator may take at most 2,500 cells, counted at its
+first synthesis alone, and the edits to existing units at most 400. The
+kept-share measure allows about 3,400 cells added, moved or removed against
+the 1.0 ECO database, and the rest is left for repair. The estimator's work
+fits the burst: its inputs arrive with the correlator's groups (C5 of symbol
+``m`` in cycle c3 + 4m, C2 in c4 + 4m), the last term of ``S`` and ``U`` is
+known in c13, and the two CORDICs and the sum for ``theta`` must end before
+the burst's context write-back. No burst grows, and the sustained workload
+must still reach at least 160 Msym/s.
+
+Netlist edits. The estimator is synthesized alone with the frozen synthesis
+settings and the updated kit's banned cells as don't-use, and its cells are
+added under the ``u_preamble.`` prefix, its flops as scan flops. The edits to
+existing units are made by a script on the 1.0 ECO netlist that finds nets
+and pins by name and query (the macros' write-data pins, the registers by
+their names). The equivalence checker proves the edited netlist equal to the
+patched RTL with the scan controls off, and the sign-off command's
+equivalence check compares the final netlist with a full synthesis of the
+patched RTL.
+
+Layout. From a copy of the 1.0 ECO final database: fill is removed; the new
+instances and nets are created and the edited pins reconnected; new flops
+take their clock from the nearest leaf net of clk_core's tree and are
+stitched into the nearest scan chain of their clock, with the 16 chains and
+their ports kept; new cells are placed near their connections and legalized
+with every unchanged instance locked; the changed and new nets are routed
+incrementally; the repair, extraction and timing loop of the kit-update ECO
+runs in both modes at SS and FF; fill goes back, and the final views are
+written. A database is saved after each stage.
+
+Measures. Ports, pins, pin order and outline are held by the sign-off
+command's frozen check against the 1.0 ECO database. The project's own
+scripts require no banned cell, every macro at its 1.0 ECO origin and
+orientation, standard cells of the 1.0 ECO database (taps, endcaps and fill
+aside) at their origin and orientation for at least 95% of both the 1.0 ECO
+count and the new count, and the new flops on chains with the scan shift and
+reset simulations passing.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the testbench cases under tests/cases/ from the channel and the model."""
+"""Write the testbench cases of a release from the channel and the model."""
 
 import argparse
 import io
@@ -9,10 +9,10 @@ import sys
 
 import numpy as np
 
-from channel import CodedPacket, StreamPlan
+from channel import CodedPacket, StreamPlan, noise_only
 from mlse_model import (ADDR_COMMIT, ADDR_CONTROL, ADDR_ENABLE, CODED_S2, CODED_S8, LE1M,
-                        LOCK_GROWTH, STREAMS, Control, InputBeat, OutputBeat, StreamDecoder, Trace,
-                        run_case, table_from_words, write_hex)
+                        LOCK_GROWTH, MARK_START, RELEASES, STREAMS, Control, InputBeat, OutputBeat,
+                        StreamDecoder, Trace, run_case, table_from_words, write_hex)
 from reference_table import reference_table, table_words
 
 CONTROL = Control(bm_shift=4, soft2_shift=1, soft8_shift=3, kp_shift=0, ki_shift=3, kf_shift=1)
@@ -20,7 +20,10 @@ OTHER_CONTROLS = [Control(bm_shift=3, soft2_shift=6, soft8_shift=2, kp_shift=1, 
                   Control(bm_shift=5, soft2_shift=0, soft8_shift=4, kp_shift=2, ki_shift=6, kf_shift=2),
                   Control(bm_shift=4, soft2_shift=5, soft8_shift=5, kp_shift=4, ki_shift=9, kf_shift=7)]
 AMPLITUDE = 64.0
-ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+PROJECT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+ROOTS = {"1.0": os.path.join(PROJECT, "tests", "cases"),
+         "1.1": os.path.join(PROJECT, "eco", "le1m", "cases")}
+ROOT = ROOTS["1.0"]
 
 # Burst cycles at L = 8, for the size estimate only
 BURST_CYCLES = {LE1M: 8, CODED_S8: 9.5, CODED_S2: 11}
@@ -40,14 +43,16 @@ def pack_symbol(samples):
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, release=RELEASES[0]):
         self.name = name
+        self.release = release
         self.rng = np.random.default_rng(seed)
         self.regs = []
         self.beats = []
         self.resets = set()
         self.expected = None
         self.drops = None
+        self.loads = {}
 
     # Register writes
 
@@ -96,7 +101,8 @@ class Case:
     # Model and files
 
     def run(self):
-        self.expected, self.drops = run_case(self.regs, self.beats, self.resets)
+        self.expected, self.drops = run_case(self.regs, self.beats, self.resets,
+                                             release=self.release)
         return self.expected
 
     def outputs(self, stream=None, phase=None):
@@ -124,9 +130,12 @@ class Case:
         cycles = len(self.beats) + sum(b.idle for _, b in self.beats)
         bursts = sum(BURST_CYCLES.get(b.mode, 0) for b in frames if b.stream < STREAMS)
         phases = sorted({p for p, _ in self.beats} | {p for p, _ in self.regs})
-        return (f"{self.name}: {len(phases)} phases, {len(self.regs)} writes, {len(frames)} frames, "
+        text = (f"{self.name}: {len(phases)} phases, {len(self.regs)} writes, {len(frames)} frames, "
                 f"{len(self.beats)} beats, {len(self.expected)} output beats, "
                 f"about {max(cycles, bursts):.0f} cycles at L = 8")
+        if self.loads:
+            text += ", loads " + " ".join(f"{s}:{n}" for s, n in self.loads.items())
+        return text
 
 
 # Decoding checks
@@ -153,8 +162,9 @@ def check(condition, message):
         raise AssertionError(message)
 
 
-def check_le1m(case, stream, plan, first=0, count=None):
-    bits = stream_bits(case.outputs(stream))
+def check_le1m(case, stream, plan, first=0, count=None, lead=0):
+    """lead: symbols that the stream sent ahead of the plan."""
+    bits = stream_bits(case.outputs(stream))[lead:]
     _, offset, sent = plan.blocks[0]
     count = count or len(sent)
     errors = sum(a != b for a, b in zip(bits[first:count], sent[first:count]))
@@ -204,8 +214,8 @@ def s2_block_plan(rng, info_bits, plan=None):
 
 # Runs
 
-def le1m_offset():
-    case = Case("le1m_offset", 101)
+def le1m_offset(release):
+    case = Case("le1m_offset", 101, release)
     streams = {3: 20e3, 158: -20e3}
     case.setup(0, streams)
     plans, frames = {}, {}
@@ -220,8 +230,8 @@ def le1m_offset():
     return case
 
 
-def coded_s8():
-    case = Case("coded_s8", 102)
+def coded_s8(release):
+    case = Case("coded_s8", 102, release)
     streams = {10: 0.0, 11: 15e3, 12: -10e3, 13: 40e3}
     case.setup(0, streams)
     plans = {s: StreamPlan() for s in streams}
@@ -267,7 +277,8 @@ def coded_s8():
 def check_frequency_term(case, streams):
     """Some S = 8 bursts must move f by the frequency term, and some must be held by the gate."""
     buffer = io.StringIO()
-    run_case(case.regs, case.beats, case.resets, Trace(out=buffer, streams=set(streams)))
+    run_case(case.regs, case.beats, case.resets, Trace(out=buffer, streams=set(streams)),
+             case.release)
     moved = held = 0
     mode = None
     for line in buffer.getvalue().splitlines():
@@ -282,8 +293,8 @@ def check_frequency_term(case, streams):
           f"gate held {held}")
 
 
-def coded_s2_packet():
-    case = Case("coded_s2_packet", 103)
+def coded_s2_packet(release):
+    case = Case("coded_s2_packet", 103, release)
     main, other = 42, 43
     case.setup(0, [main, other])
     plan = StreamPlan()
@@ -306,8 +317,8 @@ def coded_s2_packet():
     return case
 
 
-def mode_change():
-    case = Case("mode_change", 104)
+def mode_change(release):
+    case = Case("mode_change", 104, release)
     streams = [20, 21, 22, 23]
     case.setup(0, streams)
     rng = case.rng
@@ -388,8 +399,8 @@ def neighbour_order():
     return order
 
 
-def enable():
-    case = Case("enable", 105)
+def enable(release):
+    case = Case("enable", 105, release)
     rng = case.rng
     modes = {0: LE1M, 1: LE1M, 2: CODED_S8, 3: CODED_S8, 4: CODED_S2, 5: CODED_S2}
     case.setup(0, modes)
@@ -427,8 +438,8 @@ def enable():
     return case
 
 
-def table_commit():
-    case = Case("table_commit", 106)
+def table_commit(release):
+    case = Case("table_commit", 106, release)
     rng = case.rng
     test = 0
     others = {1: LE1M, 2: LE1M, 3: CODED_S8, 4: CODED_S8, 5: CODED_S2, 6: CODED_S2}
@@ -465,7 +476,8 @@ def table_commit():
     # The test stream must see the new table
     words_b = [v for _, v in table_words(table_b)]
     words_a = [v for _, v in table_words(table_a)]
-    decoder_a, decoder_b = StreamDecoder(test), StreamDecoder(test)
+    decoder_a = StreamDecoder(test, release=release)
+    decoder_b = StreamDecoder(test, release=release)
     beats_a, beats_b = [], []
     for index, (mode, mark, samples) in enumerate(test_frames):
         table = table_from_words(words_a if index < lead else words_b)
@@ -478,7 +490,7 @@ def table_commit():
     for stream, frames in other_frames.items():
         results = set()
         for switch in range(lead, lead + tail + 1):
-            decoder, beats = StreamDecoder(stream), []
+            decoder, beats = StreamDecoder(stream, release=release), []
             for index, (mode, mark, samples) in enumerate(frames):
                 table = table_from_words(words_a if index < switch else words_b)
                 beats += decoder.frame(samples, mode, mark, table, CONTROL)
@@ -488,8 +500,8 @@ def table_commit():
     return case
 
 
-def backpressure():
-    case = Case("backpressure", 107)
+def backpressure(release):
+    case = Case("backpressure", 107, release)
     rng = case.rng
     busy = 77
     streams = list(range(40, 72)) + [busy]
@@ -530,8 +542,8 @@ def backpressure():
     return case
 
 
-def core_reset():
-    case = Case("core_reset", 108)
+def core_reset(release):
+    case = Case("core_reset", 108, release)
     rng = case.rng
     streams = {30: LE1M, 31: CODED_S8, 32: CODED_S2, 33: LE1M}
 
@@ -565,8 +577,8 @@ def core_reset():
     return case
 
 
-def reg_reset():
-    case = Case("reg_reset", 109)
+def reg_reset(release):
+    case = Case("reg_reset", 109, release)
     rng = case.rng
     streams = {60: LE1M, 61: CODED_S8, 62: CODED_S2}
 
@@ -593,8 +605,8 @@ def reg_reset():
     return case
 
 
-def broken():
-    case = Case("broken", 110)
+def broken(release):
+    case = Case("broken", 110, release)
     rng = case.rng
     good = {0: LE1M, 1: CODED_S8, 2: CODED_S2, 130: LE1M, 159: LE1M}
     case.setup(0, [0, 1, 2])
@@ -653,8 +665,8 @@ def broken():
     return case
 
 
-def flush_priority():
-    case = Case("flush_priority", 111)
+def flush_priority(release):
+    case = Case("flush_priority", 111, release)
     rng = case.rng
     ender = 159
     streams = list(range(STREAMS))
@@ -675,8 +687,8 @@ def flush_priority():
     return case
 
 
-def workload():
-    case = Case("workload", 112)
+def workload(release):
+    case = Case("workload", 112, release)
     rng = case.rng
     streams = list(range(STREAMS))
     case.setup(0, streams)
@@ -694,21 +706,136 @@ def workload():
     return case
 
 
+# Release 1.1 runs
+
+LE1M_NOISE = 6.0
+CODED_NOISE = 5.0
+PREAMBLE_A = [0, 1] * 4
+PREAMBLE_B = [1, 0] * 4
+PACKET_SYMBOLS = 1224
+ACQUIRE = {80: (150e3, PREAMBLE_A), 81: (-150e3, PREAMBLE_B), 82: (100e3, PREAMBLE_B),
+           83: (-100e3, PREAMBLE_A), 84: (50e3, PREAMBLE_A), 85: (-50e3, PREAMBLE_B)}
+
+# Start marks of le1m_false_mark by frame of the packet, with the eight
+# symbols from there (None keeps the random ones). The last two pairs
+# alternate in one frame only.
+FALSE_MARKS = {60: [0] * 8, 120: [1] * 8, 180: None, 230: [0, 1, 0, 1, 0, 0, 1, 1],
+               270: [0, 1, 1, 0, 0, 1, 0, 1]}
+
+
+def noise_lead(rng, frames, mode, noise):
+    samples = noise_only(4 * frames, noise, rng).tolist()
+    return [(mode, 0, samples[4 * i:4 * i + 4]) for i in range(frames)]
+
+
+def le1m_packet(bits, marked=True):
+    plan = StreamPlan()
+    plan.le1m(bits)
+    if marked:
+        plan.tags[0] = (LE1M, MARK_START)
+    return plan
+
+
+def check_loads(case, stream, frames, wanted):
+    """Loads of the stream's decoder, run again on the stream's frames alone."""
+    table = table_from_words([value for _, value in table_words(reference_table())])
+    decoder, beats = StreamDecoder(stream, release=case.release), []
+    for mode, mark, samples in frames:
+        beats += decoder.frame(samples, mode, mark, table, CONTROL)
+    check(beats == case.outputs(stream), f"{case.name}: stream {stream} differs on its own")
+    case.loads[stream] = decoder.loads
+    check(decoder.loads == wanted, f"{case.name}: stream {stream} loads {decoder.loads} times, "
+          f"not {wanted}")
+
+
+def le1m_acquire(release):
+    case = Case("le1m_acquire", 113, release)
+    case.setup(0, ACQUIRE)
+    plans, frames, leads = {}, {}, {}
+    for index, (stream, (offset, preamble)) in enumerate(ACQUIRE.items()):
+        leads[stream] = 200 + 20 * index
+        plans[stream] = le1m_packet(preamble + random_bits(case.rng, PACKET_SYMBOLS))
+        frames[stream] = (noise_lead(case.rng, leads[stream], LE1M, LE1M_NOISE)
+                          + plans[stream].frames(**channel(case.rng, offset, noise=LE1M_NOISE)))
+    case.interleave(0, frames)
+    case.run()
+    for stream, plan in plans.items():
+        check_le1m(case, stream, plan, first=8, count=1208, lead=4 * leads[stream])
+        check_loads(case, stream, frames[stream], 1)
+    return case
+
+
+def le1m_no_mark(release):
+    case = Case("le1m_no_mark", 114, release)
+    stream, lead = 86, 24
+    case.setup(0, [stream])
+    plan = le1m_packet(PREAMBLE_A + random_bits(case.rng, PACKET_SYMBOLS), marked=False)
+    frames = (noise_lead(case.rng, lead, LE1M, LE1M_NOISE)
+              + plan.frames(**channel(case.rng, -10e3, noise=LE1M_NOISE)))
+    case.interleave(0, {stream: frames})
+    case.run()
+    check_le1m(case, stream, plan, first=8, count=1208, lead=4 * lead)
+    check_loads(case, stream, frames, 0)
+    return case
+
+
+def le1m_false_mark(release):
+    case = Case("le1m_false_mark", 115, release)
+    stream, lead = 87, 100
+    case.setup(0, [stream])
+    bits = PREAMBLE_A + random_bits(case.rng, PACKET_SYMBOLS)
+    for frame, pair in FALSE_MARKS.items():
+        if pair:
+            bits[4 * frame:4 * frame + 8] = pair
+    plan = le1m_packet(bits)
+    for frame in FALSE_MARKS:
+        plan.tags[frame] = (LE1M, MARK_START)
+    frames = (noise_lead(case.rng, lead, LE1M, LE1M_NOISE)
+              + plan.frames(**channel(case.rng, 100e3, noise=LE1M_NOISE)))
+    case.interleave(0, {stream: frames})
+    case.run()
+    check_le1m(case, stream, plan, first=8, count=1208, lead=4 * lead)
+    check_loads(case, stream, frames, 1)
+    return case
+
+
+def coded_lead_in(release):
+    case = Case("coded_lead_in", 116, release)
+    packets = {92: (0, 100e3, 300), 93: (1, -100e3, 280)}
+    case.setup(0, packets)
+    plans, frames = {}, {}
+    for stream, (ci, offset, lead) in packets.items():
+        plans[stream] = StreamPlan()
+        plans[stream].coded_packet(CodedPacket(case.rng, ci=ci, pdu_bytes=6 if ci == 0 else 10))
+        frames[stream] = (noise_lead(case.rng, lead, CODED_S8, CODED_NOISE)
+                          + plans[stream].frames(**channel(case.rng, offset, noise=CODED_NOISE)))
+    case.interleave(0, frames)
+    case.run()
+    for stream, plan in plans.items():
+        check_coded(case, stream, plan)
+    return case
+
+
 RUNS = {f.__name__: f for f in (le1m_offset, coded_s8, coded_s2_packet, mode_change, enable,
                                  table_commit, backpressure, core_reset, reg_reset, broken,
                                  flush_priority, workload)}
+LE1M_RUNS = {f.__name__: f for f in (le1m_acquire, le1m_no_mark, le1m_false_mark, coded_lead_in)}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
-    parser.add_argument("--out", default=ROOT, help="folder of the cases")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all of the release)")
+    parser.add_argument("--release", choices=RELEASES, default=RELEASES[0],
+                        help="model release; 1.1 adds the LE 1M preamble runs")
+    parser.add_argument("--root", "--out", dest="root",
+                        help="folder of the cases (default: tests/cases at 1.0, eco/le1m/cases at 1.1)")
     args = parser.parse_args()
-    for name in args.runs or RUNS:
-        if name not in RUNS:
-            parser.error(f"unknown run {name}")
-        case = RUNS[name]()
-        case.write(args.out)
+    runs = dict(RUNS, **LE1M_RUNS) if args.release != "1.0" else RUNS
+    for name in args.runs or runs:
+        if name not in runs:
+            parser.error(f"unknown run {name} at release {args.release}")
+        case = runs[name](args.release)
+        case.write(args.root or ROOTS[args.release])
         print(case.summary())
     return 0
 

@@ -322,6 +322,11 @@ class StreamDecoder:
         if self.steps >= self.held:
             self.window = True
 
+    def frequency_term(self, mode, mark, growth, net, control):
+        if mode == CODED_S8 and growth >= LOCK_GROWTH:
+            return (256 * net) >> control.kf_shift
+        return 0
+
     # LE 1M preamble estimator (release 1.1)
 
     def estimate(self, raw, mark, trace=None):
@@ -495,9 +500,7 @@ class StreamDecoder:
             path.insert(0, GFSK_BRANCHES[path[0]][decisions[m][path[0]]][0])
         net = sum((s >> 1) & 1 for s in path) - 2
         growth = growth_a if lead_a else growth_b
-        pull = 0
-        if mode == CODED_S8 and growth >= LOCK_GROWTH:
-            pull = (256 * net) >> control.kf_shift
+        pull = self.frequency_term(mode, mark, growth, net, control)
 
         integral = error >> control.ki_shift
         if self.release != "1.0":
