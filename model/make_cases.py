@@ -224,9 +224,11 @@ def le1m_offset(release):
         plans[stream].le1m([0, 1] * 4 + random_bits(case.rng, 1224))
         frames[stream] = plans[stream].frames(**channel(case.rng, offset, noise=6.0, phase=30.0))
     case.interleave(0, frames)
+    packets = preamble_phase(case, 1, streams) if release != "1.0" else {}
     case.run()
     for stream, plan in plans.items():
         check_le1m(case, stream, plan, first=8, count=1208)
+    check_preamble_phase(case, packets)
     return case
 
 
@@ -311,9 +313,12 @@ def coded_s2_packet(release):
     main_frames = main_frames[:gap_start] + main_frames[gap_start + GAP_FRAMES:]
     frames = {main: main_frames, other: second.frames(**channel(case.rng, 30e3, noise=5.0))}
     case.interleave(0, frames, idle=2)
+    lead_ins = lead_in_phase(case, 1, [main, other]) if release != "1.0" else {}
     case.run()
     check_coded(case, main, plan)
     check_coded(case, other, second)
+    for stream, lead_in in lead_ins.items():
+        check_coded(case, stream, lead_in)
     return case
 
 
@@ -706,7 +711,7 @@ def workload(release):
     return case
 
 
-# Release 1.1 runs
+# Release 1.1 phases
 
 LE1M_NOISE = 6.0
 CODED_NOISE = 5.0
@@ -715,9 +720,16 @@ PREAMBLE_B = [1, 0] * 4
 PACKET_SYMBOLS = 1224
 ACQUIRE = {80: (150e3, PREAMBLE_A), 81: (-150e3, PREAMBLE_B), 82: (100e3, PREAMBLE_B),
            83: (-100e3, PREAMBLE_A), 84: (50e3, PREAMBLE_A), 85: (-50e3, PREAMBLE_B)}
+UNMARKED = (86, -10e3, 24)
+FALSE_MARKED = (87, 100e3, 100)
+LEAD_INS = {92: (0, 100e3, 300), 93: (1, -100e3, 280)}
 
-# Start marks of le1m_false_mark by frame of the packet, with the eight
-# symbols from there (None keeps the random ones). The last two pairs
+# Each group of streams in these phases draws from its own seed, so that its
+# samples stay the same whatever else the phase carries.
+SEEDS = {"acquire": 113, "unmarked": 114, "false_marks": 115, "lead_in": 116}
+
+# Start marks on the false-mark stream by frame of the packet, with the
+# eight symbols from there (None keeps the random ones). The last two pairs
 # alternate in one frame only.
 FALSE_MARKS = {60: [0] * 8, 120: [1] * 8, 180: None, 230: [0, 1, 0, 1, 0, 0, 1, 1],
                270: [0, 1, 1, 0, 0, 1, 0, 1]}
@@ -748,93 +760,86 @@ def check_loads(case, stream, frames, wanted):
           f"not {wanted}")
 
 
-def le1m_acquire(release):
-    case = Case("le1m_acquire", 113, release)
-    case.setup(0, ACQUIRE)
-    plans, frames, leads = {}, {}, {}
+def preamble_phase(case, phase, kept):
+    """LE 1M packets after noise: marked, unmarked and with false marks.
+
+    Returns the plan, frames, lead-in frames and wanted loads of each stream.
+    """
+    packets = {}
+
+    # Marked packets at large offsets, both preamble polarities
+    rng = np.random.default_rng(SEEDS["acquire"])
     for index, (stream, (offset, preamble)) in enumerate(ACQUIRE.items()):
-        leads[stream] = 200 + 20 * index
-        plans[stream] = le1m_packet(preamble + random_bits(case.rng, PACKET_SYMBOLS))
-        frames[stream] = (noise_lead(case.rng, leads[stream], LE1M, LE1M_NOISE)
-                          + plans[stream].frames(**channel(case.rng, offset, noise=LE1M_NOISE)))
-    case.interleave(0, frames)
-    case.run()
-    for stream, plan in plans.items():
-        check_le1m(case, stream, plan, first=8, count=1208, lead=4 * leads[stream])
-        check_loads(case, stream, frames[stream], 1)
-    return case
+        lead = 200 + 20 * index
+        plan = le1m_packet(preamble + random_bits(rng, PACKET_SYMBOLS))
+        frames = (noise_lead(rng, lead, LE1M, LE1M_NOISE)
+                  + plan.frames(**channel(rng, offset, noise=LE1M_NOISE)))
+        packets[stream] = (plan, frames, lead, 1)
 
+    # Unmarked packet
+    rng = np.random.default_rng(SEEDS["unmarked"])
+    stream, offset, lead = UNMARKED
+    plan = le1m_packet(PREAMBLE_A + random_bits(rng, PACKET_SYMBOLS), marked=False)
+    frames = (noise_lead(rng, lead, LE1M, LE1M_NOISE)
+              + plan.frames(**channel(rng, offset, noise=LE1M_NOISE)))
+    packets[stream] = (plan, frames, lead, 0)
 
-def le1m_no_mark(release):
-    case = Case("le1m_no_mark", 114, release)
-    stream, lead = 86, 24
-    case.setup(0, [stream])
-    plan = le1m_packet(PREAMBLE_A + random_bits(case.rng, PACKET_SYMBOLS), marked=False)
-    frames = (noise_lead(case.rng, lead, LE1M, LE1M_NOISE)
-              + plan.frames(**channel(case.rng, -10e3, noise=LE1M_NOISE)))
-    case.interleave(0, {stream: frames})
-    case.run()
-    check_le1m(case, stream, plan, first=8, count=1208, lead=4 * lead)
-    check_loads(case, stream, frames, 0)
-    return case
-
-
-def le1m_false_mark(release):
-    case = Case("le1m_false_mark", 115, release)
-    stream, lead = 87, 100
-    case.setup(0, [stream])
-    bits = PREAMBLE_A + random_bits(case.rng, PACKET_SYMBOLS)
+    # Marked preamble, then marks on payload frames
+    rng = np.random.default_rng(SEEDS["false_marks"])
+    stream, offset, lead = FALSE_MARKED
+    bits = PREAMBLE_A + random_bits(rng, PACKET_SYMBOLS)
     for frame, pair in FALSE_MARKS.items():
         if pair:
             bits[4 * frame:4 * frame + 8] = pair
     plan = le1m_packet(bits)
     for frame in FALSE_MARKS:
         plan.tags[frame] = (LE1M, MARK_START)
-    frames = (noise_lead(case.rng, lead, LE1M, LE1M_NOISE)
-              + plan.frames(**channel(case.rng, 100e3, noise=LE1M_NOISE)))
-    case.interleave(0, {stream: frames})
-    case.run()
-    check_le1m(case, stream, plan, first=8, count=1208, lead=4 * lead)
-    check_loads(case, stream, frames, 1)
-    return case
+    frames = (noise_lead(rng, lead, LE1M, LE1M_NOISE)
+              + plan.frames(**channel(rng, offset, noise=LE1M_NOISE)))
+    packets[stream] = (plan, frames, lead, 1)
+
+    case.enables(phase, set(kept) | set(packets))
+    case.interleave(phase, {s: packet[1] for s, packet in packets.items()})
+    return packets
 
 
-def coded_lead_in(release):
-    case = Case("coded_lead_in", 116, release)
-    packets = {92: (0, 100e3, 300), 93: (1, -100e3, 280)}
-    case.setup(0, packets)
+def check_preamble_phase(case, packets):
+    for stream, (plan, frames, lead, loads) in packets.items():
+        check_le1m(case, stream, plan, first=8, count=1208, lead=4 * lead)
+        check_loads(case, stream, frames, loads)
+
+
+def lead_in_phase(case, phase, kept):
+    """Coded S = 8 and S = 2 packets after S = 8 noise."""
+    rng = np.random.default_rng(SEEDS["lead_in"])
     plans, frames = {}, {}
-    for stream, (ci, offset, lead) in packets.items():
+    for stream, (ci, offset, lead) in LEAD_INS.items():
         plans[stream] = StreamPlan()
-        plans[stream].coded_packet(CodedPacket(case.rng, ci=ci, pdu_bytes=6 if ci == 0 else 10))
-        frames[stream] = (noise_lead(case.rng, lead, CODED_S8, CODED_NOISE)
-                          + plans[stream].frames(**channel(case.rng, offset, noise=CODED_NOISE)))
-    case.interleave(0, frames)
-    case.run()
-    for stream, plan in plans.items():
-        check_coded(case, stream, plan)
-    return case
+        plans[stream].coded_packet(CodedPacket(rng, ci=ci, pdu_bytes=6 if ci == 0 else 10))
+        frames[stream] = (noise_lead(rng, lead, CODED_S8, CODED_NOISE)
+                          + plans[stream].frames(**channel(rng, offset, noise=CODED_NOISE)))
+    case.enables(phase, set(kept) | set(plans))
+    case.interleave(phase, frames)
+    return plans
 
 
 RUNS = {f.__name__: f for f in (le1m_offset, coded_s8, coded_s2_packet, mode_change, enable,
                                  table_commit, backpressure, core_reset, reg_reset, broken,
                                  flush_priority, workload)}
-LE1M_RUNS = {f.__name__: f for f in (le1m_acquire, le1m_no_mark, le1m_false_mark, coded_lead_in)}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", nargs="*", help="runs to write (default: all of the release)")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all twelve)")
     parser.add_argument("--release", choices=RELEASES, default=RELEASES[0],
-                        help="model release; 1.1 adds the LE 1M preamble runs")
+                        help="model release; 1.1 adds a phase to le1m_offset and coded_s2_packet")
     parser.add_argument("--root", "--out", dest="root",
                         help="folder of the cases (default: tests/cases at 1.0, eco/le1m/cases at 1.1)")
     args = parser.parse_args()
-    runs = dict(RUNS, **LE1M_RUNS) if args.release != "1.0" else RUNS
-    for name in args.runs or runs:
-        if name not in runs:
-            parser.error(f"unknown run {name} at release {args.release}")
-        case = runs[name](args.release)
+    for name in args.runs or RUNS:
+        if name not in RUNS:
+            parser.error(f"unknown run {name}")
+        case = RUNS[name](args.release)
         case.write(args.root or ROOTS[args.release])
         print(case.summary())
     return 0

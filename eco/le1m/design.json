@@ -1,0 +1,95 @@
+{
+  "top": "oahu_mlse",
+  "files": [
+    "build/le1m/src/rtl/mlse_acs_array.sv",
+    "build/le1m/src/rtl/mlse_acs_lane.sv",
+    "build/le1m/src/rtl/mlse_clock_gate.sv",
+    "build/le1m/src/rtl/mlse_context.sv",
+    "build/le1m/src/rtl/mlse_correlator.sv",
+    "build/le1m/src/rtl/mlse_derotator.sv",
+    "build/le1m/src/rtl/mlse_frame_buffer.sv",
+    "build/le1m/src/rtl/mlse_ingress.sv",
+    "build/le1m/src/rtl/mlse_preamble.sv",
+    "build/le1m/src/rtl/mlse_reg_bridge.sv",
+    "build/le1m/src/rtl/mlse_regs.sv",
+    "build/le1m/src/rtl/mlse_reset_sync.sv",
+    "build/le1m/src/rtl/mlse_scheduler.sv",
+    "build/le1m/src/rtl/mlse_soft_demap.sv",
+    "build/le1m/src/rtl/mlse_sram_256x128.sv",
+    "build/le1m/src/rtl/mlse_survivor.sv",
+    "build/le1m/src/rtl/mlse_sync.sv",
+    "build/le1m/src/rtl/mlse_traceback.sv",
+    "build/le1m/src/rtl/oahu_mlse.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.9765625,
+      "target_ns": 0.9765625
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "oahu_mlse_tb",
+    "files": [
+      "build/le1m/src/tb/oahu_mlse_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "eco/le1m/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=le1m_offset +cases=eco/le1m/cases",
+      "+test=coded_s8 +cases=eco/le1m/cases",
+      "+test=coded_s2_packet +cases=eco/le1m/cases",
+      "+test=mode_change +cases=eco/le1m/cases",
+      "+test=enable +cases=eco/le1m/cases",
+      "+test=table_commit +cases=eco/le1m/cases",
+      "+test=backpressure +cases=eco/le1m/cases",
+      "+test=core_reset +cases=eco/le1m/cases",
+      "+test=reg_reset +cases=eco/le1m/cases",
+      "+test=broken +cases=eco/le1m/cases",
+      "+test=flush_priority +cases=eco/le1m/cases",
+      "+test=workload +cases=eco/le1m/cases"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mlse_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_msym_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
