@@ -1037,7 +1037,14 @@ packet at +150 kHz, S = 2 at -100 kHz failed 1 of 40 runs in 1.1 and none in
 of 40), because the coded modes have no preamble estimate and must pull
 ``f`` across up to 300 kHz. That miss is listed in the README.
 
-DRIFT_TABLE
+Drift was run from a fresh stream in every mode (run ``drift_1_1``,
+``model/lock_range.py --drift``): 40 seeded packets at each start offset from
+-150 to +150 kHz in steps of 50 kHz, each drifting by 50 kHz either way,
+once at 400 Hz/us until it has moved 50 kHz and once evenly over the packet.
+In release 1.1 none of the 3,360 runs failed, in any mode. In release 1.0
+(run ``drift_1_0``) the coded modes also decoded every run, and LE 1M
+failed 39 or 40 of 40 at every start but 0 kHz, as its lock range predicts.
+The drift runs do not combine drift with a lead-in.
 
 Functional ECO
 --------------

@@ -1,7 +1,8 @@
 Lock range with lead-ins, releases 1.0 and 1.1
 ==============================================
 
-Runs ``lock_range_1_0``, ``lock_range_1_1`` and ``preamble_study``, at commit
+Runs ``lock_range_1_0``, ``lock_range_1_1``, ``preamble_study``, ``drift_1_1`` and
+``drift_1_0``, at commit
 40c34bd plus the study script, from the model folder::
 
     python3 lock_range.py --release 1.0 --processes 6
@@ -155,3 +156,71 @@ Estimator study (preamble_study)::
     rounded to nearest: +124 to +236
     gated by growth (1.1): +0 to +0
     in 341 s on 4 processes
+
+Drift, release 1.1 (run drift_1_1, ``python3 lock_range.py --release 1.1 --drift --processes 3``)::
+
+    Release 1.1
+    
+    Drift from a fresh stream: failing runs of 40. 'steep' drifts at 400 Hz/us until 50 kHz, 'linear' by 50 kHz evenly over the packet.
+    
+    =====  ==========  =============  =============  ==============  ==============
+    mode   start, kHz  +50 kHz steep  -50 kHz steep  +50 kHz linear  -50 kHz linear
+    =====  ==========  =============  =============  ==============  ==============
+    LE 1M  -150        0              0              0               0
+    LE 1M  -100        0              0              0               0
+    LE 1M  -50         0              0              0               0
+    LE 1M  0           0              0              0               0
+    LE 1M  +50         0              0              0               0
+    LE 1M  +100        0              0              0               0
+    LE 1M  +150        0              0              0               0
+    S = 8  -150        0              0              0               0
+    S = 8  -100        0              0              0               0
+    S = 8  -50         0              0              0               0
+    S = 8  0           0              0              0               0
+    S = 8  +50         0              0              0               0
+    S = 8  +100        0              0              0               0
+    S = 8  +150        0              0              0               0
+    S = 2  -150        0              0              0               0
+    S = 2  -100        0              0              0               0
+    S = 2  -50         0              0              0               0
+    S = 2  0           0              0              0               0
+    S = 2  +50         0              0              0               0
+    S = 2  +100        0              0              0               0
+    S = 2  +150        0              0              0               0
+    =====  ==========  =============  =============  ==============  ==============
+    
+    in 81 s on 3 processes
+
+Drift, release 1.0 (run drift_1_0)::
+
+    Release 1.0
+    
+    Drift from a fresh stream: failing runs of 40. 'steep' drifts at 400 Hz/us until 50 kHz, 'linear' by 50 kHz evenly over the packet.
+    
+    =====  ==========  =============  =============  ==============  ==============
+    mode   start, kHz  +50 kHz steep  -50 kHz steep  +50 kHz linear  -50 kHz linear
+    =====  ==========  =============  =============  ==============  ==============
+    LE 1M  -150        40             40             40              40
+    LE 1M  -100        40             40             40              40
+    LE 1M  -50         40             40             40              40
+    LE 1M  0           0              0              0               0
+    LE 1M  +50         40             39             39              39
+    LE 1M  +100        40             40             40              40
+    LE 1M  +150        40             40             40              40
+    S = 8  -150        0              0              0               0
+    S = 8  -100        0              0              0               0
+    S = 8  -50         0              0              0               0
+    S = 8  0           0              0              0               0
+    S = 8  +50         0              0              0               0
+    S = 8  +100        0              0              0               0
+    S = 8  +150        0              0              0               0
+    S = 2  -150        0              0              0               0
+    S = 2  -100        0              0              0               0
+    S = 2  -50         0              0              0               0
+    S = 2  0           0              0              0               0
+    S = 2  +50         0              0              0               0
+    S = 2  +100        0              0              0               0
+    S = 2  +150        0              0              0               0
+    =====  ==========  =============  =============  ==============  ==============
+    
+    in 78 s on 3 processes
