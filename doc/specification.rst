@@ -787,10 +787,23 @@ saves a database after each stage (``make eco``). Every stage reads the
 updated Liberty, so no banned cell can be chosen, and times both modes at
 both corners in one session: each mode keeps its own constraints, and the
 four scenes (``func_slow``, ``func_fast``, ``shift_slow``, ``shift_fast``)
-are timed and repaired together. Shift is timed with ``scan_en`` free.
-Held at 1, it would pass no edge through the clock gates whose test enable
-it drives, and the scan links behind them would go untimed, while the
-sign-off command times them.
+are timed and repaired together.
+
+Shift is timed with ``scan_en`` free, so that the scan links behind the 45
+clock gates stay timed in any OpenSTA. With ``scan_en`` held at 1, the
+conditional fall arc of each gate (``ENA + !ENA*SE``) becomes true, and OpenSTA
+in OpenROAD then disables the gate's unconditional CLK to GCLK arc, which is
+the only one that carries the rising edge. We counted this on the 1.0 ECO
+final layout at the slow corner, in one OpenROAD session per state. With
+``scan_en`` at 1, none of the 3287 flops behind the gates received a rising
+edge and 7943 of 24896 endpoints lost their setup slack, including all 3287
+scan links into those flops. With ``scan_en`` free, every one of them was
+timed. The router's own timer times the same 24903 endpoints in both states.
+The sign-off command times shift with ``scan_en`` at 1, as ``shift.sdc`` sets
+it, and drops that arc condition from its own copies of the Liberty. In the
+1.0 release run it gave a clock to all 11848 register clock pins and timed
+every scan link, and it found no unconstrained endpoint. (run
+``eco_findings``).
 
 ==================  ==================================================================
 stage               work
@@ -827,7 +840,10 @@ every unchanged instance locked, so that only new and resized cells can
 move. Each net whose pins, cells or places changed loses its wires, the
 incremental global route and the detailed router route those nets, and the
 layout is extracted and timed again. A round ends the loop when every scene
-meets setup, hold by 5 ps and every limit.
+meets setup, hold by 5 ps and every limit. When the rounds run out first, the
+stage prints each scene that misses its bar and fails without saving a
+database. With no round allowed on the rerouted layout it failed on
+``shift_fast`` hold at 4.1 ps against 5 (run ``eco_findings``).
 
 The ECO is measured against the frozen layout by ``scripts/eco_measure.py``
 (``make eco-measure``). Taps and fill are left out of every count, since

@@ -121,8 +121,24 @@ while {$round < $rounds && ![modes_clean]} {
     close $file
 }
 
+# The stage fails when the rounds run out, so that no unrepaired layout is
+# saved as its result.
 if {![modes_clean]} {
     puts "timing not clean after $round repair rounds"
+    foreach scene $scenes {
+        set setup [worst_slack -max -scene $scene]
+        set hold [worst_slack -min -scene $scene]
+        if {$setup < 0} {
+            puts [format "  %-10s setup WNS %9.1f ps (at least 0)" $scene $setup]
+        }
+        if {$hold < $hold_floor} {
+            puts [format "  %-10s hold WNS  %9.1f ps (at least %d)" $scene $hold $hold_floor]
+        }
+    }
+    puts "  max slew violations         [sta::max_slew_violation_count]"
+    puts "  max capacitance violations  [sta::max_capacitance_violation_count]"
+    puts "  max fanout violations       [sta::max_fanout_violation_count]"
+    exit 1
 }
 write_spef $out_dir/eco_3_repair.spef
 save_stage eco_3_repair

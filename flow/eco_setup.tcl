@@ -59,11 +59,12 @@ dict for {layer ohms} $via_ohms {
 
 # Modes and scenes
 # Both modes are timed at both corners in one session, and every repair
-# sees all four scenes. Shift is timed with scan_en free. Held at 1, it
-# would stop every edge at the clock gates whose test enable it drives, and
-# the scan links behind them would go untimed. The constraints are read
-# again after each extraction, so that the port budgets count from the
-# extracted tree.
+# sees all four scenes. Shift is timed with scan_en free. The router's timer
+# times the same endpoints with scan_en held at 1, but OpenSTA in OpenROAD
+# passes no rising edge through a clock gate whose SE is held at 1, which
+# leaves the flops behind the gates and their scan links untimed. The
+# constraints are read again after each extraction, so that the port
+# budgets count from the extracted tree.
 set ::clock_tree_built 1
 set scenes {func_slow func_fast shift_slow shift_fast}
 
