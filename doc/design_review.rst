@@ -260,9 +260,11 @@ sign-off command's help. Runs ``eco_first`` and ``signoff_clean`` are in
        3,632 added buffers (still 100% of the frozen count) both fail;
        ``eco_first``: 100% of the frozen and 97.46% of the ECO count
    * - E4
-     - With ``scan_en`` held at 1, the timer passes no edge through the clock
-       gates whose test enable it drives, so the scan links behind them
-       would first be timed at sign-off.
+     - With ``scan_en`` held at 1, OpenROAD's timer passes no rising edge
+       through the clock gates whose test enable it drives, so the scan links
+       behind them would first be timed at sign-off (run ``eco_findings``
+       counted 3,287 such flops; the router's timer and the sign-off command
+       time them).
      - medium
      - The ECO times and repairs shift with ``scan_en`` free, in the same
        session as the functional mode, after every routed stage.
@@ -277,3 +279,160 @@ sign-off command's help. Runs ``eco_first`` and ``signoff_clean`` are in
        the changed nets. Signals route on M2 to M7, and the list was empty.
      - ``eco_first`` and ``signoff_clean``: routing, DRC and LVS clean in
        the ECO sign-off
+
+LE 1M frequency ECO review
+--------------------------
+
+Release 1.1's plan came with five findings, L1 to L5, from a review of the
+1.0 specification, model and phase-loop RTL. The algorithm and the ECO
+method of the specification (sections LE 1M frequency acquisition and
+Functional ECO) were then reviewed again, before the RTL, from the
+requirements, the plan's section and the specification changes alone, with
+cases worked through a copy of the model. That review gave L6 to L18. Runs
+``lock_range_1_0``, ``lock_range_1_1``, ``drift_1_1`` and ``preamble_study``
+are in ``runs/lock_range_1_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 34 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Loading ``f`` alone at the second preamble frame's write-back leaves
+       the trellis on metrics, survivors and ``G`` built with the old
+       rotation.
+     - high
+     - Load ``f``, ``theta`` and a trellis seeded from the preamble's end,
+       from the preamble alone.
+     - ``preamble_study``: ``f`` alone failed 2 to 17 of 40 runs from 50 to
+       150 kHz, the full load none; ``lock_range_1_1``
+   * - L2
+     - The 1.0 lock range was measured from fresh streams, while a live
+       stream's ``f`` walks on noise between packets.
+     - high
+     - Lead-ins in every lock-range run; the load from the preamble alone;
+       the integral term gated by the leading half's growth; 1.0's figure in
+       the README.
+     - ``lock_range_1_0`` (LE 1M fails 39 of 40 at 0 kHz after 10 ms of
+       noise) and ``lock_range_1_1`` (none from -240 to +240 kHz after each
+       lead-in)
+   * - L3
+     - Derotated phasors carry the loop's phase steps, and a residual
+       estimate added to a walked ``f`` lands far off.
+     - medium
+     - Raw correlations of fixed patterns ahead of the NCO, and an absolute
+       ``f``.
+     - ``preamble_study`` error budget; ``lock_range_1_1`` after noise; bench
+       run ``le1m_offset`` phase 1 (noise lead-ins)
+   * - L4
+     - A mark on a data frame of 0x00 or 0xFF loads ``f`` at the ambiguity
+       edge and reseeds the trellis in mid-packet.
+     - medium
+     - A preamble check before the load. The magnitude check of the plan
+       (each symbol's pattern against its middle flipped) rejected 10 and 11
+       of 200 true preambles at -150 and +150 kHz, so the check tests that
+       patterns 5 and 2 trade places from symbol to symbol.
+     - model test of false marks; bench run ``le1m_offset`` phase 1 (marks on
+       0x00, 0xFF, random and half-alternating frames load nothing)
+   * - L5
+     - Resynthesizing a changed unit renames its cells and keeps about 65%
+       of them in place.
+     - medium
+     - The estimator synthesized alone, edits to existing units by script,
+       the edited netlist proved equal to the patched RTL.
+     - the estimator's cell count at its first synthesis; the kept-share
+       measure; the equivalence runs (section Functional ECO)
+   * - L6
+     - The integral gate at growth 160 depends on the signal level. At
+       amplitude 16 a locked signal grows by about 158, so LE 1M lost all
+       frequency tracking (6 of 40 runs failed at 0 kHz, and all with 50 kHz
+       of drift at +150 kHz, where the ungated loop failed none).
+     - high
+     - Gate the integral term at 144 and keep the frequency term at 160.
+     - ``preamble_study``, table of weak and noisy packets; noise walk at
+       noise 6 and 12
+   * - L7
+     - A full complex multiplier and two 12-step CORDICs may not fit 2,500
+       cells.
+     - high
+     - Eight CORDIC steps (0.45 degrees left, ``f`` rms 1.5 kHz either way),
+       shared magnitude unit, the multiplier and CORDIC shared where the
+       schedule allows, and the count taken at the first synthesis.
+     - the estimator's cell count against its budget
+   * - L8
+     - A mark on a payload pair that alternates like a preamble passes the
+       check, and the seed's phase state 0 disagrees with the survivors'
+       phase in about half the cases, so 15 of 40 such packets lost the bit
+       just before the load.
+     - medium
+     - None in 1.1. The mark contract puts marks on preambles only, and the
+       fix (seed phase state 0 or 2, whichever the frame's metrics favour,
+       and turn ``theta`` by half a turn for 2) needs a metric compare in the
+       context write path. The interface states the outcome.
+     - listed in the README and the interface
+   * - L9
+     - After a disable and re-enable the SRAM still holds the pending bit of
+       a marked frame, and the old word is not read as zero.
+     - medium
+     - The pending bit is masked for a stream without its valid flag, like
+       the rest of the word.
+     - the model (a fresh sequence clears it); the RTL's context edit
+   * - L10
+     - The CORDIC's widths were not given, and with 16-bit ``x`` and ``y``
+       19,981 of 20,000 full-scale angles came out wrong.
+     - medium
+     - 17-bit ``x`` and ``y``, a 16-bit modular angle, ``y >= 0`` positive.
+     - the specification; the estimator's RTL against the model
+   * - L11
+     - About 290 new flops placed together would land on one clock leaf and
+       one scan chain.
+     - medium
+     - Leaf buffers cloned where a leaf would exceed the tree's bounds, and
+       the new flops spread over the nearest chains.
+     - clock slew and skew in the sign-off; the chain table and the scan
+       shift simulation
+   * - L12
+     - The load was never run with the 1010 preamble.
+     - medium
+     - Odd seeds send 1010 in every lock-range run, and the bench sends both.
+     - ``lock_range_1_1``; bench run ``le1m_offset`` phase 1
+   * - L13
+     - At low signal-to-noise the preamble check misses some preambles (3 and
+       4 of 40 at noise 15 and 18 at +150 kHz).
+     - low
+     - Stated in the error budget; a smaller margin would let more data
+       frames load.
+     - ``preamble_study``, table of weak and noisy packets
+   * - L14
+     - Marks 2 and 3 in LE 1M had no stated outcome.
+     - low
+     - They count as no mark, as in 1.0.
+     - the interface and the specification
+   * - L15
+     - The specification named patterns 0 and 7 that the estimator does not
+       use, and gave two figures for the kept-share allowance.
+     - low
+     - Patterns 2 and 5 only; one allowance, 5% of 67,745.
+     - the specification
+   * - L16
+     - Some quoted figures did not match the model.
+     - low
+     - Every figure is taken from a named run.
+     - ``lock_range_1_0``, ``preamble_study``
+   * - L17
+     - The coded modes' comparison with 1.0 after an earlier packet is
+       decided by noise at 40 seeds, and both releases fail coded packets
+       after a packet at the other end of the ladder.
+     - low
+     - The miss is listed with its figures.
+     - ``lock_range_1_1``; README
+   * - L18
+     - The kept share is measured against the 1.0 ECO database only.
+     - low
+     - The measure is against the 1.0 ECO database, as the plan sets it, and
+       the share against the first sign-off database is reported beside it.
+     - the LE 1M ECO's measure

@@ -81,16 +81,19 @@ contract:
 
 * the marked frame holds the packet's preamble symbols 0 to 3, and the
   stream's next frame holds symbols 4 to 7;
-* no other frame of the packet carries a mark, and marks 2 and 3 are not used
-  in LE 1M;
+* no other frame of the packet carries a mark. Marks 2 and 3 count as no
+  mark in LE 1M;
 * the preamble is the 8-symbol alternating preamble of either polarity.
 
 The block then acquires the carrier from those two frames (specification,
 section LE 1M frequency acquisition). An LE 1M packet without a mark is
 decoded as in 1.0, from wherever the stream's loop stands. A mark on a frame
-that does not hold a preamble is rejected by the preamble check in nearly
-every case (never on a frame pair of equal symbols in the model's runs), and
-the packet then decodes as if the mark were absent.
+that does not hold a preamble is rejected by the preamble check unless the
+two frames alternate like a preamble, and the packet then decodes as if the
+mark were absent. The check never accepted a frame pair of equal symbols in
+the model's runs. A mark on a pair that does alternate loads the estimate
+in mid-packet, with the right frequency, and can cost one bit just before
+the load (*Oahu-MLSE design review*, section LE 1M frequency ECO review).
 
 A frame is dropped, and the drop counter counts it once, when
 

@@ -879,8 +879,8 @@ section Functional ECO).
 Estimator
 ~~~~~~~~~
 
-The estimator reads the correlator's C13 values of patterns 0, 2, 5 and 7 of
-every symbol, ahead of the NCO, so that the stream's ``theta`` and ``f`` play
+The estimator reads the correlator's C13 values of patterns 2 and 5 of every
+symbol, ahead of the NCO, so that the stream's ``theta`` and ``f`` play
 no part in the estimate. Symbols are numbered ``k`` = 0 to 7 over the two
 frames (the marked frame holds 0 to 3). Two reductions are used:
 
@@ -899,9 +899,12 @@ from symbol 0, so pattern 5 on even symbols) when
 | ``lean(k-1) - lean(k) > size(k) >> 4`` for odd ``k``
 
 and polarity B with the two conditions swapped. Each frame tests its symbols
-1, 2 and 3 against the one before, within the frame. The load needs all six
-tests of one polarity to pass. The marked frame's two results travel to the
-next frame in the context word.
+1, 2 and 3 against the one before, within the frame, so the step from symbol
+3 to symbol 4 is not tested. The load needs all six tests of one polarity to
+pass, and the two polarities exclude each other. The marked frame's two
+results travel to the next frame in the context word, and they choose the
+polarity of ``U`` before the second frame's own tests are known, so that its
+angle can start early.
 
 Frequency. With ``z(k) = red(C5(k))``, the sum
 ``S = sum of z(k) * conj(z(k-2))`` over ``k`` = 2 to 6 cancels the 0101
@@ -920,13 +923,16 @@ symbol 8, so ``theta = (angle(U) + 3*f - 1024) mod 4096`` for A and
 ``(angle(U) + 3*f + 1024) mod 4096`` for B, the quarter turn being the phase
 that the preamble's own symbols add up to symbol 8.
 
-Angles. Both angles come from 12 vectoring steps of a CORDIC in units of
-1/65536 of a turn: a vector with ``x < 0`` is first negated and given 32768;
-then each step ``i`` (0 to 11) adds ``sign(y) * T(i)`` with
-``T(i) = round(atan(2^-i) * 65536 / 2pi)`` (8192, 4836, 2555, 1297, 651, 326,
-163, 81, 41, 20, 10, 5) while ``x`` and ``y`` move by ``y >>> i`` and
-``x >>> i``. The result is ``(a + 8) >> 4`` taken as a 12-bit two's complement
-angle in NCO units. ``f`` is then in -1024 to 1023.
+Angles. Both angles come from 8 vectoring steps of a CORDIC in units of
+1/65536 of a turn, with ``x`` and ``y`` 17-bit two's complement and the angle
+16 bits modulo 65536. A vector with ``x < 0`` is first negated and given
+32768. Then each step ``i`` (0 to 7) adds ``T(i)`` and moves ``x`` by
+``+(y >>> i)`` and ``y`` by ``-(x >>> i)`` when ``y >= 0``, and does the
+opposite when ``y < 0``, with ``T(i) = round(atan(2^-i) * 65536 / 2pi)``
+(8192, 4836, 2555, 1297, 651, 326, 163, 81). The result is ``(a + 8) >> 4``
+taken as a 12-bit two's complement angle in NCO units, and ``f`` is then in
+-1024 to 1023. Eight steps leave at most 0.45 degrees, which costs
+``f`` less than 0.2 kHz against twelve.
 
 Load. The trellis starts again from the preamble's end: the two states with
 ``phi = 0`` and ``y`` equal to the last preamble symbol (states 2 and 3 for A,
@@ -951,19 +957,29 @@ bits       width  LE 1M use of the context word in release 1.1
 =========  =====  ===================================================================
 
 A frame is the second preamble frame when its stream's word has the pending
-bit and the frame itself is LE 1M and unmarked. A marked frame always starts
-a new estimate. Every burst writes the pending bit (1 only for a marked LE 1M
-frame), so a coded frame, a stream restart or a fresh stream (whose word
-reads as zero) clears it. In a coded frame the code field is the code
-metrics, as in 1.0.
+bit and the frame itself is LE 1M and not marked 1 (marks 2 and 3 count as
+no mark in LE 1M, as in 1.0). A marked frame always starts a new estimate.
+Every burst writes the pending bit, 1 only for a marked LE 1M frame, so a
+coded frame clears it. A stream without its valid flag (after an enable or a
+core reset, and at a change between LE 1M and a coded mode) ignores the
+pending bit that the SRAM still holds, like the rest of the word. In a coded
+frame the code field is the code metrics, as in 1.0.
 
 Integral term
 ~~~~~~~~~~~~~
 
-In 1.1 the integral term is gated like the frequency term, by the growth of
-the leading half:
+In 1.1 the integral term is gated by the growth of the leading half, at a
+lower threshold than the frequency term's:
 
-| ``f' = sat(f + (g >= 160 ? e >>> ki_shift : 0) + t, -2048, 2047)``
+| ``f' = sat(f + (g >= 144 ? e >>> ki_shift : 0) + t, -2048, 2047)``
+
+Because ``t`` is 0 whenever ``g < 160``, this is ``f'`` of 1.0 when
+``g >= 144`` and ``f`` otherwise. A burst on noise grows its leading half by
+about 4 x 32 = 128 (at most 149 in the model at noise 12), and a locked
+signal by 128 plus four times ``Re Z >>> bm_shift``. A threshold of 160, the
+frequency term's, was tried first: it left a packet at amplitude 16 below
+the gate, with no frequency tracking at all (run ``preamble_study``, table
+Weak and noisy LE 1M packets).
 
 so that frames of noise leave ``f`` where it stands. In 1.0,
 ``e >>> ki_shift`` rounds toward minus infinity, so noise walks ``f`` down by
@@ -1079,18 +1095,20 @@ in its own file. The edits to existing units are the scheduler's LE 1M mark
 bit (two flops that carry the mark from the issue to the burst, like its
 mode), the context store's write word (the selects of the load and of the
 marked frame's fields, and the pending bit) and read word (bits 215:144 and
-253 out to the estimator), and the soft demapper's gate on the integral
-term.
+253 out to the estimator, the pending bit masked for a stream without its
+valid flag), the ACS array's second growth flag (``g >= 144``), and the soft
+demapper's gate on the integral term.
 
 Cell budget. The estimator may take at most 2,500 cells, counted at its
 first synthesis alone, and the edits to existing units at most 400. The
 kept-share measure allows about 3,400 cells added, moved or removed against
-the 1.0 ECO database, and the rest is left for repair. The estimator's work
-fits the burst: its inputs arrive with the correlator's groups (C5 of symbol
-``m`` in cycle c3 + 4m, C2 in c4 + 4m), the last term of ``S`` and ``U`` is
-known in c13, and the two CORDICs and the sum for ``theta`` must end before
-the burst's context write-back. No burst grows, and the sustained workload
-must still reach at least 160 Msym/s.
+the 1.0 ECO database (5% of 67,745), and the rest is left for repair. The
+estimator's work fits the burst: its inputs arrive with the correlator's
+groups (C5 of symbol ``m`` in cycle c3 + 4m, C2 in c4 + 4m), the last input
+to ``S`` and ``U`` arrives in c11 and the last input of the preamble check in
+c16, and the CORDICs and the sum for ``theta`` must end before the burst's
+context write-back. No burst grows, and the sustained workload must still
+reach at least 160 Msym/s.
 
 Netlist edits. The estimator is synthesized alone with the frozen synthesis
 settings and the updated kit's banned cells as don't-use, and its cells are

@@ -38,8 +38,9 @@ DRIFTS = [(1, "steep"), (-1, "steep"), (1, "linear"), (-1, "linear")]
 
 CRITERION = (
     "Seed k (0 to N-1) draws every bit, phase and noise sample from its own generator, so a "
-    "table depends only on N, the lead-in and the offsets. LE 1M sends an 8-symbol 0101 "
-    f"preamble, marked on its first frame, and {LE1M_CHECKED + 24} random symbols at noise "
+    "table depends only on N, the lead-in and the offsets. LE 1M sends an 8-symbol "
+    "preamble, 0101 for even seeds and 1010 for odd ones, marked on its first frame, and "
+    f"{LE1M_CHECKED + 24} random symbols at noise "
     f"{LE1M_NOISE:.0f}, and fails on any error in the {LE1M_CHECKED} symbols after the "
     "preamble. S = 8 is a CI = 0 packet (PDU 6 bytes) and S = 2 a CI = 1 packet (PDU 10 "
     f"bytes) at noise {CODED_NOISE:.0f}, and they fail on any error in either FEC block. "
@@ -72,11 +73,13 @@ def noise_frames(mode, frames, rng):
     return [(code, 0, samples[4 * i:4 * i + 4]) for i in range(frames)]
 
 
-def packet_plan(mode, rng):
-    """The plan of one packet and what its check compares."""
+def packet_plan(mode, rng, polarity=0):
+    """The plan of one packet and what its check compares; polarity 1 sends the LE 1M preamble as
+    1010."""
     plan = StreamPlan()
     if mode == "le1m":
-        bits = LE1M_PREAMBLE + random_bits(rng, LE1M_CHECKED + 24)
+        preamble = [1 - b for b in LE1M_PREAMBLE] if polarity else LE1M_PREAMBLE
+        bits = preamble + random_bits(rng, LE1M_CHECKED + 24)
         plan.le1m(bits)
         plan.tags[0] = (LE1M, MARK_START)
         return plan, bits
@@ -128,7 +131,7 @@ def one_run(job):
     decoder, behind = start
     decoder = copy.deepcopy(decoder)
     rng = np.random.default_rng(seed)
-    plan, reference = packet_plan(mode, rng)
+    plan, reference = packet_plan(mode, rng, seed % 2)
     frames = packet_frames(plan, mode, offset_hz, rng)
     beats = run_frames(decoder, frames, reference_table())
     return packet_fails(mode, beats, reference, behind), decoder.freq
@@ -137,7 +140,7 @@ def one_run(job):
 def drift_run(job):
     release, mode, offset_hz, seed, drift = job
     rng = np.random.default_rng(seed)
-    plan, reference = packet_plan(mode, rng)
+    plan, reference = packet_plan(mode, rng, seed % 2)
     frames = packet_frames(plan, mode, offset_hz, rng, drift)
     beats = run_frames(StreamDecoder(0, release=release), frames, reference_table())
     return packet_fails(mode, beats, reference, 0)

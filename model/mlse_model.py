@@ -17,13 +17,14 @@ CODE_RESTART = [0] + [384] * 7
 GFSK_HELD = 32
 CODE_HELD = 64
 LOCK_GROWTH = 160
+INTEGRAL_GROWTH = 144
 
 # Releases: 1.0 as signed off, 1.1 with the LE 1M preamble estimator
 RELEASES = ("1.0", "1.1")
 ESTIMATE_SHIFT = 3
 ESTIMATE_PATTERN = 5
 ALTERNATION_SHIFT = 4
-CORDIC_STEPS = 12
+CORDIC_STEPS = 8
 CORDIC_TABLE = [int(math.floor(math.atan(2.0 ** -i) * 65536 / (2 * math.pi) + 0.5))
                 for i in range(CORDIC_STEPS)]
 SEED_GAP = 127
@@ -60,7 +61,7 @@ def tournament(metrics, states):
 
 
 def cordic_angle(x, y):
-    """Angle of (x, y) in units of a 4096th of a turn, -2048 to 2047, by 12 vectoring steps."""
+    """Angle of (x, y) in units of a 4096th of a turn, -2048 to 2047, by 8 vectoring steps."""
     angle = 0
     if x < 0:
         x, y, angle = -x, -y, 32768
@@ -289,6 +290,7 @@ class StreamDecoder:
     bursts: int = 0
     release: str = "1.0"
     integral: str = "gated"
+    integral_growth: int = INTEGRAL_GROWTH
     pending: bool = False
     partial: tuple = ()
     loads: int = 0
@@ -504,7 +506,7 @@ class StreamDecoder:
 
         integral = error >> control.ki_shift
         if self.release != "1.0":
-            if self.integral == "gated" and growth < LOCK_GROWTH:
+            if self.integral == "gated" and growth < self.integral_growth:
                 integral = 0
             elif self.integral == "nearest" and control.ki_shift:
                 integral = (error + (1 << (control.ki_shift - 1))) >> control.ki_shift

@@ -12,7 +12,7 @@ from multiprocessing import Pool
 import numpy as np
 
 import lock_range
-from channel import StreamPlan, modulate
+from channel import StreamPlan, modulate, noise_only
 from make_cases import CONTROL, random_bits, stream_bits
 from mlse_model import (LE1M, MARK_START, StreamDecoder, correlate, magnitude)
 from reference_table import reference_table
@@ -71,13 +71,23 @@ def le1m_run(job):
     """(failed, f error in kHz, theta error in degrees) of one seeded packet."""
     kind, offset_hz, seed, extra = job
     rng = np.random.default_rng(seed)
-    plan, bits = lock_range.packet_plan("le1m", rng)
+    plan, bits = lock_range.packet_plan("le1m", rng, seed % 2)
     phase = float(rng.uniform(0, 360))
-    frames = plan.frames(amplitude=lock_range.AMPLITUDE, phase_deg=phase, offset_hz=offset_hz,
-                         noise_rms=lock_range.LE1M_NOISE, rng=rng)
+    level = extra if kind in ("weak_1.0", "weak_160", "weak_144", "unmarked") else {}
+    channel = dict(amplitude=level.get("amplitude", lock_range.AMPLITUDE),
+                   noise_rms=level.get("noise", lock_range.LE1M_NOISE))
+    if level.get("drift"):
+        channel.update(drift_hz_per_us=level["drift"] / len(plan.bits), drift_limit_hz=50e3)
+    if kind == "unmarked":
+        plan.tags[0] = (LE1M, 0)
+    frames = plan.frames(phase_deg=phase, offset_hz=offset_hz, rng=rng, **channel)
     true_freq, true_theta = truth(bits, phase, offset_hz)
     decoder = {"estimator": StreamDecoder, "forced": Forced, "frequency_only": FrequencyOnly,
-               "pull": PullOnPreamble}[kind](0, release="1.1")
+               "pull": PullOnPreamble}.get(kind, StreamDecoder)(0, release="1.1")
+    if kind == "weak_1.0":
+        decoder = StreamDecoder(0, release="1.0")
+    elif kind == "weak_160":
+        decoder.integral_growth = 160
     if kind == "forced":
         decoder.true_freq, decoder.true_theta = true_freq, true_theta
         decoder.freq_error, decoder.theta_error = extra
@@ -169,21 +179,42 @@ def magnitude_check(runs):
     return lines
 
 
+def weak_signal(pool, runs):
+    """LE 1M at a low level and at low signal-to-noise, where the growth gate matters."""
+    lines = ["", "Weak and noisy LE 1M packets, failing runs of %d (marked unless said)" % runs, "",
+             "amplitude, noise, drift    offset kHz   1.0 loop   1.1 gate 160   1.1 gate 144   "
+             "1.1 unmarked, gate 144   loads (gate 144)"]
+    for amplitude, noise, drift in ((16, 3.0, 0.0), (16, 3.0, 50e3), (64, 15.0, 0.0), (64, 18.0, 0.0)):
+        for offset in (-150, 0, 150):
+            cells, loads = [], 0
+            for kind in ("weak_1.0", "weak_160", "weak_144", "unmarked"):
+                level = dict(amplitude=amplitude, noise=noise, drift=drift)
+                results = run_jobs(pool, [(kind, 1e3 * offset, seed, level) for seed in range(runs)])
+                cells.append(sum(r[0] for r in results))
+                if kind == "weak_144":
+                    loads = sum(r[3] for r in results)
+            lines.append(f"{amplitude:3d}, {noise:4.1f}, {drift / 1e3:3.0f} kHz        {offset:+5d}"
+                         f"        {cells[0]:3d}        {cells[1]:3d}            {cells[2]:3d}"
+                         f"            {cells[3]:3d}                      {loads}")
+    return lines
+
+
 def integral_walk(runs):
     lines = ["", "f after 10 ms of LE 1M noise (2500 frames), kHz, %d runs" % runs]
     table = reference_table()
-    for integral in ("none", "nearest", "gated"):
+    for integral, noise in (("none", 6.0), ("nearest", 6.0), ("gated", 6.0), ("gated", 12.0)):
         values = []
         for seed in range(runs):
             release = "1.0" if integral == "none" else "1.1"
             decoder = StreamDecoder(0, release=release, integral=integral)
             rng = np.random.default_rng(seed)
-            for mode, mark, samples in lock_range.noise_frames("le1m", 2500, rng):
-                decoder.frame(samples, mode, mark, table, CONTROL)
+            samples = noise_only(4 * 2500, noise, rng).tolist()
+            for i in range(2500):
+                decoder.frame(samples[4 * i:4 * i + 4], LE1M, 0, table, CONTROL)
             values.append(decoder.freq / UNITS_PER_KHZ)
         name = {"none": "1.0 (floor)", "nearest": "rounded to nearest",
-                "gated": "gated by growth (1.1)"}[integral]
-        lines.append(f"{name}: {min(values):+.0f} to {max(values):+.0f}")
+                "gated": "gated at growth 144 (1.1)"}[integral]
+        lines.append(f"{name}, noise {noise:.0f}: {min(values):+.0f} to {max(values):+.0f}")
     return lines
 
 
@@ -195,6 +226,7 @@ def main(argv=None):
     start = time.monotonic()
     with Pool(args.processes) as pool:
         lines = budget(pool, args.runs) + tolerance(pool, args.runs) + alternatives(pool, args.runs)
+        lines += weak_signal(pool, args.runs)
     lines += magnitude_check(200) + integral_walk(min(args.runs, 12))
     print("\n".join(lines))
     print(f"in {time.monotonic() - start:.0f} s on {args.processes} processes")
