@@ -92,12 +92,12 @@
 424c80017
 420a20000
 41ea20000
-426b007ab
+426b007e9
 426c8000a
 424a20000
 421306977
 421480015
-41cb00269
+41cb0025d
 41cc80019
 426a20000
 42530be07
@@ -126,17 +126,17 @@
 41cc10000
 422b00f5b
 422c10000
-626b03abe
+626b09ab8
 626c80011
 626a20000
-61eb0baeb
+61eb0daeb
 61ec80016
 622b07bd0
 622c8000d
 624b0ee56
 624c8001b
 61ea20000
-627300c00
+627300000
 627480000
 620b0e917
 620c80017
@@ -146,8 +146,8 @@
 61ca20000
 622a20000
 620a20000
-61f303a00
-61f480001
+61f300000
+61f480000
 625300000
 625480000
 621302fac
@@ -156,9 +156,9 @@
 623480000
 61d30bc53
 61d480003
-626b03d6f
+626b03d7a
 626c10000
-61eb0154e
+61eb0002e
 61ec10000
 624b02c1a
 624c10000

@@ -1096,7 +1096,7 @@
 25168001b
 2d168001e
 29168000c
-331680004
+33168001e
 231680017
 271680017
 2f1680004

@@ -64,41 +64,41 @@
 20b10ea90
 20d106a3d
 20d10e9cb
-200100c7e
+200102574
 202100e02
 204106c6b
-20010dc73
+20010f96b
 2021081e1
 204104ff0
-200109b18
+200104f18
 2021033f2
 20410a4d9
-200104807
+20010900f
 20210862f
 204100f24
 20b10ae51
 20b10ec32
 20d10bd47
 20d10b466
-2001085f6
+200108b7c
 20210ffb4
 204104db8
-20010051f
+20010053e
 202108b30
 204109ee9
-200108ac3
+200108d4b
 20210f820
 20410bba5
-20010a489
+20010ca25
 2021092f3
 20410f930
 20b103ddd
 20b1067cc
 20d10fb4e
 20d106876
-200101b01
+200108f01
 20210fb02
 20410e1a8
-200107883
+200106083
 202105c55
 20410ee93
