@@ -308,8 +308,8 @@ are in ``runs/lock_range_1_1.rst``.
      - high
      - Load ``f``, ``theta`` and a trellis seeded from the preamble's end,
        from the preamble alone.
-     - ``preamble_study``: ``f`` alone failed 2 to 17 of 40 runs from 50 to
-       150 kHz, the full load none; ``lock_range_1_1``
+     - ``preamble_study``: ``f`` alone failed 1 to 13 of 40 runs at every
+       offset from 50 to 150 kHz, the full load none; ``lock_range_1_1``
    * - L2
      - The 1.0 lock range was measured from fresh streams, while a live
        stream's ``f`` walks on noise between packets.
@@ -348,13 +348,15 @@ are in ``runs/lock_range_1_1.rst``.
        measure; the equivalence runs (section Functional ECO)
    * - L6
      - The integral gate at growth 160 depends on the signal level. At
-       amplitude 16 a locked signal grows by about 158, so LE 1M lost all
-       frequency tracking (6 of 40 runs failed at 0 kHz, and all with 50 kHz
-       of drift at +150 kHz, where the ungated loop failed none).
+       amplitude 16 a locked signal grows by about 158, so LE 1M lost its
+       frequency tracking: marked packets at amplitude 16 and noise 3 failed
+       8 to 16 of 40 runs, and 40 of 40 with 50 kHz of drift
+       (``preamble_study``).
      - high
      - Gate the integral term at 144 and keep the frequency term at 160.
-     - ``preamble_study``, table of weak and noisy packets; noise walk at
-       noise 6 and 12
+     - ``preamble_study``: at most 1 of 40 failed at amplitude 16 with the
+       gate at 144; the noise walk stayed at 0 at noise 6 and within -29 to
+       +19 kHz at noise 12
    * - L7
      - A full complex multiplier and two 12-step CORDICs may not fit 2,500
        cells.
@@ -367,7 +369,8 @@ are in ``runs/lock_range_1_1.rst``.
      - A mark on a payload pair that alternates like a preamble passes the
        check, and the seed's phase state 0 disagrees with the survivors'
        phase in about half the cases, so 15 of 40 such packets lost the bit
-       just before the load.
+       just before the load (the review's runs; the project's model runs saw
+       one lost bit at one of three places at +100 kHz).
      - medium
      - None in 1.1. The mark contract puts marks on preambles only, and the
        fix (seed phase state 0 or 2, whichever the frame's metrics favour,
@@ -383,7 +386,7 @@ are in ``runs/lock_range_1_1.rst``.
      - the model (a fresh sequence clears it); the RTL's context edit
    * - L10
      - The CORDIC's widths were not given, and with 16-bit ``x`` and ``y``
-       19,981 of 20,000 full-scale angles came out wrong.
+       19,981 of 20,000 full-scale angles came out wrong (the review's run).
      - medium
      - 17-bit ``x`` and ``y``, a 16-bit modular angle, ``y >= 0`` positive.
      - the specification; the estimator's RTL against the model
@@ -401,8 +404,9 @@ are in ``runs/lock_range_1_1.rst``.
      - Odd seeds send 1010 in every lock-range run, and the bench sends both.
      - ``lock_range_1_1``; bench run ``le1m_offset`` phase 1
    * - L13
-     - At low signal-to-noise the preamble check misses some preambles (3 and
-       4 of 40 at noise 15 and 18 at +150 kHz).
+     - At low signal-to-noise the preamble check misses some preambles: at
+       noise 18, 4 of 40 were missed and 6 of 40 packets failed at -150 kHz
+       (``preamble_study``).
      - low
      - Stated in the error budget; a smaller margin would let more data
        frames load.

@@ -274,8 +274,8 @@ which a live stream never is. Between packets a stream runs bursts on
 noise, and the integral term walks ``f`` down. Rerun with a random phase per
 packet and with lead-ins (section Lock range of release 1.1, run
 ``lock_range_1_0``), release 1.0's LE 1M locks from a fresh stream only from
--15 to +20 kHz, and fails at 0 kHz in 39 of 40 runs after 10 ms of noise
-(``f`` then stood at -184 to -34 kHz), in 40 of 40 after 80 ms, and in 18 of
+-10 to +15 kHz, and fails at 0 kHz in 39 of 40 runs after 10 ms of noise
+(``f`` then stood at -184 to -34 kHz), in 40 of 40 after 80 ms, and in 17 of
 40 after an earlier packet 150 kHz off. This is release 1.0's main weakness,
 and release 1.1 removes it.
 
@@ -995,20 +995,29 @@ The figures of this section come from ``model/preamble_study.py`` (run
 over 40 seeded packets at each offset from -150 to +150 kHz, and the errors
 that the decoder tolerates when ``f`` or ``theta`` is loaded off the truth.
 
-The estimate is unbiased to within 1 kHz and 1 degree at every offset. Over
-all 520 packets its error was 1.5 kHz rms (worst 4.4 kHz) in ``f`` and 2.9
-degrees rms (worst 10 degrees) in ``theta``. The decoder tolerates much
-more. With ``f`` loaded 20 kHz off the truth, none of 120 packets at -150, 0
-and +150 kHz failed, and at 30 kHz 9 did. With ``theta`` 30 degrees off none
-failed, and at 45 degrees 8 and 13 did. The margins are therefore about four
-times the worst estimate in both.
+The estimate is unbiased to within 0.5 kHz and 0.5 degrees at every offset.
+Over all 520 packets, half of them with each preamble polarity, its error
+was 1.7 kHz rms (worst 5.8 kHz) in ``f`` and 3.0 degrees rms (worst 10.9
+degrees) in ``theta``. The decoder tolerates much more. With ``f`` loaded 20
+kHz off the truth, none of 120 packets at -150, 0 and +150 kHz failed, and at
+30 kHz 8 and 9 did. With ``theta`` 30 degrees off none failed, and at 45
+degrees 8 and 14 did. The margins are about three times the worst estimate in
+both.
 
 =====================  ==========  ==================  =================
 quantity               rms error   worst of 520 runs   tolerated (0/120)
 =====================  ==========  ==================  =================
-``f``                  1.5 kHz     4.4 kHz             20 kHz
-``theta``              2.9 deg     10 deg              30 deg
+``f``                  1.7 kHz     5.8 kHz             20 kHz
+``theta``              3.0 deg     10.9 deg            30 deg
 =====================  ==========  ==================  =================
+
+Weak and noisy packets were run as well (40 each, marked, fresh stream).
+At amplitude 16 and noise 3, with or without 50 kHz of drift, at most 1 of
+40 failed at -150, 0 and +150 kHz. At amplitude 64 the preamble check starts
+to miss preambles at noise 15 (one of 40 at -150 kHz) and noise 18 (4 of 40
+missed, 6 of 40 packets failed at -150 kHz and 2 at +150 kHz). A missed
+preamble leaves the packet to the 1.0 loop, which fails every run at 150
+kHz.
 
 Rejected alternatives
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1017,10 +1026,10 @@ Each alternative was run in the model over 40 seeded packets per offset
 from a fresh stream (run ``preamble_study``).
 
 * Loading ``f`` alone at the second frame's write-back, as first planned,
-  leaves the trellis on metrics built with the old rotation. It failed 2 to
-  17 of 40 runs at offsets from 50 to 150 kHz of either sign.
+  leaves the trellis on metrics built with the old rotation. It failed 1 to
+  13 of 40 runs at every offset from 50 to 150 kHz of either sign.
 * The S = 8 frequency term applied on both preamble frames, without an
-  estimator, failed 29 to 40 of 40 runs from 75 kHz of either sign.
+  estimator, failed 19 to 40 of 40 runs from 50 kHz of either sign.
 * A preamble check on magnitudes alone (each symbol's pattern against the
   pattern with its middle symbol flipped) rejected 10 and 11 of 200
   preambles at -150 and +150 kHz, because a 54-degree turn a symbol makes the
@@ -1028,14 +1037,19 @@ from a fresh stream (run ``preamble_study``).
   none.
 * Rounding ``e >>> ki_shift`` to nearest instead of gating it walked ``f`` on
   10 ms of noise to between +124 and +236 kHz in 12 runs, where 1.0 walked it
-  to between -146 and -89 kHz and the gate keeps it at 0.
+  to between -146 and -89 kHz. The gate at 144 kept it at 0 at noise 6 and
+  within -29 to +19 kHz at noise 12.
+* The gate at 160, the frequency term's threshold, failed 8 to 16 of 40
+  marked packets at amplitude 16 and noise 3, and 40 of 40 with 50 kHz of
+  drift, where the gate at 144 failed at most one.
 
 Lock range of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The runs of ``model/lock_range.py`` (runs ``lock_range_1_0`` and
 ``lock_range_1_1``) take 40 seeded packets per offset and lead-in, with a
-random initial phase per packet: a fresh stream; 10 ms (2,500 frames) of
+random initial phase per packet and, in LE 1M, the 0101 preamble on even
+seeds and 1010 on odd ones: a fresh stream; 10 ms (2,500 frames) of
 noise; 80 ms of noise, a gap in which 1.0 saturates ``f``; and an earlier
 packet of the same mode 150 kHz off on the other side of 0, followed by 38
 frames of noise. Lead-in noise is in LE 1M for LE 1M and in S = 8 for the
@@ -1045,17 +1059,17 @@ ladder with steps of 5 kHz to 50 kHz, 25 kHz to 200 kHz, then 10 and 25 kHz.
 =====  ==============  ==================  ==================
 mode   lead-in         release 1.0, kHz    release 1.1, kHz
 =====  ==============  ==================  ==================
-LE 1M  fresh stream    -15 to +20          -240 to +240
+LE 1M  fresh stream    -10 to +15          -240 to +240
 LE 1M  10 ms of noise  none (39/40 at 0)   -240 to +240
 LE 1M  80 ms gap       none (40/40 at 0)   -240 to +240
-LE 1M  earlier packet  none (18/40 at 0)   -240 to +240
+LE 1M  earlier packet  none (17/40 at 0)   -240 to +240
 S = 8  fresh stream    -240 to +300        -240 to +300
 S = 8  10 ms of noise  -300 to +75         -250 to +230
 S = 8  80 ms gap       none (15/40 at 0)   -240 to +220
 S = 8  earlier packet  -75 to +45          -100 to +75
 S = 2  fresh stream    -230 to +220        -230 to +220
 S = 2  10 ms of noise  -300 to +50         -240 to +210
-S = 2  80 ms gap       none (21/40 at 0)   -230 to +210
+S = 2  80 ms gap       none (21/40 at 0)   -200 to +210
 S = 2  earlier packet  -100 to +50         -75 to +50
 =====  ==============  ==================  ==================
 

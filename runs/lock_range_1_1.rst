@@ -1,13 +1,16 @@
 Lock range with lead-ins, releases 1.0 and 1.1
 ==============================================
 
-Runs ``lock_range_1_0``, ``lock_range_1_1``, ``preamble_study``, ``drift_1_1`` and
-``drift_1_0``, at commit
-40c34bd plus the study script, from the model folder::
+Runs ``lock_range_1_0``, ``lock_range_1_1``, ``preamble_study``,
+``drift_1_1`` and ``drift_1_0``, with the model of commit 38b600d (after the
+design review: integral gate at growth 144, eight CORDIC steps, both
+preamble polarities), from the model folder::
 
-    python3 lock_range.py --release 1.0 --processes 6
-    python3 lock_range.py --release 1.1 --processes 6
-    python3 preamble_study.py --runs 40 --processes 4
+    python3 lock_range.py --release 1.0 --processes 4
+    python3 lock_range.py --release 1.1 --processes 5
+    python3 preamble_study.py --runs 40 --processes 3
+    python3 lock_range.py --release 1.1 --drift --processes 4
+    python3 lock_range.py --release 1.0 --drift --processes 3
 
 The 1.0 lock-range runs started every packet from a fresh stream at a fixed
 phase. A live stream is never fresh: between packets it runs bursts on
@@ -15,7 +18,7 @@ noise, and the floor rounding of ``e >>> ki_shift`` walks ``f`` down. The
 runs now draw the initial phase per packet and take four lead-ins: none, 10
 ms of noise, 80 ms of noise (``f`` saturates in 1.0), and an earlier packet
 of the same mode 150 kHz off on the other side of 0. Release 1.0's LE 1M
-fails at 0 kHz after every lead-in, in 39, 40 and 18 of 40 runs. Release
+fails at 0 kHz after every lead-in, in 39, 40 and 17 of 40 runs. Release
 1.1 loads ``f``, ``theta``, the metrics and ``G`` from the marked preamble
 and gates the integral term by the leading half's growth. It decodes every
 LE 1M run from -240 to +240 kHz after every lead-in, and the coded modes
@@ -31,10 +34,10 @@ Release 1.0::
     =====  ==============  ========================  ========================  ========================  ========================
     mode   lead-in         locked in every run, kHz  first failing above, kHz  first failing below, kHz  f after the lead-in, kHz
     =====  ==============  ========================  ========================  ========================  ========================
-    LE 1M  fresh stream    -15 to +20                +25 (1 of 40)             -20 (1 of 40)             +0 to +0
+    LE 1M  fresh stream    -10 to +15                +20 (1 of 40)             -15 (1 of 40)             +0 to +0
     LE 1M  10 ms of noise  none                      +0 (39 of 40)             +0 (39 of 40)             -184 to -34
     LE 1M  saturating gap  none                      +0 (40 of 40)             +0 (40 of 40)             -500 to -484
-    LE 1M  earlier packet  none                      +0 (18 of 40)             +0 (18 of 40)             -157 to +154
+    LE 1M  earlier packet  none                      +0 (17 of 40)             +0 (17 of 40)             -157 to +154
     S = 8  fresh stream    -240 to +300              none                      -250 (1 of 40)            +0 to +0
     S = 8  10 ms of noise  -300 to +75               +100 (1 of 40)            none                      -204 to -69
     S = 8  saturating gap  none                      +0 (15 of 40)             +0 (15 of 40)             -500 to -487
@@ -50,17 +53,17 @@ Release 1.1::
     =====  ==============  ========================  ========================  ========================  ========================
     mode   lead-in         locked in every run, kHz  first failing above, kHz  first failing below, kHz  f after the lead-in, kHz
     =====  ==============  ========================  ========================  ========================  ========================
-    LE 1M  fresh stream    -240 to +240              +250 (13 of 40)           -250 (21 of 40)           +0 to +0
-    LE 1M  10 ms of noise  -240 to +240              +250 (13 of 40)           -250 (21 of 40)           +0 to +0
-    LE 1M  saturating gap  -240 to +240              +250 (13 of 40)           -250 (21 of 40)           +0 to +0
-    LE 1M  earlier packet  -240 to +240              +250 (13 of 40)           -250 (21 of 40)           -152 to +152
+    LE 1M  fresh stream    -240 to +240              +250 (15 of 40)           -250 (16 of 40)           +0 to +0
+    LE 1M  10 ms of noise  -240 to +240              +250 (15 of 40)           -250 (16 of 40)           +0 to +0
+    LE 1M  saturating gap  -240 to +240              +250 (15 of 40)           -250 (16 of 40)           +0 to +0
+    LE 1M  earlier packet  -240 to +240              +250 (15 of 40)           -250 (16 of 40)           -151 to +151
     S = 8  fresh stream    -240 to +300              none                      -250 (1 of 40)            +0 to +0
     S = 8  10 ms of noise  -250 to +230              +240 (1 of 40)            -275 (2 of 40)            +0 to +0
     S = 8  saturating gap  -240 to +220              +230 (1 of 40)            -250 (1 of 40)            +0 to +0
     S = 8  earlier packet  -100 to +75               +100 (2 of 40)            -125 (1 of 40)            -153 to +152
     S = 2  fresh stream    -230 to +220              +230 (1 of 40)            -240 (1 of 40)            +0 to +0
     S = 2  10 ms of noise  -240 to +210              +220 (3 of 40)            -250 (2 of 40)            +0 to +0
-    S = 2  saturating gap  -230 to +210              +220 (2 of 40)            -240 (1 of 40)            +0 to +0
+    S = 2  saturating gap  -200 to +210              +220 (2 of 40)            -210 (1 of 40)            +0 to +0
     S = 2  earlier packet  -75 to +50                +75 (5 of 40)             -100 (1 of 40)            -153 to +153
     =====  ==============  ========================  ========================  ========================  ========================
 
@@ -69,24 +72,24 @@ LE 1M per offset, release 1.0 (failing runs of 40 at +offset, -offset)::
     ===========  ============  ==============  ==============  ==============
     offset, kHz  fresh stream  10 ms of noise  saturating gap  earlier packet
     ===========  ============  ==============  ==============  ==============
-    0            0             39              40              18
-    5            0, 0          40, 39          40, 40          26, 20
-    10           0, 0          39, 39          40, 40          29, 30
-    15           0, 0          40, 40          40, 40          36, 36
-    20           0, 1          40, 39          40, 40          40, 38
-    25           1, 3          40, 39          40, 40          40, 39
-    30           13, 8         40, 39          40, 40          40, 40
-    35           25, 22        40, 39          40, 40          40, 40
-    40           35, 37        40, 38          40, 40          40, 40
-    45           38, 39        40, 37          40, 40          40, 40
+    0            0             39              40              17
+    5            0, 0          40, 39          40, 40          26, 21
+    10           0, 0          39, 39          40, 40          30, 29
+    15           0, 1          40, 39          40, 40          36, 36
+    20           1, 1          40, 39          40, 40          40, 38
+    25           4, 3          40, 39          40, 40          40, 40
+    30           13, 9         40, 39          40, 40          40, 40
+    35           25, 25        40, 39          40, 40          40, 40
+    40           37, 33        40, 38          40, 40          40, 40
+    45           39, 39        40, 37          40, 40          40, 40
     50           39, 40        40, 36          40, 40          40, 40
     75           40, 40        40, 36          40, 40          40, 40
-    100          40, 40        40, 34          40, 40          40, 40
+    100          40, 40        40, 32          40, 40          40, 40
     125          40, 40        40, 26          40, 40          40, 40
     150          40, 40        40, 19          40, 40          40, 40
     175          40, 40        40, 33          40, 40          40, 40
-    200          40, 40        40, 36          40, 40          40, 40
-    210          40, 40        40, 39          40, 40          40, 40
+    200          40, 40        40, 35          40, 40          40, 40
+    210          40, 40        40, 38          40, 40          40, 40
     220          40, 40        40, 40          40, 40          40, 40
     230          40, 40        40, 40          40, 40          40, 40
     240          40, 40        40, 40          40, 40          40, 40
@@ -101,20 +104,20 @@ Estimator study (preamble_study)::
     Estimate error at the load, fresh stream, 40 runs per offset
     
     offset kHz   f error kHz (mean, worst)   theta error deg (mean, worst)   loads
-     -150         -0.31,  -3.81                  -0.2,   -8.0                  40
-     -125         -0.47,  -3.66                  -0.7,   +7.5                  40
-     -100         -0.59,  -3.52                  -0.9,   +6.4                  40
-      -75         -0.43,  -3.13                  -0.6,   +8.1                  40
-      -50         -0.14,  +2.64                  +0.0,   +6.0                  40
-      -25         -0.07,  +4.00                  +0.2,   +7.3                  40
-       +0         -0.18,  +3.91                  +0.1,   +7.8                  40
-      +25         -0.57,  +3.56                  -0.5,   -7.7                  40
-      +50         -0.80,  -4.35                  -1.0,   -8.5                  40
-      +75         -0.67,  -4.44                  -0.9,   -8.1                  40
-     +100         -0.39,  -2.83                  -0.5,   +8.9                  40
-     +125         -0.11,  -3.91                  -0.0,   +6.7                  40
-     +150         -0.19,  -4.25                  +0.2,  -10.0                  40
-    all          rms 1.54 kHz, worst -4.44 kHz; theta rms 2.9 deg, worst -10.0 deg
+     -150         +0.04,  +4.49                  -0.0,   +6.2                  40
+     -125         -0.15,  -3.17                  -0.2,   -7.3                  40
+     -100         -0.10,  +4.54                  -0.1,   +7.1                  40
+      -75         +0.11,  +4.20                  +0.3,   +7.0                  40
+      -50         +0.18,  -3.22                  +0.5,   +6.7                  40
+      -25         +0.05,  +4.49                  +0.3,   +7.4                  40
+       +0         -0.27,  -4.39                  -0.1,   +8.5                  40
+      +25         -0.46,  -3.52                  -0.5,   -7.2                  40
+      +50         -0.29,  -3.13                  -0.5,   +7.0                  40
+      +75         -0.12,  -3.22                  -0.3,   +6.1                  40
+     +100         +0.21,  +3.27                  +0.4,   -5.6                  40
+     +125         +0.06,  +5.37                  +0.5,   +8.2                  40
+     +150         -0.27,  +5.76                  +0.1,  -10.9                  40
+    all          rms 1.70 kHz, worst +5.76 kHz; theta rms 3.0 deg, worst -10.9 deg
     
     Tolerance: failing runs of 40 with f or theta loaded at an error from the truth
     (offsets -150, 0 and +150 kHz together)
@@ -128,20 +131,36 @@ Estimator study (preamble_study)::
     f error  +10 kHz, theta error   +0 deg: 0 of 120
     f error  +15 kHz, theta error   +0 deg: 0 of 120
     f error  +20 kHz, theta error   +0 deg: 0 of 120
-    f error  +30 kHz, theta error   +0 deg: 9 of 120
+    f error  +30 kHz, theta error   +0 deg: 8 of 120
     f error   +0 kHz, theta error  -90 deg: 118 of 120
     f error   +0 kHz, theta error  -60 deg: 104 of 120
     f error   +0 kHz, theta error  -45 deg: 8 of 120
     f error   +0 kHz, theta error  -30 deg: 0 of 120
     f error   +0 kHz, theta error  +30 deg: 0 of 120
-    f error   +0 kHz, theta error  +45 deg: 13 of 120
+    f error   +0 kHz, theta error  +45 deg: 14 of 120
     f error   +0 kHz, theta error  +60 deg: 111 of 120
     f error   +0 kHz, theta error  +90 deg: 120 of 120
     
     Alternatives, failing runs of 40 from a fresh stream
     
-    f loaded alone: -150:9 -125:5 -100:13 -75:3 -50:6 -25:0 +0:0 +25:0 +50:6 +75:2 +100:4 +125:17 +150:2
-    S = 8 frequency term on both preamble frames, no estimator: -150:40 -125:40 -100:39 -75:29 -50:9 -25:3 +0:0 +25:0 +50:31 +75:30 +100:39 +125:39 +150:40
+    f loaded alone: -150:4 -125:13 -100:8 -75:1 -50:6 -25:0 +0:0 +25:0 +50:6 +75:2 +100:4 +125:8 +150:4
+    S = 8 frequency term on both preamble frames, no estimator: -150:40 -125:40 -100:39 -75:28 -50:20 -25:3 +0:0 +25:3 +50:19 +75:31 +100:39 +125:39 +150:40
+    
+    Weak and noisy LE 1M packets, failing runs of 40 (marked unless said)
+    
+    amplitude, noise, drift    offset kHz   1.0 loop   1.1 gate 160   1.1 gate 144   1.1 unmarked, gate 144   loads (gate 144)
+     16,  3.0,   0 kHz         -150         40         10              1             40                      39
+     16,  3.0,   0 kHz           +0          3          8              0              3                      39
+     16,  3.0,   0 kHz         +150         40         16              1             40                      40
+     16,  3.0,  50 kHz         -150         40         40              1             40                      39
+     16,  3.0,  50 kHz           +0          2         40              0              2                      39
+     16,  3.0,  50 kHz         +150         40         40              1             40                      40
+     64, 15.0,   0 kHz         -150         40          1              1             40                      39
+     64, 15.0,   0 kHz           +0          0          0              0              0                      38
+     64, 15.0,   0 kHz         +150         40          0              0             40                      40
+     64, 18.0,   0 kHz         -150         40          6              6             40                      36
+     64, 18.0,   0 kHz           +0          0          0              0              0                      36
+     64, 18.0,   0 kHz         +150         40          2              2             40                      38
     
     Check on magnitudes (each symbol's pattern against its middle flipped, threshold 1):
     preamble frames rejected and 0x00 / 0xFF frame pairs accepted, of 200
@@ -152,12 +171,13 @@ Estimator study (preamble_study)::
      +150 kHz: preamble rejected 11, 0x00 accepted 0, 0xFF accepted 0
     
     f after 10 ms of LE 1M noise (2500 frames), kHz, 12 runs
-    1.0 (floor): -146 to -89
-    rounded to nearest: +124 to +236
-    gated by growth (1.1): +0 to +0
-    in 341 s on 4 processes
+    1.0 (floor), noise 6: -146 to -89
+    rounded to nearest, noise 6: +124 to +236
+    gated at growth 144 (1.1), noise 6: +0 to +0
+    gated at growth 144 (1.1), noise 12: -29 to +19
+    in 502 s on 3 processes
 
-Drift, release 1.1 (run drift_1_1, ``python3 lock_range.py --release 1.1 --drift --processes 3``)::
+Drift, release 1.1 (run drift_1_1)::
 
     Release 1.1
     
@@ -189,7 +209,7 @@ Drift, release 1.1 (run drift_1_1, ``python3 lock_range.py --release 1.1 --drift
     S = 2  +150        0              0              0               0
     =====  ==========  =============  =============  ==============  ==============
     
-    in 81 s on 3 processes
+    in 49 s on 4 processes
 
 Drift, release 1.0 (run drift_1_0)::
 
@@ -223,4 +243,4 @@ Drift, release 1.0 (run drift_1_0)::
     S = 2  +150        0              0              0               0
     =====  ==========  =============  =============  ==============  ==============
     
-    in 78 s on 3 processes
+    in 64 s on 3 processes
