@@ -884,7 +884,7 @@ symbol, ahead of the NCO, so that the stream's ``theta`` and ``f`` play
 no part in the estimate. Symbols are numbered ``k`` = 0 to 7 over the two
 frames (the marked frame holds 0 to 3). Two reductions are used:
 
-* ``mag(z) = max(|Re z|, |Im z|) + (min(|Re z|, |Im z|) >> 1)``, 14 bits;
+* ``mag(z) = max(|Re z|, |Im z|) + (min(|Re z|, |Im z|) >> 1)``, 13 bits;
 * ``red(z) = (sat(Re z >>> 3, -127, 127), sat(Im z >>> 3, -127, 127))``, 8 bits
   a part.
 
@@ -981,11 +981,11 @@ frequency term's, was tried first: it left a packet at amplitude 16 below
 the gate, with no frequency tracking at all (run ``preamble_study``, table
 Weak and noisy LE 1M packets).
 
-so that frames of noise leave ``f`` where it stands. In 1.0,
+The gate keeps frames of noise from moving ``f``. In 1.0,
 ``e >>> ki_shift`` rounds toward minus infinity, so noise walks ``f`` down by
-about 10 to 45 kHz a millisecond until it saturates at -500 kHz. An S = 8
-frame of a packet grows its leading half well past 160, so the integral term
-still tracks there. The gate applies in every mode.
+about 10 to 45 kHz a millisecond until it saturates at -500 kHz. A frame of a
+packet grows its leading half well past 144, so the integral term still
+tracks there. The gate applies in every mode.
 
 Error budget
 ~~~~~~~~~~~~
@@ -1119,9 +1119,11 @@ kept-share measure allows about 3,400 cells added, moved or removed against
 the 1.0 ECO database (5% of 67,745), and the rest is left for repair. The
 estimator's work fits the burst: its inputs arrive with the correlator's
 groups (C5 of symbol ``m`` in cycle c3 + 4m, C2 in c4 + 4m), the last input
-to ``S`` and ``U`` arrives in c11 and the last input of the preamble check in
-c16, and the CORDICs and the sum for ``theta`` must end before the burst's
-context write-back. No burst grows, and the sustained workload must still
+to ``S`` arrives in c11, to ``U`` in c12 (C2 of symbol 2, polarity B) and to
+the preamble check in c16, and the CORDICs and the sum for ``theta`` end
+before the burst's context write-back in c23. The RTL has ``S`` complete in
+c14 and runs the two CORDICs side by side, one step a cycle (``U`` on 11
+bits, ``S`` on 17), with the results final in c22. No burst grows, and the sustained workload must still
 reach at least 160 Msym/s.
 
 Netlist edits. The estimator is synthesized alone with the frozen synthesis
