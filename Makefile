@@ -17,7 +17,7 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global place cts grt route final gds frozen handoff signoff clock-report check-final banned-final \
+.PHONY: all synth floorplan global place cts grt route final gds frozen handoff handoff-1.0 signoff clock-report check-final banned-final \
 	ci-flow check-place early picture banned clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -273,7 +273,7 @@ LE1M_BUILD ?= build/le1m
 LE1M_SRC := $(LE1M_BUILD)/src
 LE1M_PATCHES := $(sort $(wildcard eco/le1m/*.patch))
 
-.PHONY: le1m-src
+.PHONY: le1m-src le1m-load-check
 
 $(LE1M_SRC)/src.sha: FORCE
 	$(call hash_inputs,$(RTL) tb/oahu_mlse_tb.sv $(LE1M_PATCHES),$(LE1M_PATCHES))
@@ -287,6 +287,17 @@ $(LE1M_SRC)/patched: $(LE1M_SRC)/src.sha
 
 le1m-src: $(LE1M_SRC)/patched
 
+# Every bench run of the level with the preamble load check bound into the
+# context store, on the patched RTL and then on a copy with the fault, in
+# which the check must fire
+LE1M_LOAD_DIR ?= $(LE1M_BUILD)/load_check
+LE1M_LOAD_FAULT := eco/le1m/faults/angle_step.patch
+
+le1m-load-check: $(LE1M_SRC)/patched
+	python3 scripts/le1m_load_check.py --rtl $(LE1M_SRC)/rtl --out $(LE1M_LOAD_DIR)/clean --threads $(THREADS)
+	python3 scripts/le1m_load_check.py --rtl $(LE1M_SRC)/rtl --fault $(LE1M_LOAD_FAULT) \
+		--out $(LE1M_LOAD_DIR)/angle_step --threads $(THREADS)
+
 -include flow/le1m.mk
 
 # ECO measures
@@ -296,40 +307,54 @@ eco-measure: $(ECO_DIR)/eco_final.odb
 	python3 scripts/eco_measure.py $(FROZEN_LAYOUT)/6_final.def $(ECO_DIR)/eco_final.def --netlist $(ECO_DIR)/eco_final.v
 
 # Hand-off views
-# The views come from the ECO database and the updated kit. Each Liberty view
-# comes from a session with its corner alone, and from the functional
-# constraints without set_driving_cell, whose slow cell would be counted
-# into every arc of the model. The kit has one set of extraction rules, so
-# the SPEF of both corners is the same extraction.
+# The views come from an ECO database and the updated kit: release 1.1's
+# from the LE 1M ECO (make handoff, into build/le1m/handoff) and release
+# 1.0's from the kit-update ECO (make handoff-1.0, into build/eco/handoff).
+# Each Liberty view comes from a session with its corner alone, and from the
+# functional constraints without set_driving_cell, whose slow cell would be
+# counted into every arc of the model. The kit has one set of extraction
+# rules, so the SPEF of both corners is the same extraction.
+HANDOFF_VIEWS := .gds .lef .v _SS.spef _FF.spef _func.sdc _shift.sdc _SS.lib _FF.lib
+
+# $(call handoff_rules,FOLDER,DATABASE WITHOUT ITS SUFFIX)
+define handoff_rules
+$(1)/oahu_mlse.gds: $(2).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/oahu_mlse.%: $(2).odb
+	@mkdir -p $$(@D)
+	cp $(2).$$* $$@
+
+$(1)/oahu_mlse_%.spef: $(2).odb
+	@mkdir -p $$(@D)
+	cp $(2)_$$*.spef $$@
+
+$(1)/oahu_mlse_%.sdc: $(2).odb
+	@mkdir -p $$(@D)
+	cp $(2)_$$*.sdc $$@
+
+$(1)/model.sdc: $(SDC)
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(1)/oahu_mlse_%.lib: $(2).odb $(1)/model.sdc flow/eco_timing_model.tcl
+	FLOW_OUT=$(1) FLOW_THREADS=$(THREADS) FLOW_KIT=$(KIT_DIR) FLOW_SDC=$(1)/model.sdc \
+		FLOW_CORNER=$$* FLOW_DB=$(2).odb FLOW_SPEF=$(2)_$$*.spef FLOW_MODEL=$$@ \
+		$$(call layout,flow/eco_timing_model.tcl,$(1)/model_$$*.log)
+endef
+
 HANDOFF_DIR := $(ECO_BUILD)/handoff
-HANDOFF := $(addprefix $(HANDOFF_DIR)/oahu_mlse,.gds .lef .v _SS.spef _FF.spef _func.sdc _shift.sdc _SS.lib _FF.lib)
+HANDOFF := $(addprefix $(HANDOFF_DIR)/oahu_mlse,$(HANDOFF_VIEWS))
+$(eval $(call handoff_rules,$(HANDOFF_DIR),$(ECO_DIR)/eco_final))
 
-$(HANDOFF_DIR)/oahu_mlse.gds: $(ECO_DIR)/eco_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+handoff-1.0: $(HANDOFF)
 
-$(HANDOFF_DIR)/oahu_mlse.%: $(ECO_DIR)/eco_final.odb
-	@mkdir -p $(@D)
-	cp $(ECO_DIR)/eco_final.$* $@
+LE1M_HANDOFF_DIR := $(LE1M_BUILD)/handoff
+LE1M_HANDOFF := $(addprefix $(LE1M_HANDOFF_DIR)/oahu_mlse,$(HANDOFF_VIEWS))
+$(eval $(call handoff_rules,$(LE1M_HANDOFF_DIR),$(LE1M_DIR)/le1m_5_final))
 
-$(HANDOFF_DIR)/oahu_mlse_%.spef: $(ECO_DIR)/eco_final.odb
-	@mkdir -p $(@D)
-	cp $(ECO_DIR)/eco_final_$*.spef $@
-
-$(HANDOFF_DIR)/oahu_mlse_%.sdc: $(ECO_DIR)/eco_final.odb
-	@mkdir -p $(@D)
-	cp $(ECO_DIR)/eco_final_$*.sdc $@
-
-$(HANDOFF_DIR)/model.sdc: $(SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(HANDOFF_DIR)/oahu_mlse_%.lib: $(ECO_DIR)/eco_final.odb $(HANDOFF_DIR)/model.sdc flow/eco_timing_model.tcl
-	FLOW_OUT=$(HANDOFF_DIR) FLOW_THREADS=$(THREADS) FLOW_KIT=$(KIT_DIR) FLOW_SDC=$(HANDOFF_DIR)/model.sdc \
-		FLOW_CORNER=$* FLOW_DB=$(ECO_DIR)/eco_final.odb FLOW_SPEF=$(ECO_DIR)/eco_final_$*.spef FLOW_MODEL=$@ \
-		$(call layout,flow/eco_timing_model.tcl,$(HANDOFF_DIR)/model_$*.log)
-
-handoff: $(HANDOFF)
+handoff: $(LE1M_HANDOFF)
 
 # Clock skew, insertion delay and port registers of the final layout
 clock-report: $(LAYOUT_DIR)/6_final.odb
@@ -356,7 +381,7 @@ signoff:
 	$(MAKE) --no-print-directory frozen || status=1; \
 	signoff run signoff/oahu_mlse.toml -j $(SIGNOFF_JOBS) -D build=$(FROZEN_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory BUILD=$(FROZEN_BUILD) $$check || status=1; done; \
-	$(MAKE) --no-print-directory eco handoff || status=1; \
+	$(MAKE) --no-print-directory eco handoff-1.0 || status=1; \
 	signoff run signoff/oahu_mlse_eco.toml -j $(SIGNOFF_JOBS) -D build=$(ECO_BUILD) -D frozen=$(FROZEN_BUILD) \
 		$(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \

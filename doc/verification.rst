@@ -194,3 +194,125 @@ Not covered:
   cost one bit at one of three places in the packet.
 * Drift within a packet, offsets beyond 150 kHz, other noise levels, and
   control words and tables other than the defaults in the added phases.
+
+Preamble load check
+~~~~~~~~~~~~~~~~~~~
+
+The bench judges the estimator only by the decoded bits. Because the loop
+pulls in a small error in ``f`` after the load, a fault that shifts the loaded
+values a little can pass every run. We therefore compare the loads
+themselves with the model, in the same way as the merge-queue check of
+release 1.0.
+
+When ``model/make_cases.py --release 1.1`` writes a case, it also writes
+``loads.hex`` with every load that the model makes, in the order of each
+stream. As in the other case files, the first line gives the number of
+entries. Each entry has 10 hex digits:
+
+===========  ======================================================
+bits         field
+===========  ======================================================
+11:0         theta, in NCO units
+23:12        ``f``, two's complement
+24           polarity (1 for A, 0 for B)
+35:28        stream
+39:36        phase of the run
+===========  ======================================================
+
+``eco/le1m/load_check.sv`` is bound into the context store. It watches the
+write-back, and every write made while the block is out of reset with
+``est_load`` set counts as a load of the stream at the write address. The
+check compares ``est_theta``, ``est_freq`` and ``est_polarity`` with the
+next load of that stream in the file. A mismatch, a load beyond the stream's
+list and a listed load still unseen when the run ends are errors. The case
+folder comes from the bench's ``+test`` and ``+cases`` plusargs, so a
+missing or short ``loads.hex`` is an error as well. At the end the check
+prints ``load check: N of M loads seen``.
+
+``make le1m-load-check`` builds the patched bench with the check in
+Verilator and runs the twelve runs of the level, 4 at a time. A run passes
+with ``BENCH PASS``, no message of the check, and a closing count in which
+every listed load was seen. The target then builds a second copy of the
+patched RTL with ``eco/le1m/faults/angle_step.patch`` applied and runs the
+twelve again. That part passes only if the check fires in at least one run.
+
+Only ``le1m_offset`` has loads (one on each of streams 80 to 85 and 87 in
+phase 1). In the other eleven runs the check shows that no write-back
+carries a load.
+
+======================  =========================  ====================================
+build                   runs passed                check fired in
+======================  =========================  ====================================
+patched RTL             12 of 12, 7 of 7 loads     no run
+``angle_step.patch``    11 of 12                   ``le1m_offset``, at its first load
+                                                   (stream 87), which stops the run
+======================  =========================  ====================================
+
+The target took 1 min 46 s of wall time with 4 threads. Each build takes
+about 40 to 47 s, and each set of twelve runs about 10 s.
+
+The fault reproduces survivor 22 of the sign-off command's mutant check. The
+mutant inverts ``step_count[0]`` in the select of step 4 in the arc table
+that ``s_angle`` uses. In the sign-off command's mutated netlist, step 4 then matches no entry
+and takes the default arc (81 instead of 651), and step 5 still takes 326.
+The patch makes the same change in the RTL. With the error limit raised,
+the faulted run shows each of the seven loads 18 off in ``f``, and the bench
+still passes:
+
+================  =========  ==========  =============  ==============
+stream, polarity  ``f``      faulted f   theta          faulted theta
+================  =========  ==========  =============  ==============
+87, A             408        426         3627           3681
+80, A             600        582         1946           1892
+81, B             -616       -598        4033           4087
+82, B             418        436         265            319
+83, A             -406       -388        282            336
+84, A             212        230         1041           1095
+85, B             -213       -231        1334           1280
+================  =========  ==========  =============  ==============
+
+The 570 units of angle that step 4 loses move ``f`` by 18 (570 / 32), and
+theta moves by three times that amount. The payload still decodes, which is
+why the mutant survived.
+
+The check also failed as intended on edited copies of the ``le1m_offset``
+and ``core_reset`` cases, which we ran on the clean build but which are not
+part of the target:
+
+=========================================  ====================================================
+``loads.hex`` edit                         message
+=========================================  ====================================================
+stream 80's entry removed                  stream 80 loads ... and the model makes no further load
+a second entry for stream 80               stream 80 misses the model's load of entry 8
+an entry for stream 30 in ``core_reset``   stream 30 misses the model's load of entry 1
+file removed                               ``loads.hex`` is missing or empty
+=========================================  ====================================================
+
+The other survivor in the estimator, survivor 110, holds the unmarked arm
+of ``mac_on`` at 1. As a patch, it passes all twelve runs with the check
+bound, and it is equivalent. ``mac_on`` gates only the sums ``sum_re`` and
+``sum_im`` and their copy into ``sx`` and ``sy`` at c17. The mutant sets it
+in two cases where the RTL clears it:
+
+* After c15 of a second frame. The sums then change in c16 and c17, but
+  ``S`` was taken from them in c14, and the next burst loads them again in
+  c1. The copy in c17 loses to the running CORDIC (``s_run``).
+* For a whole burst that is neither marked nor a second frame. Its sums,
+  and ``sx`` and ``sy`` after c17, then differ. However, this burst writes
+  neither the code field (``est_code_write`` follows ``tail_marked``) nor a
+  load (``est_load`` needs ``tail_second``), and the next burst reloads the
+  sums in c1 and ``sx`` and ``sy`` in c14 before it uses them.
+
+This argument relies on bursts that start at least 16 cycles apart, as the
+scheduler issues them. A probe run supports it. Every context write-back of
+the twelve runs (49,161 writes, with time, address and all 256 bits) was the
+same with and without the mutant.
+
+Not covered:
+
+* A load in a phase that a core reset cuts. The check has no prefix rule
+  like the bench's, and it would report the lost load as missing. No run
+  has a load there.
+* The seed metrics and ``G`` = 127 that go into the word with a load. They
+  follow from ``est_load`` and ``est_polarity`` in the context store, and
+  the bench sees them through the decoded bits.

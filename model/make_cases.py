@@ -53,6 +53,7 @@ class Case:
         self.expected = None
         self.drops = None
         self.loads = {}
+        self.load_words = []
 
     # Register writes
 
@@ -101,8 +102,10 @@ class Case:
     # Model and files
 
     def run(self):
+        loads = []
         self.expected, self.drops = run_case(self.regs, self.beats, self.resets,
-                                             release=self.release)
+                                             release=self.release, loads=loads)
+        self.load_words = [load.word(phase) for phase, load in loads]
         return self.expected
 
     def outputs(self, stream=None, phase=None):
@@ -124,6 +127,8 @@ class Case:
                   [data | address << 32 | phase << 44 for phase, (address, data) in self.regs], 12)
         write_hex(os.path.join(folder, "drops.hex"),
                   [count | phase << 16 for phase, count in sorted(self.drops.items())], 5)
+        if self.release != "1.0":
+            write_hex(os.path.join(folder, "loads.hex"), self.load_words, 10)
 
     def summary(self):
         frames = [b for _, b in self.beats if b.first]

@@ -203,6 +203,22 @@ class OutputBeat(NamedTuple):
         return [(self.data >> i) & 1 for i in range(self.count)]
 
 
+class Load(NamedTuple):
+    """A load of the LE 1M preamble estimator, as the context write-back takes it."""
+    stream: int
+    theta: int
+    freq: int
+    polarity: int
+
+    def word(self, phase):
+        return (self.theta | (self.freq & 0xFFF) << 12 | self.polarity << 24 | self.stream << 28
+                | phase << 36)
+
+    @classmethod
+    def from_word(cls, word):
+        return cls((word >> 28) & 0xFF, word & 0xFFF, signed(word >> 12, 12), (word >> 24) & 1), word >> 36
+
+
 # Burst arithmetic
 
 def correlate(samples, table):
@@ -294,6 +310,7 @@ class StreamDecoder:
     pending: bool = False
     partial: tuple = ()
     loads: int = 0
+    load_log: list = field(default=None, repr=False, compare=False)
 
     def start_sequence(self, mode):
         self.valid = True
@@ -373,6 +390,8 @@ class StreamDecoder:
         self.metrics = [0 if s >> 1 == ones else 384 for s in range(16)]
         self.gap = SEED_GAP
         self.loads += 1
+        if self.load_log is not None:
+            self.load_log.append(Load(self.stream, self.theta, self.freq, int(load_a)))
         if trace:
             trace.line(f"  load {'A' if load_a else 'B'} theta {self.theta} f {self.freq}")
 
@@ -581,6 +600,7 @@ class Block:
     def __init__(self, trace=None, release=RELEASES[0]):
         self.trace = trace
         self.release = release
+        self.loads = []
         self.core_reset()
 
     def core_reset(self):
@@ -589,7 +609,7 @@ class Block:
         self.control = Control()
         self.enables = [False] * STREAMS
         self.drops = 0
-        self.decoders = [StreamDecoder(s, release=self.release) for s in range(STREAMS)]
+        self.decoders = [StreamDecoder(s, release=self.release, load_log=self.loads) for s in range(STREAMS)]
         self.open_frame = None
 
     # Register port
@@ -695,12 +715,13 @@ def write_hex(path, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
-def run_case(regs, beats, resets=(), trace=None, release=RELEASES[0]):
+def run_case(regs, beats, resets=(), trace=None, release=RELEASES[0], loads=None):
     """Expected output words of a case.
 
     regs and beats are (phase, item) lists in file order, and resets the
     phases that begin with a core reset. A phase's writes are applied before
-    its beats.
+    its beats. A list given as loads receives the estimator's loads as
+    (phase, Load) in the order the model makes them.
     """
     block = Block(trace, release)
     phases = sorted({p for p, _ in regs} | {p for p, _ in beats})
@@ -716,6 +737,9 @@ def run_case(regs, beats, resets=(), trace=None, release=RELEASES[0]):
                 for out in block.beat(beat.data, beat.stream, beat.mode, beat.mark, beat.first):
                     expected.append(out.word(phase))
         drops[phase] = block.drops
+        if loads is not None:
+            loads += [(phase, load) for load in block.loads]
+        block.loads.clear()
     return expected, drops
 
 

@@ -10,3 +10,7 @@ testbench reads them with ``+cases=eco/le1m/cases``. ``le1m_offset`` and
 packets and the coded lead-ins, and their phase 0 is the same as in
 ``tests/cases``. *Oahu-MLSE reference model*, section Release 1.1 runs,
 describes the added phases and their seeds.
+
+Each folder also holds ``loads.hex``, the estimator loads that the model
+makes, which the preamble load check compares with those of the RTL
+(*Oahu-MLSE verification plan*, section Release 1.1).
