@@ -367,14 +367,16 @@ check-final: $(LAYOUT_DIR)/6_final.odb
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/5_2_route.def
 
 # Sign-off
-# Both levels, one after the other, since a whole sign-off takes about 36 GB:
-# the frozen database under the installed kit with its own checks, then the
-# ECO database under the updated kit with its own checks. Every check runs,
-# and the target fails if any of them failed.
+# The three levels, one after the other, since a whole sign-off takes about
+# 36 GB: the frozen database under the installed kit with its own checks,
+# then the kit-update ECO and the LE 1M ECO under the updated kit, each with
+# its own checks. Every check runs, and the target fails if any of them
+# failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift reset-sim vt-share check-final banned-final clock-report
 ECO_CHECKS := eco-measure eco-scan-shift eco-reset-sim eco-vt-share eco-check-final eco-clock-report
+LE1M_OWN_CHECKS := le1m-checks le1m-load-check
 
 signoff:
 	status=0; \
@@ -385,6 +387,10 @@ signoff:
 	signoff run signoff/oahu_mlse_eco.toml -j $(SIGNOFF_JOBS) -D build=$(ECO_BUILD) -D frozen=$(FROZEN_BUILD) \
 		$(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory le1m handoff || status=1; \
+	signoff run signoff/oahu_mlse_le1m.toml -j $(SIGNOFF_JOBS) -D build=$(LE1M_BUILD) -D eco=$(ECO_BUILD) \
+		$(SIGNOFF_FLAGS) || status=1; \
+	for check in $(LE1M_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # Own checks of the ECO layout. The scan chains and the reset paths are
