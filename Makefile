@@ -569,12 +569,21 @@ ci:
 	equivalence() { placed && $(MAKE) --no-print-directory equiv; }; \
 	early() { placed && signoff run signoff/oahu_mlse.toml -j $(THREADS) -D build=$(BUILD) \
 		--early $(LAYOUT_DIR)/2_global.def --out $(BUILD)/signoff/ci-early; }; \
+	le1m_function() { $(MAKE) --no-print-directory le1m-src && \
+		signoff run signoff/oahu_mlse_le1m.toml -j $(THREADS) -D build=$(LE1M_BUILD) -D eco=$(ECO_BUILD) \
+		--only lock,design,bench --out $(BUILD)/signoff/ci-le1m-function; }; \
+	le1m_early() { $(MAKE) --no-print-directory kit le1m-synth && \
+		signoff run signoff/oahu_mlse_le1m.toml -j $(THREADS) -D build=$(LE1M_BUILD) -D eco=$(ECO_BUILD) \
+		--early $(LE1M_BUILD)/synth/oahu_mlse.v --out $(BUILD)/signoff/ci-le1m-early; }; \
 	step function signoff run signoff/oahu_mlse.toml -j $(THREADS) -D build=$(BUILD) \
 		--only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step equivalence equivalence; \
 	step early early; \
 	step merge-check $(MAKE) --no-print-directory merge-check; \
+	step le1m-function le1m_function; \
+	step le1m-load-check $(MAKE) --no-print-directory le1m-load-check; \
+	step le1m-early le1m_early; \
 	step model python3 -m pytest -q model/test_model.py; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
