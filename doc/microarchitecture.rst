@@ -128,3 +128,33 @@ The scheduler, context, correlator, derotator, ACS array and soft demapper
 form one pipeline that the scheduler sequences by cycle. Their inner signals
 are chosen inside that group and are documented in the modules; the group
 meets the cycle table of the specification and the one-cycle ACS loop.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``u_preamble`` (``mlse_preamble``), the LE 1M preamble
+estimator, as a patch on the frozen RTL (``eco/le1m/rtl.patch``,
+specification, section LE 1M frequency acquisition). It taps the
+correlator's output, takes the context's raw code field and pending bit in
+c1, and hands its results to the context's write-back. The other units
+change only where they meet it:
+
+==================  ============================================================
+unit                change
+==================  ============================================================
+u_scheduler         ``burst_le_mark``, the LE 1M start mark, carried from the
+                    issue to the burst like ``burst_mode``
+u_context           ``ctx_code`` and ``ctx_pending`` out in c1 (the pending bit
+                    masked for a fresh stream), and the write word's selects:
+                    seed metrics, ``theta``, ``f`` and ``G`` on a load, the
+                    estimator's code field on a marked frame, bit 253 pending
+u_acs_array         ``integral_grown``, the leading half's growth of at least
+                    144, beside ``lead_grown``
+u_soft_demap        ``f`` keeps its loaded value when ``integral_grown`` is 0
+==================  ============================================================
+
+Signals from the estimator to the context: ``est_pending``,
+``est_code_write``, ``est_code[69:0]``, ``est_load``, ``est_polarity``,
+``est_theta[11:0]``, ``est_freq[11:0]``. They change only in c10 to c22 of
+their burst and hold from the write-back in c23 until c26 of the next burst
+at the earliest, which the 16-cycle spacing of bursts allows.

@@ -316,3 +316,33 @@ Not covered:
 * The seed metrics and ``G`` = 127 that go into the word with a load. They
   follow from ``est_load`` and ``est_polarity`` in the context store, and
   the bench sees them through the decoded bits.
+
+Mutants of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check on the 1.1 level caught 27 of 30 with
+its default draw and 18 of 20 in control logic (one of each proved
+equivalent), on the patched RTL with the 1.1 cases. Three survivors are
+those of 1.0 (the merge handshake's inverted ready and ``merge_done`` held
+at 1, and ``soft2_shift`` held for one burst), with the reasons of
+``tb/README.rst``. Two are in the estimator:
+
+==============================  ================================================
+mutant                          reason
+==============================  ================================================
+``step_count[0]`` inverted in   Step 4 of the angle table for ``S`` falls to
+the select of the ``S``         the default arc, so every loaded ``f`` is 18
+CORDIC's arc table              units off and ``theta`` 54, which the loop
+                                pulls in without an output error. The preamble
+                                load check catches it: ``make le1m-load-check``
+                                runs it as ``eco/le1m/faults/angle_step.patch``
+                                and fails ``le1m_offset`` at its first load.
+``mac_on`` held at 1 in one     The sums it gates are taken in c14 and
+term                            reloaded in c1 of the next burst, and a burst
+                                that is neither marked nor a second preamble
+                                frame writes neither a code field nor a load.
+                                With the mutant, all 49,161 context
+                                write-backs of the twelve runs (time, address
+                                and all 256 bits) were the same as without
+                                it, so it is argued equivalent, not proved.
+==============================  ================================================
