@@ -5,7 +5,7 @@
 
 include tools/le1m.mk
 
-.PHONY: le1m-synth-preamble le1m-synth le1m-netlist le1m-equiv le1m-edit le1m-route le1m-repair le1m-final \
+.PHONY: le1m-vt-share le1m-check-final le1m-clock-report le1m-synth-preamble le1m-synth le1m-netlist le1m-equiv le1m-edit le1m-route le1m-repair le1m-final \
 	le1m-gds le1m-picture le1m-spef le1m le1m-measure le1m-scan-shift le1m-reset-sim le1m-checks \
 	le1m-record le1m-check-faults le1m-final-equiv le1m-start le1m-pairs-fault
 
@@ -187,9 +187,20 @@ le1m-reset-sim: $(LE1M_DIR)/le1m_5_final.odb
 le1m-final-equiv: $(LE1M_DIR)/le1m_5_final.odb $(LE1M_NETLIST)/equivalent
 	$(call le1m_pairs,$(LE1M_DIR)/le1m_5_final.v,$(LE1M_CHECKS)/final_pairs,$(LE1M_SYNTH)/oahu_mlse.v)
 
+le1m-vt-share: $(LE1M_DIR)/le1m_5_final.odb
+	python3 scripts/vt_share.py $(LE1M_DIR)/le1m_5_final.def
+
+le1m-check-final: $(LE1M_DIR)/le1m_5_final.odb
+	python3 scripts/check_floorplan.py --eco $(LE1M_DIR)/le1m_4_repair.def
+
+le1m-clock-report: $(LE1M_DIR)/le1m_5_final.odb
+	FLOW_OUT=$(LE1M_DIR) FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC) FLOW_DB=$(LE1M_DIR)/le1m_5_final.odb \
+		FLOW_SPEF=$(LE1M_DIR)/le1m_5_final.spef $(call layout,scripts/clock_report.tcl,$(LE1M_DIR)/clock_report.log)
+
 le1m-checks:
 	status=0; \
-	for check in le1m-measure le1m-scan-shift le1m-reset-sim le1m-final-equiv; do \
+	for check in le1m-measure le1m-scan-shift le1m-reset-sim le1m-final-equiv le1m-vt-share le1m-check-final \
+		le1m-clock-report; do \
 		$(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
