@@ -27,3 +27,17 @@ oahu_mlse_eco,setup_slack_ns,0.046179
 oahu_mlse_eco,synth_cells,54378
 oahu_mlse_eco,timed_endpoints,49794
 oahu_mlse_eco,wire_length_um,463371
+oahu_mlse_le1m,bench_throughput_msym_s,197
+oahu_mlse_le1m,cell_area_um2,10275.1
+oahu_mlse_le1m,core_area_um2,38139
+oahu_mlse_le1m,die_area_um2,40105.1
+oahu_mlse_le1m,excepted_endpoints,3764
+oahu_mlse_le1m,exceptions,24
+oahu_mlse_le1m,hold_slack_ns,0.013819
+oahu_mlse_le1m,max_delays_ns,15.9766
+oahu_mlse_le1m,period_ns,0.976562
+oahu_mlse_le1m,power_mw,69.0844
+oahu_mlse_le1m,setup_slack_ns,0.014863
+oahu_mlse_le1m,synth_cells,57045
+oahu_mlse_le1m,timed_endpoints,51012
+oahu_mlse_le1m,wire_length_um,488502
