@@ -11,11 +11,14 @@ signal pin on its two short edges.
 Runs behind the figures
 -----------------------
 
-The hand-off views are those of the kit-update ECO database, eco_final.
-One ``make signoff`` from a clean checkout (run signoff_clean) rebuilt the
-frozen and the ECO databases and signed both off with SIGNOFF PASS. It gave
-the same eco_final as the first ECO build (run eco_first), by hash, so the
-figures of both runs hold for the views. Every figure below names its run.
+Release 1.1's hand-off views are those of the LE 1M ECO database,
+le1m_5_final (section Release 1.1), and release 1.0's those of the
+kit-update ECO database, eco_final. One ``make signoff`` from a clean
+checkout (run signoff_clean_1_1) rebuilt the frozen, kit-update and LE 1M
+databases and signed all three off with SIGNOFF PASS. It gave the same
+eco_final as the first ECO build (run eco_first) and the same le1m_5_final
+as the first LE 1M build (run le1m_first), by hash, so the figures of those
+runs hold for the views. Every figure below names its run.
 
 =======================  ===================================================  ================================
 run                      what ran                                             commit or inputs
@@ -36,7 +39,54 @@ eco_first, whole         the whole sign-off of eco_final, SIGNOFF FAIL on     ec
                          notes
 signoff_clean            ``make signoff`` from a clean checkout: both levels  commit 51bbbfb, the same
                          rebuilt, SIGNOFF PASS for each, own checks passed    eco_final DEF and GDS
+le1m_first               ``make le1m`` on the working build: the LE 1M ECO    commits 8375587 and f2914fe,
+                         on eco_final, which gave le1m_5_final                le1m_5_final DEF 8e5938d4...
+signoff_clean_1_1        ``make signoff`` from a clean checkout: all three    commit 68bf89e, the same
+                         levels rebuilt, SIGNOFF PASS for each, own checks    eco_final and le1m_5_final
+                         passed                                               DEF and GDS
 =======================  ===================================================  ================================
+
+Release 1.1
+-----------
+
+Release 1.1's hand-off views (``make handoff``, into ``build/le1m/handoff``)
+come from the LE 1M ECO database, le1m_5_final, which adds LE 1M frequency
+acquisition from the packet's preamble to release 1.0. Ports, pins, pin
+order and outline are those of 1.0, which the sign-off command's frozen
+check holds against the 1.0 ECO database, so the sections below hold for
+both releases except where they give figures of eco_final. Release 1.0's
+views stay buildable with ``make handoff-1.0``.
+
+The channelizer must mark each LE 1M packet with ``in_mark = 1`` on the
+frame that holds preamble symbols 0 to 3, the next frame of the stream
+holding symbols 4 to 7, and mark no other frame of the packet
+(*Oahu-MLSE interface*, section LE 1M start mark). An unmarked LE 1M packet
+is decoded as in 1.0, and acquires only within about 15 kHz of where the
+stream's loop stands. In the model, a marked LE 1M packet decodes in every
+run from -240 to +240 kHz after any lead-in, and with 50 kHz of drift from
+starts of -150 to +150 kHz (runs ``lock_range_1_1`` and ``drift_1_1``).
+
+Figures of le1m_5_final from run ``signoff_clean_1_1`` (the clean whole
+sign-off of all three levels, commit 68bf89e):
+
+=================================  =====================  =====================
+figure                             le1m_5_final           eco_final (1.0)
+=================================  =====================  =====================
+setup slack, func SS               +14.9 ps               +46.2 ps
+hold slack, FF (both modes)        +13.8 ps               +13.8 ps
+clk_core skew, port skew (SS)      29.4 ps, 11.9 ps       as in section Clocks
+static IR drop (worst rail)        1.62% (11.3 mV)        1.59% (11.1 mV)
+power in the workload              69.1 mW                67.7 mW
+placed cells (fill aside)          71,019                 67,745
+1.0 ECO cells kept in place        99.95% and 95.35%      (reference)
+scan chains                        16, 80 to 805 flops    16, 80 to 784 flops
+=================================  =====================  =====================
+
+The chains keep their ports and their clocks; the 1.1 flops of the
+estimator went to 14 of the clk_core chains, so the shift takes 805 cycles
+a pattern where 1.0 took 784. The scan shift simulation passes through all
+16 chains of the 1.1 netlist with the new chain table
+(``build/le1m/layout/scan_chains.txt``).
 
 Outline
 -------
