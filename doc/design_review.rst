@@ -344,8 +344,10 @@ are in ``runs/lock_range_1_1.rst``.
      - medium
      - The estimator synthesized alone, edits to existing units by script,
        the edited netlist proved equal to the patched RTL.
-     - the estimator's cell count at its first synthesis; the kept-share
-       measure; the equivalence runs (section Functional ECO)
+     - ``le1m_first`` and ``signoff_clean_1_1``: 2,421 estimator cells and
+       312 edit cells, kept 99.95% and 95.35%, the edited netlist proved
+       against the patched RTL, and the sign-off command's equiv and rtl
+       checks passed
    * - L6
      - The integral gate at growth 160 depends on the signal level. At
        amplitude 16 a locked signal grows by about 158, so LE 1M lost its
@@ -364,7 +366,7 @@ are in ``runs/lock_range_1_1.rst``.
      - Eight CORDIC steps (0.45 degrees left, ``f`` rms 1.5 kHz either way),
        shared magnitude unit, the multiplier and CORDIC shared where the
        schedule allows, and the count taken at the first synthesis.
-     - the estimator's cell count against its budget
+     - 2,421 cells at the first synthesis, budget 2,500 (``le1m_first``)
    * - L8
      - A mark on a payload pair that alternates like a preamble passes the
        check, and the seed's phase state 0 disagrees with the survivors'
@@ -396,8 +398,10 @@ are in ``runs/lock_range_1_1.rst``.
      - medium
      - Leaf buffers cloned where a leaf would exceed the tree's bounds, and
        the new flops spread over the nearest chains.
-     - clock slew and skew in the sign-off; the chain table and the scan
-       shift simulation
+     - ``signoff_clean_1_1``: clocks passed (clk_core skew 29.4 ps); five
+       leaf buffers cloned; 304 flops over 14 chains, the longest now 805
+       (1.0: 784, which the review's bar of no longer chain could not keep);
+       scan shift through all 16 chains
    * - L12
      - The load was never run with the 1010 preamble.
      - medium
@@ -439,4 +443,5 @@ are in ``runs/lock_range_1_1.rst``.
      - low
      - The measure is against the 1.0 ECO database, as the plan sets it, and
        the share against the first sign-off database is reported beside it.
-     - the LE 1M ECO's measure
+     - ``le1m_first``: 99.95% and 95.35% against the 1.0 ECO, 99.98% and
+       92.95% against the first database

@@ -1153,3 +1153,12 @@ orientation, standard cells of the 1.0 ECO database (taps, endcaps and fill
 aside) at their origin and orientation for at least 95% of both the 1.0 ECO
 count and the new count, and the new flops on chains with the scan shift and
 reset simulations passing.
+
+Results. The first build (run ``le1m_first``) added 3,299 cells (2,421 of
+the estimator, 312 of the edits, the rest repair buffers), removed 25,
+resized and moved 3 each, and kept 99.95% of the 1.0 ECO's cells in place,
+95.35% of the new count. Setup read -757 ps with the new cells placed and
++0.3 ps in the flow after two repair rounds, and the sign-off command read
++14.9 ps at SS and +13.8 ps of hold at FF (run ``signoff_clean_1_1``, which
+rebuilt the same database bit for bit). ``runs/le1m_eco.rst`` gives the
+table of each stage.
