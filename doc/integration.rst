@@ -44,6 +44,8 @@ le1m_first               ``make le1m`` on the working build: the LE 1M ECO    co
 signoff_clean_1_1        ``make signoff`` from a clean checkout: all three    commit 68bf89e, the same
                          levels rebuilt, SIGNOFF PASS for each, own checks    eco_final and le1m_5_final
                          passed                                               DEF and GDS
+release_1_1              ``signoff run --release`` on the LE 1M level, on     commit 85e0182, databases of
+                         the databases of signoff_clean_1_1, SIGNOFF PASS     signoff_clean_1_1
 =======================  ===================================================  ================================
 
 Release 1.1

@@ -18,3 +18,4 @@ release_1_0,2026-12-21,7c99b85,4,signoff,67745,11840,9852,337.9x112.9,46.2,0,13.
 eco_findings,2026-12-21,14e2ac4,4,repair,67745,11840,9852,337.9x112.9,37.2,0,13.9,0,0,eco_repair fails with no round (shift_fast hold 4.1 < 5) and with a 15 ps floor (13.9); clean run byte-identical to eco_3_repair; shift endpoints counted with scan_en 1 and free
 le1m_first,2026-12-21,f2914fe,4,final,71019,12144,10275,337.9x112.9,0.3,0,13.9,0,0,LE 1M functional ECO on eco_final (flow timing): 2421 estimator + 312 edit cells; 3299 added 25 removed 3 resized 3 moved; kept 99.95% and 95.35%; partial sign-off setup 14.9 hold 13.8
 signoff_clean_1_1,2026-12-21,68bf89e,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,13.8,0,0,clean checkout of three levels in 2 h 2 min: SIGNOFF PASS frozen (56.8/3.5) 1.0 ECO (46.2/13.8) and LE 1M ECO (14.9/13.8 IR 1.62%); every own check passes
+release_1_1,2026-12-21,85e0182,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,13.8,0,0,--release on the LE 1M level (database of signoff_clean_1_1): SIGNOFF PASS 30 checks; lock frozen and record pass

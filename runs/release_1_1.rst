@@ -1,0 +1,37 @@
+Release 1.1
+===========
+
+``signoff run signoff/oahu_mlse_le1m.toml --release -j 8`` ran at commit
+85e0182, in the project's own folder so that the lock is compared, on the
+databases that the clean whole sign-off (run ``signoff_clean_1_1``, commit
+68bf89e) had built: ``-D build=`` its LE 1M folder and ``-D eco=`` its
+kit-update ECO folder. The RTL patches, cases, constraints, flow and
+configuration are the same at both commits; the commits between them add
+the LE 1M level's SLVT, floorplan and clock checks to its own-check target,
+CI steps and documents. The run took 1,741 s with -j 8.
+
+Report lines::
+
+  PASS  lock         1 of 1 items passed
+  PASS  frozen       4 of 4 items passed
+  PASS  record       16 of 16 items passed
+  SIGNOFF PASS oahu_mlse_le1m: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The report says ``release: true``. The figures equal those of
+``signoff_clean_1_1``: setup +14.9 ps at SS, hold +13.8 ps at FF, IR drop
+1.62%, power 69.1 mW, 71,019 placed cells, throughput 197 Msym/s. The frozen
+check held ports, pins, pin order and outline against the 1.0 ECO database.
+The checks that are not applicable have nothing to judge here: the kit has
+no antenna rules, no view is listed for a rebuild, no macro is a hardened
+block, and no project fault is listed.
+
+Release 1.1 is the commit that adds this record. Its hand-off views are
+those of ``make handoff`` on the LE 1M database, whose final DEF and GDS
+hash to 8e5938d4... and 988657ad... in both LE 1M builds. Release 1.0 (commit
+ab1085f) stays buildable; its two levels passed again in
+``signoff_clean_1_1``, and ``--release`` was not rerun on them.
+
+The mutant check still lists its survivors (``doc/verification.rst``,
+section Mutants of release 1.1): the estimator's angle-table mutant, which
+``make le1m-load-check`` catches, ``mac_on`` held at 1, which is argued
+equivalent, and the three of 1.0.
