@@ -387,16 +387,16 @@ a read and a write.
 Traceback and output
 --------------------
 
-=============================  ===================  ====================
-item                           LE 1M                coded
-=============================  ===================  ====================
-steps held                     32                   64
-periodic traceback when        ``pos mod 16 = 0``   ``pos mod 32 = 0``
-start state                    best of leading half best of all 8
-steps walked                   32                   64
-bits emitted (oldest)          16, one beat         32, two beats
-first due at                   32 steps             64 steps
-=============================  ===================  ====================
+=============================  ====================  ====================
+item                           LE 1M                 coded
+=============================  ====================  ====================
+steps held                     32                    64
+periodic traceback when        ``pos mod 16 = 0``    ``pos mod 32 = 0``
+start state                    best of leading half  best of all 8
+steps walked                   32                    64
+bits emitted (oldest)          16, one beat          32, two beats
+first due at                   32 steps              64 steps
+=============================  ====================  ====================
 
 A per-stream window flag is set when the position first reaches the number of
 steps held, and is cleared at every sequence start. No periodic traceback is

@@ -39,15 +39,15 @@ clock gates whose test enable it drives, while the sign-off's shift
 constraints hold it at 1 and its checks passed. Counted on ``eco_final`` at
 the slow corner, one session a timer and state:
 
-=========================================  ===========  ===========  ===========  ===========
-count                                      OpenROAD,    OpenROAD,    router,      router,
-                                           scan_en 1    scan_en free scan_en 1    scan_en free
-=========================================  ===========  ===========  ===========  ===========
-register clock pins with a rising edge     8,561        11,848       11,848       11,848
-of those, behind the 45 clock gates        0 of 3,287   3,287        3,287        3,287
-endpoints with a setup slack               16,953       24,896       24,903       24,903
-unconstrained endpoints (check_setup)      5,021        11,871 (SE)  0            11,871 (SE)
-=========================================  ===========  ===========  ===========  ===========
+=========================================  ============  ============  ============  ============
+count                                      OpenROAD,     OpenROAD,     router,       router,
+                                           scan_en 1     scan_en free  scan_en 1     scan_en free
+=========================================  ============  ============  ============  ============
+register clock pins with a rising edge     8,561         11,848        11,848        11,848
+of those, behind the 45 clock gates        0 of 3,287    3,287         3,287         3,287
+endpoints with a setup slack               16,953        24,896        24,903        24,903
+unconstrained endpoints (check_setup)      5,021         11,871 (SE)   0             11,871 (SE)
+=========================================  ============  ============  ============  ============
 
 In the clock gates of the kit, SE at 1 makes the conditional fall arc
 (``ENA + !ENA*SE``) true, and OpenROAD's OpenSTA then disables the
