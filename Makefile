@@ -559,6 +559,8 @@ check-faults: $(LAYOUT_DIR)/2_global.odb $(LAYOUT_DIR)/$(CHECK_STAGE).odb $(SYNT
 # Continuous integration, called by .ci/run
 # Every step runs and is counted. The equivalence and early steps need the
 # globally placed layout, so they fail at once if the flow left none.
+# The LE 1M level's corners are the updated kit's, which its steps write
+# first (make kit).
 ci:
 	@passed=0; failed=0; \
 	step() { name=$$1; shift; start=$$(date +%s); echo "=== $$name"; \
@@ -569,7 +571,7 @@ ci:
 	equivalence() { placed && $(MAKE) --no-print-directory equiv; }; \
 	early() { placed && signoff run signoff/oahu_mlse.toml -j $(THREADS) -D build=$(BUILD) \
 		--early $(LAYOUT_DIR)/2_global.def --out $(BUILD)/signoff/ci-early; }; \
-	le1m_function() { $(MAKE) --no-print-directory le1m-src && \
+	le1m_function() { $(MAKE) --no-print-directory kit le1m-src && \
 		signoff run signoff/oahu_mlse_le1m.toml -j $(THREADS) -D build=$(LE1M_BUILD) -D eco=$(ECO_BUILD) \
 		--only lock,design,bench --out $(BUILD)/signoff/ci-le1m-function; }; \
 	le1m_early() { $(MAKE) --no-print-directory kit le1m-synth && \
