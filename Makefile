@@ -471,7 +471,7 @@ FORCE:
 
 include tools/equiv.mk tools/sim.mk
 
-.PHONY: equiv scan-shift reset-sim vt-share merge-check check-faults ci
+.PHONY: equiv scan-shift reset-sim vt-share merge-check merge-mutant-check check-faults ci
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_STAGE ?= 6_final
@@ -506,12 +506,23 @@ vt-share: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
 	python3 scripts/vt_share.py $(VT_LAYOUT)
 
 # Every bench run on the RTL, with the merge-queue check bound into the
-# scheduler
+# scheduler and the survivor-read check bound into the top
 MERGE_RTL ?= rtl
 MERGE_DIR ?= $(CHECKS_DIR)/merge_check
 
 merge-check:
 	python3 scripts/merge_check.py --rtl $(MERGE_RTL) --out $(MERGE_DIR) --threads $(THREADS)
+
+# The surviving mutant that holds merge_done at 1, run with both checks
+# bound: every run must pass, which shows the mutant harmless in them
+MUTANT_DIR := $(CHECKS_DIR)/merge_done
+
+merge-mutant-check:
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)
+	cp -r rtl $(MUTANT_DIR)/
+	patch -s -d $(MUTANT_DIR) -p1 < tests/faults/merge_done.patch
+	$(MAKE) --no-print-directory merge-check MERGE_RTL=$(MUTANT_DIR)/rtl MERGE_DIR=$(MUTANT_DIR)/check
 
 # Broken inputs
 # Every check must fail on its own fault, with the message that names it.
@@ -530,6 +541,9 @@ check-faults: $(LAYOUT_DIR)/2_global.odb $(LAYOUT_DIR)/$(CHECK_STAGE).odb $(SYNT
 	mkdir -p $(FAULTS_DIR)/merge_ready
 	cp -r rtl $(FAULTS_DIR)/merge_ready/
 	patch -s -d $(FAULTS_DIR)/merge_ready -p1 < tests/faults/merge_ready.patch
+	mkdir -p $(FAULTS_DIR)/late_write
+	cp -r rtl $(FAULTS_DIR)/late_write/
+	patch -s -d $(FAULTS_DIR)/late_write -p1 < tests/faults/late_write.patch
 	@caught=0; \
 	expect() { name=$$1; pattern=$$2; shift 2; \
 		if "$$@" > $(FAULTS_DIR)/$$name.log 2>&1; then echo "$$name: not caught"; \
@@ -553,8 +567,10 @@ check-faults: $(LAYOUT_DIR)/2_global.odb $(LAYOUT_DIR)/$(CHECK_STAGE).odb $(SYNT
 		$(LAYOUT_DIR)/$(CHECK_STAGE).def $(FAULTS_DIR)/eco_banned.def; \
 	expect merge_check 'merge queue: a merge waits while the survivor store is busy' $(MAKE) --no-print-directory merge-check \
 		MERGE_RTL=$(FAULTS_DIR)/merge_ready/rtl MERGE_DIR=$(FAULTS_DIR)/merge_check; \
-	echo "$$caught of 9 faults caught"; \
-	test $$caught -eq 9
+	expect late_write 'survivor read: a traceback reads word .* before its merge is written' $(MAKE) --no-print-directory merge-check \
+		MERGE_RTL=$(FAULTS_DIR)/late_write/rtl MERGE_DIR=$(FAULTS_DIR)/late_write_check; \
+	echo "$$caught of 10 faults caught"; \
+	test $$caught -eq 10
 
 # Continuous integration, called by .ci/run
 # Every step runs and is counted. The equivalence and early steps need the

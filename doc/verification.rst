@@ -99,10 +99,20 @@ it on flat netlists. A check that needs a unit's own signals is therefore
 bound into the unit from a file of its own and runs on the RTL only.
 ``tb/merge_queue_check.sv`` is bound into the scheduler and fails a run
 when a merge is offered while the survivor store is not ready, so that no
-merge ever waits in the scheduler's queue. ``make merge-check`` builds the
-bench with it in Verilator and runs all twelve cases, and CI runs it on
-every landing. It fails every case on ``tests/faults/merge_ready.patch``
-(``make check-faults``).
+merge ever waits in the scheduler's queue. ``tb/survivor_read_check.sv``
+is bound into the top. It follows every burst from its issue to the survivor
+store's write of its merge, and fails a run when a traceback read is granted
+on a word in which a burst issued before the traceback started still has
+unwritten decisions at steps that the traceback walks. It also fails a run
+when a merge write matches no outstanding burst. ``make merge-check`` builds
+the bench with both checks in Verilator and runs all twelve cases, and CI
+runs it on every landing. ``make check-faults`` runs it on two faults: with
+``tests/faults/merge_ready.patch`` every case fails on the merge-queue
+message, and with ``tests/faults/late_write.patch`` (the store writes each
+merged word eight cycles late) 11 of 12 fail on the survivor-read message.
+In ``flush_priority`` no read met a late word. ``make merge-mutant-check``
+runs both checks on the surviving mutant that holds ``merge_done`` at 1
+(``tests/faults/merge_done.patch``) and passes only if every case passes.
 
 Release 1.1
 -----------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Every bench run on the RTL with the merge-queue check bound into the scheduler."""
+"""Every bench run on the RTL with the merge-queue and survivor-read checks bound in."""
 
 import argparse
 import json
@@ -13,9 +13,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import cell_models  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
-CHECKER = ROOT / "tb/merge_queue_check.sv"
+CHECKERS = [ROOT / "tb/merge_queue_check.sv", ROOT / "tb/survivor_read_check.sv"]
 MACRO_MODEL = ROOT / "tb/models/fakeram_256x128.v"
-MESSAGE = "merge queue: a merge waits while the survivor store is busy"
+# Every message of the survivor-read check starts with its prefix
+MESSAGES = ["merge queue: a merge waits while the survivor store is busy", "survivor read: "]
 PASS_LINE = "BENCH PASS"
 # Far above the longest run (flush_priority, about 10 s), so only a hung run meets it
 RUN_TIMEOUT = 600
@@ -43,7 +44,7 @@ def build(out_dir, bench, sources, threads):
     command = ["verilator", "--binary", "--timing", "--timescale", bench["timescale"],
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
                "--top-module", bench["top"], "--Mdir", str(out_dir / "obj"), "-j", str(threads), "-o", "bench",
-               "-v", str(lvt_cells), str(MACRO_MODEL), *map(str, sources), str(CHECKER),
+               "-v", str(lvt_cells), str(MACRO_MODEL), *map(str, sources), *map(str, CHECKERS),
                *(str(ROOT / name) for name in bench["files"])]
     log_path = out_dir / "build.log"
     with log_path.open("w") as log:
@@ -71,10 +72,10 @@ def run(binary, plusarg, log_path):
     return status, time.monotonic() - start
 
 
-# A run passes only with exit 0, the bench's pass line and no message of the check
+# A run passes only with exit 0, the bench's pass line and no message of either check
 def judge(status, log_path):
     lines = log_path.read_text(errors="replace").splitlines()
-    fired = [line for line in lines if MESSAGE in line]
+    fired = [line for line in lines if any(message in line for message in MESSAGES)]
     if fired:
         return False, fired[0]
     if status == "timeout":
