@@ -273,7 +273,7 @@ LE1M_BUILD ?= build/le1m
 LE1M_SRC := $(LE1M_BUILD)/src
 LE1M_PATCHES := $(sort $(wildcard eco/le1m/*.patch))
 
-.PHONY: le1m-src le1m-load-check
+.PHONY: le1m-src le1m-load-check le1m-mutant-check
 
 $(LE1M_SRC)/src.sha: FORCE
 	$(call hash_inputs,$(RTL) tb/oahu_mlse_tb.sv $(LE1M_PATCHES),$(LE1M_PATCHES))
@@ -297,6 +297,19 @@ le1m-load-check: $(LE1M_SRC)/patched
 	python3 scripts/le1m_load_check.py --rtl $(LE1M_SRC)/rtl --out $(LE1M_LOAD_DIR)/clean --threads $(THREADS)
 	python3 scripts/le1m_load_check.py --rtl $(LE1M_SRC)/rtl --fault $(LE1M_LOAD_FAULT) \
 		--out $(LE1M_LOAD_DIR)/angle_step --threads $(THREADS)
+
+# The estimator's surviving mutant, mac_on held at 1 in its unmarked arm,
+# must leave every context write-back of the twelve runs as it is on the
+# patched RTL, with cycle, address and all 256 bits. The angle-table fault
+# must change at least one.
+LE1M_TRACE_DIR ?= $(LE1M_BUILD)/trace_compare
+LE1M_MUTANT := eco/le1m/faults/mac_on.patch
+
+le1m-mutant-check: $(LE1M_SRC)/patched
+	python3 scripts/le1m_trace_compare.py --rtl $(LE1M_SRC)/rtl --patch $(LE1M_MUTANT) \
+		--out $(LE1M_TRACE_DIR)/mac_on --threads $(THREADS)
+	python3 scripts/le1m_trace_compare.py --rtl $(LE1M_SRC)/rtl --fault $(LE1M_LOAD_FAULT) \
+		--out $(LE1M_TRACE_DIR)/angle_step --threads $(THREADS)
 
 -include flow/le1m.mk
 

@@ -314,9 +314,17 @@ in two cases where the RTL clears it:
   sums in c1 and ``sx`` and ``sy`` in c14 before it uses them.
 
 This argument relies on bursts that start at least 16 cycles apart, as the
-scheduler issues them. A probe run supports it. Every context write-back of
-the twelve runs (49,161 writes, with time, address and all 256 bits) was the
-same with and without the mutant.
+scheduler issues them. ``make le1m-mutant-check`` shows it in the twelve
+runs. It binds a recorder (``eco/le1m/context_trace.sv``) into the context
+store, runs every case on the patched RTL and on a copy with
+``eco/le1m/faults/mac_on.patch``, the mutant's change, and compares the
+traces line by line. All 49,161 context write-backs, with cycle, address
+and all 256 bits, were the same. The estimator's outputs reach the rest of
+the design only through these words. The same comparison with
+``angle_step.patch`` differs in ``le1m_offset`` at stream 87's first load (f
+408 against 426, theta 3627 against 3681), so the comparison is seen to
+fail. Bursts closer than 16 cycles apart, which the scheduler never issues,
+rest on the argument alone, so the mutant is not proved equivalent.
 
 Not covered:
 
@@ -351,8 +359,9 @@ CORDIC's arc table              units off and ``theta`` 54, which the loop
 term                            reloaded in c1 of the next burst, and a burst
                                 that is neither marked nor a second preamble
                                 frame writes neither a code field nor a load.
-                                With the mutant, all 49,161 context
-                                write-backs of the twelve runs (time, address
-                                and all 256 bits) were the same as without
-                                it, so it is argued equivalent, not proved.
+                                ``make le1m-mutant-check`` finds all 49,161
+                                context write-backs of the twelve runs
+                                (cycle, address and all 256 bits) the same
+                                as without it, so it is shown harmless in
+                                those runs, not proved equivalent.
 ==============================  ================================================

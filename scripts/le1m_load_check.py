@@ -25,44 +25,44 @@ PASS_LINE = "BENCH PASS"
 RUN_TIMEOUT = 600
 
 
-def read_design(rtl_dir):
+def read_design(rtl_dir, label="load check"):
     design = json.loads(DESIGN.read_text())
     bench = design["bench"]
     sources = []
     for name in design["files"]:
         path = rtl_dir / Path(name).name
         if not path.is_file():
-            raise SystemExit(f"load check: {path} is missing")
+            raise SystemExit(f"{label}: {path} is missing")
         sources.append(path)
     runs = [argument.split() for argument in bench["plusargs"]]
     if not runs or any(not run[0].startswith("+test=") for run in runs):
-        raise SystemExit(f"load check: expected +test= plusargs in {DESIGN}, read {bench['plusargs']}")
+        raise SystemExit(f"{label}: expected +test= plusargs in {DESIGN}, read {bench['plusargs']}")
     for name in bench["files"]:
         if not (ROOT / name).is_file():
-            raise SystemExit(f"load check: {name} is missing, run make le1m-src")
+            raise SystemExit(f"{label}: {name} is missing, run make le1m-src")
     return bench, sources, runs
 
 
 # The fault is applied to a copy of the patched RTL, as the RTL patch is to the frozen one
-def faulted_copy(rtl_dir, patch, out_dir):
+def faulted_copy(rtl_dir, patch, out_dir, label="load check"):
     shutil.rmtree(out_dir / "rtl", ignore_errors=True)
     shutil.copytree(rtl_dir, out_dir / "rtl")
     with patch.open() as source:
         status = subprocess.run(["patch", "-d", str(out_dir), "-p1", "--no-backup-if-mismatch", "--quiet"],
                                 stdin=source).returncode
     if status:
-        raise SystemExit(f"load check: {patch} does not apply to {rtl_dir}")
+        raise SystemExit(f"{label}: {patch} does not apply to {rtl_dir}")
     return out_dir / "rtl"
 
 
-def build(out_dir, bench, sources, threads):
+def build(out_dir, bench, sources, threads, checker=CHECKER, label="load check"):
     # The RTL instantiates one kit cell, the LVT clock gate, so the LVT models are read as a library
     cell_models.write_models(out_dir / "cells")
     lvt_cells = out_dir / "cells/asap7_cells_L.v"
     command = ["verilator", "--binary", "--timing", "--timescale", bench["timescale"],
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
                "--top-module", bench["top"], "--Mdir", str(out_dir / "obj"), "-j", str(threads), "-o", "bench",
-               "-v", str(lvt_cells), str(MACRO_MODEL), *map(str, sources), str(CHECKER),
+               "-v", str(lvt_cells), str(MACRO_MODEL), *map(str, sources), str(checker),
                *(str(ROOT / name) for name in bench["files"])]
     log_path = out_dir / "build.log"
     with log_path.open("w") as log:
@@ -71,11 +71,11 @@ def build(out_dir, bench, sources, threads):
         try:
             status = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
         except FileNotFoundError:
-            raise SystemExit("load check: verilator not found")
+            raise SystemExit(f"{label}: verilator not found")
     if status:
         errors = [line for line in log_path.read_text().splitlines() if line.startswith("%Error")]
         print("\n".join(errors[:10]))
-        raise SystemExit(f"load check: the bench did not build, see {log_path}")
+        raise SystemExit(f"{label}: the bench did not build, see {log_path}")
     return out_dir / "obj/bench"
 
 
