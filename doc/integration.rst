@@ -46,6 +46,11 @@ signoff_clean_1_1        ``make signoff`` from a clean checkout: all three    co
                          passed                                               DEF and GDS
 release_1_1              ``signoff run --release`` on the LE 1M level, on     commit 85e0182, databases of
                          the databases of signoff_clean_1_1, SIGNOFF PASS     signoff_clean_1_1
+signoff_clean_1_1b       ``make signoff`` from a clean checkout on a new      commit 4a15c63, the same
+                         machine: all three levels, SIGNOFF PASS for each,    figures, DEF and GDS hashes
+                         every own check passed
+release_1_1b             ``signoff run --release`` on the LE 1M level, on     commit 7dba16e, databases of
+                         the databases of signoff_clean_1_1b, SIGNOFF PASS    signoff_clean_1_1b
 =======================  ===================================================  ================================
 
 Release 1.1

@@ -25,13 +25,37 @@ The checks that are not applicable have nothing to judge here: the kit has
 no antenna rules, no view is listed for a rebuild, no macro is a hardened
 block, and no project fault is listed.
 
-Release 1.1 is the commit that adds this record. Its hand-off views are
-those of ``make handoff`` on the LE 1M database, whose final DEF and GDS
-hash to 8e5938d4... and 988657ad... in both LE 1M builds. Release 1.0 (commit
-ab1085f) stays buildable; its two levels passed again in
-``signoff_clean_1_1``, and ``--release`` was not rerun on them.
+Its hand-off views are those of ``make handoff`` on the LE 1M database,
+whose final DEF and GDS hash to 8e5938d4... and 988657ad... in both LE 1M
+builds. Release 1.0 (commit ab1085f) stays buildable; its two levels passed
+again in ``signoff_clean_1_1``, and ``--release`` was not rerun on them.
 
-The mutant check still lists its survivors (``doc/verification.rst``,
-section Mutants of release 1.1): the estimator's angle-table mutant, which
-``make le1m-load-check`` catches, ``mac_on`` held at 1, which is argued
-equivalent, and the three of 1.0.
+Second run
+----------
+
+A clean checkout at commit 85e0182 failed CI's LE 1M bench step, because
+the step read the updated kit before any step had written it (fixed in
+d85c1a4, a CI change only). Since the release commit should pass CI, the
+release run was repeated after that fix and the clean rebuild on a new
+machine. Run ``release_1_1b``: the same command at commit 7dba16e, in the
+project's own folder, on the databases of ``signoff_clean_1_1b`` (commit
+4a15c63), in 2,098 s with -j 8::
+
+  PASS  lock         1 of 1 items passed
+  PASS  frozen       4 of 4 items passed, 265 s
+  PASS  record       16 of 16 items passed
+  SIGNOFF PASS oahu_mlse_le1m: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The report says ``release: true``, and its figures are those above. The
+RTL patches, cases, constraints, flow and configuration are the same at
+4a15c63 and 7dba16e. The commits between them add the survivor-read check,
+the context write-back comparison, the CI fix and documents.
+
+Release 1.1 is the commit that adds this second run.
+
+The sign-off command's mutant check still lists its survivors
+(``doc/verification.rst``, section Mutants of release 1.1): the estimator's
+angle-table mutant, which ``make le1m-load-check`` catches, ``mac_on`` held
+at 1, and the three of 1.0. ``mac_on`` held at 1 and the 1.0 mutant that
+holds ``merge_done`` at 1 are shown harmless in the twelve cases by ``make
+le1m-mutant-check`` and ``make merge-mutant-check``, not proved.

@@ -19,3 +19,5 @@ eco_findings,2026-12-21,14e2ac4,4,repair,67745,11840,9852,337.9x112.9,37.2,0,13.
 le1m_first,2026-12-21,f2914fe,4,final,71019,12144,10275,337.9x112.9,0.3,0,13.9,0,0,LE 1M functional ECO on eco_final (flow timing): 2421 estimator + 312 edit cells; 3299 added 25 removed 3 resized 3 moved; kept 99.95% and 95.35%; partial sign-off setup 14.9 hold 13.8
 signoff_clean_1_1,2026-12-21,68bf89e,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,13.8,0,0,clean checkout of three levels in 2 h 2 min: SIGNOFF PASS frozen (56.8/3.5) 1.0 ECO (46.2/13.8) and LE 1M ECO (14.9/13.8 IR 1.62%); every own check passes
 release_1_1,2026-12-21,85e0182,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,13.8,0,0,--release on the LE 1M level (database of signoff_clean_1_1): SIGNOFF PASS 30 checks; lock frozen and record pass
+signoff_clean_1_1b,2026-12-21,4a15c63,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,13.8,0,0,clean checkout of three levels on a new machine in 2 h 13 min (CI beside it for 80 min): SIGNOFF PASS on each with the same recorded figures and DEF/GDS hashes; every own check passes including the LE 1M SLVT floorplan and clock checks
+release_1_1b,2026-12-21,7dba16e,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,13.8,0,0,--release on the LE 1M level (databases of signoff_clean_1_1b) after the CI fix: SIGNOFF PASS 30 checks; lock frozen and record pass; 2098 s
