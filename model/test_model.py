@@ -106,6 +106,14 @@ def test_preamble_load_after_noise():
     assert walked[("le1m", "noise")] == [0, 0]
 
 
+def test_same_device_again_leaves_f_at_the_offset():
+    failures, walked = lock_range.measure("1.1", ["le1m"], ["again"], [150], runs=2,
+                                          processes=2)
+    assert failures == {("le1m", "again", -150): 0, ("le1m", "again", 150): 0}
+    signs = (-1, -1, 1, 1)
+    assert all(abs(f - sign * 614) < 20 for f, sign in zip(walked[("le1m", "again")], signs))
+
+
 def test_false_mark_on_constant_data_loads_nothing():
     for bit in (0, 1):
         plan = StreamPlan()
