@@ -166,9 +166,11 @@ le1m: le1m-final le1m-record
 # as its start), every chain shifted with the new chain table, and the
 # reset simulation
 le1m-measure: $(LE1M_DIR)/le1m_5_final.odb
-	python3 scripts/eco_measure.py $(LE1M_START).def $(LE1M_DIR)/le1m_5_final.def --netlist $(LE1M_DIR)/le1m_5_final.v
-	@echo "against the first sign-off database, for information:"
-	@python3 scripts/eco_measure.py $(FROZEN_LAYOUT)/6_final.def $(LE1M_DIR)/le1m_5_final.def | grep -E '^(kept|moved|removed|added)' || true
+	python3 scripts/eco_measure.py $(LE1M_START).def $(LE1M_DIR)/le1m_5_final.def --netlist $(LE1M_DIR)/le1m_5_final.v \
+		--start-name "1.0 ECO" --name "1.1 ECO"
+	@echo "against the frozen reference, for information:"
+	@python3 scripts/eco_measure.py $(FROZEN_LAYOUT)/6_final.def $(LE1M_DIR)/le1m_5_final.def \
+		--start-name "frozen reference" --name "1.1 ECO" | grep -E '^(kept|moved|removed|added)' || true
 
 le1m-scan-shift: $(LE1M_DIR)/le1m_5_final.odb
 	python3 scripts/scan_shift.py --netlist $(LE1M_DIR)/le1m_5_final.v --chains $(LE1M_DIR)/scan_chains.txt \
@@ -228,12 +230,13 @@ le1m-check-faults: $(LE1M_DIR)/le1m_5_final.odb
 			echo "$$name: caught"; grep -m 3 -- "$$pattern" $(LE1M_FAULTS)/$$name.log; \
 		else echo "$$name: failed without '$$pattern', see $(LE1M_FAULTS)/$$name.log"; fi; }; \
 	expect eco_moved 'placement kept: FAIL' python3 scripts/eco_measure.py \
-		$(LE1M_START).def $(LE1M_FAULTS)/eco_moved.def; \
-	expect eco_added 'placement kept: FAIL, [0-9]* kept is [0-9.]*% of the ECO' python3 scripts/eco_measure.py \
-		$(LE1M_START).def $(LE1M_FAULTS)/eco_added.def; \
-	expect eco_macro 'macros: FAIL' python3 scripts/eco_measure.py $(LE1M_START).def $(LE1M_FAULTS)/eco_macro.def; \
+		$(LE1M_START).def $(LE1M_FAULTS)/eco_moved.def --start-name "1.0 ECO" --name "1.1 ECO"; \
+	expect eco_added 'placement kept: FAIL, [0-9]* kept is [0-9.]*% of the 1.1 ECO' python3 scripts/eco_measure.py \
+		$(LE1M_START).def $(LE1M_FAULTS)/eco_added.def --start-name "1.0 ECO" --name "1.1 ECO"; \
+	expect eco_macro 'macros: FAIL' python3 scripts/eco_measure.py $(LE1M_START).def $(LE1M_FAULTS)/eco_macro.def \
+		--start-name "1.0 ECO" --name "1.1 ECO"; \
 	expect eco_banned 'banned: FAIL.*NAND2xp5_ASAP7_75t_R' python3 scripts/eco_measure.py \
-		$(LE1M_START).def $(LE1M_FAULTS)/eco_banned.def; \
+		$(LE1M_START).def $(LE1M_FAULTS)/eco_banned.def --start-name "1.0 ECO" --name "1.1 ECO"; \
 	expect scan_shift 'chains FAIL' python3 scripts/scan_shift.py --netlist $(LE1M_DIR)/le1m_5_final.v \
 		--chains $(LE1M_FAULTS)/chains.txt --out $(LE1M_FAULTS)/scan_shift --simulator '$(scan_simulator)'; \
 	expect reset_sim 'RESET FAIL' $(MAKE) --no-print-directory le1m-reset-sim \

@@ -25,7 +25,7 @@ the release run compares it (``runs/release_1_1.rst``).
 
 Own checks of the LE 1M level, from the target's log::
 
-    eco measures: PASS (kept of frozen 99.95%, kept of ECO 95.35%, macros at frozen place 8 of 8, no banned cell)
+    eco measures: PASS (kept of 1.0 ECO 99.95%, kept of 1.1 ECO 95.35%, macros at 1.0 ECO place 8 of 8, no banned cell)
     scan shift: all 16 chains pass (12130 flops, 1253 cycles)
     RESET PASS
     registers of build/le1m/layout/le1m_5_final.v against build/le1m/synth/oahu_mlse.v: exit 0
@@ -35,6 +35,13 @@ Own checks of the LE 1M level, from the target's log::
     clk_core  slow   12057     277.0       330      31.0       40      11.9      48.8     17.6     63.9
     load check: 12 of 12 runs passed in 49 s
     load check: fault eco/le1m/faults/angle_step.patch caught in 1 of 12 runs, 49 s
+
+The first line is a summary of the measure's output. At this commit the
+measure printed its start database as "frozen" and the ECO as "ECO"
+whatever the level, so its lines read "kept of frozen 99.95%" where the
+start is the kit-update ECO. The summary above names the databases as the
+measure now prints them. Against the frozen reference the LE 1M layout
+keeps 99.98% and 92.95% (run record of the LE 1M ECO).
 
 The frozen level's scan shift (16 chains, 11,826 flops), reset simulation,
 SLVT share (6.9% of 66,025), floorplan targets and clock report passed, and

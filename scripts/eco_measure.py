@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement kept, macros held and banned cells of an ECO layout against the frozen one."""
+"""Placement kept, macros held and banned cells of an ECO layout against the layout it started from."""
 
 import argparse
 import collections
@@ -95,8 +95,10 @@ def describe(place):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("frozen", help="final DEF of the frozen layout")
+    parser.add_argument("frozen", help="final DEF of the layout that the ECO started from")
     parser.add_argument("eco", help="final DEF of the ECO layout")
+    parser.add_argument("--start-name", default="frozen", help="name of the start layout in the output")
+    parser.add_argument("--name", default="ECO", help="name of the ECO layout in the output")
     parser.add_argument("--netlist", help="Verilog netlist of the ECO layout, also searched for banned cells")
     parser.add_argument("--macros", type=int, default=MACROS, help="macros the frozen DEF holds (default %(default)s)")
     arguments = parser.parse_args()
@@ -159,21 +161,23 @@ def main():
     def_banned = collections.Counter(master for master, _ in eco.values() if banned(master))
     netlist_banned = collections.Counter(master for master in netlist or [] if banned(master))
 
+    start_name, name = arguments.start_name, arguments.name
     rows = [
-        ("frozen logic instances", len(frozen_logic)),
-        ("ECO logic instances", len(eco_logic)),
+        (f"{start_name} logic instances", len(frozen_logic)),
+        (f"{name} logic instances", len(eco_logic)),
         ("kept", kept),
         ("  of which resized", resized),
         ("moved", moved),
         ("removed", removed),
         ("added", added),
-        ("kept of frozen", percent(kept, len(frozen_logic))),
-        ("kept of ECO", percent(kept, len(eco_logic))),
-        ("macros at frozen place", f"{held} of {len(frozen_macros)}"),
+        (f"kept of {start_name}", percent(kept, len(frozen_logic))),
+        (f"kept of {name}", percent(kept, len(eco_logic))),
+        (f"macros at {start_name} place", f"{held} of {len(frozen_macros)}"),
     ]
-    print(f"{'measure':<24} {'value':>10}")
+    width = max(24, *(len(label) for label, _ in rows))
+    print(f"{'measure':<{width}} {'value':>10}")
     for label, value in rows:
-        print(f"{label:<24} {value:>10}")
+        print(f"{label:<{width}} {value:>10}")
 
     cells = sorted(def_banned.keys() | netlist_banned.keys())
     width = max([len(cell) for cell in cells] + [len("banned cell"), 22])
@@ -191,19 +195,19 @@ def main():
     # (moved + removed + 0.95 added within 5% of the frozen count).
     failures = []
     shortfalls = [f"{percent(kept, count)} of the {label} {count}"
-                  for label, count in (("frozen", len(frozen_logic)), ("ECO", len(eco_logic)))
+                  for label, count in ((start_name, len(frozen_logic)), (name, len(eco_logic)))
                   if kept * 100 < KEPT_PERCENT * count]
     if shortfalls:
         failures.append(f"placement kept: FAIL, {kept} kept is " + " and ".join(shortfalls)
                         + f", under {KEPT_PERCENT}%")
     if len(frozen_macros) != arguments.macros:
-        macro_faults.insert(0, f"the frozen DEF holds {len(frozen_macros)} macros, {arguments.macros} expected")
+        macro_faults.insert(0, f"the {start_name} DEF holds {len(frozen_macros)} macros, {arguments.macros} expected")
     if macro_faults:
         failures.append("macros: FAIL, " + "; ".join(macro_faults))
     for source, count in (("DEF", def_banned), ("netlist", netlist_banned)):
         if count:
             listed = ", ".join(f"{cell} {number}" for cell, number in sorted(count.items()))
-            failures.append(f"banned: FAIL, {sum(count.values())} banned cells in the ECO {source} ({listed})")
+            failures.append(f"banned: FAIL, {sum(count.values())} banned cells in the {name} {source} ({listed})")
 
     for failure in failures:
         print(failure)
