@@ -84,6 +84,18 @@ repaired               71,019  3,299  25       3        3      99.95% / 95.35%  
 final                  71,019  3,299  25       3        3      99.95% / 95.35%    0
 =====================  ======  =====  =======  =======  =====  =================  ===
 
+Static IR drop was not measured at the stages between. The flow's own
+drop analysis stops on this grid (M8 and M9 carry no resistance in the
+platform), so only the sign-off command's figures exist, from its whole runs
+of the start and final layouts:
+
+==============  =========  =========  ===============================
+layout          VDD        VSS        run
+==============  =========  =========  ===============================
+1.0 ECO final   1.59%      1.28%      ``signoff_clean``, ECO level
+1.1 final       1.62%      1.30%      ``le1m_recheck``
+==============  =========  =========  ===============================
+
 Against the first sign-off database the kept share is 99.98% and 92.95%, for
 information: the plan measures 1.1 against the 1.0 ECO database. Every
 macro is at its 1.0 ECO origin and orientation, the netlist holds no banned
@@ -101,6 +113,22 @@ equiv, electrical, slack, structure, placement, crossings, routing,
 parasitics, rtl and clocks; antenna had nothing to judge. The sign-off read
 setup +14.9 ps and hold +13.8 ps. The whole sign-off of the level is in run
 ``signoff_clean_1_1``.
+
+The worst setup paths run inside the estimator's two CORDICs. Each
+rotates one step a cycle: the step counter picks the arc constant and the
+shift, and a 16-bit add of that constant into the angle register (``s_angle``
+and ``u_angle``) or of the shifted vector into ``sx`` and ``sy`` follows
+within the same cycle. In the sign-off's timing of the final layout at SS
+(run ``le1m_recheck``) the worst are ``step_count[2]`` to ``s_angle[15]``
+at +14.9 ps, ``z_new[0]`` to ``sy[10]`` at +16.2 ps and ``step_count[2]`` to
+``u_angle[15]`` at +17.4 ps. The inverted ``step_count[2]`` drives 51 loads
+ahead of a carry chain of six full adders and a lookahead of eight gates.
+The estimator was synthesized alone against the full clock, and the repair
+loop stops once the flow's own slack is positive, which it reads as +0.3 ps
+on ``sample[12]`` to ``ux[9]``. So the estimator ends with no more than the
+margin that repair leaves, and the sign-off's extraction reads about 15 ps
+more. A stage of its own for the arc constant would remove the decode from
+these paths.
 
 Weak points: the margins are small. Setup is +0.3 ps in the flow, with the
 worst paths inside the estimator, and about 240 more added cells would break

@@ -3,6 +3,15 @@
 include = "signoff/oahu_mlse.limits.toml"
 design = "eco/le1m/design.json"
 
+# The final netlist keeps the 1.0 synthesis of the unchanged units and the
+# estimator's own synthesis, while files.synth is a flat synthesis of the
+# whole patched RTL, so the equivalence check must prove the correlator's
+# and the estimator's sums of products across two different structures. The
+# check took 458 s alone and 1,343 s beside the level's other checks at -j 8,
+# and a clean run on another machine stopped it at 1,200 s with 39 registers
+# undecided. Four times the time-out leaves such a run under half of it.
+patience = 4
+
 # The functional ECO's build folder and the kit-update ECO that it starts from
 [vars]
 build = "build/le1m"
