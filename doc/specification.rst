@@ -1083,6 +1083,34 @@ packet at +150 kHz, S = 2 at -100 kHz failed 1 of 40 runs in 1.1 and none in
 of 40), because the coded modes have no preamble estimate and must pull
 ``f`` across up to 300 kHz. That miss is listed in the README.
 
+The same runs at the weak amplitudes (run ``lock_range_weak_1_1``,
+``model/lock_range.py --amplitude``), at noise 3 and with a fifth lead-in in
+which the same device sends again (an earlier packet at the offset under
+test, then 38 frames of noise), show what the coded modes lack. From -150 to
++150 kHz in steps of 25 kHz, LE 1M failed at most 1 of 40 runs anywhere, and
+every mode decoded every run at 0 kHz from a fresh stream. The coded modes'
+worst counts of 40 are:
+
+=====  =========  ============  ===========  =========  ==============  ===========
+mode   amplitude  fresh stream  10 ms noise  80 ms gap  earlier packet  same device
+=====  =========  ============  ===========  =========  ==============  ===========
+S = 8  64         0             0            0          2               0
+S = 8  24         6             7            7          33              0
+S = 8  16         40            40           40         40              40
+S = 2  64         0             0            0          5               0
+S = 2  24         8             9            9          38              1
+S = 2  16         40            40           40         40              40
+=====  =========  ============  ===========  =========  ==============  ===========
+
+At amplitude 16 a locked S = 8 frame grows by a median of 155 to 158 in the leading half,
+below the frequency term's gate of 160, so the term acts in only 5% to 12%
+of the frames and ``f`` stays where the lead-in left it. From a fresh stream
+S = 8 then fails 34 to 40 of 40 from -50 to -150 kHz, and S = 2 fails 35 to
+40 of 40 from 50 kHz of either sign after every lead-in but the same device.
+At amplitude 24 the coded modes fail up to 9 of 40 after a fresh start or
+noise and 30 to 38 of 40 at 150 kHz after an earlier packet at the other
+end. These are the coded modes' main weakness in release 1.1.
+
 Drift was run from a fresh stream in every mode (run ``drift_1_1``,
 ``model/lock_range.py --drift``): 40 seeded packets at each start offset from
 -150 to +150 kHz in steps of 50 kHz, each drifting by 50 kHz either way,
