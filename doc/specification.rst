@@ -1102,14 +1102,14 @@ S = 2  24         8             9            9          38              1
 S = 2  16         40            40           40         40              40
 =====  =========  ============  ===========  =========  ==============  ===========
 
-At amplitude 16 a locked S = 8 frame grows by a median of 155 to 158 in the leading half,
-below the frequency term's gate of 160, so the term acts in only 5% to 12%
-of the frames and ``f`` stays where the lead-in left it. From a fresh stream
-S = 8 then fails 34 to 40 of 40 from -50 to -150 kHz, and S = 2 fails 35 to
-40 of 40 from 50 kHz of either sign after every lead-in but the same device.
-At amplitude 24 the coded modes fail up to 9 of 40 after a fresh start or
-noise and 30 to 38 of 40 at 150 kHz after an earlier packet at the other
-end. These are the coded modes' main weakness in release 1.1.
+At amplitude 16 a locked S = 8 frame grows by a median of 155 to 158 in the
+leading half, below the frequency term's gate of 160, so the term acts in
+only 5% to 12% of the frames and ``f`` stays where the lead-in left it. From
+a fresh stream S = 8 then fails 34 to 40 of 40 from -50 to -150 kHz, and S =
+2 fails 35 to 40 of 40 from 50 kHz of either sign after every lead-in but
+the same device. At amplitude 24 the coded modes fail up to 9 of 40 after a
+fresh start or noise and 30 to 38 of 40 at 150 kHz after an earlier packet
+at the other end. These are the coded modes' main weakness in release 1.1.
 
 Drift was run from a fresh stream in every mode (run ``drift_1_1``,
 ``model/lock_range.py --drift``): 40 seeded packets at each start offset from
