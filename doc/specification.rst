@@ -1120,6 +1120,331 @@ In release 1.1 none of the 3,360 runs failed, in any mode. In release 1.0
 failed 39 or 40 of 40 at every start but 0 kHz, as its lock range predicts.
 The drift runs do not combine drift with a lead-in.
 
+Coded-mode frequency acquisition (release 1.2)
+----------------------------------------------
+
+Release 1.2 lets a coded stream acquire its carrier from the packet's own
+preamble. In 1.1 the coded modes acquire only through the phase loop. Its
+gates and gains are in absolute metric points, so a weak packet pulls ``f``
+in slowly or not at all, and a stream keeps the ``f`` of the last packet it
+heard, which can lie 300 kHz from the next one (section Lock range of
+release 1.1). In 1.2 an estimator in the burst datapath follows every S = 8
+frame that a coded stream receives between packets. It works on the raw
+correlations ahead of the NCO, so its result is an absolute ``f``, and on
+normalized products and angles, so it does not depend on the amplitude. Its
+running sums live in the context word's code field. At the start-of-block
+mark (mark 1, on the first frame of FEC block 1) a check decides whether the
+frames before the mark held the preamble. If they did, the marked frame's
+context write-back loads ``f`` and ``theta`` for the next frame, seeds the
+GFSK metrics and ``G``, and clears the marked frame's staged code bit.
+Otherwise the packet runs as in 1.1. Between packets ``f`` is held by the
+integral gate of 1.1. The ports, the marks, the burst schedule and the
+context word's width do not change, and LE 1M runs as in 1.1.
+
+Packets and the code field
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator keeps 71 bits a stream from one burst to the next, and the
+context word has two bits free (255 and 254). The code field (bits 215:144)
+can hold them between packets, because a start-of-block mark restarts the
+code trellis and discards what it held. In 1.1 the code trellis still runs
+between blocks, though, and once 64 code steps have passed since its last
+restart its periodic tracebacks emit bits there (6 beats over 300 S = 8
+noise frames in the model, test ``test_no_code_steps_between_packets``).
+Release 1.2 therefore stops the code trellis between packets, and the two
+free bits say where a coded stream stands:
+
+=====  ===============  ======================================================
+state  meaning          entered
+=====  ===============  ======================================================
+0      between packets  at a sequence start, and at an end-of-block mark in
+                        state 2
+1      FEC block 1      at a start-of-block mark, in any state
+2      FEC block 2      at an end-of-block mark in state 1
+=====  ===============  ======================================================
+
+In state 0 a coded frame runs the GFSK steps and the phase loop as in 1.1
+but no code step. Nothing is staged, no decision is merged into the
+survivor store and no periodic traceback is due, and the code field and
+the staged bit's field belong to the estimator. An end-of-block mark in
+state 0 still sends its one beat with ``out_count = 0`` and ``out_last``.
+In states 1 and 2 the code trellis runs as in 1.0, so FEC block 2 follows
+FEC block 1 without a mark, and a change between S = 8 and S = 2 at the
+block boundary flushes and restarts the code as before.
+
+Note that a coded block without a start-of-block mark, after a sequence
+start or after a packet, is not decoded in 1.2. It sends nothing until its
+end-of-block mark, whose flush is then empty. The mark contract puts mark 1
+on the first frame of every FEC block 1, so no packet is affected, but the
+runs of *Oahu-MLSE verification plan* contain such blocks. Run through the
+1.2 model (``mlse_model.py --release 1.2`` on each folder of
+``eco/le1m/cases``), nine of the twelve 1.1 cases give the same beats. In
+``coded_s2_packet`` and ``core_reset`` only beats outside any block differ,
+and in ``mode_change`` every stream's unmarked S = 2 block flushes empty
+where 1.1 sends its two bits. A 1.2 case set has not been made yet.
+
+Estimator
+~~~~~~~~~
+
+The coded preamble is ten repeats of 00111100, so its frames alternate 0011
+and 1100, and the last one before the mark is 1100. Between frames of the
+other kind, a frame's symbols have these patterns and base phases, the base
+phases counted in quarter turns against the next frame's first symbol:
+
+=====  ============  ===========
+frame  patterns      base phases
+=====  ============  ===========
+0011   0, 1, 3, 7    2, 1, 0, 3
+1100   7, 6, 4, 0    2, 3, 0, 1
+=====  ============  ===========
+
+Frame test. With ``a(m)`` and ``b(m)`` the magnitudes (``mag``, as in the
+1.1 estimator) of symbol ``m``'s 0011 and 1100 patterns,
+``lean = sum(a(m) - b(m))`` and ``size = sum(a(m) + b(m))`` over the four
+symbols, the frame fits 0011 when ``lean > size >> 4`` and 1100 when
+``-lean > size >> 4``.
+
+Run. The estimator expects the kind opposite to the last frame's kind
+``T``. A frame that fits the expected kind sets ``T`` to it, counts
+``run = min(run + 1, 7)`` and adds its terms. A frame that fits the other
+kind restarts the run at 1 with that kind, and clears the sums and ``U``. A
+frame that fits neither clears the run, the sums and ``U``, and sets ``T``
+to the expected kind. An S = 2 frame clears the run, the sums, ``U`` and
+``T``.
+
+Terms. ``z(m) = red(C13)`` of the expected kind's pattern of symbol ``m``,
+with ``red`` of the 1.1 estimator, and ``B(m)`` is its base phase.
+``nrm_n(v)`` shifts a vector left or right until the larger of its parts
+has exactly ``n`` magnitude bits, and leaves zero as it is. Each sum starts
+from zero on the first frame of a run and otherwise leaks by a quarter.
+
+* Coarse: ``c1 = nrm_5(z(2) * conj(z(0)))`` and
+  ``c2 = nrm_5(z(3) * conj(z(1)))``. Two symbols of 0011 or 1100 turn the
+  modulation by half a turn, so ``-c1`` and ``-c2`` turn by two symbols of
+  carrier. ``S2' = S2 - (S2 >>> 2) - c1 - c2`` and
+  ``M' = M - (M >> 2) + mag(c1) + mag(c2)``.
+* Phasor: ``U' = nrm_7(j^-B(1) * z(1) + j^-B(2) * z(2))``, the carrier at
+  symbol 1.5 of the frame against the next frame's base phase.
+* Fine: ``S4' = S4 - (S4 >>> 2) - nrm_7(U' * conj(U))``, with ``U`` the
+  previous frame's phasor. One frame is four symbols of carrier plus the
+  half turn between the two frames' base phases. After a restart ``U`` is
+  zero, and so is the term.
+
+Check. A start-of-block mark on an S = 8 frame in state 0 loads when
+``run = 7``, ``T`` is 1100, and ``mag(S2) >= M - (M >> 2)``. The last is a
+coherence test: the coarse terms of the recent frames must point the same
+way, which noise frames that happen to pass the frame test rarely do.
+
+Load. With ``angle`` the 8-step CORDIC of the 1.1 estimator,
+``f4 = angle(S4 << 4) >>> 2`` lies in -512 to 511, 125 kHz either way.
+``S2`` turns by ``2f``, so a half plane tells ``f4`` from its alias 250 kHz
+away:
+
+* for ``f4 >= 0``, ``f = f4`` when ``Re S2 + Im S2 >= 0``, else ``f4 - 1024``;
+* for ``f4 < 0``, ``f = f4`` when ``Re S2 - Im S2 >= 0``, else ``f4 + 1024``.
+
+``f`` thus covers 250 kHz either way, and
+
+``theta = (angle(U << 1) + ((13*f + 1) >>> 1) + 2048) mod 4096``
+
+because ``U`` stands 6.5 symbols before the next frame's first symbol, and
+the marked frame, 0011 or 1100 after the preamble's final 0, turns the base
+phase by half a turn either way. The GFSK metrics are seeded with 0 in
+states 0 to 3 (``phi = 0`` with either value of the marked frame's last
+symbol and of the next) and 384 elsewhere, and ``G`` with 127, as in the
+1.1 load. The staged code bit is set to 0, because the marked frame's burst
+derived it with the old ``f`` and ``theta``. The code trellis restarts at
+the mark as in 1.0.
+
+=========  =====  ===========================================================
+bits       width  use of the context word by coded frames in release 1.2
+=========  =====  ===========================================================
+153:144    10     ``Re S2``, two's complement, in state 0
+163:154    10     ``Im S2``
+172:164    9      ``M``
+183:173    11     ``Re S4``, two's complement
+194:184    11     ``Im S4``
+202:195    8      ``Re U``, two's complement
+210:203    8      ``Im U``
+213:211    3      ``run``
+214        1      ``T``, 1 for 1100
+215        1      zero
+244:240    5      zero in state 0 (no staged bit)
+255:254    2      state, written by every coded burst
+=========  =====  ===========================================================
+
+A part of ``c1`` or ``c2`` lies in -32 to 31, so ``|S2|`` stays below
+4 x 64. ``mag(c1)`` is at most 48, so ``M`` stays below 4 x 96, and a part
+of the fine term lies in -128 to 127, so ``|S4|`` stays within 4 x 128. In
+states 1 and 2 the field holds the code metrics. A stream without its valid
+flag ignores the word as in 1.0, and so starts in state 0 with no run.
+
+Burst work
+~~~~~~~~~~
+
+Between packets an S = 8 burst adds, in the estimator: eight magnitudes and
+the two sums of the frame test, four reductions, three complex products of
+8-bit parts (``c1``, ``c2`` and the fine term, as many as the 1.1
+estimator's second frame), four normalizations (two to 5 bits, two to 7),
+each a leading-one detector and a shifter, the phasor's two additions a
+part, five leaky accumulators (``S2`` 2 x 10 bits, ``M`` 9, ``S4``
+2 x 11), and the run counter. ``T`` comes with the context in c1, so each
+``z(m)`` is picked as the correlator delivers it. The last input, pattern 7
+of symbol 3, arrives in c17, one cycle after the last input of the 1.1
+preamble check. A marked frame adds two angles, which the 1.1 estimator's
+two CORDICs can take side by side from the context read (``S4 << 4`` on 17
+bits, ``U << 1`` on 11 bits, eight steps), a half-plane test, ``13*f``
+(two additions) and two more additions, all well before the write-back in
+c23. The marked frame's own correlations are not used, and no burst grows.
+The context store's write word gains the state bits, and in state 0 the
+estimator's field in place of the code metrics. How much of the 1.1
+estimator's multipliers and CORDICs the RTL shares is left to its plan.
+
+Error budget
+~~~~~~~~~~~~
+
+The figures of this and the next sections come from
+``model/coded_study.py``, run ``coded_study`` (``cd model && python3
+coded_study.py``) and run ``coded_study_variants`` (``python3
+coded_study.py variants``), both on four processes and recorded in
+*Coded preamble estimator study, release 1.2*. The estimate is taken at the
+load against the truth, over 40 seeded S = 8 packets from a fresh stream at
+each offset from -200 to +200 kHz in steps of 25 kHz, at amplitude 64 and
+noise 5 and at amplitudes 24 and 16 and noise 3. Every one of the 2,040
+packets loaded.
+
+=========  =====  =========  ===========  ===========  =============
+amplitude  noise  ``f`` rms  ``f`` worst  theta rms    theta worst
+=========  =====  =========  ===========  ===========  =============
+64         5      0.55 kHz   1.7 kHz      2.9 deg      9.9 deg
+24         3      0.75 kHz   3.1 kHz      4.7 deg      14.0 deg
+16         3      1.09 kHz   4.4 kHz      7.1 deg      20.0 deg
+=========  =====  =========  ===========  ===========  =============
+
+The mean error stays within 1.1 kHz and 3.7 degrees at every offset and
+amplitude. At amplitude 64 a packet decodes with much larger errors: with
+``f`` loaded 30 kHz or ``theta`` 60 degrees off the truth, none of 120
+packets at -150, 0 and +150 kHz failed in either mode. Weak packets are far
+less tolerant, because their frames stay below the frequency term's gate
+and ``f`` hardly moves after the load. At amplitude 16, ``f`` loaded 10 kHz off
+failed 0 to 6 of 120 and 15 kHz off 41 to 60, and ``theta`` 45 degrees off
+failed none and 60 degrees off 9 to 14. The worst estimate at amplitude 16
+is thus about half of what the packet tolerates, in ``f`` and in ``theta``.
+
+Drift costs more than noise. With the carrier drifting by 50 kHz at 400
+Hz/us from the packet's first symbol, ``f`` at the load lagged the truth by
+7.5 to 8.7 kHz on average (worst 11.2 kHz) and ``theta`` by about 16
+degrees (worst 32.9), because the sums average over the last few frames
+while the carrier moves by 1.6 kHz a frame.
+
+False loads
+~~~~~~~~~~~
+
+On noise-only S = 8 streams (8 streams of 50,000 frames at noise 3 and 8 at
+noise 5) the check was evaluated at every frame as if the frame carried the
+mark. It passed at 1 and 2 of 400,000 frames. Marked FEC blocks 1 and 2
+without a preamble, 200 seeded runs at each of -150, 0 and +150 kHz and at
+amplitudes 64 and 16, loaded none after 40 noise frames. After 24 random
+S = 8 code frames, which alternate like a preamble now and then, each set
+of 200 loaded once, from frames on the packet's own carrier. In every set
+1.2 failed no more runs than 1.1. Without a preamble the packet runs as in
+1.1, so a weak packet at -150 kHz still fails (197 of 200 in both
+releases).
+
+Rejected alternatives
+~~~~~~~~~~~~~~~~~~~~~
+
+Each was run in the model over the same seeds.
+
+* Returning ``f`` toward 0 on noise, ``f' = f - (f >>> k)`` in every burst
+  below the integral gate, on top of release 1.1. With the same device heard
+  again after 38 noise frames at amplitude 24, 1.1 failed none of 40 at any
+  offset from -150 to +150 kHz (steps of 50 kHz). The decay failed up to 13
+  of 40 at S = 8 and 12 at S = 2 for ``k = 3``, up to 13 and 13 for
+  ``k = 4``, and up to 8 and 15 for ``k = 5``. After 325 noise frames 1.1
+  still failed none of 20 and the decay with ``k = 3`` up to 6. An S = 8
+  packet at amplitude 16 and +150 kHz heard again failed 3, 2 and 0 of 40
+  with ``k`` = 3, 4 and 5, where 1.1 failed none. At amplitude 64 neither
+  1.1 nor ``k = 3`` failed. The weakness the decay was meant to cure is in
+  the amplitude: 1.1's S = 8 packets at amplitude 16 from a fresh stream
+  failed 39 and 36 of 40 at -50 and +50 kHz with noise 3, and 39 and 35
+  with noise 1.
+* ``f`` from the coarse sum alone (``angle(S2 << 6) >>> 1``), the first
+  design. Lag-2 products of different patterns leave mean errors of up to
+  3.9 kHz, and the error was 3.7 kHz rms and 15.4 kHz at worst at amplitude
+  16, beyond what a weak packet tolerates.
+* The phasor over all four symbols. Its magnitude falls with the offset and
+  vanishes at 250 kHz, and its worst ``theta`` error at amplitude 16 was
+  52.1 degrees, against 20.0 with symbols 1 and 2.
+* A frame test margin of ``size >> 3``. Preamble frames at amplitude 16
+  miss it now and then, which restarts the run: 18 to 21 of 200 packets did
+  not load and 6 to 21 failed, where ``size >> 4`` loaded and decoded all.
+* A leak of an eighth instead of a quarter lags drift more, 11.4 to 12.0
+  kHz rms in ``f`` and 24 to 26 degrees in ``theta``. A leak of a half lags
+  it less but doubles the error from noise, to 2.08 kHz rms and 8.5 kHz at
+  worst at amplitude 16, close to the 10 kHz that a weak packet tolerates
+  (see also the drift figures below).
+* Keeping the marked frame's own code bit instead of clearing it made no
+  difference in these runs (no failure in 800 packets either way). The bit
+  is cleared because it was decided on the old carrier.
+
+Lock range of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lock-range runs take 40 seeded packets per point, each at a random
+phase, at offsets from -150 to +150 kHz in steps of 25 kHz, at amplitude
+64 with noise 5 and at amplitudes 24 and 16 with noise 3, after five
+lead-ins: a fresh stream; 10 ms (2,500 frames) of S = 8 noise; an 80 ms
+gap (20,000 frames); an earlier packet of the same mode at the other end
+of the ladder (-150 kHz for offsets from 0 up, +150 kHz below) and 38
+noise frames; and the same device again (an earlier packet at the same
+offset and 38 noise frames). S = 8 is a CI = 0 packet (PDU 6 bytes) and
+S = 2 a CI = 1 packet (PDU 10 bytes), and a run fails on any error in
+either FEC block.
+
+Release 1.2 decoded all 15,600 packets and loaded at every one, so it meets
+the target: every run at amplitude 64, and at 24 and 16 no more failures
+than the same seeds at 0 kHz from a fresh stream (none) plus 2. Release 1.1
+on the same seeds failed, at its worst offset:
+
+=====  =========  =====  =====  =====  ==============  ===========
+mode   amplitude  fresh  10 ms  80 ms  earlier, other  same device
+=====  =========  =====  =====  =====  ==============  ===========
+S = 8  64         0      0      0      1               0
+S = 8  24         6      5      6      34              0
+S = 8  16         40     40     40     40              40
+S = 2  64         0      0      0      6               0
+S = 2  24         8      7      7      39              0
+S = 2  16         40     40     40     40              40
+=====  =========  =====  =====  =====  ==============  ===========
+
+LE 1M frames take no part in the coded estimator, and LE 1M keeps its 1.1
+figures: ``lock_range.py --modes le1m`` printed the same tables with
+``--release 1.2`` as with ``--release 1.1`` (7,520 runs each, every offset
+and lead-in of section Lock range of release 1.1).
+
+Drift of 50 kHz at 400 Hz/us either way, from -150, -100, 0, +100 and
++150 kHz, was run with each lead-in (12,000 packets). At amplitudes 64 and
+24 no run failed in either mode. At amplitude 16, 4 to 40 of 40 failed,
+and the lead-in changed no count by more than one, so the failures come
+from drift itself. On the same seeds from a fresh stream (run
+``coded_study_variants``), release 1.1 failed 555 of these 800 weak
+packets, 1.2 failed 364, and 1.2 with ``f`` and ``theta`` loaded at the
+truth 60. Most of 1.2's failures thus come from the estimate's lag of about
+8 kHz, and the rest from the drift after the load, which a weak packet's
+loop does not follow. 1.2 failed more than 1.1 at 6 of the 20 points, worst
+at S = 8 drifting upward from +100 and +150 kHz (28 and 32 of 40, against 1
+and 2). A leak of a half brought the 800 down to 191 failures, at the cost
+in noise given under Rejected alternatives. The target sets no bound on
+drift, and drift at amplitude 16 stays open.
+
+The target holds down to no gap at all. After an earlier packet at the
+other end of the ladder followed by 0, 1, 2, 4, 8, 16 or 38 noise frames,
+no packet failed at -150, -100, 0, +100 and +150 kHz, in either mode and at
+any of the three amplitudes. The estimator needs only the preamble's own
+frames, because a packet's end-of-block mark clears its run and the
+preamble's 20 frames fill it again.
+
 Functional ECO
 --------------
 

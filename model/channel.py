@@ -157,6 +157,13 @@ class StreamPlan:
         self._pad()
         self._tag(len(chips), mode, 1 if start else 0, end_mark)
 
+    def coded_chips(self, code_bits, spreading):
+        """Code bits mapped to chips without a block or a mark, as a stream sends between packets."""
+        chips = pattern_map(code_bits, spreading)
+        self._append(chips)
+        self._pad()
+        self._tag(len(chips), 2 if spreading == 2 else 1)
+
     def coded_packet(self, packet):
         self._append(packet.preamble)
         self._tag(len(packet.preamble), 1)

@@ -836,7 +836,7 @@ RUNS = {f.__name__: f for f in (le1m_offset, coded_s8, coded_s2_packet, mode_cha
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write (default: all twelve)")
-    parser.add_argument("--release", choices=RELEASES, default=RELEASES[0],
+    parser.add_argument("--release", choices=tuple(ROOTS), default=RELEASES[0],
                         help="model release; 1.1 adds a phase to le1m_offset and coded_s2_packet")
     parser.add_argument("--root", "--out", dest="root",
                         help="folder of the cases (default: tests/cases at 1.0, eco/le1m/cases at 1.1)")

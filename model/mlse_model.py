@@ -19,8 +19,8 @@ CODE_HELD = 64
 LOCK_GROWTH = 160
 INTEGRAL_GROWTH = 144
 
-# Releases: 1.0 as signed off, 1.1 with the LE 1M preamble estimator
-RELEASES = ("1.0", "1.1")
+# Releases: 1.0 as signed off, 1.1 with the LE 1M preamble estimator, 1.2 with the coded one
+RELEASES = ("1.0", "1.1", "1.2")
 ESTIMATE_SHIFT = 3
 ESTIMATE_PATTERN = 5
 ALTERNATION_SHIFT = 4
@@ -28,6 +28,18 @@ CORDIC_STEPS = 8
 CORDIC_TABLE = [int(math.floor(math.atan(2.0 ** -i) * 65536 / (2 * math.pi) + 0.5))
                 for i in range(CORDIC_STEPS)]
 SEED_GAP = 127
+
+# Coded preamble estimator (release 1.2)
+BLOCK_IDLE, BLOCK_FIRST, BLOCK_SECOND = 0, 1, 2
+FRAME_PATTERNS = ([0, 1, 3, 7], [7, 6, 4, 0])
+FRAME_BASES = ([2, 1, 0, 3], [2, 3, 0, 1])
+FIT_SHIFT = 4
+RUN_LIMIT = 7
+RUN_CHECK = 7
+LEAK_SHIFT = 2
+COARSE_BITS = 5
+FINE_BITS = 7
+COHERENCE_SHIFT = 2
 
 ADDR_COMMIT = 0x010
 ADDR_CONTROL = 0x011
@@ -105,6 +117,27 @@ def reduce(z):
 
 def times_conj(a, b):
     return (a[0] * b[0] + a[1] * b[1], a[1] * b[0] - a[0] * b[1])
+
+
+def normalize(z, bits):
+    """z shifted left or right until its larger part has exactly bits magnitude bits."""
+    size = max(abs(z[0]), abs(z[1])).bit_length()
+    if size == 0:
+        return z
+    if size > bits:
+        return (z[0] >> (size - bits), z[1] >> (size - bits))
+    return (z[0] << (bits - size), z[1] << (bits - size))
+
+
+def frame_fit(raw, shift=FIT_SHIFT):
+    """Whether the frame's symbols look like 0011 (type 0) or 1100 (type 1) between preamble frames."""
+    lean = size = 0
+    for m in range(4):
+        a, b = magnitude(raw[m][FRAME_PATTERNS[0][m]]), magnitude(raw[m][FRAME_PATTERNS[1][m]])
+        lean += a - b
+        size += a + b
+    margin = size >> shift
+    return lean > margin, -lean > margin
 
 
 def _round(x):
@@ -311,6 +344,19 @@ class StreamDecoder:
     partial: tuple = ()
     loads: int = 0
     load_log: list = field(default=None, repr=False, compare=False)
+    block: int = BLOCK_IDLE
+    run: int = 0
+    run_type: int = 0
+    coarse_sum: tuple = (0, 0)
+    size_sum: int = 0
+    fine_sum: tuple = (0, 0)
+    phasor: tuple = (0, 0)
+    coded_loads: int = 0
+    erase_marked: bool = True
+    fit_shift: int = FIT_SHIFT
+    leak_shift: int = LEAK_SHIFT
+    fine_stage: bool = True
+    phasor_symbols: tuple = (1, 2)
 
     def start_sequence(self, mode):
         self.valid = True
@@ -319,7 +365,13 @@ class StreamDecoder:
         self.theta = self.freq = self.gap = 0
         self.best_state = 0
         self.pending = False
+        self.block = BLOCK_IDLE
+        self.clear_run()
         self.code_restart()
+
+    def clear_run(self):
+        self.run = self.run_type = self.size_sum = 0
+        self.coarse_sum = self.fine_sum = self.phasor = (0, 0)
 
     def code_restart(self):
         self.code_metrics = list(CODE_RESTART)
@@ -395,6 +447,86 @@ class StreamDecoder:
         if trace:
             trace.line(f"  load {'A' if load_a else 'B'} theta {self.theta} f {self.freq}")
 
+    # Coded preamble estimator (release 1.2)
+
+    def coded_estimate(self, raw, mode, trace=None):
+        """One frame between packets: extends or restarts the run of alternating frames."""
+        if mode != CODED_S8:
+            self.clear_run()
+            return
+        fits = frame_fit(raw, self.fit_shift)
+        expected = 1 - self.run_type
+        z = [reduce(raw[m][FRAME_PATTERNS[expected][m]]) for m in range(4)]
+        if fits[expected]:
+            leak = self.leak_shift
+            coarse, size, fine = (0, 0), 0, (0, 0)
+            if self.run:
+                coarse = tuple(s - (s >> leak) for s in self.coarse_sum)
+                size = self.size_sum - (self.size_sum >> leak)
+                fine = tuple(s - (s >> leak) for s in self.fine_sum)
+
+            # Two symbols of 0011 or 1100 turn the modulation by half a turn
+            first = normalize(times_conj(z[2], z[0]), COARSE_BITS)
+            second = normalize(times_conj(z[3], z[1]), COARSE_BITS)
+            self.coarse_sum = (coarse[0] - first[0] - second[0], coarse[1] - first[1] - second[1])
+            self.size_sum = size + magnitude(first) + magnitude(second)
+
+            # Phasor of symbols 1 and 2 with the modulation removed, against the next frame's
+            # base phase. Symbols 0 and 3 would add noise more than signal from 150 kHz up.
+            u = [0, 0]
+            for m in self.phasor_symbols:
+                re, im = z[m]
+                base = FRAME_BASES[expected][m]
+                u[0] += (re, im, -re, -im)[base]
+                u[1] += (im, -re, -im, re)[base]
+            phasor = normalize(tuple(u), FINE_BITS)
+
+            # Frame to frame, four symbols of carrier and half a turn of base phase. After a
+            # restart the previous phasor is zero, and so is the step.
+            step = normalize(times_conj(phasor, self.phasor), FINE_BITS)
+            self.fine_sum = (fine[0] - step[0], fine[1] - step[1])
+            self.phasor = phasor
+            self.run = min(self.run + 1, RUN_LIMIT)
+            self.run_type = expected
+        elif fits[1 - expected]:
+            self.clear_run()
+            self.run, self.run_type = 1, 1 - expected
+        else:
+            self.clear_run()
+            self.run_type = expected
+        if trace:
+            trace.line(f"  coded estimate fits {int(fits[0])}{int(fits[1])} run {self.run} "
+                       f"type {self.run_type} S2 {self.coarse_sum} M {self.size_sum} "
+                       f"S4 {self.fine_sum} U {self.phasor}")
+
+    def preamble_seen(self):
+        return (self.run >= RUN_CHECK and self.run_type == 1 and self.size_sum > 0
+                and magnitude(self.coarse_sum) >= self.size_sum - (self.size_sum >> COHERENCE_SHIFT))
+
+    def coded_load(self, trace=None):
+        """Start-of-block mark after a preamble: f, theta of the next frame, metrics and G."""
+        fine = cordic_angle(self.fine_sum[0] << 4, self.fine_sum[1] << 4) >> 2
+        # The coarse sum turns by 2f, so a half plane tells f from its alias 250 kHz away
+        re, im = self.coarse_sum
+        if not self.fine_stage:
+            freq = cordic_angle(re << 6, im << 6) >> 1
+        elif fine >= 0:
+            freq = fine if re + im >= 0 else fine - 1024
+        else:
+            freq = fine if re - im >= 0 else fine + 1024
+        angle = cordic_angle(self.phasor[0] << 1, self.phasor[1] << 1)
+        # U stands at symbol 1.5 of the last preamble frame, 6.5 symbols ahead of the next
+        # frame, whose base phase is half a turn from the marked frame's
+        self.freq = freq
+        self.theta = (angle + ((13 * freq + 1) >> 1) + 2048) % 4096
+        self.metrics = [0 if s < 4 else 384 for s in range(16)]
+        self.gap = SEED_GAP
+        if self.erase_marked:
+            self.staged_q = 0
+        self.coded_loads += 1
+        if trace:
+            trace.line(f"  coded load fine {fine} theta {self.theta} f {self.freq}")
+
     # Traceback and output
 
     def walk(self, state, count):
@@ -457,7 +589,11 @@ class StreamDecoder:
                 self.code_restart()
                 self.mode = mode
         coded = mode != LE1M
+        load = False
         if coded and mark == MARK_START:
+            if self.release == "1.2":
+                load = (self.block == BLOCK_IDLE and mode == CODED_S8 and self.preamble_seen())
+                self.block = BLOCK_FIRST
             self.code_restart()
 
         if trace:
@@ -547,6 +683,15 @@ class StreamDecoder:
                 out += self.periodic()
             return self._traced(out, trace)
 
+        # Between packets the code field holds the coded preamble estimate
+        if self.release == "1.2" and self.block == BLOCK_IDLE:
+            self.coded_estimate(raw, mode, trace)
+            if mark in (MARK_END, MARK_END_HALF):
+                out += self.flush(0, last=True)
+                self.code_restart()
+                self.clear_run()
+            return self._traced(out, trace)
+
         # Code steps
         pairs = []
         if mode == CODED_S2:
@@ -575,10 +720,17 @@ class StreamDecoder:
                 trace.line(f"  code ({qa},{qb}) Mc {_fmt(self.code_metrics)} "
                            f"d {''.join(str(x) for x in dec)} best {self.best_state}")
 
+        if load:
+            self.coded_load(trace)
+
         due = bool(pairs) and self.window and self.steps % (CODE_HELD // 2) == 0
         if mark in (MARK_END, MARK_END_HALF):
             out += self.flush(0, last=True, replaces_periodic=due)
             self.code_restart()
+            if self.release == "1.2":
+                self.block = BLOCK_SECOND if self.block == BLOCK_FIRST else BLOCK_IDLE
+                if self.block == BLOCK_IDLE:
+                    self.clear_run()
         elif due:
             out += self.periodic()
         return self._traced(out, trace)
@@ -751,7 +903,8 @@ def main(argv=None):
     parser.add_argument("--resets", type=int, action="append", default=[],
                         help="phases that begin with a core reset")
     parser.add_argument("--release", choices=RELEASES, default=RELEASES[0],
-                        help="1.0 as signed off, or 1.1 with the LE 1M preamble estimator")
+                        help="1.0 as signed off, 1.1 with the LE 1M preamble estimator, or 1.2 "
+                             "with the coded one as well")
     args = parser.parse_args(argv)
 
     regs = [((w >> 44) & 15, ((w >> 32) & 0xFFF, w & 0xFFFFFFFF))

@@ -8,7 +8,7 @@ import pytest
 
 import lock_range
 import make_cases
-from channel import CodedPacket, StreamPlan, convolutional_encode
+from channel import CodedPacket, StreamPlan, convolutional_encode, noise_only
 from make_cases import CONTROL, RESET_PHASES, block_bits, random_bits, stream_bits
 from mlse_model import (CODED_S2, CODED_S8, Control, OutputBeat, StreamDecoder, code_step, greater,
                         main, read_hex, tournament, write_hex)
@@ -197,3 +197,77 @@ def test_case_files_match_model(run):
     resets = [str(p) for p in RESET_PHASES.get(run, ())]
     args = [folder] + sum((["--resets", p] for p in resets), [])
     assert main(args) == 0
+
+
+# Coded preamble estimator (release 1.2)
+
+ECO_CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco", "le1m", "cases")
+
+
+def coded_stream(release, frames):
+    decoder, beats = StreamDecoder(0, release=release), []
+    for mode, mark, samples in frames:
+        beats += decoder.frame(samples, mode, mark, reference_table(), CONTROL)
+    return decoder, beats
+
+
+def noise_lead(count, noise, rng):
+    samples = noise_only(4 * count, noise, rng).tolist()
+    return [(CODED_S8, 0, samples[4 * i:4 * i + 4]) for i in range(count)]
+
+
+def weak_packet(mode, offset, rng):
+    plan = StreamPlan()
+    packet = CodedPacket(rng, ci=0 if mode == CODED_S8 else 1, pdu_bytes=6)
+    plan.coded_packet(packet)
+    frames = plan.frames(amplitude=16.0, phase_deg=float(rng.uniform(0, 360)), offset_hz=offset,
+                         noise_rms=3.0, rng=rng)
+    return frames, [packet.block1_info, packet.block2_info]
+
+
+@pytest.mark.parametrize("mode, older", [(CODED_S8, True), (CODED_S2, False)])
+def test_coded_load_after_earlier_packet(mode, older):
+    """older: whether release 1.1 decodes the same weak packet."""
+    rng = np.random.default_rng(21)
+    earlier, _ = weak_packet(mode, -150e3, rng)
+    frames, sent = weak_packet(mode, 150e3, rng)
+    lead = earlier + noise_lead(38, 3.0, rng)
+    decoder, _ = coded_stream("1.2", lead)
+    assert decoder.coded_loads == 1 and decoder.block == 0
+    for mode_number, mark, samples in frames[:21]:
+        decoder.frame(samples, mode_number, mark, reference_table(), CONTROL)
+    assert decoder.coded_loads == 2 and abs(decoder.freq - 614) < 10
+    for release, wanted in (("1.1", older), ("1.2", True)):
+        _, beats = coded_stream(release, lead + frames)
+        assert (block_bits(beats)[-2:] == sent) == wanted
+
+
+def test_noise_with_marks_loads_nothing():
+    rng = np.random.default_rng(22)
+    frames = []
+    for _ in range(20):
+        cycle = noise_lead(60, 5.0, rng)
+        cycle[40] = (CODED_S8, 1, cycle[40][2])
+        cycle[50] = (CODED_S8, 2, cycle[50][2])
+        cycle[55] = (CODED_S8, 2, cycle[55][2])
+        frames += cycle
+    decoder, beats = coded_stream("1.2", frames)
+    assert decoder.coded_loads == 0 and decoder.block == 0
+    assert sum(beat.last for beat in beats) == 40
+
+
+def test_no_code_steps_between_packets():
+    rng = np.random.default_rng(23)
+    frames = noise_lead(300, 5.0, rng)
+    _, beats = coded_stream("1.1", frames)
+    assert len(beats) == 6
+    decoder, beats = coded_stream("1.2", frames)
+    assert beats == [] and decoder.steps == 0
+
+
+@pytest.mark.parametrize("run", ["coded_s8", "coded_s2_packet", "le1m_offset"])
+def test_release_1_1_cases_unchanged(run):
+    folder = os.path.join(ECO_CASES, run)
+    if not os.path.isdir(folder):
+        pytest.fail(f"eco/le1m/cases/{run} is missing")
+    assert main([folder, "--release", "1.1"]) == 0
