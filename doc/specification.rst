@@ -1300,6 +1300,14 @@ The context store's write word gains the state bits, and in state 0 the
 estimator's field in place of the code metrics. How much of the 1.1
 estimator's multipliers and CORDICs the RTL shares is left to its plan.
 
+Cell budget. The 1.2 ECO is measured against the 1.1 database: at least 95%
+of its 71,019 logic cells must stay at their origin and orientation, as a
+share of the 1.1 count and of the 1.2 count. With few cells moved or
+removed, that allows about 3,600 added cells. The 1.1 ECO's repair added
+566 cells to its estimator and edits, so the 1.2 estimator gets 2,300 cells
+at its first synthesis alone and the edits to existing units 300, which
+leaves about 1,000 for repair and hold buffers.
+
 Error budget
 ~~~~~~~~~~~~
 
