@@ -312,6 +312,7 @@ le1m-mutant-check: $(LE1M_SRC)/patched
 		--out $(LE1M_TRACE_DIR)/angle_step --threads $(THREADS)
 
 -include flow/le1m.mk
+-include flow/coded.mk
 
 # ECO measures
 # Kept placement, held macros and banned cells of the ECO against the frozen

@@ -365,3 +365,129 @@ term                            reloaded in c1 of the next burst, and a burst
                                 as without it, so it is shown harmless in
                                 those runs, not proved equivalent.
 ==============================  ================================================
+
+Release 1.2
+-----------
+
+Release 1.2 adds the coded preamble estimator and stops the code trellis
+between packets (specification, section Coded-mode frequency acquisition
+(release 1.2)). Its bench is the bench of release 1.1, built from the
+frozen one with the patches of ``eco/le1m`` and then those of
+``eco/coded``, and it reads its cases with ``+cases=eco/coded/cases``.
+
+The level keeps the twelve runs. ``model/make_cases.py --release 1.2``
+writes them into ``eco/coded/cases`` from the 1.2 model, with the stimuli
+and seeds of release 1.1, and adds a drained phase 2 to
+``coded_s2_packet``. We put the new packets there because that run keeps
+``out_ready`` high and checks every end-of-block flush against the bound,
+so phase 2 measures 40 more flushes. Nine runs expect the same beats as in
+1.1. ``coded_s2_packet``, ``core_reset`` and ``mode_change`` expect other
+beats where 1.1 sends bits decoded between packets or from a block without
+a start mark, as *Release 1.2 test cases* lists stream by stream.
+
+Phase 2 begins with the enable words, which keep the streams of phases 0
+and 1 and add streams 94 to 105, and keeps the table and control word of
+phase 0. Its streams take turns round robin with no idle cycles. Every
+packet has a random phase. At amplitude 64 coded packets run at noise 5 and
+LE 1M at noise 6, and the weak packets run at amplitude 16 and noise 3. An
+S = 8 packet is CI = 0 with a PDU of 6 bytes, an S = 2 packet CI = 1 with
+10 bytes, as in the lock-range runs of the specification. Noise between
+packets is noise alone in S = 8 (in LE 1M for stream 105), without marks.
+
+=========  ====  ===============================================================
+streams    seed  what phase 2 checks
+=========  ====  ===============================================================
+94 to 97   117   S = 8 packets at +150, -150, +100 and -100 kHz, each after an
+                 earlier S = 8 packet at the other end (-150 kHz ahead of the
+                 positive offsets, +150 kHz ahead of the negative ones) and 38
+                 noise frames. Both packets load, and all four FEC blocks
+                 decode.
+98 to 101  117   The same with S = 2 packets.
+102        118   A weak S = 2 packet at +150 kHz after 40 noise frames. It
+                 loads once and decodes.
+103        119   The same device again: two weak S = 2 packets at +150 kHz, 38
+                 noise frames apart. Each loads, although ``f`` already lies
+                 near the carrier at the second, and all four blocks decode.
+104        120   FEC blocks 1 and 2 of an S = 8 packet at +100 kHz after 40
+                 noise frames, with the start mark on FEC block 1 and no
+                 preamble ahead of it. Nothing loads, and the stream's beats
+                 are those of the 1.1 model on the same frames.
+105        121   A marked LE 1M packet at -100 kHz, preamble 10101010, after
+                 200 frames of noise, as in release 1.1. The LE 1M estimator
+                 loads once, and the packet decodes after its preamble.
+=========  ====  ===============================================================
+
+``make_cases.py`` stops with an error when a FEC block of phase 2 has an
+error, when stream 105 has an error after its preamble, or when a load is
+missing, extra or in another frame. For the loads it requires, in every run,
+a coded load at each start mark that follows a preamble and nowhere else.
+It counts the loads of each stream over the whole case, then runs the
+stream's decoder again on its own frames, requires the same beats, and
+compares the frames at which it loads. Apart from phase 2 this takes in the
+packets that release 1.1 already sent: stream 12 of ``coded_s8``, and
+streams 42 (two packets), 43, 92 and 93 of ``coded_s2_packet``. No other
+stream of the twelve runs loads.
+
+=================  =====  ======  ======  ======  ============  =======
+run                phase  writes  frames  beats   output beats  cycles
+=================  =====  ======  ======  ======  ============  =======
+coded_s2_packet    0      23      518     2,072   36            5,200
+coded_s2_packet    1      5       972     3,888   18            9,300
+coded_s2_packet    2      5       4,734   18,936  308           45,100
+=================  =====  ======  ======  ======  ============  =======
+
+Cycles are input beats or bursts at L = 8, before stalls, as in release
+1.1. To measure the bench's time before the 1.2 RTL exists, we ran the 1.1
+patched RTL on the 1.2 stimuli, with expected beats from the 1.1 model, in
+Verilator, one run after another. All twelve passed. ``coded_s2_packet``
+took 123,007 cycles (36,428 with the 1.1 cases), its worst flush took 573
+cycles of the bound of 1,024, and the twelve runs took 26.4 s, against
+25.6 s for the 1.1 cases on the same build. ``coded_s2_packet`` accounts for
+the difference (2.9 s against 0.7 s).
+
+The bench sees the estimator only where it changes the decoded bits. We ran
+each stream of phase 2 through the 1.1 model on its own frames. It decoded
+every block except on three streams:
+
+======  ==============================================================
+stream  1.1 model
+======  ==============================================================
+100     FEC block 2 of the second packet has 61 errors
+102     FEC block 2 has 49 errors
+103     FEC block 2 of each packet has errors (50 and 54)
+======  ==============================================================
+
+The other streams decode in 1.1 as well, so on them a missing or wrong
+load shows only in the load record below. Run on the 1.1 RTL, the 1.2 cases
+fail ``coded_s2_packet`` (at phase 1, streams 92 and 93), ``core_reset``
+and ``mode_change``, and the other nine pass.
+
+Load record
+~~~~~~~~~~~
+
+Every 1.2 case folder holds ``loads.hex``, the LE 1M estimator's loads in
+the format of release 1.1, and ``coded_loads.hex``, the coded estimator's
+loads in the same layout with the polarity bit at 0 (*Release 1.2 test
+cases*, section Load records). ``loads.hex`` keeps its meaning, so the
+preamble load check of release 1.1 can read the 1.2 cases as they are, as
+long as the 1.2 RTL sets ``est_load`` for LE 1M loads only. The file gains
+one entry, stream 105's load. ``coded_loads.hex`` has 1 entry in
+``coded_s8`` and 24 in ``coded_s2_packet``. The self-test and
+``make coded-cases-check`` run the 1.2 model on every folder and compare
+the beats, the drop counts and both records with the files. Both fail on a
+missing folder, and the self-test failed as intended on a copy of the cases
+with one ``f`` in ``coded_s8/coded_loads.hex`` changed.
+
+Not covered:
+
+* A check of the RTL against ``coded_loads.hex``. It needs the signals of
+  the 1.2 context store, which do not exist yet.
+* Weak S = 8 packets. On the seeds tried for phase 2 the 1.1 model decoded
+  a weak S = 8 packet at +150 kHz without error, after noise and as the
+  same device again, so the bench could not tell the releases apart there,
+  and the weak packets are S = 2.
+* Drift, offsets beyond 150 kHz, gaps other than 38 noise frames, weak
+  packets at negative offsets, and a marked FEC block without a preamble
+  at amplitude 16.
+* A preamble cut by a mode change, an enable change or a core reset before
+  its mark, and a load in a phase that a core reset cuts.

@@ -22,7 +22,8 @@ OTHER_CONTROLS = [Control(bm_shift=3, soft2_shift=6, soft8_shift=2, kp_shift=1, 
 AMPLITUDE = 64.0
 PROJECT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 ROOTS = {"1.0": os.path.join(PROJECT, "tests", "cases"),
-         "1.1": os.path.join(PROJECT, "eco", "le1m", "cases")}
+         "1.1": os.path.join(PROJECT, "eco", "le1m", "cases"),
+         "1.2": os.path.join(PROJECT, "eco", "coded", "cases")}
 ROOT = ROOTS["1.0"]
 
 # Burst cycles at L = 8, for the size estimate only
@@ -54,6 +55,8 @@ class Case:
         self.drops = None
         self.loads = {}
         self.load_words = []
+        self.coded_load_words = []
+        self.coded_wanted = {}
 
     # Register writes
 
@@ -105,7 +108,10 @@ class Case:
         loads = []
         self.expected, self.drops = run_case(self.regs, self.beats, self.resets,
                                              release=self.release, loads=loads)
-        self.load_words = [load.word(phase) for phase, load in loads]
+        self.load_words = [load.word(phase) for phase, load in loads if not load.coded]
+        self.coded_load_words = [load.word(phase) for phase, load in loads if load.coded]
+        if self.release == "1.2":
+            check_coded_loads(self, [load.stream for _, load in loads if load.coded])
         return self.expected
 
     def outputs(self, stream=None, phase=None):
@@ -129,6 +135,8 @@ class Case:
                   [count | phase << 16 for phase, count in sorted(self.drops.items())], 5)
         if self.release != "1.0":
             write_hex(os.path.join(folder, "loads.hex"), self.load_words, 10)
+        if self.release == "1.2":
+            write_hex(os.path.join(folder, "coded_loads.hex"), self.coded_load_words, 10)
 
     def summary(self):
         frames = [b for _, b in self.beats if b.first]
@@ -140,6 +148,9 @@ class Case:
                 f"about {max(cycles, bursts):.0f} cycles at L = 8")
         if self.loads:
             text += ", loads " + " ".join(f"{s}:{n}" for s, n in self.loads.items())
+        if self.coded_wanted:
+            text += ", coded loads " + " ".join(f"{s}:{len(wanted)}"
+                                                for s, (_, wanted) in self.coded_wanted.items())
         return text
 
 
@@ -177,9 +188,9 @@ def check_le1m(case, stream, plan, first=0, count=None, lead=0):
           f"{case.name}: stream {stream} LE 1M has {errors} errors in {len(bits)} decoded bits")
 
 
-def check_coded(case, stream, plan):
+def check_coded(case, stream, *plans):
     decoded = block_bits(case.outputs(stream))
-    sent = [info for kind, _, info in plan.blocks if kind == "coded"]
+    sent = [info for plan in plans for kind, _, info in plan.blocks if kind == "coded"]
     check(len(decoded) == len(sent), f"{case.name}: stream {stream} gives {len(decoded)} blocks, "
           f"sent {len(sent)}")
     for index, (got, want) in enumerate(zip(decoded, sent)):
@@ -191,8 +202,8 @@ def random_bits(rng, count):
     return [int(b) for b in rng.integers(0, 2, count)]
 
 
-def channel(rng, offset_hz=0.0, noise=4.0, phase=None):
-    return dict(amplitude=AMPLITUDE, phase_deg=rng.uniform(0, 360) if phase is None else phase,
+def channel(rng, offset_hz=0.0, noise=4.0, phase=None, amplitude=AMPLITUDE):
+    return dict(amplitude=amplitude, phase_deg=rng.uniform(0, 360) if phase is None else phase,
                 offset_hz=offset_hz, noise_rms=noise, rng=rng)
 
 
@@ -257,6 +268,7 @@ def coded_s8(release):
 
     frames = {s: plans[s].frames(**channel(case.rng, offset, noise=5.0))
               for s, offset in streams.items()}
+    expect_coded_loads(case, {12: frames[12]})
     case.interleave(0, frames, order="random", idle=3)
 
     # Phases 1 to 3: other control words, large offsets, silences
@@ -317,13 +329,18 @@ def coded_s2_packet(release):
     main_frames = plan.frames(**channel(case.rng, PACKET_OFFSET, noise=5.0))
     main_frames = main_frames[:gap_start] + main_frames[gap_start + GAP_FRAMES:]
     frames = {main: main_frames, other: second.frames(**channel(case.rng, 30e3, noise=5.0))}
+    expect_coded_loads(case, frames)
     case.interleave(0, frames, idle=2)
     lead_ins = lead_in_phase(case, 1, [main, other]) if release != "1.0" else {}
+    acquired = {}
+    if release == "1.2":
+        acquired = acquisition_phase(case, 2, [main, other] + list(lead_ins))
     case.run()
     check_coded(case, main, plan)
     check_coded(case, other, second)
     for stream, lead_in in lead_ins.items():
         check_coded(case, stream, lead_in)
+    check_acquisition_phase(case, acquired)
     return case
 
 
@@ -731,7 +748,9 @@ LEAD_INS = {92: (0, 100e3, 300), 93: (1, -100e3, 280)}
 
 # Each group of streams in these phases draws from its own seed, so that its
 # samples stay the same whatever else the phase carries.
-SEEDS = {"acquire": 113, "unmarked": 114, "false_marks": 115, "lead_in": 116}
+SEEDS = {"acquire": 113, "unmarked": 114, "false_marks": 115, "lead_in": 116,
+         "coded_acquire": 117, "weak": 118, "same_device": 119, "no_preamble": 120,
+         "marked_le1m": 121}
 
 # Start marks on the false-mark stream by frame of the packet, with the
 # eight symbols from there (None keeps the random ones). The last two pairs
@@ -753,12 +772,22 @@ def le1m_packet(bits, marked=True):
     return plan
 
 
+def alone(case, stream, frames, release=None):
+    """The stream's decoder and beats, run again on the stream's frames alone."""
+    table = table_from_words([value for _, value in table_words(reference_table())])
+    decoder, beats = StreamDecoder(stream, release=release or case.release), []
+    coded_frames = []
+    for index, (mode, mark, samples) in enumerate(frames):
+        before = decoder.coded_loads
+        beats += decoder.frame(samples, mode, mark, table, CONTROL)
+        if decoder.coded_loads > before:
+            coded_frames.append(index)
+    return decoder, beats, coded_frames
+
+
 def check_loads(case, stream, frames, wanted):
     """Loads of the stream's decoder, run again on the stream's frames alone."""
-    table = table_from_words([value for _, value in table_words(reference_table())])
-    decoder, beats = StreamDecoder(stream, release=case.release), []
-    for mode, mark, samples in frames:
-        beats += decoder.frame(samples, mode, mark, table, CONTROL)
+    decoder, beats, _ = alone(case, stream, frames)
     check(beats == case.outputs(stream), f"{case.name}: stream {stream} differs on its own")
     case.loads[stream] = decoder.loads
     check(decoder.loads == wanted, f"{case.name}: stream {stream} loads {decoder.loads} times, "
@@ -823,9 +852,133 @@ def lead_in_phase(case, phase, kept):
         plans[stream].coded_packet(CodedPacket(rng, ci=ci, pdu_bytes=6 if ci == 0 else 10))
         frames[stream] = (noise_lead(rng, lead, CODED_S8, CODED_NOISE)
                           + plans[stream].frames(**channel(rng, offset, noise=CODED_NOISE)))
+    expect_coded_loads(case, frames)
     case.enables(phase, set(kept) | set(plans))
     case.interleave(phase, frames)
     return plans
+
+
+# Release 1.2 phase
+
+WEAK_AMPLITUDE = 16.0
+WEAK_NOISE = 3.0
+SPACE_FRAMES = 38
+EARLIER_OFFSET = 150e3
+CODED_ACQUIRE = {94: (CODED_S8, 150e3), 95: (CODED_S8, -150e3), 96: (CODED_S8, 100e3),
+                 97: (CODED_S8, -100e3), 98: (CODED_S2, 150e3), 99: (CODED_S2, -150e3),
+                 100: (CODED_S2, 100e3), 101: (CODED_S2, -100e3)}
+WEAK = (102, CODED_S2, 150e3, 40)
+SAME_DEVICE = (103, CODED_S2, 150e3)
+NO_PREAMBLE = (104, 100e3, 40)
+MARKED_LE1M = (105, -100e3, 200)
+
+
+def start_marks(frames):
+    return [index for index, (_, mark, _) in enumerate(frames) if mark == MARK_START]
+
+
+def expect_coded_loads(case, frames, wanted=None):
+    """Release 1.2 loads each stream at its start marks, every one of which follows a preamble
+    unless wanted gives the frames."""
+    if case.release != "1.2":
+        return
+    for stream, stream_frames in frames.items():
+        case.coded_wanted[stream] = (stream_frames,
+                                     start_marks(stream_frames) if wanted is None else wanted)
+
+
+def check_coded_loads(case, loaded):
+    """Coded loads only on the streams that expect them, as many as expected, and at the
+    expected frames of each stream on its own."""
+    counts = {stream: loaded.count(stream) for stream in sorted(set(loaded))}
+    wanted = {stream: len(frames) for stream, (_, frames) in case.coded_wanted.items() if frames}
+    check(counts == wanted, f"{case.name}: coded loads {counts}, expected {wanted}")
+    for stream, (frames, wanted_frames) in case.coded_wanted.items():
+        _, beats, coded_frames = alone(case, stream, frames)
+        check(beats == case.outputs(stream), f"{case.name}: stream {stream} differs on its own")
+        check(coded_frames == wanted_frames, f"{case.name}: stream {stream} loads at frames "
+              f"{coded_frames}, expected {wanted_frames}")
+
+
+def coded_packet(rng, mode):
+    plan = StreamPlan()
+    if mode == CODED_S8:
+        plan.coded_packet(CodedPacket(rng, ci=0, pdu_bytes=6))
+    else:
+        plan.coded_packet(CodedPacket(rng, ci=1, pdu_bytes=10))
+    return plan
+
+
+def acquisition_phase(case, phase, kept):
+    """Coded packets after earlier packets and noise, a block without a preamble, and an LE 1M
+    packet. Returns the plans and frames of each stream."""
+    streams = {}
+
+    # Each packet after one at the other end of the range
+    rng = np.random.default_rng(SEEDS["coded_acquire"])
+    for stream, (mode, offset) in CODED_ACQUIRE.items():
+        earlier, packet = coded_packet(rng, mode), coded_packet(rng, mode)
+        earlier_offset = -EARLIER_OFFSET if offset > 0 else EARLIER_OFFSET
+        frames = (earlier.frames(**channel(rng, earlier_offset, noise=CODED_NOISE))
+                  + noise_lead(rng, SPACE_FRAMES, CODED_S8, CODED_NOISE)
+                  + packet.frames(**channel(rng, offset, noise=CODED_NOISE)))
+        streams[stream] = ([earlier, packet], frames)
+
+    # Weak packet after noise
+    weak = dict(noise=WEAK_NOISE, amplitude=WEAK_AMPLITUDE)
+    rng = np.random.default_rng(SEEDS["weak"])
+    stream, mode, offset, lead = WEAK
+    packet = coded_packet(rng, mode)
+    frames = (noise_lead(rng, lead, CODED_S8, WEAK_NOISE)
+              + packet.frames(**channel(rng, offset, **weak)))
+    streams[stream] = ([packet], frames)
+
+    # The same weak device twice
+    rng = np.random.default_rng(SEEDS["same_device"])
+    stream, mode, offset = SAME_DEVICE
+    earlier, packet = coded_packet(rng, mode), coded_packet(rng, mode)
+    frames = (earlier.frames(**channel(rng, offset, **weak))
+              + noise_lead(rng, SPACE_FRAMES, CODED_S8, WEAK_NOISE)
+              + packet.frames(**channel(rng, offset, **weak)))
+    streams[stream] = ([earlier, packet], frames)
+    expect_coded_loads(case, {s: f for s, (_, f) in streams.items()})
+
+    # FEC blocks 1 and 2 without the preamble
+    rng = np.random.default_rng(SEEDS["no_preamble"])
+    stream, offset, lead = NO_PREAMBLE
+    packet = CodedPacket(rng, ci=0, pdu_bytes=6)
+    plan = StreamPlan()
+    plan.coded_block(packet.block1_info, 8)
+    plan.coded_block(packet.block2_info, 8, start=False)
+    frames = (noise_lead(rng, lead, CODED_S8, CODED_NOISE)
+              + plan.frames(**channel(rng, offset, noise=CODED_NOISE)))
+    streams[stream] = ([plan], frames)
+    expect_coded_loads(case, {stream: frames}, wanted=[])
+
+    # Marked LE 1M packet after noise
+    rng = np.random.default_rng(SEEDS["marked_le1m"])
+    stream, offset, lead = MARKED_LE1M
+    plan = le1m_packet(PREAMBLE_B + random_bits(rng, PACKET_SYMBOLS))
+    frames = (noise_lead(rng, lead, LE1M, LE1M_NOISE)
+              + plan.frames(**channel(rng, offset, noise=LE1M_NOISE)))
+    streams[stream] = ([plan], frames)
+
+    case.enables(phase, set(kept) | set(streams))
+    case.interleave(phase, {s: frames for s, (_, frames) in streams.items()})
+    return streams
+
+
+def check_acquisition_phase(case, streams):
+    for stream, (plans, frames) in streams.items():
+        if stream == MARKED_LE1M[0]:
+            check_le1m(case, stream, plans[0], first=8, count=1208, lead=4 * MARKED_LE1M[2])
+            check_loads(case, stream, frames, 1)
+            continue
+        check_coded(case, stream, *plans)
+        if stream == NO_PREAMBLE[0]:
+            _, beats, _ = alone(case, stream, frames, release="1.1")
+            check(beats == case.outputs(stream), f"{case.name}: stream {stream} decodes otherwise "
+                  f"than in release 1.1")
 
 
 RUNS = {f.__name__: f for f in (le1m_offset, coded_s8, coded_s2_packet, mode_change, enable,
@@ -837,9 +990,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write (default: all twelve)")
     parser.add_argument("--release", choices=tuple(ROOTS), default=RELEASES[0],
-                        help="model release; 1.1 adds a phase to le1m_offset and coded_s2_packet")
+                        help="model release; 1.1 adds a phase to le1m_offset and coded_s2_packet, "
+                             "1.2 another to coded_s2_packet")
     parser.add_argument("--root", "--out", dest="root",
-                        help="folder of the cases (default: tests/cases at 1.0, eco/le1m/cases at 1.1)")
+                        help="folder of the cases (default: tests/cases at 1.0, eco/le1m/cases at "
+                             "1.1, eco/coded/cases at 1.2)")
     args = parser.parse_args()
     for name in args.runs or RUNS:
         if name not in RUNS:

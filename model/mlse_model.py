@@ -237,11 +237,12 @@ class OutputBeat(NamedTuple):
 
 
 class Load(NamedTuple):
-    """A load of the LE 1M preamble estimator, as the context write-back takes it."""
+    """A load of a preamble estimator, as the context write-back takes it."""
     stream: int
     theta: int
     freq: int
     polarity: int
+    coded: bool = False
 
     def word(self, phase):
         return (self.theta | (self.freq & 0xFFF) << 12 | self.polarity << 24 | self.stream << 28
@@ -524,6 +525,8 @@ class StreamDecoder:
         if self.erase_marked:
             self.staged_q = 0
         self.coded_loads += 1
+        if self.load_log is not None:
+            self.load_log.append(Load(self.stream, self.theta, self.freq, 0, coded=True))
         if trace:
             trace.line(f"  coded load fine {fine} theta {self.theta} f {self.freq}")
 

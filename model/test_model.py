@@ -10,8 +10,8 @@ import lock_range
 import make_cases
 from channel import CodedPacket, StreamPlan, convolutional_encode, noise_only
 from make_cases import CONTROL, RESET_PHASES, block_bits, random_bits, stream_bits
-from mlse_model import (CODED_S2, CODED_S8, Control, OutputBeat, StreamDecoder, code_step, greater,
-                        main, read_hex, tournament, write_hex)
+from mlse_model import (CODED_S2, CODED_S8, Control, InputBeat, OutputBeat, StreamDecoder, code_step,
+                        greater, main, read_hex, run_case, tournament, write_hex)
 from reference_table import reference_table, table_from_words, table_words
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -271,3 +271,44 @@ def test_release_1_1_cases_unchanged(run):
     if not os.path.isdir(folder):
         pytest.fail(f"eco/le1m/cases/{run} is missing")
     assert main([folder, "--release", "1.1"]) == 0
+
+
+# Release 1.2 cases
+
+CODED_CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco", "coded", "cases")
+
+
+@pytest.mark.parametrize("run", sorted(make_cases.RUNS))
+def test_release_1_2_cases_match_model(run):
+    folder = os.path.join(CODED_CASES, run)
+    if not os.path.isdir(folder):
+        pytest.fail(f"eco/coded/cases/{run} is missing; run make_cases.py --release 1.2")
+    regs = [((w >> 44) & 15, ((w >> 32) & 0xFFF, w & 0xFFFFFFFF))
+            for w in read_hex(os.path.join(folder, "regs.hex"))]
+    beats = [(phase, beat) for beat, phase in map(InputBeat.from_word,
+                                                  read_hex(os.path.join(folder, "beats.hex")))]
+    loads = []
+    expected, drops = run_case(regs, beats, RESET_PHASES.get(run, set()), release="1.2", loads=loads)
+    assert expected == read_hex(os.path.join(folder, "expect.hex"))
+    assert [count | phase << 16 for phase, count in sorted(drops.items())] == read_hex(
+        os.path.join(folder, "drops.hex"))
+    assert [load.word(phase) for phase, load in loads if not load.coded] == read_hex(
+        os.path.join(folder, "loads.hex"))
+    assert [load.word(phase) for phase, load in loads if load.coded] == read_hex(
+        os.path.join(folder, "coded_loads.hex"))
+
+
+@pytest.mark.parametrize("shift, message", [(None, "coded loads"), (1, "loads at frames")])
+def test_coded_load_check_fails_on_a_wrong_load(shift, message):
+    """shift: the expected load moved by this many frames, else no load expected."""
+    case = make_cases.Case("wrong_load", 24, "1.2")
+    case.setup(0, [5])
+    plan = make_cases.coded_packet(case.rng, CODED_S8)
+    frames = plan.frames(**make_cases.channel(case.rng, 50e3, noise=5.0))
+    marks = make_cases.start_marks(frames)
+    make_cases.expect_coded_loads(case, {5: frames}, wanted=[] if shift is None else
+                                  [marks[0] + shift])
+    for frame in frames:
+        case.frame(0, 5, frame)
+    with pytest.raises(AssertionError, match=message):
+        case.run()

@@ -1,0 +1,3 @@
+00002
+00079
+1ffff

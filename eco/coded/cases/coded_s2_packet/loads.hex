@@ -1,0 +1,2 @@
+0000000001
+2690e6ab75

@@ -1,0 +1,4 @@
+00003
+00000
+10001
+20001

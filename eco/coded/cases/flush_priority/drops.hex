@@ -1,0 +1,2 @@
+00001
+00000

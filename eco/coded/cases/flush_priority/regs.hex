@@ -1,0 +1,24 @@
+000000000017
+000096b983e7
+0001e783b996
+000296ba83e7
+0003d28ab699
+000498498a2e
+0005d276b768
+0006994a8a2e
+0007e77dba6a
+0008674a762e
+0009197d466a
+000a6849762e
+000b2e764968
+000c6aba7de7
+000d2e8a4a99
+000e6ab97de7
+000f19834796
+001000000001
+001100130314
+0020ffffffff
+0021ffffffff
+0022ffffffff
+0023ffffffff
+0024ffffffff

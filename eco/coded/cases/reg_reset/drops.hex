@@ -1,0 +1,3 @@
+00002
+00000
+10000

@@ -1,0 +1,31 @@
+# Coded-mode frequency acquisition (release 1.2), included by the Makefile
+# The frozen RTL and bench are only read. make copies them into the build
+# folder and applies the patches of eco/le1m and then those of eco/coded.
+
+CODED_BUILD ?= build/coded
+CODED_SRC := $(CODED_BUILD)/src
+CODED_PATCHES := $(LE1M_PATCHES) $(sort $(wildcard eco/coded/*.patch))
+CODED_MODULE := $(CODED_SRC)/rtl/mlse_coded_preamble.sv
+
+.PHONY: coded-src coded-cases-check
+
+$(CODED_SRC)/src.sha: FORCE
+	$(call hash_inputs,$(RTL) tb/oahu_mlse_tb.sv $(CODED_PATCHES),$(CODED_PATCHES))
+
+# The RTL patch of the level may not be in yet, so its absence stops here
+# with a message rather than in a later tool.
+$(CODED_SRC)/patched: $(CODED_SRC)/src.sha
+	@test -f eco/coded/rtl.patch || { echo "eco/coded/rtl.patch is missing: the release 1.2 RTL is not in yet"; exit 1; }
+	rm -rf $(CODED_SRC)/rtl $(CODED_SRC)/tb
+	cp -r rtl tb $(CODED_SRC)/
+	for patch in $(CODED_PATCHES); do \
+		patch -d $(CODED_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	@test -f $(CODED_MODULE) || { echo "the patched RTL has no $(notdir $(CODED_MODULE))"; exit 1; }
+	touch $@
+
+coded-src: $(CODED_SRC)/patched
+
+# The 1.2 model on every folder of eco/coded/cases: beats, drop counts and
+# both load records. A missing folder fails.
+coded-cases-check:
+	cd model && python3 -m pytest -q -p no:cacheprovider test_model.py -k release_1_2_cases
