@@ -115,6 +115,27 @@ That happens when the next frame's stream has both of its frame-buffer slots
 full or the frame descriptor queue is full. A stalled frame stalls the whole
 port.
 
+Coded start mark
+~~~~~~~~~~~~~~~~
+
+Release 1.2 takes a coded packet's carrier from its preamble, so its mark
+contract asks two more things of the channelizer:
+
+* the eight frames before mark 1 carry the preamble's last eight frames,
+  tagged S = 8 and timed and aligned to the frame grid as the packet's
+  later frames are;
+* a packet that received mark 1 ends each FEC block that it starts with an
+  end-of-block mark, and FEC block 2 too when the packet is abandoned after
+  FEC block 1.
+
+A packet whose preamble does not meet the first point is decoded as in
+release 1.1. A missing end-of-block mark leaves the stream inside a packet,
+so the next packet loads no estimate. In release 1.2 coded frames outside a
+block (after a sequence start, or after the end-of-block mark of FEC block
+2, until the next mark 1) are not decoded: they send no beat, and an
+end-of-block mark there sends one beat with ``out_count = 0``,
+``out_start = 1`` and ``out_last = 1``.
+
 Decided-bit output
 ------------------
 

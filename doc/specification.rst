@@ -1144,7 +1144,7 @@ context word's width do not change, and LE 1M runs as in 1.1.
 Packets and the code field
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimator keeps 71 bits a stream from one burst to the next, and the
+The estimator keeps 72 bits a stream from one burst to the next, and the
 context word has two bits free (255 and 254). The code field (bits 215:144)
 can hold them between packets, because a start-of-block mark restarts the
 code trellis and discards what it held. In 1.1 the code trellis still runs
@@ -1158,7 +1158,7 @@ free bits say where a coded stream stands:
 state  meaning          entered
 =====  ===============  ======================================================
 0      between packets  at a sequence start, and at an end-of-block mark in
-                        state 2
+                        state 0 or 2, with bits 215:144 written as zero
 1      FEC block 1      at a start-of-block mark, in any state
 2      FEC block 2      at an end-of-block mark in state 1
 =====  ===============  ======================================================
@@ -1166,11 +1166,19 @@ state  meaning          entered
 In state 0 a coded frame runs the GFSK steps and the phase loop as in 1.1
 but no code step. Nothing is staged, no decision is merged into the
 survivor store and no periodic traceback is due, and the code field and
-the staged bit's field belong to the estimator. An end-of-block mark in
-state 0 still sends its one beat with ``out_count = 0`` and ``out_last``.
-In states 1 and 2 the code trellis runs as in 1.0, so FEC block 2 follows
-FEC block 1 without a mark, and a change between S = 8 and S = 2 at the
-block boundary flushes and restarts the code as before.
+the staged bit's field belong to the estimator. A change between S = 8 and
+S = 2 in state 0 neither flushes nor restarts the code, because there are no
+code steps to flush and a restart would write the restart metrics over the
+estimator's sums. The S = 2 frame clears the run as below. The write-back
+that enters state 0 (an end-of-block mark in state 0 or 2, and a sequence
+start) writes bits 215:144 as zero, which is an empty run. An end-of-block
+mark in state 0 still sends its one beat with ``out_count = 0``,
+``out_last`` and ``out_start``. The start flag is always set in state 0,
+because every way into the state ends with a code restart or a sequence
+start and the state sends no other beat. In states 1 and 2 the code trellis
+runs as in 1.0, so FEC block 2 follows FEC block 1 without a mark, and a
+change between S = 8 and S = 2 at the block boundary flushes and restarts
+the code as before.
 
 Note that a coded block without a start-of-block mark, after a sequence
 start or after a packet, is not decoded in 1.2. It sends nothing until its
@@ -1180,8 +1188,23 @@ runs of *Oahu-MLSE verification plan* contain such blocks. Run through the
 1.2 model (``mlse_model.py --release 1.2`` on each folder of
 ``eco/le1m/cases``), nine of the twelve 1.1 cases give the same beats. In
 ``coded_s2_packet`` and ``core_reset`` only beats outside any block differ,
-and in ``mode_change`` every stream's unmarked S = 2 block flushes empty
-where 1.1 sends its two bits. A 1.2 case set has not been made yet.
+and in ``mode_change`` every stream's final unmarked two-bit S = 8 block
+flushes empty where 1.1 sends its two bits. The 1.2 cases in
+``eco/coded/cases`` hold these outputs (*Oahu-MLSE verification plan*,
+section Release 1.2).
+
+The estimator relies on two points of the mark contract that 1.0 and 1.1 do
+not need. The eight frames before mark 1 must be tagged S = 8 and reach the
+block timed and aligned to the frame grid as the packet's later frames are,
+so the channelizer must settle its symbol timing and framing before the
+last eight preamble frames. A preamble that arrives late against the grid
+or under another mode tag clears the run, and the packet then runs as in
+1.1; how late it may be was not measured in the model. And both FEC blocks
+of a packet must end with an end-of-block mark, also when the channelizer
+abandons the packet after FEC block 1. Otherwise the stream
+stays in state 1 or 2, runs the code trellis between packets, and the next
+packet's mark finds no run and loads nothing. Both points are stated in
+*Oahu-MLSE interface*, section Coded start mark.
 
 Estimator
 ~~~~~~~~~
@@ -1206,11 +1229,16 @@ symbols, the frame fits 0011 when ``lean > size >> 4`` and 1100 when
 
 Run. The estimator expects the kind opposite to the last frame's kind
 ``T``. A frame that fits the expected kind sets ``T`` to it, counts
-``run = min(run + 1, 7)`` and adds its terms. A frame that fits the other
-kind restarts the run at 1 with that kind, and clears the sums and ``U``. A
-frame that fits neither clears the run, the sums and ``U``, and sets ``T``
-to the expected kind. An S = 2 frame clears the run, the sums, ``U`` and
-``T``.
+``run = min(run + 1, 7)``, adds its terms and clears the miss flag ``N``. A
+frame that fits neither kind is a miss. With ``N`` clear it is taken as the
+expected kind in the same way, but sets ``N``. A second miss in a row (``N``
+set) clears the run, the sums, ``U`` and ``N``, and sets ``T`` to the
+expected kind. A frame that fits the other kind restarts the run at 1 with
+that kind, and clears the sums, ``U`` and ``N``. An S = 2 frame clears the
+run, the sums, ``U``, ``T`` and ``N``. Weak preamble frames miss the frame
+test far more often than they fit the wrong kind, so a single miss does not
+end the run, and the second miss keeps noise from passing the check as
+often (see Weak signals below).
 
 Terms. ``z(m) = red(C13)`` of the expected kind's pattern of symbol ``m``,
 with ``red`` of the 1.1 estimator, and ``B(m)`` is its base phase.
@@ -1231,9 +1259,14 @@ from zero on the first frame of a run and otherwise leaks by a quarter.
   zero, and so is the term.
 
 Check. A start-of-block mark on an S = 8 frame in state 0 loads when
-``run = 7``, ``T`` is 1100, and ``mag(S2) >= M - (M >> 2)``. The last is a
-coherence test: the coarse terms of the recent frames must point the same
-way, which noise frames that happen to pass the frame test rarely do.
+``run = 7``, ``T`` is 1100, ``M >= 64`` and ``mag(S2) >= M - (M >> 2)``.
+The last is a coherence test: the coarse terms of the recent frames must
+point the same way, which noise frames that happen to pass the frame test
+rarely do. The minimum on ``M`` rejects a run of frames without signal
+(input samples of zero), which the run rule above would otherwise take as
+a preamble with ``S2 = S4 = 0``, whose angle loads ``f`` with +68.8 kHz. A
+nonzero coarse term adds 16 to 47 to ``M``, so 64 needs at least two of
+them.
 
 Load. With ``angle`` the 8-step CORDIC of the 1.1 estimator,
 ``f4 = angle(S4 << 4) >>> 2`` lies in -512 to 511, 125 kHz either way.
@@ -1247,18 +1280,27 @@ away:
 
 ``theta = (angle(U << 1) + ((13*f + 1) >>> 1) + 2048) mod 4096``
 
-because ``U`` stands 6.5 symbols before the next frame's first symbol, and
-the marked frame, 0011 or 1100 after the preamble's final 0, turns the base
-phase by half a turn either way. The GFSK metrics are seeded with 0 in
-states 0 to 3 (``phi = 0`` with either value of the marked frame's last
-symbol and of the next) and 384 elsewhere, and ``G`` with 127, as in the
-1.1 load. The staged code bit is set to 0, because the marked frame's burst
-derived it with the old ``f`` and ``theta``. The code trellis restarts at
-the mark as in 1.0.
+because ``U`` stands 6.5 symbols before the next frame's first symbol. The
+marked frame carries the first code bit, which equals bit 0 of the access
+address, as 1100 for 1 and 0011 for 0, and the load does not tell the two
+apart. Across a 0011 frame the base phase turns by half a turn, which the
+2048 above holds, and across a 1100 frame it does not turn. The GFSK
+metrics are therefore seeded with 0 in the states ``s`` with ``s >> 1``
+equal to 1 or 4 and with 384 in the other twelve, and ``G`` with 127, as in
+the 1.1 load. These are states 2 and 3 (``phi = 0`` after a last symbol of
+1, which ends 0011) and states 8 and 9 (``phi = 2`` after a last symbol of
+0, which ends 1100), each with either value of the next symbol. The
+advertising address 0x8E89BED6 marks with 0011 and the test address
+0x71764129 with 1100, and an address of a connection or of periodic
+advertising can have either. The staged code bit is set to 0, because the
+marked frame's burst derived it with the old ``f`` and ``theta``. The code
+trellis restarts at the mark as in 1.0.
 
 =========  =====  ===========================================================
 bits       width  use of the context word by coded frames in release 1.2
 =========  =====  ===========================================================
+215:144    72     estimator field in state 0, all zero in the write-back that
+                  enters state 0, code metrics in states 1 and 2
 153:144    10     ``Re S2``, two's complement, in state 0
 163:154    10     ``Im S2``
 172:164    9      ``M``
@@ -1268,7 +1310,7 @@ bits       width  use of the context word by coded frames in release 1.2
 210:203    8      ``Im U``
 213:211    3      ``run``
 214        1      ``T``, 1 for 1100
-215        1      zero
+215        1      miss flag ``N``
 244:240    5      zero in state 0 (no staged bit)
 255:254    2      state, written by every coded burst
 =========  =====  ===========================================================
@@ -1287,18 +1329,18 @@ the two sums of the frame test, four reductions, three complex products of
 8-bit parts (``c1``, ``c2`` and the fine term, as many as the 1.1
 estimator's second frame), four normalizations (two to 5 bits, two to 7),
 each a leading-one detector and a shifter, the phasor's two additions a
-part, five leaky accumulators (``S2`` 2 x 10 bits, ``M`` 9, ``S4``
-2 x 11), and the run counter. ``T`` comes with the context in c1, so each
-``z(m)`` is picked as the correlator delivers it. The last input, pattern 7
-of symbol 3, arrives in c17, one cycle after the last input of the 1.1
-preamble check. A marked frame adds two angles, which the 1.1 estimator's
-two CORDICs can take side by side from the context read (``S4 << 4`` on 17
-bits, ``U << 1`` on 11 bits, eight steps), a half-plane test, ``13*f``
-(two additions) and two more additions, all well before the write-back in
-c23. The marked frame's own correlations are not used, and no burst grows.
-The context store's write word gains the state bits, and in state 0 the
-estimator's field in place of the code metrics. How much of the 1.1
-estimator's multipliers and CORDICs the RTL shares is left to its plan.
+part, five leaky accumulators (``S2`` 2 x 10 bits, ``M`` 9, ``S4`` 2 x 11),
+the run counter and the miss flag. ``T`` comes with the context in c1, so
+each ``z(m)`` is picked as the correlator delivers it. The last input,
+pattern 7 of symbol 3, arrives in c17, one cycle after the last input of
+the 1.1 preamble check. A marked frame adds two angles, which the 1.1
+estimator's two CORDICs can take side by side from the context read (``S4
+<< 4`` on 17 bits, ``U << 1`` on 11 bits, eight steps), a half-plane test,
+``13*f`` (two additions) and two more additions, all well before the
+write-back in c23. The marked frame's own correlations are not used, and no
+burst grows. The context store's write word gains the state bits, and in
+state 0 the estimator's field in place of the code metrics. How much of the
+1.1 estimator's multipliers and CORDICs the RTL shares is left to its plan.
 
 Cell budget. The 1.2 ECO is measured against the 1.1 database: at least 95%
 of its 71,019 logic cells must stay at their origin and orientation, as a
@@ -1312,52 +1354,138 @@ Error budget
 ~~~~~~~~~~~~
 
 The figures of this and the next sections come from
-``model/coded_study.py``, run ``coded_study`` (``cd model && python3
-coded_study.py``) and run ``coded_study_variants`` (``python3
-coded_study.py variants``), both on four processes and recorded in
-*Coded preamble estimator study, release 1.2*. The estimate is taken at the
-load against the truth, over 40 seeded S = 8 packets from a fresh stream at
-each offset from -200 to +200 kHz in steps of 25 kHz, at amplitude 64 and
-noise 5 and at amplitudes 24 and 16 and noise 3. Every one of the 2,040
-packets loaded.
+``model/coded_study.py`` on four processes, recorded in *Coded preamble
+estimator study, release 1.2*. Runs ``coded_study`` and
+``coded_study_variants`` measured the estimator as first written, in which
+a miss cleared the run, the check had no minimum ``M`` and states 0 to 3
+were seeded. Runs ``coded_study_2`` (``cd model && python3 coded_study.py
+budget low limit follow leak false quick``) and ``coded_study_2_test``
+(``python3 coded_study.py --address test budget seeds quick``) measured the
+estimator of this section, with the access address 0x8E89BED6 and
+0x71764129. The estimate is taken at the load against the truth, over 40
+seeded S = 8 packets from a fresh stream at each offset from -200 to +200
+kHz in steps of 25 kHz, at amplitude 64 and noise 5 and at amplitudes 24
+and 16 and noise 3. The truth for ``theta`` is the phase that the seeded
+states want, that of the next frame's first pattern less half a turn after
+a marked frame of 1100. With either address every one of the 2,040 packets
+loaded and decoded.
 
-=========  =====  =========  ===========  ===========  =============
-amplitude  noise  ``f`` rms  ``f`` worst  theta rms    theta worst
-=========  =====  =========  ===========  ===========  =============
-64         5      0.55 kHz   1.7 kHz      2.9 deg      9.9 deg
-24         3      0.75 kHz   3.1 kHz      4.7 deg      14.0 deg
-16         3      1.09 kHz   4.4 kHz      7.1 deg      20.0 deg
-=========  =====  =========  ===========  ===========  =============
+=========  =====  ==========  =========  ===========  ===========  =============
+address    noise  amplitude   ``f`` rms  ``f`` worst  theta rms    theta worst
+=========  =====  ==========  =========  ===========  ===========  =============
+8E89BED6   5      64          0.55 kHz   1.7 kHz      2.9 deg      9.9 deg
+8E89BED6   3      24          0.75 kHz   3.1 kHz      4.7 deg      14.0 deg
+8E89BED6   3      16          1.09 kHz   4.4 kHz      7.1 deg      20.0 deg
+71764129   5      64          0.55 kHz   1.7 kHz      2.9 deg      10.0 deg
+71764129   3      24          0.75 kHz   3.1 kHz      4.7 deg      13.6 deg
+71764129   3      16          1.09 kHz   4.4 kHz      7.0 deg      20.4 deg
+=========  =====  ==========  =========  ===========  ===========  =============
 
-The mean error stays within 1.1 kHz and 3.7 degrees at every offset and
-amplitude. At amplitude 64 a packet decodes with much larger errors: with
-``f`` loaded 30 kHz or ``theta`` 60 degrees off the truth, none of 120
-packets at -150, 0 and +150 kHz failed in either mode. Weak packets are far
-less tolerant, because their frames stay below the frequency term's gate
-and ``f`` hardly moves after the load. At amplitude 16, ``f`` loaded 10 kHz off
-failed 0 to 6 of 120 and 15 kHz off 41 to 60, and ``theta`` 45 degrees off
-failed none and 60 degrees off 9 to 14. The worst estimate at amplitude 16
-is thus about half of what the packet tolerates, in ``f`` and in ``theta``.
+With the first seeds (states 0 to 3, ``phi = 0`` whatever the marked
+frame), every load after a marked frame of 1100 left ``theta`` half a turn
+from what the seeded states want, 174.5 degrees rms at amplitude 16 (run
+``coded_study_2_test``). The trellis recovers from it, so no run showed it.
+None of the 2,040 packets failed, and at amplitude 16 with noise 8 and 11
+the first seeds failed 65 and 281 of 400 packets against 65 and 280 with
+the present ones. The seeds are corrected all the same, because the wrong
+ones give the head start to the wrong phase.
+
+The mean error stays within 1.1 kHz and 4.0 degrees at every offset and
+amplitude with either address. For 0x8E89BED6 run ``coded_study_2`` gave
+the figures of run ``coded_study`` again to the last digit. At amplitude 64
+a packet decodes with much larger errors: with ``f`` loaded 30 kHz or
+``theta`` 60 degrees off the truth, none of 120 packets at -150, 0 and +150
+kHz failed in either mode. Weak packets are far less tolerant, because
+their frames stay below the frequency term's gate and ``f`` hardly moves
+after the load. At amplitude 16, ``f`` loaded 10 kHz off failed 0 to 6 of
+120 and 15 kHz off 41 to 60, and ``theta`` 45 degrees off failed none and
+60 degrees off 9 to 14 (run ``coded_study``, not repeated). The worst
+estimate at amplitude 16 and noise 3 is thus about half of what the packet
+tolerates, in ``f`` and in ``theta``.
 
 Drift costs more than noise. With the carrier drifting by 50 kHz at 400
 Hz/us from the packet's first symbol, ``f`` at the load lagged the truth by
-7.5 to 8.7 kHz on average (worst 11.2 kHz) and ``theta`` by about 16
-degrees (worst 32.9), because the sums average over the last few frames
-while the carrier moves by 1.6 kHz a frame.
+7.7 to 8.3 kHz rms (worst 11.2 kHz) and ``theta`` by 15.4 to 17.7 degrees
+rms (worst 32.9), because the sums average over the last few frames while
+the carrier moves by 1.6 kHz a frame (run ``coded_study_2``).
 
 False loads
 ~~~~~~~~~~~
 
-On noise-only S = 8 streams (8 streams of 50,000 frames at noise 3 and 8 at
-noise 5) the check was evaluated at every frame as if the frame carried the
-mark. It passed at 1 and 2 of 400,000 frames. Marked FEC blocks 1 and 2
-without a preamble, 200 seeded runs at each of -150, 0 and +150 kHz and at
-amplitudes 64 and 16, loaded none after 40 noise frames. After 24 random
-S = 8 code frames, which alternate like a preamble now and then, each set
-of 200 loaded once, from frames on the packet's own carrier. In every set
-1.2 failed no more runs than 1.1. Without a preamble the packet runs as in
-1.1, so a weak packet at -150 kHz still fails (197 of 200 in both
-releases).
+On noise-only S = 8 streams (16 streams of 50,000 frames at noise 3 and 16
+at noise 5) the check was evaluated at every frame as if the frame carried
+the mark. It passed at 25 and 16 of 800,000 frames (run ``coded_study_2``).
+A false pass matters only where a mark comes without a preamble ahead of
+it. Marked FEC blocks 1 and 2 without a preamble, 200 seeded runs at each
+of -150, 0 and +150 kHz and at amplitudes 64 and 16, loaded none after 40
+noise frames. After 24 random S = 8 code frames, which alternate like a
+preamble now and then, each set of 200 loaded once, from frames on the
+packet's own carrier. In every set 1.2 failed no more runs than 1.1.
+Without a preamble the packet runs as in 1.1, so a weak packet at -150 kHz
+still fails (197 of 200 in both releases).
+
+Weak signals
+~~~~~~~~~~~~
+
+The run rule was chosen at amplitude 16 with more noise than the target's
+ladder uses. ``Es/N0`` is the symbol energy over the noise density,
+``2 A^2 / sigma^2`` for amplitude ``A`` and noise ``sigma`` with four
+samples a symbol, so noise 3 is 17.6 dB. Run ``coded_study_2`` sent 40
+seeded S = 8 packets at each of -150, -100, 0, +100 and +150 kHz, from a
+fresh stream and after an earlier packet at the other end, 400 a noise, and
+counted loads and failing runs:
+
+=====  ======  =======  =============  ===============  =============
+noise  Es/N0   1.1      a miss clears  misses all kept  1.2 (one kept)
+=====  ======  =======  =============  ===============  =============
+3      17.6    177      400 / 0        400 / 0          400 / 0
+5      13.1    185      396 / 2        400 / 0          400 / 0
+8      9.0     320      306 / 119      400 / 58         396 / 59
+11     6.3     380      142 / 339      380 / 271        352 / 276
+16     3.0     400      14 / 400       146 / 400        94 / 400
+=====  ======  =======  =============  ===============  =============
+
+The 1.2 columns give loads and failures. With the first rule a single
+preamble frame that fits neither kind ends the run, and from 9 dB down few
+packets load. Keeping the run over any number of misses loads nearly all
+of them but lets noise pass the check at 89 and 40 of 800,000 frames (noise
+3 and 5). The rule above keeps the run over one miss, fails as often as
+the rule that keeps it over any number (59 and 276 against 58 and 271), and
+passes on noise at 25 and 16. At 9 dB the load's error grew to 2.5 kHz rms
+(8.3 kHz at worst) in ``f`` and 17 degrees rms in ``theta``, and at 6.3 dB to
+3.8 kHz and 25 degrees.
+
+No release decodes better than the demodulator does with the right
+carrier. From a fresh stream at 0 kHz, where 1.1 needs no acquisition, 40
+seeded packets a point failed:
+
+=====  ======  =========  =========  =========  =========
+noise  Es/N0   S = 8 1.1  S = 2 1.1  S = 8 1.2  S = 2 1.2
+=====  ======  =========  =========  =========  =========
+3      17.6    0          0          0          0
+5      13.1    0          0          0          0
+6      11.5    0          1          0          0
+7      10.2    3          1          2          1
+8      9.0     3          3          3          2
+9      8.0     15         9          15         5
+10     7.1     17         14         18         15
+11     6.3     28         20         26         21
+12     5.5     38         33         35         34
+13     4.8     37         33         39         34
+14     4.2     39         40         40         39
+16     3.0     40         40         40         40
+=====  ======  =========  =========  =========  =========
+
+Release 1.1 thus starts failing at 0 kHz at noise 7 (10.2 dB) in S = 8 and
+at noise 6 (11.5 dB) in S = 2, and 1.2 fails about as often there. 1.2
+gains nothing over 1.1 at 0 kHz from a fresh stream at any noise, nor at 3
+dB, where both fail every packet. At 6.3 dB it fails 23 to 32 of 40 at each
+offset, against 28 for 1.1 at 0 kHz and 37 to 40 for 1.1 elsewhere, so it
+brings the other offsets down to 1.1's own figure at 0 kHz and no further.
+At 9 dB 1.2 failed 3 to 10 of 40 per offset and lead-in, where 1.1 failed 3
+at 0 kHz from a fresh stream and 26 to 39 at every other point. At
+amplitude 16 with noise 3, 1.1 also decodes every packet at +150 kHz from a
+fresh stream, through the false lock described under Drift below.
 
 Rejected alternatives
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1385,13 +1513,27 @@ Each was run in the model over the same seeds.
   vanishes at 250 kHz, and its worst ``theta`` error at amplitude 16 was
   52.1 degrees, against 20.0 with symbols 1 and 2.
 * A frame test margin of ``size >> 3``. Preamble frames at amplitude 16
-  miss it now and then, which restarts the run: 18 to 21 of 200 packets did
-  not load and 6 to 21 failed, where ``size >> 4`` loaded and decoded all.
+  miss it now and then, which with the first run rule restarted the run:
+  18 to 21 of 200 packets did not load and 6 to 21 failed, where
+  ``size >> 4`` loaded and decoded all.
 * A leak of an eighth instead of a quarter lags drift more, 11.4 to 12.0
-  kHz rms in ``f`` and 24 to 26 degrees in ``theta``. A leak of a half lags
-  it less but doubles the error from noise, to 2.08 kHz rms and 8.5 kHz at
-  worst at amplitude 16, close to the 10 kHz that a weak packet tolerates
-  (see also the drift figures below).
+  kHz rms in ``f`` and 24 to 26 degrees in ``theta``.
+* A leak of a half on ``S4`` alone (``S2`` and ``M`` keep a quarter). ``f``
+  comes from ``S4``, so this has the error of a leak of a half on every
+  sum, 2.08 kHz rms and 8.5 kHz at worst at amplitude 16 and noise 3, near
+  the 10 kHz that a weak packet tolerates. It cuts the drift lag from 7.7 to
+  8.3 kHz rms to 4.9 to 5.5 kHz, and the weak drifting packets below from
+  363 to 191 failures of 800. In more noise it costs more than it gains. At
+  9.0 dB the error grew from 2.5 to 5.0 kHz rms (14.8 kHz at worst) and the
+  failures from 59 to 81 of 400, and at 6.3 dB the failures grew from 276
+  to 295 (run ``coded_study_2_leak``, set up as under Weak signals). Drift
+  is not part of the target, so the leak stays a quarter.
+* The phase-tracked average of ``U`` for ``theta``,
+  ``A' = nrm_7(U' - ((A - (A >>> 1)) * nrm_7(S4)) >>> 7)``. It cut the
+  ``theta`` error at 9 dB from 17.2 to 14.7 degrees rms and the failures
+  there from 59 to 45 of 400, but failed 284 against 276 at 6.3 dB. ``A``
+  needs 16 bits more than the field has, and the gain does not justify
+  another context bit range.
 * Keeping the marked frame's own code bit instead of clearing it made no
   difference in these runs (no failure in 800 packets either way). The bit
   is cleared because it was decided on the old carrier.
@@ -1399,59 +1541,75 @@ Each was run in the model over the same seeds.
 Lock range of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lock-range runs take 40 seeded packets per point, each at a random
-phase, at offsets from -150 to +150 kHz in steps of 25 kHz, at amplitude
-64 with noise 5 and at amplitudes 24 and 16 with noise 3, after five
-lead-ins: a fresh stream; 10 ms (2,500 frames) of S = 8 noise; an 80 ms
-gap (20,000 frames); an earlier packet of the same mode at the other end
-of the ladder (-150 kHz for offsets from 0 up, +150 kHz below) and 38
-noise frames; and the same device again (an earlier packet at the same
-offset and 38 noise frames). S = 8 is a CI = 0 packet (PDU 6 bytes) and
-S = 2 a CI = 1 packet (PDU 10 bytes), and a run fails on any error in
-either FEC block.
+The lock-range runs ``lock_range_weak_1_2`` (``lock_range.py --release
+1.2 --modes s8 s2 le1m --leads fresh noise gap packet again --offsets 0 25
+50 75 100 125 150 --baseline``, once for each amplitude, four processes)
+take 40 seeded packets per point, each at a random phase, at offsets from
+-150 to +150 kHz in steps of 25 kHz, at amplitude 64 with noise 5 (LE 1M
+noise 6) and at amplitudes 24 and 16 with noise 3, after five lead-ins: a
+fresh stream; 10 ms (2,500 frames) of noise; an 80 ms gap (20,000
+frames); an earlier packet of the same mode at 150 kHz of the other sign
+(-150 kHz for 0) and 38 noise frames; and the same device again (an
+earlier packet at the same offset and 38 noise frames). S = 8 is a CI = 0
+packet (PDU 6 bytes) and S = 2 a CI = 1 packet (PDU 10 bytes), and a run
+fails on any error in either FEC block.
 
-Release 1.2 decoded all 15,600 packets and loaded at every one, so it meets
-the target: every run at amplitude 64, and at 24 and 16 no more failures
-than the same seeds at 0 kHz from a fresh stream (none) plus 2. Release 1.1
-on the same seeds failed, at its worst offset:
+Release 1.2 decoded all 15,600 coded packets of the three runs (5,200 at
+each amplitude, beside 2,600 LE 1M packets), so it meets the target: every
+run at amplitude 64, and at 24 and 16 no more failures than the same seeds
+at 0 kHz from a fresh stream (none) plus 2. LE 1M failed none at
+amplitudes 64 and 24 and at most 1 of 40 at 16, point for point as in 1.1.
+Release 1.1 failed, on the same seeds and at its worst offset (run
+``lock_range_weak_1_1``):
 
 =====  =========  =====  =====  =====  ==============  ===========
 mode   amplitude  fresh  10 ms  80 ms  earlier, other  same device
 =====  =========  =====  =====  =====  ==============  ===========
-S = 8  64         0      0      0      1               0
-S = 8  24         6      5      6      34              0
+S = 8  64         0      0      0      2               0
+S = 8  24         6      7      7      33              0
 S = 8  16         40     40     40     40              40
-S = 2  64         0      0      0      6               0
-S = 2  24         8      7      7      39              0
+S = 2  64         0      0      0      5               0
+S = 2  24         8      9      9      38              1
 S = 2  16         40     40     40     40              40
 =====  =========  =====  =====  =====  ==============  ===========
 
-LE 1M frames take no part in the coded estimator, and LE 1M keeps its 1.1
-figures: ``lock_range.py --modes le1m`` printed the same tables with
-``--release 1.2`` as with ``--release 1.1`` (7,520 runs each, every offset
-and lead-in of section Lock range of release 1.1).
+LE 1M frames take no part in the coded estimator. Besides the runs above,
+``lock_range.py --modes le1m`` printed the same tables with ``--release
+1.2`` as with ``--release 1.1`` on the first estimator (7,520 runs each,
+every offset and lead-in of section Lock range of release 1.1).
 
 Drift of 50 kHz at 400 Hz/us either way, from -150, -100, 0, +100 and
-+150 kHz, was run with each lead-in (12,000 packets). At amplitudes 64 and
-24 no run failed in either mode. At amplitude 16, 4 to 40 of 40 failed,
-and the lead-in changed no count by more than one, so the failures come
-from drift itself. On the same seeds from a fresh stream (run
-``coded_study_variants``), release 1.1 failed 555 of these 800 weak
-packets, 1.2 failed 364, and 1.2 with ``f`` and ``theta`` loaded at the
-truth 60. Most of 1.2's failures thus come from the estimate's lag of about
-8 kHz, and the rest from the drift after the load, which a weak packet's
-loop does not follow. 1.2 failed more than 1.1 at 6 of the 20 points, worst
-at S = 8 drifting upward from +100 and +150 kHz (28 and 32 of 40, against 1
-and 2). A leak of a half brought the 800 down to 191 failures, at the cost
-in noise given under Rejected alternatives. The target sets no bound on
-drift, and drift at amplitude 16 stays open.
++150 kHz, was run with each lead-in on the first estimator (12,000
+packets, run ``coded_study``). At amplitudes 64 and 24 no run failed in
+either mode. At amplitude 16, 4 to 40 of 40 failed, and the lead-in changed
+no count by more than one, so the failures come from drift itself. On the
+same seeds from a fresh stream (run ``coded_study_2``), release 1.1 failed
+555 of these 800 weak packets, 1.2 failed 363, and 1.2 with ``f`` and
+``theta`` loaded at the truth 61. Most of 1.2's failures thus come from the
+estimate's lag of about 8 kHz, and the rest from the drift after the load,
+which a weak packet's loop does not follow. 1.2 failed more than 1.1 at 6
+of the 20 points, worst at S = 8 drifting upward from +100 and +150 kHz (28
+and 32 of 40, against 1 and 2).
+
+1.1 decodes those through its false lock 125 kHz below the carrier
+(section Lock range of release 1.1). A weak packet's loop runs without the
+frequency term, and from ``f = 0`` it settles there: over 40 packets
+drifting from +100 to +150 kHz, ``f`` ended at a median of +24.8 kHz, and
+from +150 to +200 kHz at +74.5 kHz, both 125 kHz below the carrier, and 1
+and 2 packets failed (run ``coded_study_2``). 1.2 loads ``f`` near the
+carrier at the mark, when the drift has reached 33.6 kHz. The carrier then
+moves 16.4 kHz further, and the estimate already lags by about 8 kHz, so
+unless the loop follows, ``f`` ends about 24 kHz off, beyond what a weak
+packet tolerates. The target
+sets no bound on drift, and drift at amplitude 16 stays open.
 
 The target holds down to no gap at all. After an earlier packet at the
 other end of the ladder followed by 0, 1, 2, 4, 8, 16 or 38 noise frames,
 no packet failed at -150, -100, 0, +100 and +150 kHz, in either mode and at
-any of the three amplitudes. The estimator needs only the preamble's own
-frames, because a packet's end-of-block mark clears its run and the
-preamble's 20 frames fill it again.
+any of the three amplitudes (run ``coded_study``, first estimator, not
+repeated). The estimator needs only the preamble's own frames, because a
+packet's end-of-block mark clears its run and the preamble's 20 frames fill
+it again.
 
 Functional ECO
 --------------

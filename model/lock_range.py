@@ -38,6 +38,7 @@ EARLIER_KHZ = 150
 DRIFT_HZ = 50e3
 DRIFT_STARTS_KHZ = [-150, -100, -50, 0, 50, 100, 150]
 DRIFTS = [(1, "steep"), (-1, "steep"), (1, "linear"), (-1, "linear")]
+ADVERTISING_ADDRESS = 0x8E89BED6
 
 def criterion(amplitude=AMPLITUDE, leads=DEFAULT_LEADS):
     le1m_noise, coded_noise = noise_level("le1m", amplitude), noise_level("s8", amplitude)
@@ -89,7 +90,7 @@ def noise_frames(mode, frames, rng, amplitude=AMPLITUDE):
     return [(code, 0, samples[4 * i:4 * i + 4]) for i in range(frames)]
 
 
-def packet_plan(mode, rng, polarity=0):
+def packet_plan(mode, rng, polarity=0, access_address=ADVERTISING_ADDRESS):
     """The plan of one packet and what its check compares; polarity 1 sends the LE 1M preamble as
     1010."""
     plan = StreamPlan()
@@ -99,7 +100,8 @@ def packet_plan(mode, rng, polarity=0):
         plan.le1m(bits)
         plan.tags[0] = (LE1M, MARK_START)
         return plan, bits
-    packet = CodedPacket(rng, ci=0 if mode == "s8" else 1, pdu_bytes=6 if mode == "s8" else 10)
+    packet = CodedPacket(rng, access_address, ci=0 if mode == "s8" else 1,
+                         pdu_bytes=6 if mode == "s8" else 10)
     plan.coded_packet(packet)
     return plan, [packet.block1_info, packet.block2_info]
 

@@ -36,6 +36,8 @@ FRAME_BASES = ([2, 1, 0, 3], [2, 3, 0, 1])
 FIT_SHIFT = 4
 RUN_LIMIT = 7
 RUN_CHECK = 7
+MISFIT_LIMIT = 1
+CHECK_SIZE = 64
 LEAK_SHIFT = 2
 COARSE_BITS = 5
 FINE_BITS = 7
@@ -356,6 +358,10 @@ class StreamDecoder:
     erase_marked: bool = True
     fit_shift: int = FIT_SHIFT
     leak_shift: int = LEAK_SHIFT
+    fine_leak_shift: int = LEAK_SHIFT
+    misses: int = 0
+    misfit_limit: int = MISFIT_LIMIT
+    check_size: int = CHECK_SIZE
     fine_stage: bool = True
     phasor_symbols: tuple = (1, 2)
 
@@ -371,7 +377,7 @@ class StreamDecoder:
         self.code_restart()
 
     def clear_run(self):
-        self.run = self.run_type = self.size_sum = 0
+        self.run = self.run_type = self.size_sum = self.misses = 0
         self.coarse_sum = self.fine_sum = self.phasor = (0, 0)
 
     def code_restart(self):
@@ -458,13 +464,18 @@ class StreamDecoder:
         fits = frame_fit(raw, self.fit_shift)
         expected = 1 - self.run_type
         z = [reduce(raw[m][FRAME_PATTERNS[expected][m]]) for m in range(4)]
-        if fits[expected]:
-            leak = self.leak_shift
+
+        # A frame that fits neither kind is taken as the expected one, because weak preamble
+        # frames miss the test far more often than they fit the other kind. A second miss in a
+        # row ends the run, which keeps noise from passing the check as often.
+        misfit = not (fits[0] or fits[1])
+        if fits[expected] or (misfit and self.misses < self.misfit_limit):
+            leak, fine_leak = self.leak_shift, self.fine_leak_shift
             coarse, size, fine = (0, 0), 0, (0, 0)
             if self.run:
                 coarse = tuple(s - (s >> leak) for s in self.coarse_sum)
                 size = self.size_sum - (self.size_sum >> leak)
-                fine = tuple(s - (s >> leak) for s in self.fine_sum)
+                fine = tuple(s - (s >> fine_leak) for s in self.fine_sum)
 
             # Two symbols of 0011 or 1100 turn the modulation by half a turn
             first = normalize(times_conj(z[2], z[0]), COARSE_BITS)
@@ -489,6 +500,7 @@ class StreamDecoder:
             self.phasor = phasor
             self.run = min(self.run + 1, RUN_LIMIT)
             self.run_type = expected
+            self.misses = self.misses + 1 if misfit else 0
         elif fits[1 - expected]:
             self.clear_run()
             self.run, self.run_type = 1, 1 - expected
@@ -497,12 +509,13 @@ class StreamDecoder:
             self.run_type = expected
         if trace:
             trace.line(f"  coded estimate fits {int(fits[0])}{int(fits[1])} run {self.run} "
-                       f"type {self.run_type} S2 {self.coarse_sum} M {self.size_sum} "
-                       f"S4 {self.fine_sum} U {self.phasor}")
+                       f"type {self.run_type} miss {self.misses} S2 {self.coarse_sum} "
+                       f"M {self.size_sum} S4 {self.fine_sum} U {self.phasor}")
 
     def preamble_seen(self):
-        return (self.run >= RUN_CHECK and self.run_type == 1 and self.size_sum > 0
-                and magnitude(self.coarse_sum) >= self.size_sum - (self.size_sum >> COHERENCE_SHIFT))
+        size = self.size_sum
+        return (self.run >= RUN_CHECK and self.run_type == 1 and size >= self.check_size
+                and magnitude(self.coarse_sum) >= size - (size >> COHERENCE_SHIFT))
 
     def coded_load(self, trace=None):
         """Start-of-block mark after a preamble: f, theta of the next frame, metrics and G."""
@@ -516,11 +529,13 @@ class StreamDecoder:
         else:
             freq = fine if re - im >= 0 else fine + 1024
         angle = cordic_angle(self.phasor[0] << 1, self.phasor[1] << 1)
+
         # U stands at symbol 1.5 of the last preamble frame, 6.5 symbols ahead of the next
-        # frame, whose base phase is half a turn from the marked frame's
+        # frame. A marked frame of 0011 turns the base phase by half a turn and one of 1100
+        # by none, so the seeds hold phi = 0 after a last chip of 1 and phi = 2 after a 0.
         self.freq = freq
         self.theta = (angle + ((13 * freq + 1) >> 1) + 2048) % 4096
-        self.metrics = [0 if s < 4 else 384 for s in range(16)]
+        self.metrics = [0 if s >> 1 in (1, 4) else 384 for s in range(16)]
         self.gap = SEED_GAP
         if self.erase_marked:
             self.staged_q = 0
@@ -587,6 +602,9 @@ class StreamDecoder:
             if LE1M in (mode, self.mode):
                 out += self.flush(self.best_state, last=False)
                 self.start_sequence(mode)
+            elif self.release == "1.2" and self.block == BLOCK_IDLE:
+                # No code steps to flush, and a restart would overwrite the estimator's sums
+                self.mode = mode
             else:
                 out += self.flush(0, last=False)
                 self.code_restart()

@@ -8,10 +8,10 @@ import pytest
 
 import lock_range
 import make_cases
-from channel import CodedPacket, StreamPlan, convolutional_encode, noise_only
+from channel import CodedPacket, StreamPlan, convolutional_encode, modulate, noise_only
 from make_cases import CONTROL, RESET_PHASES, block_bits, random_bits, stream_bits
 from mlse_model import (CODED_S2, CODED_S8, Control, InputBeat, OutputBeat, StreamDecoder, code_step,
-                        greater, main, read_hex, run_case, tournament, write_hex)
+                        correlate, greater, main, read_hex, run_case, tournament, write_hex)
 from reference_table import reference_table, table_from_words, table_words
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -254,6 +254,74 @@ def test_noise_with_marks_loads_nothing():
     decoder, beats = coded_stream("1.2", frames)
     assert decoder.coded_loads == 0 and decoder.block == 0
     assert sum(beat.last for beat in beats) == 40
+
+
+def test_mode_changes_between_packets():
+    rng = np.random.default_rng(26)
+    frames = noise_lead(30, 5.0, rng)
+    for index in range(10, 20):
+        frames[index] = (CODED_S2, 0, frames[index][2])
+    frames[-1] = (CODED_S8, 2, frames[-1][2])
+    decoder, beats = coded_stream("1.2", frames)
+    assert decoder.block == 0 and decoder.run == 0
+    assert [(beat.count, beat.start, beat.last) for beat in beats] == [(0, 1, 1)]
+
+
+@pytest.mark.parametrize("address", [0x8E89BED6, 0x71764129])
+def test_coded_load_seeds_the_marked_frame_kind(address):
+    """Bit 0 of the address sends the marked frame as 0011 (0) or 1100 (1)."""
+    rng = np.random.default_rng(24)
+    plan = StreamPlan()
+    packet = CodedPacket(rng, address, ci=0, pdu_bytes=6)
+    plan.coded_packet(packet)
+    phase = 40.0
+    frames = plan.frames(amplitude=64.0, phase_deg=phase, offset_hz=60e3, noise_rms=2.0, rng=rng)
+    decoder, _ = coded_stream("1.2", frames[:21])
+    assert decoder.coded_loads == 1
+
+    # Phase of the next frame's first pattern, and the base phase the seeds give it
+    first = 84
+    bits = plan.bits
+    assert bits[first - 1] == 1 - (address & 1)
+    clean = modulate(bits, 64.0, phase, 60e3).tolist()
+    pattern = 4 * bits[first - 1] + 2 * bits[first] + bits[first + 1]
+    re, im = correlate(clean[first], reference_table())[pattern]
+    seeded = {s >> 2 for s in range(16) if decoder.metrics[s] == 0
+              and (s >> 1) & 1 == bits[first - 1]}
+    assert len(seeded) == 1
+    wanted = np.angle(complex(re, im)) / (2 * np.pi) * 4096
+    error = (decoder.theta + 1024 * seeded.pop() - wanted + 2048) % 4096 - 2048
+    assert abs(error) < 4096 / 12
+
+
+@pytest.mark.parametrize("blanks, loads", [((15,), 1), ((13, 15), 1), ((14, 15), 0)])
+def test_preamble_frames_that_fit_neither_kind(blanks, loads):
+    """One such frame keeps the run, a second in a row clears it."""
+    rng = np.random.default_rng(25)
+    plan = StreamPlan()
+    plan.coded_packet(CodedPacket(rng, ci=0, pdu_bytes=6))
+    frames = plan.frames(amplitude=64.0, phase_deg=10.0, offset_hz=-80e3, noise_rms=2.0, rng=rng)
+    for index in blanks:
+        frames[index] = (CODED_S8, 0, [[(0, 0)] * 4 for _ in range(4)])
+    decoder, _ = coded_stream("1.2", frames[:21])
+    assert decoder.coded_loads == loads
+    if loads:
+        assert abs(decoder.freq + 328) < 10
+
+
+@pytest.mark.parametrize("size, seen", [(0, False), (48, False), (63, False), (64, True)])
+def test_check_needs_a_minimum_size(size, seen):
+    decoder = StreamDecoder(0, release="1.2")
+    decoder.run, decoder.run_type, decoder.size_sum = 7, 1, size
+    decoder.coarse_sum = (size, 0)
+    assert decoder.preamble_seen() == seen
+
+
+def test_silence_loads_nothing():
+    blank = [[(0, 0)] * 4 for _ in range(4)]
+    frames = [(CODED_S8, 0, blank)] * 41 + [(CODED_S8, 1, blank)]
+    decoder, _ = coded_stream("1.2", frames)
+    assert decoder.coded_loads == 0 and decoder.freq == 0
 
 
 def test_no_code_steps_between_packets():
