@@ -445,3 +445,153 @@ are in ``runs/lock_range_1_1.rst``.
        the share against the first sign-off database is reported beside it.
      - ``le1m_first``: 99.95% and 95.35% against the 1.0 ECO, 99.98% and
        92.95% against the first database
+
+Coded-mode frequency ECO review
+-------------------------------
+
+Release 1.2's plan came with five findings, C1 to C5, from a review of its
+first version, which returned ``f`` toward 0 on noise and added spare cells.
+The specification section Coded-mode frequency acquisition (release 1.2) was
+then reviewed again, before the RTL, from the requirements, the plan's
+section and the specification changes alone, with cases worked through a
+small model of the estimator written from the specification. That review
+gave C6 to C14. Its own figures were used to find the cases; the figures
+below come from the project's runs ``lock_range_weak_1_1`` and
+``lock_range_weak_1_2`` (``runs/lock_range_weak_1_1.rst``,
+``runs/coded_study.rst``), ``coded_study``, ``coded_study_2``,
+``coded_study_2_test``, ``coded_study_2_leak`` and ``coded_rtl_first``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 34 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Decaying ``f`` on noise loses the offset of a device heard again after
+       a short gap.
+     - high
+     - ``f`` is held between packets as in 1.1, and each packet's offset is
+       taken from its own preamble. The same-device lead-in joins the
+       target.
+     - ``lock_range_weak_1_2``: no failure after the same device at any
+       amplitude; ``coded_study``: the decay with ``k = 3`` failed up to 13
+       of 40 at amplitude 24 where 1.1 failed none
+   * - C2
+     - The first target, at amplitude 64 only, left out the weak packets of
+       a long-range gateway.
+     - high
+     - The estimate is taken from angles of normalized products, and the
+       target covers amplitudes 64, 24 and 16.
+     - ``lock_range_weak_1_2``: all 15,600 coded packets decoded; 1.1 on
+       the same seeds (``lock_range_weak_1_1``) failed up to 40 of 40 at 16
+   * - C3
+     - The decay also loses weak packets, and a fallback counter had no room
+       in the context word.
+     - medium
+     - The decay is rejected with the project's own figures, and the
+       estimator's state is sized and placed: 72 bits in the code field
+       between packets and two state bits (255:254).
+     - ``coded_study``: S = 8 at amplitude 16 and +150 kHz heard again
+       failed 3, 2 and 0 of 40 with ``k`` = 3, 4 and 5 (1.1 none); the
+       specification's field table
+   * - C4
+     - Spare cells and the estimator would not fit the 95% measure.
+     - medium
+     - No spare cells in 1.2. The kept share is measured against the 1.1
+       database, of both counts, with the shares against the 1.0 ECO and
+       the frozen reference beside it. A cell budget is stated before the
+       RTL: 2,300 for the estimator, 300 for the edits.
+     - not yet covered: the ECO layout is not built. ``coded_rtl_first``:
+       the estimator is 3,214 cells, over its budget (open)
+   * - C5
+     - The frozen check's placement item fails on any moved start cell, and
+       the kit has no MUX cell for spare groups.
+     - low
+     - The level's ``[frozen]`` table keeps ports, pins, pin order and
+       outline against the 1.1 database; no spare groups.
+     - ``signoff/oahu_mlse_coded.toml`` (validated); the level's whole
+       sign-off has not run
+   * - C6
+     - A marked frame of 1100 (access-address bit 0 = 1, as in connections
+       and direct test mode) turns the base phase by 0, not by half a turn,
+       so the loaded phase was half a turn off. Every earlier run used the
+       advertising address, whose marked frame is 0011.
+     - high
+     - Seed 0 in GFSK states 2, 3, 8 and 9 (the 0011 and the 1100 case),
+       384 in the others, so no decision on the marked frame is needed.
+     - ``coded_study_2_test`` with address 0x71764129: ``theta`` rms at
+       amplitude 16 from 174.5 to 7.0 degrees; model test of both kinds.
+       The wrong seeds had cost no packet in the model (65 and 281 of 400
+       failed at 9.0 and 6.3 dB, against 65 and 280), because the trellis
+       recovers from the half turn
+   * - C7
+     - Every figure was at Es/N0 of 17.6 dB or more. At lower SNR one frame
+       that fits neither kind cleared the run, and few packets loaded.
+     - high
+     - One miss keeps the run as the expected kind, a second clears it. The
+       low-SNR figures and the decode limit of 1.1 are stated.
+     - ``coded_study_2``: at amplitude 16 and noise 8 and 11 (9.0 and 6.3
+       dB) 396 and 352 of 400 loaded (306 and 142 before), and 1.2 failed
+       59 and 276 where 1.1 failed 320 and 380; noise passes the check 25
+       and 16 times in 800,000 frames (1 and 2 before)
+   * - C8
+     - The estimator assumes that the frames before the mark are tagged
+       S = 8 and timed to the frame grid.
+     - medium
+     - Stated as part of the mark contract (interface, section Coded start
+       mark). A packet that breaks it runs as in 1.1.
+     - not measured in the project's model (open)
+   * - C9
+     - The burst work, built as listed, would not fit the kept share; the
+       sharing was left open.
+     - medium
+     - Budget stated before the RTL; one magnitude unit, two shared
+       multipliers and one normalizer in the RTL.
+     - ``coded_rtl_first``: 3,214 cells against 2,300 (open)
+   * - C10
+     - A packet abandoned after FEC block 1 leaves the stream in state 2,
+       so the next packet loads nothing.
+     - medium
+     - The mark contract asks for end-of-block marks on both blocks, also
+       when a packet is abandoned. The design does not leave state 2 on its
+       own.
+     - interface, section Coded start mark; a lost mark still costs the
+       next packet its load (open)
+   * - C11
+     - Stopping the code trellis between packets changes the beats: no
+       beats outside a block, and an unmarked block flushes empty.
+     - medium
+     - Accepted: the code field is the only room for the estimator, and
+       the bits between packets decode noise. The rules are in the
+       interface and the specification, and the 1.2 cases hold them.
+     - ``eco/coded/cases`` (``coded_s2_packet``, ``core_reset``,
+       ``mode_change``); ``coded_rtl_first``: 12 of 12 bench runs
+   * - C12
+     - A change between S = 8 and S = 2 in state 0 would restart the code
+       over the estimator's sums, and the field's value on entering state 0
+       was not stated.
+     - medium
+     - In state 0 such a change neither flushes nor restarts; the write-back
+       that enters state 0 writes bits 215:144 as zero.
+     - model test of mode changes between packets; the RTL follows in its
+       next version (open)
+   * - C13
+     - Weak drifting packets: 1.2 failed 28 and 32 of 40 S = 8 packets
+       drifting upward from +100 and +150 kHz where 1.1 failed 1 and 2.
+     - medium
+     - Not fixed. 1.1 decodes them in its false lock 125 kHz below the
+       carrier. A leak of a half on ``S4`` cut the weak drift failures from
+       363 to 191 of 800 but doubled the noise error (2.08 kHz rms, 8.5 kHz
+       worst at amplitude 16) and raised failures at 9 dB from 59 to 81 of
+       400, so it was rejected.
+     - ``coded_study_2_leak``; listed in the README (open)
+   * - C14
+     - With every coarse term zero the check passed (0 >= 0) and loaded
+       ``f`` = +68.8 kHz from the CORDIC of (0, 0).
+     - low
+     - The check requires ``M >= 64``.
+     - model tests (minimum ``M``, silence loads nothing)
