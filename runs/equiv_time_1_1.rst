@@ -60,8 +60,11 @@ synthesis and 657 in the flat synthesis of the patched RTL, with the same
 137 full adders but different select logic (for example 72 against 76
 AO32 and 20 against 33 OA332 cells). The check therefore has to prove these
 adder trees equal across two structures, with few internal points to cut
-at. The 1.0 ECO level compares its layout with the very netlist that it was
-built from, so its proof is structural and quick.
+at. The frozen and 1.0 ECO levels compare their layouts with the netlist
+that they were built from: their checks also leave a remainder for the
+second pass, but of 32,699 bytes, which took 2.3 and 2.8 minutes in run
+``signoff_clean_1_1c``, where the LE 1M remainder of 54,825 bytes took 11
+minutes.
 
 Fix
 ---
@@ -74,3 +77,12 @@ comparing the layout with its own edited netlist would drop it. The level
 sets ``patience = 4``, which gives every tool of its run four times its
 time-out, with the measured times as its reason. The clean run that follows
 this change records the check's time in a whole ``make signoff``.
+
+Result
+------
+
+In the clean run that followed (``signoff_clean_1_1c``, commit 8330b9c,
+``make signoff`` with THREADS=4 and ``-j 8`` and other work beside it) the
+LE 1M check passed in 1,104 s, 23% of its time-out of 4,800 s, and the
+frozen and 1.0 ECO checks in 386 and 421 s, 32% and 35% of theirs. Every
+level gave SIGNOFF PASS with the recorded figures and the same databases.

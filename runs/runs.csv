@@ -21,3 +21,6 @@ signoff_clean_1_1,2026-12-21,68bf89e,4,signoff,71019,12144,10275,337.9x112.9,14.
 release_1_1,2026-12-21,85e0182,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,13.8,0,0,--release on the LE 1M level (database of signoff_clean_1_1): SIGNOFF PASS 30 checks; lock frozen and record pass
 signoff_clean_1_1b,2026-12-21,4a15c63,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,13.8,0,0,clean checkout of three levels on a new machine in 2 h 13 min (CI beside it for 80 min): SIGNOFF PASS on each with the same recorded figures and DEF/GDS hashes; every own check passes including the LE 1M SLVT floorplan and clock checks
 release_1_1b,2026-12-21,7dba16e,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,13.8,0,0,--release on the LE 1M level (databases of signoff_clean_1_1b) after the CI fix: SIGNOFF PASS 30 checks; lock frozen and record pass; 2098 s
+le1m_recheck,2026-12-21,a9da144,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,13.8,0,0,whole LE 1M level on a new machine with -j 8 and a model run beside it: SIGNOFF PASS 30 checks; equiv 1343 s against its 1200 s time-out (458 s alone)
+signoff_clean_1_1c,2026-12-21,8330b9c,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,13.8,0,0,clean checkout of three levels after patience 4 on the LE 1M level in 2 h 8 min: SIGNOFF PASS on each with the same recorded figures and hashes; equiv 386 421 and 1104 s; every own check passes
+coded_rtl_first,2026-12-21,207adaf,4,synthesis,3214,388,,,-17.7,,,,,release 1.2 estimator synthesized alone (budget 2300); first version 3475 cells -68.1 ps; level design and bench checks pass on eco/coded/cases
