@@ -417,13 +417,39 @@ streams    seed  what phase 2 checks
                  loads once, and the packet decodes after its preamble.
 =========  ====  ===============================================================
 
-``make_cases.py`` stops with an error when a FEC block of phase 2 has an
-error, when stream 105 has an error after its preamble, or when a load is
+Phase 3 holds the corner cases of the estimator's rules, at amplitude 64
+with the noise of phase 2, and keeps every stream of the earlier phases
+enabled:
+
+=========  ====  ===============================================================
+streams    seed  what phase 3 checks
+=========  ====  ===============================================================
+106, 107   122   Packets with the test address 0x71764129, whose marked frame is
+                 1100: an S = 8 packet at +150 kHz after one at -150 kHz (106)
+                 and an S = 2 packet at -150 kHz after one at +150 kHz (107), 38
+                 noise frames apart. All four loads seed states 2, 3, 8 and 9.
+108        123   12 S = 8, 6 S = 2 and 4 S = 8 noise frames, then an S = 8
+                 packet at -100 kHz. The mode changes between packets send no
+                 beat, and the packet loads once.
+109        124   An S = 8 packet at +100 kHz after 40 noise frames, with
+                 preamble frame 15 replaced by a noise frame that fits neither
+                 kind. The run survives the miss and the packet loads. With a
+                 miss ending the run, the model does not load here.
+110        125   40 frames of zero samples, then FEC blocks 1 and 2 of an S = 8
+                 packet at -100 kHz, marked and without a preamble. Nothing
+                 loads, and the beats are those of the 1.1 model.
+=========  ====  ===============================================================
+
+Stream 109's noise frame is the first draw from its seed that fails the
+frame test both ways, so the case is the same on every run of the script.
+
+``make_cases.py`` stops with an error when a FEC block of phase 2 or 3 has
+an error, when stream 105 has an error after its preamble, or when a load is
 missing, extra or in another frame. For the loads it requires, in every run,
 a coded load at each start mark that follows a preamble and nowhere else.
 It counts the loads of each stream over the whole case, then runs the
 stream's decoder again on its own frames, requires the same beats, and
-compares the frames at which it loads. Apart from phase 2 this takes in the
+compares the frames at which it loads. Apart from phases 2 and 3 this takes in the
 packets that release 1.1 already sent: stream 12 of ``coded_s8``, and
 streams 42 (two packets), 43, 92 and 93 of ``coded_s2_packet``. No other
 stream of the twelve runs loads.
@@ -434,6 +460,7 @@ run                phase  writes  frames  beats   output beats  cycles
 coded_s2_packet    0      23      518     2,072   36            5,200
 coded_s2_packet    1      5       972     3,888   18            9,300
 coded_s2_packet    2      5       4,734   18,936  308           45,100
+coded_s2_packet    3      5       1,674   6,696   60            16,100
 =================  =====  ======  ======  ======  ============  =======
 
 Cycles are input beats or bursts at L = 8, before stalls, as in release
@@ -467,21 +494,57 @@ Load record
 
 Every 1.2 case folder holds ``loads.hex``, the LE 1M estimator's loads in
 the format of release 1.1, and ``coded_loads.hex``, the coded estimator's
-loads in the same layout with the polarity bit at 0 (*Release 1.2 test
-cases*, section Load records). ``loads.hex`` keeps its meaning, so the
-preamble load check of release 1.1 can read the 1.2 cases as they are, as
-long as the 1.2 RTL sets ``est_load`` for LE 1M loads only. The file gains
-one entry, stream 105's load. ``coded_loads.hex`` has 1 entry in
-``coded_s8`` and 24 in ``coded_s2_packet``. The self-test and
+loads in the same layout with the polarity bit at 0 and the 16-bit GFSK
+seed vector on top (*Release 1.2 test cases*, section Load records).
+``loads.hex`` gains one entry, stream 105's load. ``coded_loads.hex`` has 1
+entry in ``coded_s8`` and 30 in ``coded_s2_packet``. The self-test and
 ``make coded-cases-check`` run the 1.2 model on every folder and compare
 the beats, the drop counts and both records with the files. Both fail on a
 missing folder, and the self-test failed as intended on a copy of the cases
 with one ``f`` in ``coded_s8/coded_loads.hex`` changed.
 
+Load check
+~~~~~~~~~~
+
+In the 1.2 RTL both estimators load through one port of the context store
+(``est_load``, ``est_theta``, ``est_freq`` and ``est_seed``), so the
+preamble load check of release 1.1 does not bind there. The check
+``eco/coded/load_check.sv`` takes its place. It is bound into
+``mlse_context`` and samples the port on the falling edge of every context
+write with ``est_load`` set. A load whose write-back enters a coded block
+(``est_block`` not 0) is compared with the stream's next entry of
+``coded_loads.hex`` in ``theta``, ``f`` and the seed vector, and any other
+load with the next entry of ``loads.hex``, whose seed follows from the
+polarity. A difference, a load the record does not hold and, at the end of
+the run, a load of the record that never came each fail the run. A load
+taken as the wrong kind thus fails as an extra load of one record and a
+missing one of the other. ``make coded-load-check`` builds the bench with
+the check in the simulator and runs the twelve cases, and a run passes only
+with the bench's pass line and every load of both records seen.
+
+``make coded-load-fault`` applies ``eco/coded/faults/theta_round.patch`` to
+a copy of the patched RTL, which drops the rounding term of
+``(13*f + 1) >>> 1`` so that a load with an odd ``f`` gets a ``theta`` one
+unit low, and passes when the check gives a message there that the RTL
+without the fault does not give. The decoded bits do not change with this
+fault, so only the load check can see it.
+
+On the first 1.2 RTL, ``make coded-load-check`` (three runs at a time)
+found that the bench passed all twelve runs, and the load check passed ten.
+``theta`` and ``f`` matched the model in every coded load, and every LE 1M
+load matched. Every coded load seeded states 0 to 3 (0x000F) where the
+model seeds states 2, 3, 8 and 9 (0x030C), which fails ``coded_s8`` (1
+load) and ``coded_s2_packet`` (29 loads), and stream 109 missed its load
+because that RTL ends the run at the missed frame. Streams 108 and 110
+behaved as the model does. The twelve runs took 35.5 s, ``coded_s2_packet``
+4.6 s for 156,118 cycles. With the fault on the same RTL the bench still
+passed all twelve runs, and ``make coded-load-fault`` caught it in
+``coded_s2_packet``, where 19 coded loads (those with an odd ``f``) gained a
+``theta`` difference of one unit. The one load of ``coded_s8`` has an even
+``f`` and does not show it.
+
 Not covered:
 
-* A check of the RTL against ``coded_loads.hex``. It needs the signals of
-  the 1.2 context store, which do not exist yet.
 * Weak S = 8 packets. On the seeds tried for phase 2 the 1.1 model decoded
   a weak S = 8 packet at +150 kHz without error, after noise and as the
   same device again, so the bench could not tell the releases apart there,

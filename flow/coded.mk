@@ -7,7 +7,7 @@ CODED_SRC := $(CODED_BUILD)/src
 CODED_PATCHES := $(LE1M_PATCHES) $(sort $(wildcard eco/coded/*.patch))
 CODED_MODULE := $(CODED_SRC)/rtl/mlse_coded_preamble.sv
 
-.PHONY: coded-src coded-cases-check
+.PHONY: coded-src coded-cases-check coded-load-check coded-load-fault
 
 $(CODED_SRC)/src.sha: FORCE
 	$(call hash_inputs,$(RTL) tb/oahu_mlse_tb.sv $(CODED_PATCHES),$(CODED_PATCHES))
@@ -29,3 +29,17 @@ coded-src: $(CODED_SRC)/patched
 # both load records. A missing folder fails.
 coded-cases-check:
 	cd model && python3 -m pytest -q -p no:cacheprovider test_model.py -k release_1_2_cases
+
+# Every bench run of the level with the load check bound into the context
+# store. The fault target runs the same on a copy of the RTL with the fault
+# and passes only when the check gives a message there that the RTL without
+# the fault does not give, so it holds also while the clean runs fail.
+CODED_LOAD_DIR ?= $(CODED_BUILD)/load_check
+CODED_LOAD_FAULT := eco/coded/faults/theta_round.patch
+
+coded-load-check: $(CODED_SRC)/patched
+	python3 scripts/coded_load_check.py --rtl $(CODED_SRC)/rtl --clean $(CODED_LOAD_DIR)/clean --threads $(THREADS)
+
+coded-load-fault: $(CODED_SRC)/patched
+	python3 scripts/coded_load_check.py --rtl $(CODED_SRC)/rtl --clean $(CODED_LOAD_DIR)/clean \
+		--fault $(CODED_LOAD_FAULT) --out $(CODED_LOAD_DIR)/theta_round --threads $(THREADS)

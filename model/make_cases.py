@@ -12,7 +12,8 @@ import numpy as np
 from channel import CodedPacket, StreamPlan, noise_only
 from mlse_model import (ADDR_COMMIT, ADDR_CONTROL, ADDR_ENABLE, CODED_S2, CODED_S8, LE1M,
                         LOCK_GROWTH, MARK_START, RELEASES, STREAMS, Control, InputBeat, OutputBeat,
-                        StreamDecoder, Trace, run_case, table_from_words, write_hex)
+                        StreamDecoder, Trace, correlate, frame_fit, run_case, table_from_words,
+                        write_hex)
 from reference_table import reference_table, table_words
 
 CONTROL = Control(bm_shift=4, soft2_shift=1, soft8_shift=3, kp_shift=0, ki_shift=3, kf_shift=1)
@@ -136,7 +137,7 @@ class Case:
         if self.release != "1.0":
             write_hex(os.path.join(folder, "loads.hex"), self.load_words, 10)
         if self.release == "1.2":
-            write_hex(os.path.join(folder, "coded_loads.hex"), self.coded_load_words, 10)
+            write_hex(os.path.join(folder, "coded_loads.hex"), self.coded_load_words, 14)
 
     def summary(self):
         frames = [b for _, b in self.beats if b.first]
@@ -332,15 +333,17 @@ def coded_s2_packet(release):
     expect_coded_loads(case, frames)
     case.interleave(0, frames, idle=2)
     lead_ins = lead_in_phase(case, 1, [main, other]) if release != "1.0" else {}
-    acquired = {}
+    acquired, corners = {}, {}
     if release == "1.2":
         acquired = acquisition_phase(case, 2, [main, other] + list(lead_ins))
+        corners = corner_phase(case, 3, [main, other] + list(lead_ins) + list(acquired))
     case.run()
     check_coded(case, main, plan)
     check_coded(case, other, second)
     for stream, lead_in in lead_ins.items():
         check_coded(case, stream, lead_in)
     check_acquisition_phase(case, acquired)
+    check_corner_phase(case, corners)
     return case
 
 
@@ -750,7 +753,8 @@ LEAD_INS = {92: (0, 100e3, 300), 93: (1, -100e3, 280)}
 # samples stay the same whatever else the phase carries.
 SEEDS = {"acquire": 113, "unmarked": 114, "false_marks": 115, "lead_in": 116,
          "coded_acquire": 117, "weak": 118, "same_device": 119, "no_preamble": 120,
-         "marked_le1m": 121}
+         "marked_le1m": 121, "marked_1100": 122, "mode_changes": 123, "missed_frame": 124,
+         "silence": 125}
 
 # Start marks on the false-mark stream by frame of the packet, with the
 # eight symbols from there (None keeps the random ones). The last two pairs
@@ -772,10 +776,14 @@ def le1m_packet(bits, marked=True):
     return plan
 
 
-def alone(case, stream, frames, release=None):
+def case_table():
+    return table_from_words([value for _, value in table_words(reference_table())])
+
+
+def alone(case, stream, frames, release=None, **settings):
     """The stream's decoder and beats, run again on the stream's frames alone."""
-    table = table_from_words([value for _, value in table_words(reference_table())])
-    decoder, beats = StreamDecoder(stream, release=release or case.release), []
+    table = case_table()
+    decoder, beats = StreamDecoder(stream, release=release or case.release, **settings), []
     coded_frames = []
     for index, (mode, mark, samples) in enumerate(frames):
         before = decoder.coded_loads
@@ -900,12 +908,12 @@ def check_coded_loads(case, loaded):
               f"{coded_frames}, expected {wanted_frames}")
 
 
-def coded_packet(rng, mode):
+def coded_packet(rng, mode, address=0x8E89BED6):
     plan = StreamPlan()
     if mode == CODED_S8:
-        plan.coded_packet(CodedPacket(rng, ci=0, pdu_bytes=6))
+        plan.coded_packet(CodedPacket(rng, address, ci=0, pdu_bytes=6))
     else:
-        plan.coded_packet(CodedPacket(rng, ci=1, pdu_bytes=10))
+        plan.coded_packet(CodedPacket(rng, address, ci=1, pdu_bytes=10))
     return plan
 
 
@@ -981,6 +989,103 @@ def check_acquisition_phase(case, streams):
                   f"than in release 1.1")
 
 
+# Second release 1.2 phase
+
+TEST_ADDRESS = 0x71764129
+MARKED_1100 = {106: (CODED_S8, 150e3), 107: (CODED_S2, -150e3)}
+MODE_CHANGES = (108, -100e3, [(CODED_S8, 12), (CODED_S2, 6), (CODED_S8, 4)])
+MISSED_FRAME = (109, 100e3, 40, 15)
+SILENCE = (110, -100e3, 40)
+
+
+def missed_frame(rng):
+    """Noise frames are drawn until one fits neither kind of preamble frame."""
+    table = case_table()
+    while True:
+        frame = noise_lead(rng, 1, CODED_S8, CODED_NOISE)[0]
+        if not any(frame_fit([correlate(symbol, table) for symbol in frame[2]])):
+            return frame
+
+
+def corner_phase(case, phase, kept):
+    """Packets that mark with 1100, a packet after mode changes, a preamble with a missed frame
+    and a start mark after silence. Returns the plans, frames and lead-in length of each stream."""
+    streams = {}
+
+    # Test address, each packet after one at the other end
+    rng = np.random.default_rng(SEEDS["marked_1100"])
+    for stream, (mode, offset) in MARKED_1100.items():
+        earlier = coded_packet(rng, mode, TEST_ADDRESS)
+        packet = coded_packet(rng, mode, TEST_ADDRESS)
+        frames = (earlier.frames(**channel(rng, -offset, noise=CODED_NOISE))
+                  + noise_lead(rng, SPACE_FRAMES, CODED_S8, CODED_NOISE)
+                  + packet.frames(**channel(rng, offset, noise=CODED_NOISE)))
+        streams[stream] = ([earlier, packet], frames, 0)
+
+    # S = 8, S = 2 and S = 8 noise between packets
+    rng = np.random.default_rng(SEEDS["mode_changes"])
+    stream, offset, leads = MODE_CHANGES
+    lead = [frame for mode, count in leads for frame in noise_lead(rng, count, mode, CODED_NOISE)]
+    packet = coded_packet(rng, CODED_S8)
+    frames = lead + packet.frames(**channel(rng, offset, noise=CODED_NOISE))
+    streams[stream] = ([packet], frames, len(lead))
+
+    # Preamble frame 15 replaced by noise
+    rng = np.random.default_rng(SEEDS["missed_frame"])
+    stream, offset, lead, missed = MISSED_FRAME
+    packet = coded_packet(rng, CODED_S8)
+    frames = (noise_lead(rng, lead, CODED_S8, CODED_NOISE)
+              + packet.frames(**channel(rng, offset, noise=CODED_NOISE)))
+    frames[lead + missed] = missed_frame(rng)
+    streams[stream] = ([packet], frames, lead)
+    expect_coded_loads(case, {s: f for s, (_, f, _) in streams.items()})
+
+    # Zero samples, then FEC blocks 1 and 2 with the start mark and no preamble
+    rng = np.random.default_rng(SEEDS["silence"])
+    stream, offset, lead = SILENCE
+    packet = CodedPacket(rng, ci=0, pdu_bytes=6)
+    plan = StreamPlan()
+    plan.coded_block(packet.block1_info, 8)
+    plan.coded_block(packet.block2_info, 8, start=False)
+    blank = [[(0, 0)] * 4 for _ in range(4)]
+    frames = [(CODED_S8, 0, blank)] * lead + plan.frames(**channel(rng, offset, noise=CODED_NOISE))
+    streams[stream] = ([plan], frames, lead)
+    expect_coded_loads(case, {stream: frames}, wanted=[])
+
+    case.enables(phase, set(kept) | set(streams))
+    case.interleave(phase, {s: frames for s, (_, frames, _) in streams.items()})
+    return streams
+
+
+def check_corner_phase(case, streams):
+    if not streams:
+        return
+    for stream, (plans, frames, lead) in streams.items():
+        check_coded(case, stream, *plans)
+
+    # Each stream must depend on the rule that it is there for
+    for stream in MARKED_1100:
+        plans, _, _ = streams[stream]
+        marked = [plan.bits[80:84] for plan in plans]
+        check(marked == [[1, 1, 0, 0]] * 2, f"{case.name}: stream {stream} marks {marked}")
+    stream = MODE_CHANGES[0]
+    _, frames, lead = streams[stream]
+    _, beats, _ = alone(case, stream, frames[:lead])
+    modes = [mode for mode, _, _ in frames[:lead]]
+    check(beats == [] and CODED_S2 in modes, f"{case.name}: stream {stream} sends {len(beats)} "
+          f"beats between packets")
+    stream = MISSED_FRAME[0]
+    _, frames, _ = streams[stream]
+    _, _, loaded = alone(case, stream, frames, misfit_limit=0)
+    check(loaded == [], f"{case.name}: stream {stream} loads at {loaded} also when a miss ends "
+          f"the run")
+    stream = SILENCE[0]
+    _, frames, lead = streams[stream]
+    _, beats, _ = alone(case, stream, frames, release="1.1")
+    check(beats == case.outputs(stream), f"{case.name}: stream {stream} decodes otherwise than in "
+          f"release 1.1")
+
+
 RUNS = {f.__name__: f for f in (le1m_offset, coded_s8, coded_s2_packet, mode_change, enable,
                                  table_commit, backpressure, core_reset, reg_reset, broken,
                                  flush_priority, workload)}
@@ -991,7 +1096,7 @@ def main():
     parser.add_argument("runs", nargs="*", help="runs to write (default: all twelve)")
     parser.add_argument("--release", choices=tuple(ROOTS), default=RELEASES[0],
                         help="model release; 1.1 adds a phase to le1m_offset and coded_s2_packet, "
-                             "1.2 another to coded_s2_packet")
+                             "1.2 two more to coded_s2_packet")
     parser.add_argument("--root", "--out", dest="root",
                         help="folder of the cases (default: tests/cases at 1.0, eco/le1m/cases at "
                              "1.1, eco/coded/cases at 1.2)")

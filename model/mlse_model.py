@@ -131,6 +131,11 @@ def normalize(z, bits):
     return (z[0] << (bits - size), z[1] << (bits - size))
 
 
+def seed_vector(metrics):
+    """Bit s set for each GFSK state that a load seeds with metric 0."""
+    return sum(1 << s for s, metric in enumerate(metrics) if metric == 0)
+
+
 def frame_fit(raw, shift=FIT_SHIFT):
     """Whether the frame's symbols look like 0011 (type 0) or 1100 (type 1) between preamble frames."""
     lean = size = 0
@@ -245,14 +250,17 @@ class Load(NamedTuple):
     freq: int
     polarity: int
     coded: bool = False
+    seed: int = 0
 
+    # Only the coded record carries the seed vector, so loads.hex keeps the 1.1 layout
     def word(self, phase):
-        return (self.theta | (self.freq & 0xFFF) << 12 | self.polarity << 24 | self.stream << 28
+        word = (self.theta | (self.freq & 0xFFF) << 12 | self.polarity << 24 | self.stream << 28
                 | phase << 36)
+        return word | self.seed << 40 if self.coded else word
 
     @classmethod
     def from_word(cls, word):
-        return cls((word >> 28) & 0xFF, word & 0xFFF, signed(word >> 12, 12), (word >> 24) & 1), word >> 36
+        return cls((word >> 28) & 0xFF, word & 0xFFF, signed(word >> 12, 12), (word >> 24) & 1), (word >> 36) & 0xF
 
 
 # Burst arithmetic
@@ -450,7 +458,8 @@ class StreamDecoder:
         self.gap = SEED_GAP
         self.loads += 1
         if self.load_log is not None:
-            self.load_log.append(Load(self.stream, self.theta, self.freq, int(load_a)))
+            self.load_log.append(Load(self.stream, self.theta, self.freq, int(load_a),
+                                      seed=seed_vector(self.metrics)))
         if trace:
             trace.line(f"  load {'A' if load_a else 'B'} theta {self.theta} f {self.freq}")
 
@@ -541,7 +550,8 @@ class StreamDecoder:
             self.staged_q = 0
         self.coded_loads += 1
         if self.load_log is not None:
-            self.load_log.append(Load(self.stream, self.theta, self.freq, 0, coded=True))
+            self.load_log.append(Load(self.stream, self.theta, self.freq, 0, coded=True,
+                                      seed=seed_vector(self.metrics)))
         if trace:
             trace.line(f"  coded load fine {fine} theta {self.theta} f {self.freq}")
 

@@ -25,8 +25,8 @@ PASS_LINE = "BENCH PASS"
 RUN_TIMEOUT = 600
 
 
-def read_design(rtl_dir, label="load check"):
-    design = json.loads(DESIGN.read_text())
+def read_design(rtl_dir, label="load check", design_path=DESIGN, source_target="le1m-src"):
+    design = json.loads(design_path.read_text())
     bench = design["bench"]
     sources = []
     for name in design["files"]:
@@ -36,10 +36,10 @@ def read_design(rtl_dir, label="load check"):
         sources.append(path)
     runs = [argument.split() for argument in bench["plusargs"]]
     if not runs or any(not run[0].startswith("+test=") for run in runs):
-        raise SystemExit(f"{label}: expected +test= plusargs in {DESIGN}, read {bench['plusargs']}")
+        raise SystemExit(f"{label}: expected +test= plusargs in {design_path}, read {bench['plusargs']}")
     for name in bench["files"]:
         if not (ROOT / name).is_file():
-            raise SystemExit(f"{label}: {name} is missing, run make le1m-src")
+            raise SystemExit(f"{label}: {name} is missing, run make {source_target}")
     return bench, sources, runs
 
 

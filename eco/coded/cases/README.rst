@@ -6,9 +6,10 @@ The folders here are generated files, committed with their generator:
 channel and the 1.2 model, so change the script and write them again rather
 than edit a file. They have the formats of ``tests/cases``, and the patched
 testbench reads them with ``+cases=eco/coded/cases``. The stimuli and seeds
-are those of ``eco/le1m/cases``, and ``coded_s2_packet`` carries one more
-drained phase, phase 2, with the coded acquisition packets
-(*Oahu-MLSE verification plan*, section Release 1.2).
+are those of ``eco/le1m/cases``, and ``coded_s2_packet`` carries two more
+drained phases, phase 2 with the coded acquisition packets and phase 3 with
+the corner cases of the estimator's rules (*Oahu-MLSE verification plan*,
+section Release 1.2).
 
 Changes from release 1.1
 ------------------------
@@ -26,8 +27,8 @@ run              difference from ``eco/le1m/cases``
 coded_s2_packet  In phase 1, streams 92 and 93 run 300 and 280 S = 8 noise frames
                  before their packets. In 1.1 their periodic tracebacks send 8 and 6
                  beats of bits decoded from that noise, and in 1.2 they send none. The
-                 packets' beats are the same. Phase 2 is new, and so are its register
-                 writes, input beats, drop count and the load of stream 105.
+                 packets' beats are the same. Phases 2 and 3 are new, and so are their
+                 register writes, input beats, drop counts and the load of stream 105.
 core_reset       In phase 2 the coded streams 31 (S = 8) and 32 (S = 2) start again
                  after the core reset without a start mark. 1.1 decodes them and sends
                  two beats of periodic tracebacks on each, and 1.2 decodes nothing. The
@@ -58,10 +59,11 @@ bound into the context store can compare them with the context write-back.
   ``coded_s2_packet`` (stream 105 in phase 2) have entries.
 * ``coded_loads.hex``, the loads of the coded preamble estimator, one entry
   for each start-of-block mark that loads ``f`` and ``theta``. Only
-  ``coded_s8`` (1 load) and ``coded_s2_packet`` (24 loads) have entries.
+  ``coded_s8`` (1 load) and ``coded_s2_packet`` (30 loads) have entries.
 
-Both files start with the number of entries, and each entry has 10 hex
-digits, the layout of ``loads.hex`` in release 1.1:
+Both files start with the number of entries. An entry of ``loads.hex`` has
+10 hex digits, the layout of release 1.1, and one of ``coded_loads.hex`` has
+14, with the seed vector on top:
 
 ===========  ==============================================================
 bits         field
@@ -73,12 +75,17 @@ bits         field
 27:25        0
 35:28        stream
 39:36        phase of the run
+55:40        seed vector, ``coded_loads.hex`` only: bit ``s`` set for each
+             GFSK state ``s`` seeded with metric 0 (the others get 384)
 ===========  ==============================================================
 
-For example, the first entry of ``coded_s8/coded_loads.hex`` is
-``00c0fd8d5d``: phase 0, stream 12, ``f`` = 0xFD8 = -40 (-9.8 kHz, on a
-packet sent at -10 kHz) and ``theta`` = 0xD5D.
+For example, the entry of ``coded_s8/coded_loads.hex`` is
+``030c00c0fd8d5d``: seed vector 0x030C (states 2, 3, 8 and 9), phase 0,
+stream 12, ``f`` = 0xFD8 = -40 (-9.8 kHz, on a packet sent at -10 kHz) and
+``theta`` = 0xD5D. An LE 1M load seeds states 2 and 3 (0x000C) for
+polarity A and states 0 and 1 (0x0003) for polarity B, so ``loads.hex``
+needs no seed field.
 
-The seed metrics, ``G`` = 127 and the cleared staged code bit go into the
-same write-back as a coded load. They are not listed, and the bench sees
-them only through the decoded bits.
+``G`` = 127 and the cleared staged code bit go into the same write-back as
+a coded load. They are not listed, and the bench sees them only through the
+decoded bits.

@@ -1,25 +1,31 @@
-0000000018
-02a0195081
-02b007ebda
-02a0198be7
-15d0e678ed
-15c01952bd
-25e0d98755
-25f0265b31
-2600d980a7
-2610267c7c
-2620d9ace7
-26302658d5
-2640d98093
-2650267c59
-26702674e2
-266026cc5b
-2620265056
-2630d95504
-2640195f50
-2650e65eac
-2670265879
-25e0265c79
-25f0d98ddc
-260019aa50
-2610e65cf4
+0000000000001e
+030c02a0195081
+030c02b007ebda
+030c02a0198be7
+030c15d0e678ed
+030c15c01952bd
+030c25e0d98755
+030c25f0265b31
+030c2600d980a7
+030c2610267c7c
+030c2620d9ace7
+030c26302658d5
+030c2640d98093
+030c2650267c59
+030c26702674e2
+030c266026cc5b
+030c2620265056
+030c2630d95504
+030c2640195f50
+030c2650e65eac
+030c2670265879
+030c25e0265c79
+030c25f0d98ddc
+030c260019aa50
+030c2610e65cf4
+030c36a0d9524f
+030c36b0265997
+030c36c0e6710c
+030c36d018b05f
+030c36b0d9a124
+030c36a0267320

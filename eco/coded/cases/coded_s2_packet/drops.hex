@@ -1,4 +1,5 @@
-00003
+00004
 00000
 10000
 20000
+30000

@@ -1,4 +1,4 @@
-00000016a
+0000001a6
 054b0bed6
 054908e89
 054c50001
@@ -361,3 +361,63 @@
 4c290eb02
 4c2901382
 4c2cb001a
+6d4b04129
+6d4907176
+6d4c50000
+6d6b04129
+6d6907176
+6d6c50001
+6dcb0bed6
+6dc908e89
+6dcc50000
+6d8b0bed6
+6d8908e89
+6d8c50000
+6d730db94
+6d7108217
+6dab0bed6
+6da908e89
+6dac50000
+6d710427e
+6d7105a35
+6d71028c5
+6d71057de
+6d74b00b6
+6d4b0d3dd
+6d4902c2c
+6dcb0da73
+6dc907e1a
+6d490608c
+6d4902610
+6d4cb0005
+6d8b0dcef
+6d890478c
+6dab0c9e1
+6da90c9d4
+6dc906355
+6dc908957
+6dccb00b4
+6d89038e1
+6d8909d1b
+6d8cb0007
+6d6b04129
+6d6907176
+6d6c50001
+6da90f8a2
+6da908a81
+6dacb0019
+6d730bbc7
+6d710e3da
+6d710de7f
+6d71098ba
+6d710a863
+6d710206c
+6d74b009f
+6d4b04129
+6d4907176
+6d4c50000
+6d4b02535
+6d49024d2
+6d4901781
+6d490c39b
+6d4cb00c5

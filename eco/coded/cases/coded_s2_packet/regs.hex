@@ -1,4 +1,4 @@
-000000000021
+000000000026
 000096b983e7
 0001e783b996
 000296ba83e7
@@ -32,3 +32,8 @@
 2022f0000000
 2023000003ff
 202400000000
+302000000000
+302100000c00
+3022f0000000
+302300007fff
+302400000000

@@ -1,2 +1,2 @@
-0000000001
-00c0fd8d5d
+00000000000001
+030c00c0fd8d5d

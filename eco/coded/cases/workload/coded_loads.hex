@@ -1,1 +1,1 @@
-0000000000
+00000000000000
