@@ -46,6 +46,46 @@ expected. The coded loads' ``f`` and ``theta`` equalled the model's in every
 case that loads, and a copy with the fine sum's leak changed failed the
 bench. No RTL check reads ``coded_loads.hex`` yet.
 
-Not done: the budget; zero slack at synthesis; the whole patched design's
-synthesis and its equivalence; the design review's corrections to the
-algorithm, which the model takes first; the layout.
+Not done in this version: the budget; zero slack at synthesis; the whole
+patched design's synthesis and its equivalence; the design review's
+corrections to the algorithm, which the model took first; the layout.
+
+Second version
+--------------
+
+Run ``coded_rtl_second``: the patch after the design review's corrections,
+with the model of commit f1389fb. The estimator now seeds GFSK states 2, 3,
+8 and 9 at a load, keeps the miss flag in context bit 215 (one frame that
+fits neither kind keeps the run, a second clears it), and requires
+``M >= 64``. A change between S = 8 and S = 2 in state 0 needed no edit: the
+scheduler's flush there sends no beat, and the field that a code restart
+would mask is already written as zero. Two rewrites that change no logic
+took an adder out of the normalizer (the 5-bit result is the 7-bit one
+shifted down by two) and folded the CORDIC's last step into the final
+``theta`` sum. The edits to existing units did not change.
+
+==============================  =====  =========  ================
+version                         cells  registers  worst slack, ps
+==============================  =====  =========  ================
+first, after its cuts           3,214  388        -17.7
+second                          3,172  390        -9.0
+==============================  =====  =========  ================
+
+Synthesis moves by about 50 cells and 20 ps with rewrites that keep the
+logic, so part of the gain is that spread. The worst path is now the frame
+test's lean accumulator. The estimator stays about 870 cells over its
+budget.
+
+Checks: lint clean. The level's design and bench checks passed the 12 runs
+of ``eco/coded/cases``, phase 3 of ``coded_s2_packet`` among them, at 197
+Msym/s. ``make coded-load-check`` passed 12 of 12 runs, every coded and
+LE 1M load equal to the model's in ``theta``, ``f`` and seed vector, where
+the first version had failed ``coded_s8`` and ``coded_s2_packet`` (seed
+vector 000f for 030c, and stream 109's missed frame). ``make
+coded-load-fault`` caught its planted fault (``theta`` one unit low for an
+odd ``f``) in ``coded_s2_packet``. No case reaches a full run with ``M``
+between 1 and 63, so the minimum ``M`` is checked by reading the RTL only,
+and the seed vector shows in the load check but not in the decoded beats.
+
+Not done: the budget, zero slack at synthesis, the whole patched design's
+synthesis and equivalence, and the layout.

@@ -353,7 +353,7 @@
    // Survivors and traceback
 --- /dev/null
 +++ b/rtl/mlse_coded_preamble.sv
-@@ -0,0 +1,729 @@
+@@ -0,0 +1,744 @@
 +// Coded preamble estimator
 +//
 +// Between packets a coded stream's code field holds this estimator's run of
@@ -380,11 +380,9 @@
 +  input  logic             burst_code_restart,
 +
 +  // Context: the coded state in c1, the staged code field from c2 to the
-+  // next burst's c1, whose bit 71 is zero between packets
++  // next burst's c1
 +  input  logic [1:0]       ctx_block,
-+  /* verilator lint_off UNUSEDSIGNAL */
 +  input  logic [71:0]      stage_code,
-+  /* verilator lint_on UNUSEDSIGNAL */
 +
 +  // Correlations, group k of the burst in c2+k
 +  input  logic [13*L-1:0]  corr,
@@ -418,10 +416,12 @@
 +  // Code restart: state 0 at 0, the others at 384
 +  localparam logic [71:0] CodeRestart = {{7{9'd384}}, 9'd0};
 +
-+  // GFSK states seeded with metric 0 at a load, the others get 384
++  // GFSK states seeded with metric 0 at a load, the others get 384. A
++  // coded load cannot tell a marked frame of 0011 from one of 1100, so it
++  // seeds phi = 0 after a 1 (states 2, 3) and phi = 2 after a 0 (8, 9).
 +  localparam logic [15:0] SeedLeA   = 16'h000c;
 +  localparam logic [15:0] SeedLeB   = 16'h0003;
-+  localparam logic [15:0] SeedCoded = 16'h000f;
++  localparam logic [15:0] SeedCoded = 16'h030c;
 +
 +  // Leak of each sum, frame test margin and the check
 +  localparam int         LeakCoarse = 2;
@@ -429,7 +429,7 @@
 +  localparam int         LeakFine   = 2;
 +  localparam int         FitShift   = 4;
 +  localparam logic [2:0] RunLimit   = 3'd7;
-+  localparam logic [8:0] SizeMin    = 9'd1;
++  localparam logic [8:0] SizeMin    = 9'd64;
 +
 +  if (L != 4) begin : g_lanes
 +    $error("mlse_coded_preamble is planned for L = 4 only");
@@ -562,6 +562,7 @@
 +  logic signed [7:0]  phasor_im;
 +  logic [2:0]         run;
 +  logic               kind;
++  logic               miss;
 +
 +  assign coarse_re = stage_code[9:0];
 +  assign coarse_im = stage_code[19:10];
@@ -572,6 +573,7 @@
 +  assign phasor_im = stage_code[66:59];
 +  assign run       = head_restart ? 3'd0 : stage_code[69:67];
 +  assign kind      = !head_restart && stage_code[70];
++  assign miss      = !head_restart && stage_code[71];
 +
 +  // Frame test. Each symbol's 0011 and 1100 patterns come in groups 0 and
 +  // 3 (symbol 1 in groups 1 and 2), the 0011 one on slot 0 except in symbol
@@ -691,6 +693,7 @@
 +  logic       tail_load;
 +  logic [1:0] tail_state;
 +  logic       tail_expected;
++  logic       tail_miss;
 +  logic       tail_run_on;
 +  logic [2:0] tail_run_next;
 +  logic       check;
@@ -721,13 +724,14 @@
 +      tail_load     <= head_s8 && head_start && head_state == 2'd0 && check;
 +      tail_state    <= head_coded ? next_state : 2'd0;
 +      tail_expected <= expected;
++      tail_miss     <= miss;
 +      tail_run_on   <= run != 3'd0;
 +      tail_run_next <= run == RunLimit ? RunLimit : run + 3'd1;
 +    end
 +  end
 +
-+  // Check: a full run ending in 1100, and the coarse terms coherent, with
-+  // mag(S2) from the magnitude unit in c11. The floor M - (M >> 2) waits
++  // Check: a full run ending in 1100, M of at least 64, and the coarse
++  // terms coherent, with mag(S2) from the magnitude unit in c11. The floor M - (M >> 2) waits
 +  // in the theta register from c10, which takes its own value in c13.
 +  logic [8:0]  size_floor;
 +  logic        coherent;
@@ -813,7 +817,8 @@
 +  end
 +
 +  // nrm_n(v) = (v << 7) >>> (bits(v) + 7 - n), n = 7 for the phasor and
-+  // the fine term, 5 for the coarse terms
++  // the fine term, 5 for the coarse terms. nrm_5(v) is exactly nrm_7(v)
++  // >>> 2, so the shift amount needs no adder.
 +  logic signed [16:0] norm_in_re;
 +  logic signed [16:0] norm_in_im;
 +  logic               norm_phasor;
@@ -822,9 +827,8 @@
 +  logic [15:0]        norm_im_abs;
 +  logic [15:0]        norm_either;
 +  logic [4:0]         norm_bits;
-+  logic [4:0]         norm_shift;
-+  logic [7:0]         norm_re_out;
-+  logic [7:0]         norm_im_out;
++  logic signed [7:0]  norm_re_out;
++  logic signed [7:0]  norm_im_out;
 +  logic [15:0]        norm_out;
 +  logic [15:0]        norm;
 +
@@ -848,10 +852,9 @@
 +    end
 +  end
 +
-+  assign norm_shift   = norm_wide ? norm_bits : norm_bits + 5'd2;
-+  assign norm_re_out  = 8'(signed'({norm_in_re, 7'd0}) >>> norm_shift);
-+  assign norm_im_out  = 8'(signed'({norm_in_im, 7'd0}) >>> norm_shift);
-+  assign norm_out     = {norm_im_out, norm_re_out};
++  assign norm_re_out = 8'(signed'({norm_in_re, 7'd0}) >>> norm_bits);
++  assign norm_im_out = 8'(signed'({norm_in_im, 7'd0}) >>> norm_bits);
++  assign norm_out    = norm_wide ? {norm_im_out, norm_re_out} : {norm_im_out >>> 2, norm_re_out >>> 2};
 +
 +  always_ff @(posedge clk) begin
 +    if (late == 4'd3 || late == 4'd5 || late == 4'd7) begin
@@ -877,6 +880,7 @@
 +  logic signed [10:0] out_fine_im;
 +  logic [2:0]         out_run;
 +  logic               out_kind;
++  logic               out_miss;
 +  logic               out_keep;
 +  logic signed [7:0]  norm_re;
 +  logic signed [7:0]  norm_im;
@@ -885,23 +889,27 @@
 +  logic               keep;
 +  logic [2:0]         run_rule;
 +  logic               kind_rule;
++  logic               miss_rule;
 +
 +  assign norm_re = norm[7:0];
 +  assign norm_im = norm[15:8];
 +
 +  // Run rule. A frame of the expected kind extends the run and keeps its
-+  // terms, one of the other kind restarts the run at 1, one of neither kind
-+  // ends it, and an S = 2 frame or an end-of-block mark clears it.
++  // terms, and so does the first frame of neither kind, which sets the miss
++  // flag. A second miss in a row ends the run, a frame of the other kind
++  // restarts it at 1, and an S = 2 frame or an end-of-block mark clears it.
 +  assign fit_expected = tail_expected ? fit_one : fit_zero;
 +  assign fit_other    = tail_expected ? fit_zero : fit_one;
 +
 +  always_comb begin
-+    keep = 1'b0;
++    keep      = 1'b0;
++    miss_rule = 1'b0;
 +    if (tail_clear) begin
 +      run_rule  = 3'd0;
 +      kind_rule = 1'b0;
-+    end else if (fit_expected) begin
++    end else if (fit_expected || (!fit_other && !tail_miss)) begin
 +      keep      = 1'b1;
++      miss_rule = !fit_expected;
 +      run_rule  = tail_run_next;
 +      kind_rule = tail_expected;
 +    end else if (fit_other) begin
@@ -936,6 +944,7 @@
 +      4'd9: begin
 +        out_run  <= run_rule;
 +        out_kind <= kind_rule;
++        out_miss <= miss_rule;
 +        out_keep <= keep;
 +      end
 +      default: begin
@@ -969,7 +978,6 @@
 +  logic [13:0]        arc_next;
 +  logic [2:0]         shift;
 +  logic               last_sign;
-+  logic [11:0]        angle_final;
 +
 +  always_ff @(posedge clk) begin
 +    phase         <= feed_on && feed == 4'd0 ? 3'd0 : phase + 3'd1;
@@ -1016,7 +1024,14 @@
 +    end
 +  end
 +
-+  assign angle_final = 12'((last_sign ? angle - ArcLast : angle + ArcLast) >> 4);
++  // Step 7 moves the angle by 81 either way. The theta sum takes it
++  // apart: (angle +- 81) >> 4 is angle[15:4] plus 5 or 0xffa, and the
++  // carry out of the low four bits.
++  logic [11:0] last_arc;
++  logic        last_carry;
++
++  assign last_arc   = {{9{last_sign}}, ~last_sign, last_sign, ~last_sign};
++  assign last_carry = last_sign ? angle[3:0] != 4'd0 : angle[3:0] == 4'hf;
 +
 +  // f from angle(S4 << 4) >>> 2 in c11, moved by 1024 when S2 lies off the
 +  // half plane of its sign. theta = angle(U << 1) + ((13f + 1) >>> 1) +
@@ -1031,7 +1046,7 @@
 +
 +  assign plus_negative  = 11'(coarse_re) + 11'(coarse_im) < 11'sd0;
 +  assign minus_negative = 11'(coarse_re) - 11'(coarse_im) < 11'sd0;
-+  assign quarter_freq   = angle_final[11:2];
++  assign quarter_freq   = 10'((last_sign ? angle - ArcLast : angle + ArcLast) >> 6);
 +  assign alias_turn     = quarter_freq[9] ? minus_negative : plus_negative;
 +  assign freq_half      = 12'((13'(freq) + {freq, 2'd0} + {freq[9:0], 3'd0} + 13'd1) >> 1);
 +
@@ -1044,7 +1059,7 @@
 +    end else if (feed_on && feed == 4'd10) begin
 +      theta <= {~freq_half[11], freq_half[10:0]};
 +    end else if (late == 4'd6) begin
-+      theta <= angle_final + theta;
++      theta <= theta + angle[15:4] + last_arc + 12'(last_carry);
 +    end
 +  end
 +
@@ -1073,7 +1088,7 @@
 +  assign sums = out_keep ? {z[2], out_fine_im, out_fine_re, out_size, out_coarse_im, out_coarse_re} : 67'd0;
 +
 +  assign est_code_write = le_code_write | coded_write | coded_restart;
-+  assign est_code       = coded_write ? {1'b0, out_kind, out_run, sums}
++  assign est_code       = coded_write ? {out_miss, out_kind, out_run, sums}
 +                        : coded_restart ? CodeRestart : {2'd0, le_code};
 +  assign est_load       = le_load | coded_load;
 +  assign est_seed       = coded_load ? SeedCoded : le_polarity ? SeedLeA : SeedLeB;
