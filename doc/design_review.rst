@@ -505,8 +505,8 @@ below come from the project's runs ``lock_range_weak_1_1`` and
        database, of both counts, with the shares against the 1.0 ECO and
        the frozen reference beside it. A cell budget is stated before the
        RTL: 2,300 for the estimator, 300 for the edits.
-     - not yet covered: the ECO layout is not built. ``coded_rtl_first``:
-       the estimator is 3,214 cells, over its budget (open)
+     - not yet covered: the ECO layout is not built. ``coded_rtl_second``:
+       the estimator is 3,172 cells, over its budget (open)
    * - C5
      - The frozen check's placement item fails on any moved start cell, and
        the kit has no MUX cell for spare groups.
@@ -524,7 +524,8 @@ below come from the project's runs ``lock_range_weak_1_1`` and
      - Seed 0 in GFSK states 2, 3, 8 and 9 (the 0011 and the 1100 case),
        384 in the others, so no decision on the marked frame is needed.
      - ``coded_study_2_test`` with address 0x71764129: ``theta`` rms at
-       amplitude 16 from 174.5 to 7.0 degrees; model test of both kinds.
+       amplitude 16 from 174.5 to 7.0 degrees; model test of both kinds;
+       ``make coded-load-check`` on streams 106 and 107 (seed vector 030c).
        The wrong seeds had cost no packet in the model (65 and 281 of 400
        failed at 9.0 and 6.3 dB, against 65 and 280), because the trellis
        recovers from the half turn
@@ -551,7 +552,7 @@ below come from the project's runs ``lock_range_weak_1_1`` and
      - medium
      - Budget stated before the RTL; one magnitude unit, two shared
        multipliers and one normalizer in the RTL.
-     - ``coded_rtl_first``: 3,214 cells against 2,300 (open)
+     - ``coded_rtl_second``: 3,172 cells against 2,300 (open)
    * - C10
      - A packet abandoned after FEC block 1 leaves the stream in state 2,
        so the next packet loads nothing.
@@ -577,8 +578,8 @@ below come from the project's runs ``lock_range_weak_1_1`` and
      - medium
      - In state 0 such a change neither flushes nor restarts; the write-back
        that enters state 0 writes bits 215:144 as zero.
-     - model test of mode changes between packets; the RTL follows in its
-       next version (open)
+     - model test of mode changes between packets; stream 108 of
+       ``coded_s2_packet`` (``coded_rtl_second``: no beat, one load)
    * - C13
      - Weak drifting packets: 1.2 failed 28 and 32 of 40 S = 8 packets
        drifting upward from +100 and +150 kHz where 1.1 failed 1 and 2.
