@@ -604,6 +604,12 @@ ci:
 	le1m_function() { $(MAKE) --no-print-directory kit le1m-src && \
 		signoff run signoff/oahu_mlse_le1m.toml -j $(THREADS) -D build=$(LE1M_BUILD) -D eco=$(ECO_BUILD) \
 		--only lock,design,bench --out $(BUILD)/signoff/ci-le1m-function; }; \
+	coded_function() { $(MAKE) --no-print-directory kit coded-src && \
+		signoff run signoff/oahu_mlse_coded.toml -j $(THREADS) -D build=$(CODED_BUILD) -D le1m=$(LE1M_BUILD) \
+		-D eco=$(ECO_BUILD) --only lock,design,bench --out $(BUILD)/signoff/ci-coded-function; }; \
+	coded_early() { $(MAKE) --no-print-directory kit coded-synth && \
+		signoff run signoff/oahu_mlse_coded.toml -j $(THREADS) -D build=$(CODED_BUILD) -D le1m=$(LE1M_BUILD) \
+		-D eco=$(ECO_BUILD) --early $(CODED_BUILD)/synth/oahu_mlse.v --out $(BUILD)/signoff/ci-coded-early; }; \
 	le1m_early() { $(MAKE) --no-print-directory kit le1m-synth && \
 		signoff run signoff/oahu_mlse_le1m.toml -j $(THREADS) -D build=$(LE1M_BUILD) -D eco=$(ECO_BUILD) \
 		--early $(LE1M_BUILD)/synth/oahu_mlse.v --out $(BUILD)/signoff/ci-le1m-early; }; \
@@ -616,6 +622,9 @@ ci:
 	step le1m-function le1m_function; \
 	step le1m-load-check $(MAKE) --no-print-directory le1m-load-check; \
 	step le1m-early le1m_early; \
+	step coded-function coded_function; \
+	step coded-load-check $(MAKE) --no-print-directory coded-load-check; \
+	step coded-early coded_early; \
 	step model python3 -m pytest -q model/test_model.py; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

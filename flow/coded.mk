@@ -43,3 +43,36 @@ coded-load-check: $(CODED_SRC)/patched
 coded-load-fault: $(CODED_SRC)/patched
 	python3 scripts/coded_load_check.py --rtl $(CODED_SRC)/rtl --clean $(CODED_LOAD_DIR)/clean \
 		--fault $(CODED_LOAD_FAULT) --out $(CODED_LOAD_DIR)/theta_round --threads $(THREADS)
+
+# Syntheses of the level: the estimator alone with its cell budget, and the
+# whole patched RTL with the frozen settings, which is files.synth
+CODED_RTL = $(sort $(wildcard $(CODED_SRC)/rtl/*.sv))
+CODED_SYNTH := $(CODED_BUILD)/synth
+CODED_PART := $(CODED_SYNTH)/preamble
+CODED_PART_BUDGET ?= 2300
+
+.PHONY: coded-synth-part coded-synth
+
+$(CODED_PART)/preamble.sha: $(CODED_SRC)/patched FORCE
+	$(call hash_inputs,$(CODED_RTL) tools/le1m_synth.tcl flow/coded_preamble.tcl $(KIT_DIR)/banned.txt \
+		scripts/le1m_budget.py,$(SYNTHESIS_VERSION) $(CODED_PART_BUDGET))
+
+$(CODED_PART)/mlse_coded_preamble.v: $(CODED_PART)/preamble.sha
+	rm -rf $(CODED_PART)/stages
+	$(call le1m_synthesize_part,$(CODED_PART),mlse_coded_preamble,$(KIT_DIR)/banned.txt,flow/coded_preamble.tcl,$(CODED_RTL)) \
+		|| { tail $(CODED_PART)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(CODED_PART)/synth.log
+	python3 scripts/le1m_budget.py $@ --top mlse_coded_preamble --budget $(CODED_PART_BUDGET) \
+		--what estimator > $(CODED_PART)/budget.txt; status=$$?; cat $(CODED_PART)/budget.txt; exit $$status
+
+coded-synth-part: $(CODED_PART)/mlse_coded_preamble.v
+
+$(CODED_SYNTH)/oahu_mlse.sha: $(CODED_SRC)/patched FORCE
+	$(call hash_inputs,$(CODED_RTL) tools/synth.tcl $(SDC),L=$(L) $(SYNTHESIS_VERSION))
+
+$(CODED_SYNTH)/oahu_mlse.v: $(CODED_SYNTH)/oahu_mlse.sha
+	rm -rf $(CODED_SYNTH)/stages
+	$(call le1m_synthesize,$(CODED_SYNTH),$(CODED_RTL)) || { tail $(CODED_SYNTH)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(CODED_SYNTH)/synth.log
+
+coded-synth: $(CODED_SYNTH)/oahu_mlse.v
