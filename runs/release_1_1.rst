@@ -51,7 +51,32 @@ RTL patches, cases, constraints, flow and configuration are the same at
 4a15c63 and 7dba16e. The commits between them add the survivor-read check,
 the context write-back comparison, the CI fix and documents.
 
-Release 1.1 is the commit that adds this second run.
+Release 1.1 was the commit that added this second run (3e58d23).
+
+Third run, after the patience change
+------------------------------------
+
+A clean ``make signoff`` at ce6aba7 on another machine failed the LE 1M
+level's equivalence check by time-out (run ``equiv_time_1_1``). Commit
+8330b9c gave the level ``patience = 4``, a change of its configuration
+only, and the clean run ``signoff_clean_1_1c`` at that commit rebuilt the
+same databases and passed all three levels. Run ``release_1_1c``: the same
+command at commit 207adaf, in the project's own folder, on the databases
+of ``signoff_clean_1_1c``, in 2,190 s with -j 8::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  frozen       4 of 4 items passed, 314 s
+  PASS  equiv        6 of 6 items passed, 837 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS oahu_mlse_le1m: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The report says ``release: true`` with the figures above, and the
+equivalence check took 837 s of its 4,800 s. The LE 1M level's RTL patches,
+cases, constraints, flow and configuration are the same at 8330b9c and
+207adaf; the commits between them add release 1.2's model, cases, RTL
+patch and documents, which the 1.1 level does not read.
+
+Release 1.1 is now the commit that adds this third run.
 
 The sign-off command's mutant check still lists its survivors
 (``doc/verification.rst``, section Mutants of release 1.1): the estimator's

@@ -25,3 +25,4 @@ le1m_recheck,2026-12-21,a9da144,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,1
 signoff_clean_1_1c,2026-12-21,8330b9c,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,13.8,0,0,clean checkout of three levels after patience 4 on the LE 1M level in 2 h 8 min: SIGNOFF PASS on each with the same recorded figures and hashes; equiv 386 421 and 1104 s; every own check passes
 coded_rtl_first,2026-12-21,207adaf,4,synthesis,3214,388,,,-17.7,,,,,release 1.2 estimator synthesized alone (budget 2300); first version 3475 cells -68.1 ps; level design and bench checks pass on eco/coded/cases
 coded_rtl_second,2026-12-21,f1389fb,4,synthesis,3172,390,,,-9.0,,,,,release 1.2 estimator after the design review corrections (budget 2300); design bench and coded load checks pass on eco/coded/cases
+release_1_1c,2026-12-21,207adaf,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,13.8,0,0,--release on the LE 1M level (databases of signoff_clean_1_1c) after patience 4: SIGNOFF PASS 30 checks; lock frozen and record pass; equiv 837 s of 4800; 2190 s
