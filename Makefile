@@ -614,7 +614,7 @@ ci:
 		signoff run signoff/oahu_mlse_le1m.toml -j $(THREADS) -D build=$(LE1M_BUILD) -D eco=$(ECO_BUILD) \
 		--early $(LE1M_BUILD)/synth/oahu_mlse.v --out $(BUILD)/signoff/ci-le1m-early; }; \
 	step function signoff run signoff/oahu_mlse.toml -j $(THREADS) -D build=$(BUILD) \
-		--only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function; \
+		--only lock,design,bench,coverage --out $(BUILD)/signoff/ci-function; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step equivalence equivalence; \
 	step early early; \

@@ -87,5 +87,14 @@ odd ``f``) in ``coded_s2_packet``. No case reaches a full run with ``M``
 between 1 and 63, so the minimum ``M`` is checked by reading the RTL only,
 and the seed vector shows in the load check but not in the decoded beats.
 
-Not done: the budget, zero slack at synthesis, the whole patched design's
-synthesis and equivalence, and the layout.
+The sign-off command's coverage and mutant checks on the level (``signoff
+run signoff/oahu_mlse_coded.toml --only coverage,mutants -j 4``, 705 s, at
+commit 2597174) passed: lines 99.72% and branches 99.64%, mutants 27 of 30
+and control mutants 17 of 20 caught. The survivors are those of the 1.1
+level (the 1.1 estimator's angle-table and ``mac_on`` mutants, and the 1.0
+survivors in the survivor store, scheduler and soft demapper); none of the
+draw's survivors lies in ``mlse_coded_preamble``.
+
+Not done: the budget, zero slack at synthesis, the proof of the whole
+patched design, and the layout. ``make coded-synth`` synthesizes the whole
+patched RTL to 60,023 cells (12,536 registers), the level's files.synth.
