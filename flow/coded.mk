@@ -76,3 +76,23 @@ $(CODED_SYNTH)/oahu_mlse.v: $(CODED_SYNTH)/oahu_mlse.sha
 	@grep -E '^(cells|registers|area|worst slack)' $(CODED_SYNTH)/synth.log
 
 coded-synth: $(CODED_SYNTH)/oahu_mlse.v
+
+# The synthesis of the patched RTL against the patched RTL, scan_en at 0
+# and the scan outputs taken off
+CODED_CHECKS := $(CODED_BUILD)/checks
+CODED_EQUIV_NETLIST ?= $(CODED_SYNTH)/oahu_mlse.v
+CODED_EQUIV_DIR ?= $(CODED_CHECKS)/equiv
+
+.PHONY: coded-equiv coded-equiv-fault
+
+coded-equiv: $(CODED_SYNTH)/oahu_mlse.v
+	$(call le1m_equivalence,$(CODED_EQUIV_NETLIST),$(CODED_EQUIV_DIR),$(CODED_RTL),$(CODED_SYNTH)/stages)
+
+# The same proof on a netlist with one gate changed must fail
+coded-equiv-fault: $(CODED_SYNTH)/oahu_mlse.v
+	mkdir -p $(CODED_CHECKS)/faults
+	python3 tests/faults/make_faults.py gate $(CODED_SYNTH)/oahu_mlse.v $(CODED_CHECKS)/faults/gate.v
+	@if $(MAKE) --no-print-directory coded-equiv CODED_EQUIV_NETLIST=$(CODED_CHECKS)/faults/gate.v \
+		CODED_EQUIV_DIR=$(CODED_CHECKS)/equiv_fault > $(CODED_CHECKS)/faults/equiv.log 2>&1; then \
+		echo "equiv fault: not caught"; exit 1; fi; \
+	grep -h '^equivalence of' $(CODED_CHECKS)/faults/equiv.log; echo "equiv fault: caught"

@@ -95,6 +95,10 @@ level (the 1.1 estimator's angle-table and ``mac_on`` mutants, and the 1.0
 survivors in the survivor store, scheduler and soft demapper); none of the
 draw's survivors lies in ``mlse_coded_preamble``.
 
-Not done: the budget, zero slack at synthesis, the proof of the whole
-patched design, and the layout. ``make coded-synth`` synthesizes the whole
-patched RTL to 60,023 cells (12,536 registers), the level's files.synth.
+``make coded-synth`` synthesizes the whole patched RTL to 60,023 cells
+(12,536 registers), the level's files.synth, and ``make coded-equiv``
+proved that synthesis equal to the patched RTL with ``scan_en`` at 0, in
+about a minute. With one gate of the synthesis changed, the same proof
+failed (``make coded-equiv-fault``).
+
+Not done: the budget, zero slack at synthesis, and the layout.
