@@ -313,6 +313,7 @@ le1m-mutant-check: $(LE1M_SRC)/patched
 
 -include flow/le1m.mk
 -include flow/coded.mk
+-include flow/coded_eco.mk
 
 # ECO measures
 # Kept placement, held macros and banned cells of the ECO against the frozen

@@ -54,18 +54,20 @@ CODED_PART_BUDGET ?= 2300
 .PHONY: coded-synth-part coded-synth
 
 $(CODED_PART)/preamble.sha: $(CODED_SRC)/patched FORCE
-	$(call hash_inputs,$(CODED_RTL) tools/le1m_synth.tcl flow/coded_preamble.tcl $(KIT_DIR)/banned.txt \
-		scripts/le1m_budget.py,$(SYNTHESIS_VERSION) $(CODED_PART_BUDGET))
+	$(call hash_inputs,$(CODED_RTL) tools/le1m_synth.tcl flow/coded_preamble.tcl $(KIT_DIR)/banned.txt,$(SYNTHESIS_VERSION))
 
 $(CODED_PART)/mlse_coded_preamble.v: $(CODED_PART)/preamble.sha
 	rm -rf $(CODED_PART)/stages
 	$(call le1m_synthesize_part,$(CODED_PART),mlse_coded_preamble,$(KIT_DIR)/banned.txt,flow/coded_preamble.tcl,$(CODED_RTL)) \
 		|| { tail $(CODED_PART)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(CODED_PART)/synth.log
-	python3 scripts/le1m_budget.py $@ --top mlse_coded_preamble --budget $(CODED_PART_BUDGET) \
-		--what estimator > $(CODED_PART)/budget.txt; status=$$?; cat $(CODED_PART)/budget.txt; exit $$status
 
+# The budget is checked apart from the synthesis, so that an estimator over
+# it is still written for the netlist edit, which counts the cells that it
+# splices in against the same budget.
 coded-synth-part: $(CODED_PART)/mlse_coded_preamble.v
+	python3 scripts/le1m_budget.py $< --top mlse_coded_preamble --budget $(CODED_PART_BUDGET) \
+		--what estimator > $(CODED_PART)/budget.txt; status=$$?; cat $(CODED_PART)/budget.txt; exit $$status
 
 $(CODED_SYNTH)/oahu_mlse.sha: $(CODED_SRC)/patched FORCE
 	$(call hash_inputs,$(CODED_RTL) tools/synth.tcl $(SDC),L=$(L) $(SYNTHESIS_VERSION))

@@ -1,4 +1,4 @@
-# The LE 1M netlist difference applied to a copy of the kit-update ECO's final database
+# A functional ECO's netlist difference applied to a copy of the last release's final database
 #
 # The difference comes from the edited netlist. New cells start at the
 # centroid of their connections, are spread by a global placement of their
@@ -309,6 +309,9 @@ proc distance {a b} {
 # same parent net, so that its insertion delay matches.
 set reach_um 15.0
 set new_buffers {}
+# Leaf buffers and their nets take the level's prefix (le1m unless
+# FLOW_PREFIX is set), since the names of earlier levels are in the database.
+set prefix [expr {[info exists ::env(FLOW_PREFIX)] ? $::env(FLOW_PREFIX) : "le1m"}]
 foreach flop $new_flops {
     set nearest_leaf ""
     set open_leaf ""
@@ -331,8 +334,11 @@ foreach flop $new_flops {
         lassign [dict get $leaves $nearest_leaf] - template -
         set parent [[$template findITerm A] getNet]
         set index [llength $new_buffers]
-        set buffer [odb::dbInst_create $block [$template getMaster] "le1m_clkbuf_leaf_$index"]
-        set net [odb::dbNet_create $block "le1m_clknet_leaf_$index"]
+        set buffer [odb::dbInst_create $block [$template getMaster] "${prefix}_clkbuf_leaf_$index"]
+        set net [odb::dbNet_create $block "${prefix}_clknet_leaf_$index"]
+        if {$buffer eq "NULL" || $net eq "NULL"} {
+            error "leaf buffer $index: ${prefix}_clkbuf_leaf_$index or ${prefix}_clknet_leaf_$index exists already"
+        }
         $net setSigType CLOCK
         [$buffer findITerm A] connect $parent
         [$buffer findITerm Y] connect $net

@@ -273,7 +273,7 @@ class Cone(set):
 class Editor:
     """The netlist under edit, with the queries and edits that a recipe calls."""
 
-    def __init__(self, base, directions, functions, parts, synth):
+    def __init__(self, base, directions, functions, parts, synth, prefix="le1m"):
         self.netlist = base
         self.directions = directions
         self.functions = functions
@@ -281,6 +281,7 @@ class Editor:
         self.synth_path = synth
         self.synth = None
         self.groups = {}
+        self.prefix = prefix
         self.count = collections.Counter()
         self.memo = {}
         self.reused = 0
@@ -396,7 +397,7 @@ class Editor:
 
     def new_name(self, group, kind):
         self.count[group, kind] += 1
-        prefix = self.groups.get(group, f"le1m_{group}_")
+        prefix = self.groups.get(group, f"{self.prefix}_{group}_")
         return f"\\{prefix}{kind}{self.count[group, kind]}"
 
     def new_net(self, name):
@@ -1045,6 +1046,7 @@ def main():
     parser.add_argument("--edit-budget", type=int, default=400, help="cells allowed for the other edits")
     parser.add_argument("--banned", required=True, help="the updated kit's list of banned cells")
     parser.add_argument("--liberty", nargs="+", default=[], help="Liberty files with the cells' functions")
+    parser.add_argument("--prefix", default="le1m", help="name prefix of new cells in a group that names none")
     arguments = parser.parse_args()
 
     try:
@@ -1053,7 +1055,7 @@ def main():
         base = read_netlist(arguments.base, TOP)
         original = read_netlist(arguments.base, TOP)
         functions = read_functions(arguments.liberty)
-        editor = Editor(base, directions, functions, parts, arguments.synth)
+        editor = Editor(base, directions, functions, parts, arguments.synth, arguments.prefix)
         editor.added = {}
         live_before = live_instances(editor)
         recipe = load_recipe(arguments.recipe)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Before-and-after table of the LE 1M ECO's stages, from their reports and DEFs."""
+"""Before-and-after table of a functional ECO's stages, from their reports and DEFs."""
 
 import argparse
 import re
@@ -12,13 +12,13 @@ from eco_measure import InputError, is_logic, percent, read_components  # noqa: 
 SCENES = ("func_slow", "func_fast", "shift_slow", "shift_fast")
 TIMING = re.compile(r"^(\S+)\s+(\S+)\s+setup WNS\s+(-?[\d.]+) ps\s+TNS\s+(-?[\d.]+) ps\s+"
                     r"hold WNS\s+(-?[\d.]+) ps\s+TNS\s+(-?[\d.]+) ps\s*$")
-# Stage, label, timing report, DEF and summary, relative to the layout folder
+# Stage and label; the stage's files in the layout folder are named
+# PREFIX_STAGE.def, PREFIX_STAGE_timing.txt and PREFIX_STAGE_summary.txt.
 STAGES = [
-    ("start", "1.0 ECO final", None, None, None),
-    ("edit", "edits placed (estimate)", "le1m_2_edit_timing.txt", "le1m_2_edit.def", "le1m_2_edit_summary.txt"),
-    ("route", "routed", "le1m_3_route_timing.txt", "le1m_3_route.def", "le1m_3_route_summary.txt"),
-    ("repair", "repaired", "le1m_4_repair_timing.txt", "le1m_4_repair.def", "le1m_4_repair_summary.txt"),
-    ("final", "final", "le1m_5_final_timing.txt", "le1m_5_final.def", "le1m_5_final_summary.txt"),
+    ("2_edit", "edits placed (estimate)"),
+    ("3_route", "routed"),
+    ("4_repair", "repaired"),
+    ("5_final", "final"),
 ]
 
 
@@ -70,32 +70,43 @@ def placement(start, layout):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--start", required=True, help="final DEF of the kit-update ECO")
-    parser.add_argument("--layout", required=True, help="layout folder of the LE 1M ECO")
-    parser.add_argument("--netlist", required=True, help="netlist folder of the LE 1M ECO")
+    parser.add_argument("--start", required=True, help="final DEF of the layout that the ECO started from")
+    parser.add_argument("--start-name", default="1.0 ECO", help="name of the start layout in the table")
+    parser.add_argument("--prefix", default="le1m", help="prefix of the stages' files")
+    parser.add_argument("--layout", required=True, help="layout folder of the ECO")
+    parser.add_argument("--netlist", required=True, help="netlist folder of the ECO")
+    parser.add_argument("--reference", action="append", default=[], metavar="NAME=DEF",
+                        help="another layout for the kept share beside the table")
     parser.add_argument("--frozen", help="final DEF of the first sign-off, for the kept share beside it")
+    parser.add_argument("--ir-drop", action="store_true", help="add the static IR drop column")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     layout_dir = Path(arguments.layout)
+    start_name = arguments.start_name
+    start_path = Path(arguments.start)
 
     try:
         start = read_components(arguments.start)
-        start_timing = read_timing(Path(arguments.start).with_name("eco_final_timing.txt"))
-        rows = []
-        for key, label, timing, design, summary in STAGES:
-            if key == "start":
-                rows.append((label, start_timing, placement(start, start), {}))
-                continue
+        start_timing = read_timing(start_path.with_name(f"{start_path.stem}_timing.txt"))
+        rows = [(f"{start_name} final", start_timing, placement(start, start), {})]
+        for stage, label in STAGES:
+            timing, design = (layout_dir / f"{arguments.prefix}_{stage}{suffix}" for suffix in ("_timing.txt", ".def"))
             for path in (timing, design):
-                if not (layout_dir / path).exists():
-                    raise InputError(f"{layout_dir / path} is missing")
-            values = read_summary(layout_dir / summary) if summary else {}
-            rows.append((label, read_timing(layout_dir / timing),
-                         placement(start, read_components(layout_dir / design)), values))
+                if not path.exists():
+                    raise InputError(f"{path} is missing")
+            values = read_summary(layout_dir / f"{arguments.prefix}_{stage}_summary.txt")
+            rows.append((label, read_timing(timing), placement(start, read_components(design)), values))
         edit_summary = (Path(arguments.netlist) / "summary.txt").read_text()
+        final = read_components(layout_dir / f"{arguments.prefix}_{STAGES[-1][0]}.def")
+        shares = []
+        for item in arguments.reference:
+            name, _, path = item.partition("=")
+            if not path:
+                raise InputError(f"--reference {item}: NAME=DEF expected")
+            shares.append((name, placement(read_components(path), final)))
         frozen_share = None
         if arguments.frozen:
-            frozen_share = placement(read_components(arguments.frozen), read_components(layout_dir / STAGES[-1][3]))
+            frozen_share = placement(read_components(arguments.frozen), final)
     except (InputError, OSError) as error:
         print(f"record: FAIL, {error}")
         return 1
@@ -106,17 +117,27 @@ def main():
     for label, timing, _, _ in rows:
         lines.append(f"{label:<26} {timing['func_slow'][0]:>10.1f} {timing['func_fast'][1]:>10.1f} "
                      f"{timing['shift_slow'][0]:>11.1f} {timing['shift_fast'][1]:>10.1f}")
-    lines += ["", "Cells against the 1.0 ECO (logic cells, taps and fill aside); kept is of the 1.0 ECO "
+    lines += ["", f"Cells against the {start_name} (logic cells, taps and fill aside); kept is of the {start_name} "
               "count / of the stage's count", ""]
     header = (f"{'stage':<26} {'cells':>7} {'added':>6} {'removed':>7} {'resized':>7} {'moved':>6} "
               f"{'kept':>17} {'DRC':>5}")
+    # The flow's own drop analysis does not run on this grid, so the start and
+    # final figures are those of the sign-off runs.
+    if arguments.ir_drop:
+        header += f" {'IR drop':>14}"
     lines += [header, "-" * len(header)]
-    for label, _, counts, values in rows:
+    for index, (label, _, counts, values) in enumerate(rows):
         drc = values.get("DRC violations", "-")
-        lines.append(f"{label:<26} {counts['cells']:>7} {counts['added']:>6} {counts['removed']:>7} "
-                     f"{counts['resized']:>7} {counts['moved']:>6} {counts['kept']:>17} {drc!s:>5}")
+        line = (f"{label:<26} {counts['cells']:>7} {counts['added']:>6} {counts['removed']:>7} "
+                f"{counts['resized']:>7} {counts['moved']:>6} {counts['kept']:>17} {drc!s:>5}")
+        if arguments.ir_drop:
+            line += f" {'from sign-off' if index in (0, len(rows) - 1) else 'not measured':>14}"
+        lines.append(line)
+    information = [f"Kept against the {name} (for information): {share['kept']}" for name, share in shares]
     if frozen_share:
-        lines += ["", f"Kept against the first sign-off database (for information): {frozen_share['kept']}"]
+        information.append(f"Kept against the first sign-off database (for information): {frozen_share['kept']}")
+    if information:
+        lines += [""] + information
     lines += ["", "Netlist edit", "", edit_summary.rstrip()]
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
