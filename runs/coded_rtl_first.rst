@@ -102,3 +102,110 @@ about a minute. With one gate of the synthesis changed, the same proof
 failed (``make coded-equiv-fault``).
 
 Not done: the budget, zero slack at synthesis, and the layout.
+
+Third version
+-------------
+
+Run ``coded_rtl_third``: the patch with the estimator rebuilt around the
+release 1.1 estimator, with the model at commit b9274b3. Two rounds of cuts
+inside the datapath of the second version had left it at 3,172 cells
+against a budget of 2,300, and most of those cells sat in units that a
+coded burst already has: a sampling register and a magnitude unit for the
+frame test, and a CORDIC for the load.
+
+A coded burst does no LE 1M estimation, so the sample register, the
+magnitude unit and both CORDICs of the 1.1 estimator are free in it. The
+first version found the CORDICs free only in c14 to c22 because they turn
+in c14. The previous burst is done with them at its write-back (c8 of this
+burst at the latest), and the next burst loads them again from its c5 (c21
+of this burst), so in a coded burst we turn in c9 instead. The coded
+estimator flips the slot that the 1.1 estimator samples where a coded
+pattern sits in the other slot, and reads the reduced sample and the
+magnitude. The 1.1 CORDICs turn ``S4 << 4`` (loaded as ``S4 << 7`` in c1)
+and ``U << 1`` (loaded in c5), and the angles are read in c18. The own
+sampling register, magnitude unit, CORDIC and arc table of the coded
+estimator are gone.
+
+The rest of the estimator was rebuilt as well:
+
+* The late stages start when ``z(2)`` comes in, in c11 after a frame of
+  1100 and in c14 after one of 0011. Three registers hold ``z(0)``, ``U``,
+  ``z(1)`` and the new phasor. ``z(2)`` and ``z(3)`` go straight into a
+  register for the first factor, which turns by a quarter for the imaginary
+  part, so that side of the multipliers needs no operand select and the sum
+  no subtraction.
+* The phasor is summed into the product registers a stage ahead, so the
+  normalizer has no input select. Every term is normalized to 7 bits, and
+  the coarse sums take it shifted by two.
+* The sums are leaked by the adders that later add the terms. The
+  magnitude unit of the coarse terms also takes ``S2`` for the coherence
+  check, in the cycle when ``M`` is already leaked to the floor.
+* The frame test follows the group and late counts, and the write-back
+  takes the tail flags directly.
+
+The multipliers of the 1.1 estimator were left alone. They are free in a
+coded burst as well, but the coded products would reach them through an
+operand select in front of a multiply-accumulate path that is already short
+at synthesis, and through two ports of the estimators synthesized alone.
+
+Synthesis of the estimator alone (``make coded-synth-part``, settings and
+constraints unchanged), and of the 1.1 estimator alone with its own settings
+before and after the edit:
+
+=========================================  =====  =========  ===============
+version                                    cells  registers  worst slack, ps
+=========================================  =====  =========  ===============
+second                                     3,172  390        -9.0
+third                                      2,130  279        -6.9
+1.1 estimator, as released                 2,421  301        -17.6
+1.1 estimator, with the 1.2 edit           2,497  302        -32.4
+=========================================  =====  =========  ===============
+
+::
+
+   estimator: 2,130 cells (279 registers) of a budget of 2,300
+   budget: pass
+
+The area fell from 414.2 to 275.2. Taking out one block at a time puts
+about 300 cells in the multipliers, 240 in the normalizer, 200 in the frame
+test, 130 in the magnitude unit, 60 in ``theta``, 60 in the output selects
+and 50 in the phasor. The edit to the 1.1 estimator costs 76 cells there,
+so the edits to existing units come to about 140 of their 300. Its slack
+alone falls on paths to the new ports, which that synthesis loads with 5 fF
+each. ``make coded-synth`` gives 58,698 cells (12,426 registers) against
+60,023 (12,536), and a worst slack of -115.2 ps against -137.1 ps, both
+from the port ``out_ready`` into the traceback. In that synthesis, run
+again with path reports, the worst paths into the two estimators were
+-74.3 and -74.6 ps, and -37.1 and -33.7 ps with a rewrite of 62 cells
+more, against -47.9 and -50.0 ps with the second version. It shows no cost
+of the new connections beyond its own spread.
+
+The synthesis spreads widely on this block. Forty-eight rewrites that
+change no result (copies of the operand selects, forms of the stage count,
+registers held or taken in every cycle) gave 2,128 to 2,199 cells and -5.6
+to -43 ps. We kept the smaller of the two at -9 ps or better, and none
+reached zero. The worst paths are the multipliers, the normalizer and the
+size sum, which the synthesis sizes to its own estimate of the layout (met
+with 1 ps to spare) while the slack report times wires by fan-out. An
+area goal gave 2,096 cells and -17.9 ps, and high effort 2,064 cells and
+-27.1 ps, so neither setting is proposed.
+
+Checks: Verilator lint (``-Wall``, ``-GL=4``) is clean. The sign-off
+command's design and bench checks on the level passed the 12 runs of
+``eco/coded/cases`` at 197 Msym/s, and ``make coded-load-check`` passed 12
+of 12. The bench and the load check see the sums of the estimator only
+through the loads, so we also compared every context write-back of the 12
+runs with the second version, with the trace recorder of release 1.1 bound
+into the release 1.2 bench: all 55,569 writes were equal. An earlier try of
+this version kept ``z(3)`` where the next burst writes ``z(0)``. It passed
+the bench and the load check, and differed from the second version in three
+runs of that comparison.
+
+``make coded-equiv`` proved the synthesis of the whole patched RTL equal to
+the patched RTL in 21 s. The planted fault of ``make coded-load-fault`` sat
+on a line that this version no longer has, so its patch now leaves the
+same rounding term out of the new ``theta`` sum, and the check caught it in
+``coded_s2_packet`` (``theta`` 3919 for 3920 with ``f`` 405).
+
+Not done: zero slack at synthesis, the coverage and mutant checks, and the
+layout.

@@ -66,6 +66,128 @@
  
    // Staging register for the ACS array
    logic stage_clk;
+--- a/rtl/mlse_preamble.sv
++++ b/rtl/mlse_preamble.sv
+@@ -7,7 +7,9 @@
+ // whose angles two CORDICs of one step a cycle find by c22. The results for
+ // the context write-back change only in c10 to c22 of their burst, between the
+ // previous burst's write-back (c8 at the latest) and their own (c23 at the
+-// earliest).
++// earliest). A coded burst lends the sample register, the magnitude and both
++// CORDICs to the coded estimator, which picks the slot and finds the angles of
++// the coded field's S4 and U from c9.
+ 
+ module mlse_preamble #(
+   parameter int L = 4
+@@ -36,7 +38,15 @@
+   output logic             est_load,
+   output logic             est_polarity,
+   output logic [11:0]      est_theta,
+-  output logic [11:0]      est_freq
++  output logic [11:0]      est_freq,
++
++  // Lent to the coded estimator in coded bursts
++  input  logic             share_flip,
++  input  logic [15:0]      share_phasor,
++  output logic [15:0]      share_sample,
++  output logic [11:0]      share_mag,
++  output logic [9:0]       share_freq,
++  output logic [11:0]      share_phase
+ );
+ 
+   localparam logic [1:0] ModeLe = 2'd0;
+@@ -110,6 +120,7 @@
+   // Burst flags
+   logic head_marked;
+   logic head_second;
++  logic head_coded;
+   logic init_a;
+   logic init_b;
+ 
+@@ -117,6 +128,7 @@
+     if (cycle == 4'd1) begin
+       head_marked <= burst_le_mark;
+       head_second <= burst_mode == ModeLe && !burst_le_mark && ctx_pending;
++      head_coded  <= burst_mode != ModeLe;
+       init_a      <= burst_le_mark | (ctx_pending & ctx_code[68]);
+       init_b      <= burst_le_mark | (ctx_pending & ctx_code[69]);
+     end
+@@ -133,7 +145,7 @@
+   logic [1:0]  sym_test;
+ 
+   always_ff @(posedge clk) begin
+-    sample <= c5_now ? corr[51:26] : corr[25:0];
++    sample <= c5_now ^ share_flip ? corr[51:26] : corr[25:0];
+   end
+ 
+   always_ff @(posedge clk) begin
+@@ -261,8 +273,12 @@
+   assign mac_base = mac_zero ? 19'sd0 : at_c2 ? sum_im : sum_re;
+   assign mac_sum  = mac_base + 19'(product1) + 19'(product2);
+ 
++  // A coded burst loads S4 << 7, so that the CORDIC turns S4 << 4
+   always_ff @(posedge clk) begin
+-    if (cycle == 4'd1) begin
++    if (cycle == 4'd1 && burst_mode != ModeLe) begin
++      sum_re <= 19'(signed'({ctx_code[39:29], 7'd0}));
++      sum_im <= 19'(signed'({ctx_code[50:40], 7'd0}));
++    end else if (cycle == 4'd1) begin
+       sum_re <= 19'(signed'(ctx_code[49:32]));
+       sum_im <= 19'(signed'(ctx_code[67:50]));
+     end else if (mac_on && at_c5) begin
+@@ -294,7 +310,8 @@
+   logic [2:0] step_count;
+   logic       done;
+ 
+-  assign turn_now = cycle == 4'd14;
++  // A coded burst turns in c9, after the previous burst's write-back
++  assign turn_now = head_coded ? cycle == 4'd9 : cycle == 4'd14;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_q) begin
+@@ -341,8 +358,9 @@
+ 
+   // One adder a part makes the sums of symbols 1 and 2, the half turn and
+   // the steps. Symbol 0 is loaded past it, because the next burst's symbol
+-  // 0 can come in c21 with the last step.
+-  assign u_add = at_c2 && sym_c2 != 2'd0 && sym_c2 != 2'd3;
++  // 0 can come in c21 with the last step. A coded burst loads U << 1 there
++  // and adds nothing.
++  assign u_add = at_c2 && sym_c2 != 2'd0 && sym_c2 != 2'd3 && !head_coded;
+ 
+   always_comb begin
+     if (u_add) begin
+@@ -373,7 +391,10 @@
+   assign u_y_next = u_y_sub ? u_y_a - u_y_b : u_y_a + u_y_b;
+ 
+   always_ff @(posedge clk) begin
+-    if (at_c2 && sym_c2 == 2'd0) begin
++    if (at_c2 && sym_c2 == 2'd0 && head_coded) begin
++      ux <= 11'(signed'({share_phasor[7:0], 1'b0}));
++      uy <= 11'(signed'({share_phasor[15:8], 1'b0}));
++    end else if (at_c2 && sym_c2 == 2'd0) begin
+       ux <= init_a ? -11'(signed'(u_x)) : 11'(signed'(u_x));
+       uy <= init_a ? 11'(signed'(u_y)) : -11'(signed'(u_y));
+     end else if (u_add || turn_now || run) begin
+@@ -424,7 +445,7 @@
+     if (!rst_q) begin
+       s_run <= 1'b0;
+     end else if (turn_now) begin
+-      s_run <= head_second;
++      s_run <= head_second | head_coded;
+     end else if (step_count == 3'd6) begin
+       s_run <= 1'b0;
+     end
+@@ -484,4 +505,9 @@
+   assign est_theta      = sx[11:0];
+   assign est_freq       = sy[11:0];
+ 
++  assign share_sample = {reduce(sample[25:16]), reduce(sample[12:3])};
++  assign share_mag    = mag_now;
++  assign share_freq   = s_angle[15:6];
++  assign share_phase  = u_angle[15:4];
++
+ endmodule
 --- a/rtl/mlse_scheduler.sv
 +++ b/rtl/mlse_scheduler.sv
 @@ -49,6 +49,8 @@
@@ -248,7 +370,7 @@
    logic [11:0]     ctx_theta;
    logic [11:0]     ctx_freq;
    logic [4:0]      ctx_q;
-@@ -260,12 +262,21 @@
+@@ -260,12 +262,26 @@
    logic [71:0]     ctx_code;
    logic            ctx_pending;
    logic            est_pending;
@@ -269,10 +391,15 @@
    logic [11:0]     est_freq;
 +  logic [4:0]      est_q;
 +  logic [1:0]      est_block;
++  logic            share_flip;
++  logic [15:0]     share_sample;
++  logic [11:0]     share_mag;
++  logic [9:0]      share_freq;
++  logic [11:0]     share_phase;
  
    mlse_scheduler #(.L(L)) u_scheduler (
      .clk                (clk_core),
-@@ -296,6 +307,8 @@
+@@ -296,6 +312,8 @@
      .burst_staged       (burst_staged),
      .burst_end_mark     (burst_end_mark),
      .burst_le_mark      (burst_le_mark),
@@ -281,7 +408,7 @@
      .wb_done            (wb_done),
      .dec_valid          (dec_valid),
      .dec_code           (dec_code),
-@@ -346,16 +359,18 @@
+@@ -346,16 +364,18 @@
      .final_gap        (final_gap),
      .new_theta        (new_theta),
      .new_freq         (new_freq),
@@ -302,7 +429,7 @@
      .wb_done          (wb_done)
    );
  
-@@ -467,12 +482,42 @@
+@@ -467,12 +487,52 @@
      .ctx_pending    (ctx_pending),
      .corr           (corr),
      .est_pending    (est_pending),
@@ -317,7 +444,13 @@
 +    .est_load       (le_load),
 +    .est_polarity   (le_polarity),
 +    .est_theta      (le_theta),
-+    .est_freq       (le_freq)
++    .est_freq       (le_freq),
++    .share_flip     (share_flip),
++    .share_phasor   (stage_code[66:51]),
++    .share_sample   (share_sample),
++    .share_mag      (share_mag),
++    .share_freq     (share_freq),
++    .share_phase    (share_phase)
 +  );
 +
 +  mlse_coded_preamble #(.L(L)) u_coded_preamble (
@@ -331,7 +464,11 @@
 +    .burst_code_restart (burst_code_restart),
 +    .ctx_block          (ctx_block),
 +    .stage_code         (stage_code),
-+    .corr               (corr),
++    .share_flip         (share_flip),
++    .share_sample       (share_sample),
++    .share_mag          (share_mag),
++    .share_freq         (share_freq),
++    .share_phase        (share_phase),
 +    .le_code_write      (le_code_write),
 +    .le_code            (le_code),
 +    .le_load            (le_load),
@@ -353,17 +490,17 @@
    // Survivors and traceback
 --- /dev/null
 +++ b/rtl/mlse_coded_preamble.sv
-@@ -0,0 +1,744 @@
+@@ -0,0 +1,651 @@
 +// Coded preamble estimator
 +//
 +// Between packets a coded stream's code field holds this estimator's run of
 +// alternating 0011 and 1100 frames and its leaky sums, and every S = 8 frame
-+// there extends or restarts the run from its raw correlations. A start mark
-+// after a long, coherent run loads f, theta, the GFSK seed and G through the
-+// LE 1M estimator's load path, both angles taken in turn on one CORDIC from
-+// the staged code field. An S = 8 start mark brings its field unrestarted,
-+// so its write-back gets the code restart from here, and every result for
-+// the write-back changes only in c10 to c22 of its burst.
++// there extends or restarts the run. A start mark after a long, coherent run
++// loads f, theta, the GFSK seed and G through the LE 1M estimator's load
++// path. A coded burst has no use for the LE 1M estimator, so we borrow its
++// sample register, magnitude and CORDICs, and keep only the products, the
++// normalizer and the sums here. Every result for the write-back changes only
++// in c10 to c22 of its burst.
 +
 +module mlse_coded_preamble #(
 +  parameter int L = 4
@@ -384,8 +521,14 @@
 +  input  logic [1:0]       ctx_block,
 +  input  logic [71:0]      stage_code,
 +
-+  // Correlations, group k of the burst in c2+k
-+  input  logic [13*L-1:0]  corr,
++  // The LE 1M estimator's sample of the slot we ask for, reduced, a cycle
++  // after its group, its magnitude a cycle later, and its angles of S4 << 4
++  // and U << 1 in c18
++  output logic             share_flip,
++  input  logic [15:0]      share_sample,
++  input  logic [11:0]      share_mag,
++  input  logic [9:0]       share_freq,
++  input  logic [11:0]      share_phase,
 +
 +  // LE 1M estimator and soft demapper results
 +  input  logic             le_code_write,
@@ -435,55 +578,16 @@
 +    $error("mlse_coded_preamble is planned for L = 4 only");
 +  end
 +
-+  // round(atan(2^-i) * 65536 / 2pi), step 7 aside
-+  function automatic logic [13:0] arc(input logic [2:0] step);
-+    case (step)
-+      3'd0:    return 14'd8192;
-+      3'd1:    return 14'd4836;
-+      3'd2:    return 14'd2555;
-+      3'd3:    return 14'd1297;
-+      3'd4:    return 14'd651;
-+      3'd5:    return 14'd326;
-+      default: return 14'd163;
-+    endcase
-+  endfunction
-+
-+  localparam logic [15:0] ArcLast = 16'd81;
-+
-+  // A C13 part lies in -2048 to 2048, so the magnitude fits 12 bits
-+  function automatic logic [11:0] magnitude(input logic [25:0] value);
-+    logic signed [12:0] re;
-+    logic signed [12:0] im;
-+    logic [11:0]        a;
-+    logic [11:0]        b;
-+    re = value[12:0];
-+    im = value[25:13];
-+    a  = re[12] ? 12'(-re) : 12'(re);
-+    b  = im[12] ? 12'(-im) : 12'(im);
-+    return a > b ? a + (b >> 1) : b + (a >> 1);
-+  endfunction
-+
-+  // Bits 12:3 of a C13 part, saturated to +-127
-+  function automatic logic [7:0] reduce(input logic signed [9:0] scaled);
-+    if (scaled > 10'sd127) begin
-+      return 8'sd127;
-+    end
-+    if (scaled < -10'sd127) begin
-+      return -8'sd127;
-+    end
-+    return scaled[7:0];
-+  endfunction
-+
-+  // Magnitude of a normalized coarse term, parts in -32 to 31
-+  function automatic logic [5:0] small_magnitude(input logic [15:0] value);
-+    logic signed [7:0] re;
-+    logic signed [7:0] im;
-+    logic [5:0]        a;
-+    logic [5:0]        b;
-+    re = value[7:0];
-+    im = value[15:8];
-+    a  = re[7] ? 6'(-re) : 6'(re);
-+    b  = im[7] ? 6'(-im) : 6'(im);
++  // Magnitude of a coarse term or of S2, parts in -256 to 255
++  function automatic logic [8:0] magnitude(input logic [19:0] value);
++    logic signed [9:0] re;
++    logic signed [9:0] im;
++    logic [8:0]        a;
++    logic [8:0]        b;
++    re = value[9:0];
++    im = value[19:10];
++    a  = re[9] ? 9'(-re) : 9'(re);
++    b  = im[9] ? 9'(-im) : 9'(im);
 +    return a > b ? a + (b >> 1) : b + (a >> 1);
 +  endfunction
 +
@@ -494,8 +598,8 @@
 +  end
 +
 +  // Burst timing: c1, the correlator's groups c2 to c17 and the late
-+  // stages c14 to c22. The next burst reloads the group count at its c1,
-+  // which is this burst's c17 at the earliest.
++  // count, 1 to 12 in c11 to c22. The next burst reloads the group count
++  // at its c1, which is this burst's c17 at the earliest.
 +  logic       in_c1;
 +  logic       feed_on;
 +  logic [3:0] feed;
@@ -513,9 +617,9 @@
 +      end else if (feed == 4'd15) begin
 +        feed_on <= 1'b0;
 +      end
-+      if (feed_on && feed == 4'd11) begin
++      if (feed_on && feed == 4'd8) begin
 +        late <= 4'd1;
-+      end else if (late == 4'd9) begin
++      end else if (late == 4'd12) begin
 +        late <= 4'd0;
 +      end else if (late != 4'd0) begin
 +        late <= late + 4'd1;
@@ -577,88 +681,57 @@
 +
 +  // Frame test. Each symbol's 0011 and 1100 patterns come in groups 0 and
 +  // 3 (symbol 1 in groups 1 and 2), the 0011 one on slot 0 except in symbol
-+  // 3. The selects are decoded a cycle ahead. The frame's lean and size
-+  // are summed from the magnitudes, and the fits are taken in c20. In c9
-+  // the magnitude unit takes S2 for the check instead.
-+  logic        next_use;
-+  logic        next_kind;
-+  logic        pick_use;
-+  logic        pick_kind;
-+  logic        pick_slot;
-+  logic [25:0] pick;
++  // 3. The LE 1M estimator's sample register takes slot 1 in groups 1, 5, 9
++  // and 13, so we flip its choice where ours differs, a cycle ahead. Its
++  // sample gives z(m) a cycle after the group, and its magnitude, once
++  // registered here, is summed into the frame's lean and size two cycles
++  // later. Both follow the group count up to c17 and the late count after
++  // it, since the next burst may reload the group count from c17 on. The
++  // last magnitude is summed in c20, and the fits are taken in c21.
++  logic        next_flip;
 +
 +  always_comb begin
-+    next_use  = 1'b0;
-+    next_kind = 1'b0;
 +    case (feed_next)
-+      4'd0, 4'd5, 4'd11, 4'd15: begin
-+        next_use  = 1'b1;
-+        next_kind = 1'b0;
++      4'd3, 4'd5, 4'd6, 4'd8, 4'd15: next_flip = 1'b1;
++      default:                       next_flip = 1'b0;
++    endcase
++  end
++
++  always_ff @(posedge clk) begin
++    share_flip <= next_flip & feed_on & head_coded;
++  end
++
++  logic               add_use;
++  logic               add_kind;
++  logic [11:0]        mag;
++  logic signed [14:0] lean;
++  logic [14:0]        size_sum;
++
++  always_comb begin
++    add_use  = feed_on;
++    add_kind = 1'b0;
++    case (feed)
++      4'd3, 4'd8, 4'd14: begin
 +      end
-+      4'd3, 4'd6, 4'd8, 4'd12: begin
-+        next_use  = 1'b1;
-+        next_kind = 1'b1;
++      4'd6, 4'd9, 4'd11, 4'd15: begin
++        add_kind = 1'b1;
 +      end
 +      default: begin
++        add_use = late == 4'd10;
 +      end
 +    endcase
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    pick_use  <= next_use;
-+    pick_kind <= next_kind;
-+    pick_slot <= next_kind ^ (feed_next[3:2] == 2'd3);
-+  end
-+
-+  assign pick = pick_slot ? corr[51:26] : corr[25:0];
-+
-+  logic [25:0] sample;
-+  logic        sample_use;
-+  logic        sample_kind;
-+  logic        sample_first;
-+  logic        sample_last;
-+  logic [11:0] mag;
-+  logic        mag_use;
-+  logic        mag_kind;
-+  logic        mag_first;
-+  logic        mag_last;
-+  logic        sums_done;
-+  logic signed [14:0] lean;
-+  logic [14:0]        size_sum;
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst_q) begin
-+      sample_use <= 1'b0;
-+      mag_use    <= 1'b0;
-+      sums_done  <= 1'b0;
-+    end else begin
-+      sample_use <= feed_on & pick_use;
-+      mag_use    <= sample_use;
-+      sums_done  <= mag_use & mag_last;
-+    end
++    mag <= share_mag;
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (feed == 4'd7) begin
-+      sample <= {{3{coarse_im[9]}}, coarse_im, {3{coarse_re[9]}}, coarse_re};
-+    end else begin
-+      sample <= pick;
-+    end
-+    sample_kind  <= pick_kind;
-+    sample_first <= feed == 4'd0;
-+    sample_last  <= feed == 4'd15;
-+    mag          <= magnitude(sample);
-+    mag_kind     <= sample_kind;
-+    mag_first    <= sample_first;
-+    mag_last     <= sample_last;
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (mag_use && mag_first) begin
++    if (feed_on && feed == 4'd3) begin
 +      lean     <= 15'(mag);
 +      size_sum <= 15'(mag);
-+    end else if (mag_use) begin
-+      lean     <= mag_kind ? lean - 15'(mag) : lean + 15'(mag);
++    end else if (add_use) begin
++      lean     <= add_kind ? lean - 15'(mag) : lean + 15'(mag);
 +      size_sum <= size_sum + 15'(mag);
 +    end
 +  end
@@ -670,20 +743,47 @@
 +  assign margin = size_sum >> FitShift;
 +
 +  always_ff @(posedge clk) begin
-+    if (sums_done) begin
++    if (late == 4'd11) begin
 +      fit_zero <= lean > signed'(margin);
 +      fit_one  <= lean + signed'(margin) < 15'sd0;
 +    end
 +  end
 +
-+  // z(m), {Im, Re}, from the expected kind's pattern of symbol m
++  // z(0) and z(1), {Im, Re}, from the expected kind's pattern, written a
++  // cycle after their group. z(2) and z(3) are taken as they come in, see
++  // the late stages below.
 +  logic        expected;
++  logic        take_use;
++  logic        take_kind;
++  logic        take_symbol;
 +  logic [15:0] z_in;
-+  logic [15:0] z [4];
++  logic [15:0] z [3];
 +
 +  assign expected = ~kind;
-+  assign z_in     = {reduce(pick[25:16]), reduce(pick[12:3])};
++  assign z_in     = share_sample;
 +
++  always_comb begin
++    take_use    = feed_on;
++    take_kind   = 1'b0;
++    take_symbol = 1'b0;
++    case (feed)
++      4'd1: begin
++      end
++      4'd4: begin
++        take_kind = 1'b1;
++      end
++      4'd6: begin
++        take_symbol = 1'b1;
++      end
++      4'd7: begin
++        take_kind   = 1'b1;
++        take_symbol = 1'b1;
++      end
++      default: begin
++        take_use = 1'b0;
++      end
++    endcase
++  end
 +
 +  // Tail flags, for c14 to the next burst's c13
 +  logic [1:0] next_state;
@@ -696,6 +796,8 @@
 +  logic       tail_miss;
 +  logic       tail_run_on;
 +  logic [2:0] tail_run_next;
++  logic       tail_plus;
++  logic       tail_minus;
 +  logic       check;
 +
 +  always_comb begin
@@ -716,6 +818,13 @@
 +    end
 +  end
 +
++  // The expected kind sets the late stages from c12
++  always_ff @(posedge clk) begin
++    if (feed_on && feed == 4'd7) begin
++      tail_expected <= expected;
++    end
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (feed_on && feed == 4'd11) begin
 +      tail_write    <= head_coded && next_state == 2'd0;
@@ -723,106 +832,107 @@
 +      tail_clear    <= !head_s8 || head_end;
 +      tail_load     <= head_s8 && head_start && head_state == 2'd0 && check;
 +      tail_state    <= head_coded ? next_state : 2'd0;
-+      tail_expected <= expected;
 +      tail_miss     <= miss;
 +      tail_run_on   <= run != 3'd0;
 +      tail_run_next <= run == RunLimit ? RunLimit : run + 3'd1;
 +    end
 +  end
 +
-+  // Check: a full run ending in 1100, M of at least 64, and the coarse
-+  // terms coherent, with mag(S2) from the magnitude unit in c11. The floor M - (M >> 2) waits
-+  // in the theta register from c10, which takes its own value in c13.
-+  logic [8:0]  size_floor;
-+  logic        coherent;
-+  logic [11:0] theta;
-+
-+  assign size_floor = size - (size >> 2);
-+
-+  always_ff @(posedge clk) begin
-+    if (feed_on && feed == 4'd9) begin
-+      coherent <= mag >= theta;
-+    end
-+  end
-+
-+  assign check = run == RunLimit && kind && size >= SizeMin && coherent;
-+
 +  // Late stages: two multipliers make the real part of a product in one
 +  // cycle and the imaginary part in the next, and one normalizer serves
-+  // the phasor and the three products. Once coarse 1 is made, z(0) takes
-+  // U and z(2) the new phasor, so that the multipliers read two places.
-+  //   c14  coarse 1 Re
-+  //   c15  coarse 1 Im, phasor summed and normalized
-+  //   c16  fine Re, coarse 1 normalized, sums leaked
-+  //   c17  fine Im, coarse 1 summed
-+  //   c18  coarse 2 Re, fine normalized
-+  //   c19  coarse 2 Im, fine summed
-+  //   c20  coarse 2 normalized
-+  //   c21  coarse 2 summed
-+  //   c22  run rule
-+  logic               product_imag;
-+  logic               product_imag_b;
-+  logic               product_second;
-+  logic               product_second_b;
-+  logic [15:0]        mul_a;
++  // the phasor and the three products from the product registers. The
++  // stages start as z(2) comes in, in c11 for 1100 and in c14 for 0011,
++  // and end with coarse 2 summed. The first factor of each product waits
++  // in its own register, which takes z(2) at stage 0, the new phasor at
++  // stage 2 and z(3) at stage 4, and turns by a quarter for the imaginary
++  // part. The second factor is z[0], which takes U at stage 2, or z[1].
++  // The new phasor goes to z[2] for the write-back. z(3) stays out of z[0],
++  // because the next burst may write its own z(0) there from c19 on.
++  //   0  phasor summed
++  //   1  coarse 1 Re, phasor normalized
++  //   2  coarse 1 Im
++  //   3  fine Re, coarse 1 normalized
++  //   4  fine Im, coarse 1 summed
++  //   5  coarse 2 Re, fine normalized
++  //   6  coarse 2 Im, fine summed
++  //   7  coarse 2 normalized
++  //   8  coarse 2 summed
++  logic [3:0]         stage;
++  logic               product_second_0;
++  logic               product_second_1;
++  logic               product_second_2;
++  logic               product_second_3;
++  logic [15:0]        norm;
++  logic [15:0]        factor;
 +  logic [15:0]        mul_b;
-+  logic signed [7:0]  mul_a1;
-+  logic signed [7:0]  mul_a2;
 +  logic signed [15:0] product1;
 +  logic signed [15:0] product2;
 +  logic signed [16:0] product_sum;
 +  logic signed [16:0] product_re;
 +  logic signed [16:0] product_im;
 +
-+  // Selects for the next cycle
++  assign stage = late - (tail_expected ? 4'd1 : 4'd4);
++
++  // Selects for the next cycle, in four copies to split the fan-out
 +  always_ff @(posedge clk) begin
-+    product_imag <= late[0];
-+    product_imag_b   <= late[0];
-+    product_second   <= late == 4'd4 || late == 4'd5;
-+    product_second_b <= late == 4'd4 || late == 4'd5;
++    product_second_0 <= stage == 4'd4 || stage == 4'd5;
++    product_second_1 <= stage == 4'd4 || stage == 4'd5;
++    product_second_2 <= stage == 4'd4 || stage == 4'd5;
++    product_second_3 <= stage == 4'd4 || stage == 4'd5;
 +  end
 +
-+  assign mul_a = product_second ? z[3] : z[2];
-+  assign mul_b = product_second_b ? z[1] : z[0];
-+
-+  // Re: a.re*b.re + a.im*b.im, Im: a.im*b.re - a.re*b.im
-+  assign mul_a1      = product_imag ? mul_a[15:8] : mul_a[7:0];
-+  assign mul_a2      = product_imag_b ? mul_a[7:0] : mul_a[15:8];
-+  assign product1    = mul_a1 * signed'(mul_b[7:0]);
-+  assign product2    = mul_a2 * signed'(mul_b[15:8]);
-+  assign product_sum = product_imag ? 17'(product1) - 17'(product2) : 17'(product1) + 17'(product2);
-+
 +  always_ff @(posedge clk) begin
-+    if (late == 4'd1 || late == 4'd3 || late == 4'd5) begin
-+      product_re <= product_sum;
-+    end
-+    if (late == 4'd2 || late == 4'd4 || late == 4'd6) begin
-+      product_im <= product_sum;
++    if (stage == 4'd0 || stage == 4'd4) begin
++      factor <= z_in;
++    end else if (stage == 4'd2) begin
++      factor <= norm;
++    end else if (stage == 4'd1 || stage == 4'd3 || stage == 4'd5) begin
++      factor <= {8'(-signed'(factor[7:0])), factor[15:8]};
 +    end
 +  end
++
++  assign mul_b = {product_second_3 ? z[1][15:12] : z[0][15:12], product_second_2 ? z[1][11:8] : z[0][11:8], product_second_1 ? z[1][7:4] : z[0][7:4], product_second_0 ? z[1][3:0] : z[0][3:0]};
++
++  // Re: a.re*b.re + a.im*b.im, and Im: a.im*b.re - a.re*b.im from the
++  // factor with its parts swapped and the real one negated. Parts lie in
++  // -127 to 127.
++  assign product1    = signed'(factor[7:0]) * signed'(mul_b[7:0]);
++  assign product2    = signed'(factor[15:8]) * signed'(mul_b[15:8]);
++  assign product_sum = 17'(product1) + 17'(product2);
 +
 +  // Phasor of symbols 1 and 2 against the next frame's base phase: z(1)
-+  // turned back by 1 (0011) or 3 (1100) quarter turns, plus z(2)
++  // turned back by 1 (0011) or 3 (1100) quarter turns, plus z(2) as it
++  // comes in
 +  logic signed [8:0] phasor_sum_re;
 +  logic signed [8:0] phasor_sum_im;
 +
 +  always_comb begin
 +    if (tail_expected) begin
-+      phasor_sum_re = 9'(signed'(z[2][7:0])) - 9'(signed'(z[1][15:8]));
-+      phasor_sum_im = 9'(signed'(z[2][15:8])) + 9'(signed'(z[1][7:0]));
++      phasor_sum_re = 9'(signed'(z_in[7:0])) - 9'(signed'(z[1][15:8]));
++      phasor_sum_im = 9'(signed'(z_in[15:8])) + 9'(signed'(z[1][7:0]));
 +    end else begin
-+      phasor_sum_re = 9'(signed'(z[2][7:0])) + 9'(signed'(z[1][15:8]));
-+      phasor_sum_im = 9'(signed'(z[2][15:8])) - 9'(signed'(z[1][7:0]));
++      phasor_sum_re = 9'(signed'(z_in[7:0])) + 9'(signed'(z[1][15:8]));
++      phasor_sum_im = 9'(signed'(z_in[15:8])) - 9'(signed'(z[1][7:0]));
 +    end
++  end
++
++  // The imaginary part and the normalized term are taken in every cycle,
++  // because the stages read them only where they are due
++  always_ff @(posedge clk) begin
++    if (stage == 4'd0) begin
++      product_re <= 17'(phasor_sum_re);
++    end else if (stage == 4'd1 || stage == 4'd3 || stage == 4'd5) begin
++      product_re <= product_sum;
++    end
++    product_im <= stage == 4'd0 ? 17'(phasor_sum_im) : product_sum;
 +  end
 +
 +  // nrm_n(v) = (v << 7) >>> (bits(v) + 7 - n), n = 7 for the phasor and
 +  // the fine term, 5 for the coarse terms. nrm_5(v) is exactly nrm_7(v)
-+  // >>> 2, so the shift amount needs no adder.
++  // >>> 2, so every term is normalized to 7 bits, and the coarse sums take
++  // it shifted.
 +  logic signed [16:0] norm_in_re;
 +  logic signed [16:0] norm_in_im;
-+  logic               norm_phasor;
-+  logic               norm_wide;
 +  logic [15:0]        norm_re_abs;
 +  logic [15:0]        norm_im_abs;
 +  logic [15:0]        norm_either;
@@ -830,15 +940,9 @@
 +  logic signed [7:0]  norm_re_out;
 +  logic signed [7:0]  norm_im_out;
 +  logic [15:0]        norm_out;
-+  logic [15:0]        norm;
 +
-+  always_ff @(posedge clk) begin
-+    norm_phasor <= late == 4'd1;
-+    norm_wide   <= late == 4'd1 || late == 4'd4;
-+  end
-+
-+  assign norm_in_re  = norm_phasor ? 17'(phasor_sum_re) : product_re;
-+  assign norm_in_im  = norm_phasor ? 17'(phasor_sum_im) : product_im;
++  assign norm_in_re  = product_re;
++  assign norm_in_im  = product_im;
 +  assign norm_re_abs = norm_in_re[16] ? 16'(-norm_in_re) : 16'(norm_in_re);
 +  assign norm_im_abs = norm_in_im[16] ? 16'(-norm_in_im) : 16'(norm_in_im);
 +  assign norm_either = norm_re_abs | norm_im_abs;
@@ -854,25 +958,28 @@
 +
 +  assign norm_re_out = 8'(signed'({norm_in_re, 7'd0}) >>> norm_bits);
 +  assign norm_im_out = 8'(signed'({norm_in_im, 7'd0}) >>> norm_bits);
-+  assign norm_out    = norm_wide ? {norm_im_out, norm_re_out} : {norm_im_out >>> 2, norm_re_out >>> 2};
++  assign norm_out    = {norm_im_out, norm_re_out};
 +
 +  always_ff @(posedge clk) begin
-+    if (late == 4'd3 || late == 4'd5 || late == 4'd7) begin
-+      norm <= norm_out;
-+    end
++    norm <= norm_out;
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (late == 4'd2) begin
++    if (stage == 4'd2) begin
 +      z[0] <= {phasor_im, phasor_re};
-+      z[2] <= norm_out;
-+    end else if (feed_on && pick_use && pick_kind == expected) begin
-+      z[feed[3:2]] <= z_in;
++    end else if (take_use && take_kind == expected && !take_symbol) begin
++      z[0] <= z_in;
++    end
++    if (take_use && take_kind == expected && take_symbol) begin
++      z[1] <= z_in;
++    end
++    if (stage == 4'd2) begin
++      z[2] <= norm;
 +    end
 +  end
 +
-+  // Code field of the write-back: the sums leaked in c16, the terms added
-+  // as they come, and the run rule in c22, which clears them on the way out
++  // Code field of the write-back: the sums leaked first, the terms added as
++  // they come, and the run rule in c22, which clears them on the way out
 +  logic signed [9:0]  out_coarse_re;
 +  logic signed [9:0]  out_coarse_im;
 +  logic [8:0]         out_size;
@@ -921,180 +1028,117 @@
 +    end
 +  end
 +
++  // The sums are loaded in c10 and leaked by the adders that later take
++  // the terms, M in c11 and the others in c12
++  logic               leak_size;
++  logic               leak_now;
++  logic signed [9:0]  coarse_re_step;
++  logic signed [9:0]  coarse_im_step;
++  logic [8:0]         size_step;
++  logic [19:0]        term;
++  logic [8:0]         term_size;
++  logic [8:0]         size_next;
++  logic signed [10:0] fine_re_step;
++  logic signed [10:0] fine_im_step;
++
 +  always_ff @(posedge clk) begin
++    leak_size <= feed_on && feed == 4'd8;
++    leak_now  <= leak_size;
++  end
++
++  assign coarse_re_step = leak_now ? out_coarse_re >>> LeakCoarse : 10'(norm_re >>> 2);
++  assign coarse_im_step = leak_now ? out_coarse_im >>> LeakCoarse : 10'(norm_im >>> 2);
++  assign term           = leak_now ? {out_coarse_im, out_coarse_re} : {10'(norm_im >>> 2), 10'(norm_re >>> 2)};
++  assign term_size      = magnitude(term);
++  assign size_step      = leak_size ? ~(out_size >> LeakSize) : term_size;
++  assign size_next      = out_size + size_step + 9'(leak_size);
++  assign fine_re_step   = leak_now ? out_fine_re >>> LeakFine : 11'(norm_re);
++  assign fine_im_step   = leak_now ? out_fine_im >>> LeakFine : 11'(norm_im);
++
++  always_ff @(posedge clk) begin
++    if (feed_on && feed == 4'd8) begin
++      out_coarse_re <= run != 3'd0 ? coarse_re : 10'sd0;
++      out_coarse_im <= run != 3'd0 ? coarse_im : 10'sd0;
++      out_size      <= run != 3'd0 ? size : 9'd0;
++      out_fine_re   <= run != 3'd0 ? fine_re : 11'sd0;
++      out_fine_im   <= run != 3'd0 ? fine_im : 11'sd0;
++    end
++    if (leak_now || stage == 4'd4 || stage == 4'd8) begin
++      out_coarse_re <= out_coarse_re - coarse_re_step;
++      out_coarse_im <= out_coarse_im - coarse_im_step;
++    end
++    if (leak_size || stage == 4'd4 || stage == 4'd8) begin
++      out_size <= size_next;
++    end
++    if (leak_now || (stage == 4'd6 && tail_run_on)) begin
++      out_fine_re <= out_fine_re - fine_re_step;
++      out_fine_im <= out_fine_im - fine_im_step;
++    end
++    if (late == 4'd12) begin
++      out_run  <= run_rule;
++      out_kind <= kind_rule;
++      out_miss <= miss_rule;
++      out_keep <= keep;
++    end
++  end
++
++  // Check: a full run ending in 1100, M of at least 64, and the coarse
++  // terms coherent, mag(S2) >= M - (M >> 2). It is taken in c12, when M is
++  // leaked to the floor and S2 is not leaked yet, by the magnitude unit of
++  // the coarse terms. The half planes of S2 that tell f from its alias are
++  // taken there too.
++  logic coherent;
++
++  always_ff @(posedge clk) begin
++    if (leak_now) begin
++      coherent   <= term_size >= out_size;
++      tail_plus  <= 11'(out_coarse_re) + 11'(out_coarse_im) >= 11'sd0;
++      tail_minus <= 11'(out_coarse_re) - 11'(out_coarse_im) >= 11'sd0;
++    end
++  end
++
++  assign check = run == RunLimit && kind && size >= SizeMin && coherent;
++
++  // f from the angle of S4 << 4 in c18, moved by 1024 when S2 lies off
++  // the half plane of its sign. theta = angle(U << 1) + 2048 + ((13f + 1)
++  // >>> 1) is summed in its own register as 4f, 2f and (f + 1) >>> 1 in
++  // c19 to c21, since 13f + 1 is 12f plus f + 1 and 12f is even.
++  logic signed [10:0] freq;
++  logic [11:0]        theta;
++  logic [11:0]        theta_step;
++
++  always_comb begin
 +    case (late)
-+      4'd3: begin
-+        out_coarse_re <= run != 3'd0 ? coarse_re - (coarse_re >>> LeakCoarse) : 10'sd0;
-+        out_coarse_im <= run != 3'd0 ? coarse_im - (coarse_im >>> LeakCoarse) : 10'sd0;
-+        out_size      <= run != 3'd0 ? size - (size >> LeakSize) : 9'd0;
-+        out_fine_re   <= run != 3'd0 ? fine_re - (fine_re >>> LeakFine) : 11'sd0;
-+        out_fine_im   <= run != 3'd0 ? fine_im - (fine_im >>> LeakFine) : 11'sd0;
-+      end
-+      4'd4, 4'd8: begin
-+        out_coarse_re <= out_coarse_re - 10'(norm_re);
-+        out_coarse_im <= out_coarse_im - 10'(norm_im);
-+        out_size      <= out_size + 9'(small_magnitude(norm));
-+      end
-+      4'd6: begin
-+        if (tail_run_on) begin
-+          out_fine_re <= out_fine_re - 11'(norm_re);
-+          out_fine_im <= out_fine_im - 11'(norm_im);
-+        end
-+      end
-+      4'd9: begin
-+        out_run  <= run_rule;
-+        out_kind <= kind_rule;
-+        out_miss <= miss_rule;
-+        out_keep <= keep;
-+      end
-+      default: begin
-+      end
++      4'd9:    theta_step = {freq[9:0], 2'd0};
++      4'd10:   theta_step = {freq, 1'b0};
++      default: theta_step = 12'(freq >>> 1);
 +    endcase
 +  end
 +
-+  // CORDIC, 16 bits, for S4 << 4 from c3 and then U << 1 from c11. The
-+  // registers load every cycle: a vector with x < 0 is turned by half a
-+  // turn in c3 and c11, with its angle at 32768 + 8 so that bits 15:4 come
-+  // out rounded, steps 0 to 6 follow in c4 to c10 and c12 to c18, and step
-+  // 7 only moves the angle as it is read in c11 and c19. The sign of the
-+  // half turn and the arc are registered a cycle ahead.
-+  logic [2:0]         phase;
-+  logic               turn;
-+  logic               turn_phasor;
-+  logic               turn_negative;
-+  logic signed [15:0] turn_x;
-+  logic signed [15:0] turn_y;
-+  logic signed [15:0] cordic_x;
-+  logic signed [15:0] cordic_y;
-+  logic signed [15:0] x_a;
-+  logic signed [15:0] y_a;
-+  logic signed [15:0] x_b;
-+  logic signed [15:0] y_b;
-+  logic               x_sub;
-+  logic               y_sub;
-+  logic signed [15:0] cordic_x_next;
-+  logic signed [15:0] cordic_y_next;
-+  logic [15:0]        angle;
-+  logic [13:0]        arc_next;
-+  logic [2:0]         shift;
-+  logic               last_sign;
-+
 +  always_ff @(posedge clk) begin
-+    phase         <= feed_on && feed == 4'd0 ? 3'd0 : phase + 3'd1;
-+    arc_next      <= arc(phase);
-+    shift         <= phase;
-+    turn_phasor   <= feed[3];
-+    turn_negative <= feed[3] ? phasor_re[7] : fine_re[10];
-+  end
-+
-+  assign turn   = phase == 3'd0;
-+  assign turn_x = turn_phasor ? 16'(signed'({phasor_re, 1'b0})) : 16'(signed'({fine_re, 4'd0}));
-+  assign turn_y = turn_phasor ? 16'(signed'({phasor_im, 1'b0})) : 16'(signed'({fine_im, 4'd0}));
-+
-+  // The half turn is made by the step adders from zero
-+  always_comb begin
-+    if (turn) begin
-+      x_a   = 16'sd0;
-+      y_a   = 16'sd0;
-+      x_b   = turn_x;
-+      y_b   = turn_y;
-+      x_sub = turn_negative;
-+      y_sub = turn_negative;
-+    end else begin
-+      x_a   = cordic_x;
-+      y_a   = cordic_y;
-+      x_b   = cordic_y >>> shift;
-+      y_b   = cordic_x >>> shift;
-+      x_sub = cordic_y[15];
-+      y_sub = !cordic_y[15];
++    if (late == 4'd8) begin
++      freq  <= {share_freq[9] ^ !(share_freq[9] ? tail_minus : tail_plus), share_freq};
++      theta <= {~share_phase[11], share_phase[10:0]};
++    end else if (late == 4'd9 || late == 4'd10 || late == 4'd11) begin
++      theta <= theta + theta_step + 12'(late == 4'd11 && freq[0]);
 +    end
 +  end
 +
-+  assign cordic_x_next = x_sub ? x_a - x_b : x_a + x_b;
-+  assign cordic_y_next = y_sub ? y_a - y_b : y_a + y_b;
-+
-+  always_ff @(posedge clk) begin
-+    cordic_x  <= cordic_x_next;
-+    cordic_y  <= cordic_y_next;
-+    last_sign <= cordic_y_next[15];
-+    if (turn) begin
-+      angle <= turn_negative ? 16'd32776 : 16'd8;
-+    end else begin
-+      angle <= cordic_y[15] ? angle - 16'(arc_next) : angle + 16'(arc_next);
-+    end
-+  end
-+
-+  // Step 7 moves the angle by 81 either way. The theta sum takes it
-+  // apart: (angle +- 81) >> 4 is angle[15:4] plus 5 or 0xffa, and the
-+  // carry out of the low four bits.
-+  logic [11:0] last_arc;
-+  logic        last_carry;
-+
-+  assign last_arc   = {{9{last_sign}}, ~last_sign, last_sign, ~last_sign};
-+  assign last_carry = last_sign ? angle[3:0] != 4'd0 : angle[3:0] == 4'hf;
-+
-+  // f from angle(S4 << 4) >>> 2 in c11, moved by 1024 when S2 lies off the
-+  // half plane of its sign. theta = angle(U << 1) + ((13f + 1) >>> 1) +
-+  // 2048 is made in its own register: the offset in c12, the angle added
-+  // in c19.
-+  logic               alias_turn;
-+  logic               plus_negative;
-+  logic               minus_negative;
-+  logic [9:0]         quarter_freq;
-+  logic signed [10:0] freq;
-+  logic [11:0]        freq_half;
-+
-+  assign plus_negative  = 11'(coarse_re) + 11'(coarse_im) < 11'sd0;
-+  assign minus_negative = 11'(coarse_re) - 11'(coarse_im) < 11'sd0;
-+  assign quarter_freq   = 10'((last_sign ? angle - ArcLast : angle + ArcLast) >> 6);
-+  assign alias_turn     = quarter_freq[9] ? minus_negative : plus_negative;
-+  assign freq_half      = 12'((13'(freq) + {freq, 2'd0} + {freq[9:0], 3'd0} + 13'd1) >> 1);
-+
-+  always_ff @(posedge clk) begin
-+    if (feed_on && feed == 4'd9) begin
-+      freq <= {quarter_freq[9] ^ alias_turn, quarter_freq};
-+    end
-+    if (feed_on && feed == 4'd7) begin
-+      theta <= 12'(size_floor);
-+    end else if (feed_on && feed == 4'd10) begin
-+      theta <= {~freq_half[11], freq_half[10:0]};
-+    end else if (late == 4'd6) begin
-+      theta <= theta + angle[15:4] + last_arc + 12'(last_carry);
-+    end
-+  end
-+
-+  // Write-back values, from c23 to the next burst's c22
-+  logic       coded_write;
-+  logic       coded_restart;
-+  logic       coded_load;
-+  logic [1:0] block;
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst_q) begin
-+      coded_write   <= 1'b0;
-+      coded_restart <= 1'b0;
-+      coded_load    <= 1'b0;
-+      block         <= 2'd0;
-+    end else if (late == 4'd9) begin
-+      coded_write   <= tail_write;
-+      coded_restart <= tail_restart;
-+      coded_load    <= tail_load;
-+      block         <= tail_state;
-+    end
-+  end
-+
++  // Write-back values. The tail flags change in c13 and the rest in c10 to
++  // c21, and each holds past the burst's write-back, until the next burst
++  // changes it.
 +  logic [66:0] sums;
 +
 +  assign sums = out_keep ? {z[2], out_fine_im, out_fine_re, out_size, out_coarse_im, out_coarse_re} : 67'd0;
 +
-+  assign est_code_write = le_code_write | coded_write | coded_restart;
-+  assign est_code       = coded_write ? {out_miss, out_kind, out_run, sums}
-+                        : coded_restart ? CodeRestart : {2'd0, le_code};
-+  assign est_load       = le_load | coded_load;
-+  assign est_seed       = coded_load ? SeedCoded : le_polarity ? SeedLeA : SeedLeB;
-+  assign est_theta      = coded_load ? theta : le_theta;
-+  assign est_freq       = coded_load ? 12'(freq) : le_freq;
-+  assign est_q          = coded_load | coded_write ? 5'd0 : new_q;
-+  assign est_block      = block;
++  assign est_code_write = le_code_write | tail_write | tail_restart;
++  assign est_code       = tail_write ? {out_miss, out_kind, out_run, sums}
++                        : tail_restart ? CodeRestart : {2'd0, le_code};
++  assign est_load       = le_load | tail_load;
++  assign est_seed       = tail_load ? SeedCoded : le_polarity ? SeedLeA : SeedLeB;
++  assign est_theta      = tail_load ? theta : le_theta;
++  assign est_freq       = tail_load ? 12'(freq) : le_freq;
++  assign est_q          = tail_load | tail_write ? 5'd0 : new_q;
++  assign est_block      = tail_state;
 +
 +endmodule
