@@ -17,7 +17,7 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global place cts grt route final gds frozen handoff handoff-1.0 signoff clock-report check-final banned-final \
+.PHONY: all synth floorplan global place cts grt route final gds frozen handoff handoff-1.0 handoff-1.1 signoff clock-report check-final banned-final \
 	ci-flow check-place early picture banned clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -322,9 +322,11 @@ eco-measure: $(ECO_DIR)/eco_final.odb
 	python3 scripts/eco_measure.py $(FROZEN_LAYOUT)/6_final.def $(ECO_DIR)/eco_final.def --netlist $(ECO_DIR)/eco_final.v
 
 # Hand-off views
-# The views come from an ECO database and the updated kit: release 1.1's
-# from the LE 1M ECO (make handoff, into build/le1m/handoff) and release
-# 1.0's from the kit-update ECO (make handoff-1.0, into build/eco/handoff).
+# The views come from an ECO database and the updated kit: release 1.2's
+# from the coded-mode ECO (make handoff, into build/coded/handoff), release
+# 1.1's from the LE 1M ECO (make handoff-1.1, into build/le1m/handoff) and
+# release 1.0's from the kit-update ECO (make handoff-1.0, into
+# build/eco/handoff).
 # Each Liberty view comes from a session with its corner alone, and from the
 # functional constraints without set_driving_cell, whose slow cell would be
 # counted into every arc of the model. The kit has one set of extraction
@@ -369,7 +371,13 @@ LE1M_HANDOFF_DIR := $(LE1M_BUILD)/handoff
 LE1M_HANDOFF := $(addprefix $(LE1M_HANDOFF_DIR)/oahu_mlse,$(HANDOFF_VIEWS))
 $(eval $(call handoff_rules,$(LE1M_HANDOFF_DIR),$(LE1M_DIR)/le1m_5_final))
 
-handoff: $(LE1M_HANDOFF)
+handoff-1.1: $(LE1M_HANDOFF)
+
+CODED_HANDOFF_DIR := $(CODED_BUILD)/handoff
+CODED_HANDOFF := $(addprefix $(CODED_HANDOFF_DIR)/oahu_mlse,$(HANDOFF_VIEWS))
+$(eval $(call handoff_rules,$(CODED_HANDOFF_DIR),$(CODED_DIR)/coded_5_final))
+
+handoff: $(CODED_HANDOFF)
 
 # Clock skew, insertion delay and port registers of the final layout
 clock-report: $(LAYOUT_DIR)/6_final.odb
@@ -382,16 +390,17 @@ check-final: $(LAYOUT_DIR)/6_final.odb
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/5_2_route.def
 
 # Sign-off
-# The three levels, one after the other, since a whole sign-off takes about
+# The four levels, one after the other, since a whole sign-off takes about
 # 36 GB: the frozen database under the installed kit with its own checks,
-# then the kit-update ECO and the LE 1M ECO under the updated kit, each with
-# its own checks. Every check runs, and the target fails if any of them
-# failed.
+# then the kit-update ECO, the LE 1M ECO and the coded-mode ECO under the
+# updated kit, each with its own checks. Every check runs, and the target
+# fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift reset-sim vt-share check-final banned-final clock-report
 ECO_CHECKS := eco-measure eco-scan-shift eco-reset-sim eco-vt-share eco-check-final eco-clock-report
 LE1M_OWN_CHECKS := le1m-checks le1m-load-check
+CODED_OWN_CHECKS := coded-checks coded-load-check
 
 signoff:
 	status=0; \
@@ -402,10 +411,14 @@ signoff:
 	signoff run signoff/oahu_mlse_eco.toml -j $(SIGNOFF_JOBS) -D build=$(ECO_BUILD) -D frozen=$(FROZEN_BUILD) \
 		$(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(MAKE) --no-print-directory le1m handoff || status=1; \
+	$(MAKE) --no-print-directory le1m handoff-1.1 || status=1; \
 	signoff run signoff/oahu_mlse_le1m.toml -j $(SIGNOFF_JOBS) -D build=$(LE1M_BUILD) -D eco=$(ECO_BUILD) \
 		$(SIGNOFF_FLAGS) || status=1; \
 	for check in $(LE1M_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory coded handoff || status=1; \
+	signoff run signoff/oahu_mlse_coded.toml -j $(SIGNOFF_JOBS) -D build=$(CODED_BUILD) -D le1m=$(LE1M_BUILD) \
+		-D eco=$(ECO_BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(CODED_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # Own checks of the ECO layout. The scan chains and the reset paths are

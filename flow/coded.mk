@@ -65,6 +65,20 @@ $(CODED_PART)/mlse_coded_preamble.v: $(CODED_PART)/preamble.sha
 # The budget is checked apart from the synthesis, so that an estimator over
 # it is still written for the netlist edit, which counts the cells that it
 # splices in against the same budget.
+# The LE 1M estimator as the 1.2 patch changes it, synthesized alone with
+# its own settings: the netlist edit copies from it what the 1.1 netlist
+# has no net for
+CODED_LE1M_PART := $(CODED_SYNTH)/le1m_preamble
+
+$(CODED_LE1M_PART)/preamble.sha: $(CODED_SRC)/patched FORCE
+	$(call hash_inputs,$(CODED_RTL) tools/le1m_synth.tcl flow/le1m_preamble.tcl $(KIT_DIR)/banned.txt,$(SYNTHESIS_VERSION))
+
+$(CODED_LE1M_PART)/mlse_preamble.v: $(CODED_LE1M_PART)/preamble.sha
+	rm -rf $(CODED_LE1M_PART)/stages
+	$(call le1m_synthesize_part,$(CODED_LE1M_PART),mlse_preamble,$(KIT_DIR)/banned.txt,flow/le1m_preamble.tcl,$(CODED_RTL)) \
+		|| { tail $(CODED_LE1M_PART)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(CODED_LE1M_PART)/synth.log
+
 coded-synth-part: $(CODED_PART)/mlse_coded_preamble.v
 	python3 scripts/le1m_budget.py $< --top mlse_coded_preamble --budget $(CODED_PART_BUDGET) \
 		--what estimator > $(CODED_PART)/budget.txt; status=$$?; cat $(CODED_PART)/budget.txt; exit $$status

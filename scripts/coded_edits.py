@@ -50,6 +50,9 @@ def retarget(eco, net, new, inside=INSIDE):
         if name == "port" or name.startswith(inside):
             continue
         instance = eco.netlist.instances[name]
+        # Scan links stay as stitched
+        if pin == "SI":
+            continue
         if BUFFER.match(instance.master) and True in leaves_inside(eco, instance.pins["Y"], inside):
             retarget(eco, instance.pins["Y"], new, inside)
         else:
@@ -164,6 +167,7 @@ def edit(eco):
 
     # Estimator, between the LE 1M estimator's results and the context
     eco.group("hookup", "u_coded_preamble.hookup_")
+    eco.group("preamble", "u_preamble.coded_")
     q_pins = [eco.pin(*word_pin(240 + bit)) for bit in range(5)]
     mark = eco.new_net("\\u_coded_preamble.burst_coded_mark_in")
     estimator = eco.splice("coded_preamble", "u_coded_preamble.", {
@@ -177,7 +181,10 @@ def edit(eco):
         "burst_code_restart": eco.reg_q("u_scheduler.burst_code_restart", "hookup"),
         "ctx_block": [eco.pin(*read_pin(254 + bit)) for bit in range(2)],
         "stage_code": [eco.reg_q(f"u_context.stage_code[{bit}]", "hookup") for bit in range(72)],
-        "corr": [eco.reg_q(f"u_correlator.corr[{bit}]", "hookup") for bit in range(52)],
+        "share_sample": shared_sample(eco),
+        "share_mag": [eco.reg_q(f"u_preamble.mag_now[{bit}]", "hookup") for bit in range(12)],
+        "share_freq": [eco.reg_q(f"u_preamble.s_angle[{bit + 6}]", "hookup") for bit in range(10)],
+        "share_phase": [eco.reg_q(f"u_preamble.u_angle[{bit + 4}]", "hookup") for bit in range(12)],
         "le_code_write": "\\u_preamble.est_code_write",
         "le_code": [f"\\u_preamble.est_code[{bit}]" for bit in range(70)],
         "le_load": "\\u_preamble.est_load",
@@ -212,12 +219,105 @@ def edit(eco):
     for bit in range(2):
         eco.connect(word_pin(254 + bit)[0], word_pin(254 + bit)[1], estimator["est_block"][bit])
 
-    # Scheduler: functions of the changed nets on random register values
-    eco.group("scheduler", "u_scheduler.coded_")
+    # The coded start mark and the LE 1M estimator's new coded-burst flag,
+    # copied from the synthesis of the patched RTL. The coded estimator's
+    # mark input reads the first.
+    eco.copy_registers(["u_scheduler.burst_coded_mark"], "u_scheduler.coded_", "scheduler")
+    eco.copy_registers(["u_preamble.head_coded"], "u_preamble.coded_", "preamble")
+    eco.move_readers(mark, eco.reg_q("u_scheduler.burst_coded_mark", "scheduler"))
+
+    # LE 1M estimator in a coded burst: the sample slot flipped by the coded
+    # estimator, the CORDICs loaded with S4 << 7 in c1 and U << 1 in c2 of a
+    # group, a turn in c9 rather than c14, and no U sums
     evaluate = simulator(eco)
 
     def value(source):
         return evaluate(eco.reg_qn(source)) ^ mask
+
+    def equal(bits, number):
+        term = mask
+        for index, vector in enumerate(bits):
+            term &= vector if number >> index & 1 else vector ^ mask
+        return term
+
+    cycle = [value(f"u_preamble.cycle[{bit}]") for bit in range(4)]
+    symbol = [value(f"u_preamble.sym_c2[{bit}]") for bit in range(2)]
+    at_c2 = value("u_preamble.at_c2")
+    coded_burst = eco.reg_q("u_preamble.head_coded", "preamble")
+    coded_burst_n = eco.reg_qn("u_preamble.head_coded")
+    estimator_cone = eco.cone("u_preamble.*")
+    # Every net's value before the edits below, which change some of them
+    for net in nets_in(eco, estimator_cone):
+        evaluate(net)
+    cycle_q = [eco.reg_q(f"u_preamble.cycle[{bit}]", "preamble") for bit in range(4)]
+    cycle_n = [eco.reg_qn(f"u_preamble.cycle[{bit}]") for bit in range(4)]
+
+    def at_cycle(number):
+        return eco.cell("AND4x1_ASAP7_75t_R", {letter: (cycle_q if number >> bit & 1 else cycle_n)[bit]
+                                                for bit, letter in enumerate("ABCD")}, "Y", "preamble")
+
+    mend(eco, evaluate, equal(cycle[:2], 3),
+         lambda old: eco.cell("XOR2x2_ASAP7_75t_R", {"A": old, "B": estimator["share_flip"]}, "Y", "preamble"),
+         eco.cone("u_preamble.sample[*]"), "the sample slot", "preamble")
+    turn = {}
+
+    def turned(old):
+        turn["net"] = eco.cell("AO22x1_ASAP7_75t_R", {"A1": coded_burst, "A2": at_cycle(9), "B1": coded_burst_n,
+                                                      "B2": old}, "Y", "preamble")
+        return turn["net"]
+
+    mend(eco, evaluate, equal(cycle, 14), turned, estimator_cone, "the CORDIC turn", "preamble")
+    sums = {}
+
+    def summed(old):
+        sums["net"] = eco.cell("AND2x2_ASAP7_75t_R", {"A": old, "B": coded_burst_n}, "Y", "preamble")
+        return sums["net"]
+
+    add = at_c2 & (equal(symbol, 1) | equal(symbol, 2))
+    mend(eco, evaluate, add, summed, estimator_cone, "the U sum", "preamble")
+
+    # The 1.1 netlist also merges the sum and the turn into the U CORDIC's
+    # operand select, and both with its own load into the load enable
+    mend(eco, evaluate, add | equal(cycle, 14),
+         lambda old: eco.cell("OR2x2_ASAP7_75t_R", {"A": sums["net"], "B": turn["net"]}, "Y", "preamble"),
+         estimator_cone, "the U sum or turn", "preamble")
+    loaded = at_c2 & equal(symbol, 0)
+    running = value("u_preamble.run")
+    mend(eco, evaluate, add | equal(cycle, 14) | loaded | running,
+         lambda old: eco.cell("OR4x1_ASAP7_75t_R", {
+             "A": plain_net(eco, evaluate, loaded, "the U load"), "B": sums["net"], "C": turn["net"],
+             "D": eco.reg_q("u_preamble.run", "preamble")}, "Y", "preamble"),
+         estimator_cone, "the U CORDIC's load enable", "preamble")
+
+    # Loads of a coded burst, ahead of the registers' own next state
+    mode_coded = eco.cell("OR2x2_ASAP7_75t_R", {
+        "A": eco.reg_q("u_scheduler.burst_mode[0]", "hookup"), "B": eco.reg_q("u_scheduler.burst_mode[1]", "hookup")},
+        "Y", "preamble")
+    first = eco.cell("AND2x2_ASAP7_75t_R", {"A": at_cycle(1), "B": mode_coded}, "Y", "preamble")
+    for register, low in (("sum_re", 29), ("sum_im", 40)):
+        for bit in range(19):
+            field = None if bit < 7 else eco.pin(*read_pin(144 + low + min(bit, 17) - 7))
+            flop = eco.register(f"u_preamble.{register}[{bit}]")
+            eco.select(flop.name, "D", first, 0 if field is None else field, "preamble")
+    symbol_q = [eco.reg_q(f"u_preamble.sym_c2[{bit}]", "preamble") for bit in range(2)]
+    phasor_load = eco.cell("AND4x1_ASAP7_75t_R", {
+        "A": eco.reg_q("u_preamble.at_c2", "preamble"), "B": eco.inverted(symbol_q[0], "preamble"),
+        "C": eco.inverted(symbol_q[1], "preamble"), "D": coded_burst}, "Y", "preamble")
+    for register, low in (("ux", 51), ("uy", 59)):
+        for bit in range(11):
+            flop = eco.register(f"u_preamble.{register}[{bit}]")
+            phasor = 0 if bit == 0 else eco.reg_q(f"u_context.stage_code[{low + min(bit, 8) - 1}]", "hookup")
+            eco.select(flop.name, "D", phasor_load, phasor, "preamble")
+
+    # The S CORDIC also runs in a coded burst
+    flop = eco.register("u_preamble.s_run")
+    start_s = eco.cell("AND3x1_ASAP7_75t_R", {"A": eco.reg_q("u_preamble.rst_q", "preamble"), "B": turn["net"],
+                                              "C": coded_burst}, "Y", "preamble")
+    eco.connect(flop, "D", eco.cell("OR2x2_ASAP7_75t_R", {"A": flop.pins["D"], "B": start_s}, "Y", "preamble"))
+
+    # Scheduler: functions of the changed nets on random register values
+    eco.group("scheduler", "u_scheduler.coded_")
+    evaluate = simulator(eco)
 
     def at(pointer, values):
         bits = [value(f"u_scheduler.{pointer}[{bit}]") for bit in range(3)]
@@ -228,12 +328,6 @@ def edit(eco):
                 term &= bits[bit] if entry >> bit & 1 else bits[bit] ^ mask
             result |= term & values[entry]
         return result
-
-    def equal(bits, number):
-        term = mask
-        for index, vector in enumerate(bits):
-            term &= vector if number >> index & 1 else vector ^ mask
-        return term
 
     coded = [value(f"u_scheduler.entry_coded[{entry}]") for entry in range(ENTRIES)]
     steps = [[value(f"u_scheduler.entry_steps[{entry}][{bit}]") for bit in range(2)] for entry in range(ENTRIES)]
@@ -392,9 +486,40 @@ def edit(eco):
          lambda old: eco.cell("OR2x2_ASAP7_75t_R", {"A": held_net, "B": s2_start}, "Y", "scheduler"),
          restart, "the code restart")
 
-    # The coded start mark, copied from the synthesis of the patched RTL
-    eco.copy_registers(["u_scheduler.burst_coded_mark"], "u_scheduler.coded_", "scheduler")
-    eco.move_readers(mark, eco.reg_q("u_scheduler.burst_coded_mark", "scheduler"))
+
+
+# The reduced sample of the LE 1M estimator: the 1.1 netlist keeps only its
+# sign bits as nets, so its cone is copied from the patched estimator
+# synthesized alone, down to the sample register
+def shared_sample(eco):
+    import le1m_netlist
+    part = le1m_netlist.read_netlist(eco.parts["le1m_preamble"])
+    drivers = {}
+    for instance in part.instances.values():
+        for pin, net in instance.pins.items():
+            if net and eco.direction(instance, pin) == "OUTPUT":
+                drivers[net] = (instance, pin)
+    copied = {}
+
+    def copy(net):
+        if net in copied:
+            return copied[net]
+        if net not in drivers:
+            raise eco_error(f"the reduced sample reads the port {net}")
+        instance, pin = drivers[net]
+        if le1m_netlist.ANY_FLOP.match(instance.master):
+            flop = eco.instance("u_preamble." + instance.name.lstrip("\\"))
+            copied[net] = eco.pin(flop.name, pin)
+            return copied[net]
+        inputs = {name: copy(value) for name, value in instance.pins.items()
+                  if value and eco.direction(instance, name) != "OUTPUT"}
+        outputs = [name for name, value in instance.pins.items() if value and eco.direction(instance, name) == "OUTPUT"]
+        if len(outputs) != 1:
+            raise eco_error(f"{instance.master} in the reduced sample has {len(outputs)} outputs")
+        copied[net] = eco.cell(instance.master, inputs, outputs[0], "preamble")
+        return copied[net]
+
+    return [copy(f"share_sample[{bit}]") for bit in range(16)]
 
 
 def nets_in(eco, cone):
@@ -415,7 +540,7 @@ def plain_net(eco, evaluate, vector, what):
 
 # Readers inside cone of every net that carries the old function read
 # make(old) instead, or its complement where they read the complement
-def mend(eco, evaluate, vector, make, cone, what):
+def mend(eco, evaluate, vector, make, cone, what, group="scheduler"):
     import le1m_netlist
     mask = (1 << le1m_netlist.SIMULATED_BITS) - 1
     direct = [net for net in nets_in(eco, cone) if evaluate(net) == vector]
@@ -425,12 +550,12 @@ def mend(eco, evaluate, vector, make, cone, what):
     if direct:
         old = next(net for net in direct if not fed_by(eco, net, direct))
     else:
-        old = eco.cell(le1m_netlist.INVERTER, {"A": complement[0]}, "Y", "scheduler")
+        old = eco.cell(le1m_netlist.INVERTER, {"A": complement[0]}, "Y", group)
     new = make(old)
-    moved = sum(eco.move_readers(net, new, within=cone, group="scheduler") for net in direct)
+    moved = sum(eco.move_readers(net, new, within=cone, group=group) for net in direct)
     if complement:
-        new_n = eco.cell(le1m_netlist.INVERTER, {"A": new}, "Y", "scheduler")
-        moved += sum(eco.move_readers(net, new_n, within=cone, group="scheduler") for net in complement)
+        new_n = eco.cell(le1m_netlist.INVERTER, {"A": new}, "Y", group)
+        moved += sum(eco.move_readers(net, new_n, within=cone, group=group) for net in complement)
     if not moved:
         raise eco_error(f"{what} has no reader in its cone")
 
