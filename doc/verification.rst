@@ -418,8 +418,8 @@ streams    seed  what phase 2 checks
 =========  ====  ===============================================================
 
 Phase 3 holds the corner cases of the estimator's rules, at amplitude 64
-with the noise of phase 2, and keeps every stream of the earlier phases
-enabled:
+with the noise of phase 2 (streams 111 and 112 have the weak packets'
+amplitude and noise), and keeps every stream of the earlier phases enabled:
 
 =========  ====  ===============================================================
 streams    seed  what phase 3 checks
@@ -438,13 +438,48 @@ streams    seed  what phase 3 checks
 110        125   40 frames of zero samples, then FEC blocks 1 and 2 of an S = 8
                  packet at -100 kHz, marked and without a preamble. Nothing
                  loads, and the beats are those of the 1.1 model.
+111        126   A weak S = 8 packet at +150 kHz after a weak one at -150 kHz
+                 and 38 noise frames, with preamble frames 14 and 15 replaced
+                 by noise frames that fit neither kind. The second miss ends
+                 the run four frames before the mark, so only the earlier
+                 packet loads, and FEC blocks 1 and 2 of the later one decode
+                 with 10 and 3 errors. With a miss flag that is never set, the
+                 model loads there too and decodes every block.
+112        127   The same with preamble frame 14 alone replaced. The run
+                 survives the miss, both packets load and all four blocks
+                 decode. With a miss flag that is always set, the model does
+                 not load the second packet and decodes its blocks with 11 and
+                 2 errors.
 =========  ====  ===============================================================
 
-Stream 109's noise frame is the first draw from its seed that fails the
-frame test both ways, so the case is the same on every run of the script.
+Each noise frame of streams 109, 111 and 112 is the next draw from the
+stream's own seed that fails the frame test both ways, so the case is the
+same on every run of the script. Streams 111 and 112 were added for a mutant
+of the miss flag (survivor 98 of the sign-off command's mutant check on the
+1.2 level), which never updates ``out_miss``, so the flag keeps its value
+from power-up. Stream 109 shows a flag that is always set only in its load,
+and no earlier stream changed its beats with a flag that is never set. Run
+with the flag never set, the 1.2 model changes the beats of stream 111 alone
+in the twelve runs, and with the flag always set those of stream 112 alone.
+In the sign-off command's mutant check on these cases, the flag of that
+mutant came up set, and ``coded_s2_packet`` caught it at two beats of stream
+112. The check left 5 survivors of 52 (45 caught, 2 equivalent), survivor 98
+no longer among them. The bench and ``make coded-load-check`` passed all
+twelve runs, and the load check saw the 33 coded loads of
+``coded_s2_packet``.
+
+The other survivor in the estimator's new logic, survivor 29, holds bit 6
+of the LE 1M estimator's sample at 1 in the saturation test
+``scaled > 10'sd127`` of the reduced sample that the coded estimator reads.
+That bit is bit 3 of the 10-bit ``scaled``, and a 10-bit signed value
+exceeds 127 exactly when bit 9 is clear and bit 8 or 7 is set, so the test
+never depends on bit 3. The mutant is equivalent, and no stream was added
+for it. The mutant check does not prove it equivalent and still lists it as
+a survivor.
 
 ``make_cases.py`` stops with an error when a FEC block of phase 2 or 3 has
-an error, when stream 105 has an error after its preamble, or when a load is
+an error (apart from stream 111's second packet, which must have errors),
+when stream 105 has an error after its preamble, or when a load is
 missing, extra or in another frame. For the loads it requires, in every run,
 a coded load at each start mark that follows a preamble and nowhere else.
 It counts the loads of each stream over the whole case, then runs the
@@ -460,7 +495,7 @@ run                phase  writes  frames  beats   output beats  cycles
 coded_s2_packet    0      23      518     2,072   36            5,200
 coded_s2_packet    1      5       972     3,888   18            9,300
 coded_s2_packet    2      5       4,734   18,936  308           45,100
-coded_s2_packet    3      5       1,674   6,696   60            16,100
+coded_s2_packet    3      5       2,726   10,904  92            26,100
 =================  =====  ======  ======  ======  ============  =======
 
 Cycles are input beats or bursts at L = 8, before stalls, as in release
@@ -497,7 +532,7 @@ the format of release 1.1, and ``coded_loads.hex``, the coded estimator's
 loads in the same layout with the polarity bit at 0 and the 16-bit GFSK
 seed vector on top (*Release 1.2 test cases*, section Load records).
 ``loads.hex`` gains one entry, stream 105's load. ``coded_loads.hex`` has 1
-entry in ``coded_s8`` and 30 in ``coded_s2_packet``. The self-test and
+entry in ``coded_s8`` and 33 in ``coded_s2_packet``. The self-test and
 ``make coded-cases-check`` run the 1.2 model on every folder and compare
 the beats, the drop counts and both records with the files. Both fail on a
 missing folder, and the self-test failed as intended on a copy of the cases

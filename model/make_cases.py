@@ -754,7 +754,7 @@ LEAD_INS = {92: (0, 100e3, 300), 93: (1, -100e3, 280)}
 SEEDS = {"acquire": 113, "unmarked": 114, "false_marks": 115, "lead_in": 116,
          "coded_acquire": 117, "weak": 118, "same_device": 119, "no_preamble": 120,
          "marked_le1m": 121, "marked_1100": 122, "mode_changes": 123, "missed_frame": 124,
-         "silence": 125}
+         "silence": 125, "missed_pair": 126, "missed_one": 127}
 
 # Start marks on the false-mark stream by frame of the packet, with the
 # eight symbols from there (None keeps the random ones). The last two pairs
@@ -996,6 +996,8 @@ MARKED_1100 = {106: (CODED_S8, 150e3), 107: (CODED_S2, -150e3)}
 MODE_CHANGES = (108, -100e3, [(CODED_S8, 12), (CODED_S2, 6), (CODED_S8, 4)])
 MISSED_FRAME = (109, 100e3, 40, 15)
 SILENCE = (110, -100e3, 40)
+MISSED_OFFSET = 150e3
+MISSED_RUNS = {111: ("missed_pair", [14, 15]), 112: ("missed_one", [14])}
 
 
 def missed_frame(rng):
@@ -1008,8 +1010,9 @@ def missed_frame(rng):
 
 
 def corner_phase(case, phase, kept):
-    """Packets that mark with 1100, a packet after mode changes, a preamble with a missed frame
-    and a start mark after silence. Returns the plans, frames and lead-in length of each stream."""
+    """Packets that mark with 1100, a packet after mode changes, preambles with one and with two
+    missed frames and a start mark after silence. Returns the plans, frames and lead-in length
+    of each stream."""
     streams = {}
 
     # Test address, each packet after one at the other end
@@ -1040,6 +1043,24 @@ def corner_phase(case, phase, kept):
     streams[stream] = ([packet], frames, lead)
     expect_coded_loads(case, {s: f for s, (_, f, _) in streams.items()})
 
+    # Weak packet after one at the other end, preamble frame 14 or frames 14 and 15 replaced by
+    # noise. A single miss keeps the run and the packet loads. A second miss ends the run with
+    # four preamble frames left, too few for the check, so only the earlier packet loads and
+    # the weak one is decoded at the earlier packet's frequency with errors.
+    weak = dict(noise=WEAK_NOISE, amplitude=WEAK_AMPLITUDE)
+    for stream, (seed, missed) in MISSED_RUNS.items():
+        rng = np.random.default_rng(SEEDS[seed])
+        earlier, packet = coded_packet(rng, CODED_S8), coded_packet(rng, CODED_S8)
+        frames = (earlier.frames(**channel(rng, -MISSED_OFFSET, **weak))
+                  + noise_lead(rng, SPACE_FRAMES, CODED_S8, WEAK_NOISE)
+                  + packet.frames(**channel(rng, MISSED_OFFSET, **weak)))
+        lead = len(frames) - len(packet.tags)
+        for frame in missed:
+            frames[lead + frame] = missed_frame(rng)
+        streams[stream] = ([earlier, packet], frames, lead)
+        marks = start_marks(frames)
+        expect_coded_loads(case, {stream: frames}, wanted=marks[:1] if len(missed) > 1 else marks)
+
     # Zero samples, then FEC blocks 1 and 2 with the start mark and no preamble
     rng = np.random.default_rng(SEEDS["silence"])
     stream, offset, lead = SILENCE
@@ -1061,7 +1082,8 @@ def check_corner_phase(case, streams):
     if not streams:
         return
     for stream, (plans, frames, lead) in streams.items():
-        check_coded(case, stream, *plans)
+        if len(MISSED_RUNS.get(stream, ("", []))[1]) < 2:
+            check_coded(case, stream, *plans)
 
     # Each stream must depend on the rule that it is there for
     for stream in MARKED_1100:
@@ -1079,6 +1101,21 @@ def check_corner_phase(case, streams):
     _, _, loaded = alone(case, stream, frames, misfit_limit=0)
     check(loaded == [], f"{case.name}: stream {stream} loads at {loaded} also when a miss ends "
           f"the run")
+
+    # A miss flag never set changes the beats of 111, one always set those of 112
+    for stream, (_, missed) in MISSED_RUNS.items():
+        plans, frames, _ = streams[stream]
+        pair = len(missed) > 1
+        sent = [info for plan in plans for kind, _, info in plan.blocks if kind == "coded"]
+        decoded = block_bits(case.outputs(stream))
+        check(not pair or (len(decoded) == len(sent) and decoded[:2] == sent[:2]
+                           and decoded[2:] != sent[2:]),
+              f"{case.name}: stream {stream} decodes the weak packet without errors")
+        marks = start_marks(frames)
+        _, beats, loaded = alone(case, stream, frames, misfit_limit=len(frames) if pair else 0)
+        check(loaded == (marks if pair else marks[:1]) and beats != case.outputs(stream),
+              f"{case.name}: stream {stream} gives the same beats with the other miss rule")
+
     stream = SILENCE[0]
     _, frames, lead = streams[stream]
     _, beats, _ = alone(case, stream, frames, release="1.1")

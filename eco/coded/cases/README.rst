@@ -9,7 +9,12 @@ testbench reads them with ``+cases=eco/coded/cases``. The stimuli and seeds
 are those of ``eco/le1m/cases``, and ``coded_s2_packet`` carries two more
 drained phases, phase 2 with the coded acquisition packets and phase 3 with
 the corner cases of the estimator's rules (*Oahu-MLSE verification plan*,
-section Release 1.2).
+section Release 1.2). Streams 111 and 112 of phase 3 miss two preamble frames
+in a row and one frame. On 111 the run ends before the mark, and the weak
+second packet decodes with errors. On 112 it survives, and the packet loads
+and decodes. In the twelve runs, only stream 111 changes its beats in the
+1.2 model if the miss flag is never set, and only stream 112 if it is
+always set.
 
 Changes from release 1.1
 ------------------------
@@ -59,7 +64,7 @@ bound into the context store can compare them with the context write-back.
   ``coded_s2_packet`` (stream 105 in phase 2) have entries.
 * ``coded_loads.hex``, the loads of the coded preamble estimator, one entry
   for each start-of-block mark that loads ``f`` and ``theta``. Only
-  ``coded_s8`` (1 load) and ``coded_s2_packet`` (30 loads) have entries.
+  ``coded_s8`` (1 load) and ``coded_s2_packet`` (33 loads) have entries.
 
 Both files start with the number of entries. An entry of ``loads.hex`` has
 10 hex digits, the layout of release 1.1, and one of ``coded_loads.hex`` has

@@ -1,4 +1,4 @@
-0000000000001e
+00000000000021
 030c02a0195081
 030c02b007ebda
 030c02a0198be7
@@ -25,7 +25,10 @@
 030c2610e65cf4
 030c36a0d9524f
 030c36b0265997
+030c36f0da00c7
+030c3700d9ae79
 030c36c0e6710c
 030c36d018b05f
 030c36b0d9a124
 030c36a0267320
+030c3700265b50

@@ -1,4 +1,4 @@
-0000001a6
+0000001c6
 054b0bed6
 054908e89
 054c50001
@@ -367,6 +367,12 @@
 6d6b04129
 6d6907176
 6d6c50001
+6deb0bed6
+6de908e89
+6dec50000
+6e0b0bed6
+6e0908e89
+6e0c50000
 6dcb0bed6
 6dc908e89
 6dcc50000
@@ -385,6 +391,10 @@
 6d74b00b6
 6d4b0d3dd
 6d4902c2c
+6deb0014d
+6de90f117
+6e0b00f82
+6e090359a
 6dcb0da73
 6dc907e1a
 6d490608c
@@ -392,6 +402,12 @@
 6d4cb0005
 6d8b0dcef
 6d890478c
+6de9010af
+6de908e7e
+6decb00d5
+6e0904c6c
+6e09063b1
+6e0cb00ed
 6dab0c9e1
 6da90c9d4
 6dc906355
@@ -416,8 +432,24 @@
 6d4b04129
 6d4907176
 6d4c50000
+6deb0ca00
+6de908e09
+6dec50000
+6e0b0bed6
+6e0908e89
+6e0c50000
 6d4b02535
 6d49024d2
+6deb00bfa
+6de901e1f
+6e0b0b2e8
+6e0906451
 6d4901781
 6d490c39b
 6d4cb00c5
+6de90b300
+6de902bd5
+6decb00d1
+6e090d495
+6e090b4d7
+6e0cb00f5

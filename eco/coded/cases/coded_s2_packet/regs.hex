@@ -35,5 +35,5 @@
 302000000000
 302100000c00
 3022f0000000
-302300007fff
+30230001ffff
 302400000000
