@@ -459,7 +459,8 @@ gave C6 to C14. Its own figures were used to find the cases; the figures
 below come from the project's runs ``lock_range_weak_1_1`` and
 ``lock_range_weak_1_2`` (``runs/lock_range_weak_1_1.rst``,
 ``runs/coded_study.rst``), ``coded_study``, ``coded_study_2``,
-``coded_study_2_test``, ``coded_study_2_leak`` and ``coded_rtl_first``.
+``coded_study_2_test``, ``coded_study_2_leak``, ``coded_rtl_first``,
+``coded_rtl_third``, ``coded_eco`` and ``signoff_coded_first``.
 
 .. list-table::
    :header-rows: 1
@@ -505,16 +506,20 @@ below come from the project's runs ``lock_range_weak_1_1`` and
        database, of both counts, with the shares against the 1.0 ECO and
        the frozen reference beside it. A cell budget is stated before the
        RTL: 2,300 for the estimator, 300 for the edits.
-     - not yet covered: the ECO layout is not built. ``coded_rtl_second``:
-       the estimator is 3,172 cells, over its budget (open)
+     - ``coded_eco``: 99.71% of the 1.1 cells kept, 95.98% of the 1.2
+       count (99.81% and 91.65% against the 1.0 ECO, 99.85% and 89.35%
+       against the frozen reference, for information);
+       ``coded_rtl_third``: the estimator is 2,130 cells, within its
+       budget. The edits take 336 cells in the netlist against the 300
+       stated (about 140 at synthesis), listed in ``runs/coded_eco.rst``
    * - C5
      - The frozen check's placement item fails on any moved start cell, and
        the kit has no MUX cell for spare groups.
      - low
      - The level's ``[frozen]`` table keeps ports, pins, pin order and
        outline against the 1.1 database; no spare groups.
-     - ``signoff/oahu_mlse_coded.toml`` (validated); the level's whole
-       sign-off has not run
+     - ``signoff_coded_first``: the frozen check passed 4 of 4 items
+       (ports, pins, pin order, outline against le1m_5_final)
    * - C6
      - A marked frame of 1100 (access-address bit 0 = 1, as in connections
        and direct test mode) turns the base phase by 0, not by half a turn,

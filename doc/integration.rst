@@ -11,9 +11,10 @@ signal pin on its two short edges.
 Runs behind the figures
 -----------------------
 
-Release 1.1's hand-off views are those of the LE 1M ECO database,
-le1m_5_final (section Release 1.1), and release 1.0's those of the
-kit-update ECO database, eco_final. One ``make signoff`` from a clean
+Release 1.2's hand-off views are those of the coded-mode ECO database,
+coded_5_final (section Release 1.2), release 1.1's those of the LE 1M ECO
+database, le1m_5_final (section Release 1.1), and release 1.0's those of
+the kit-update ECO database, eco_final. One ``make signoff`` from a clean
 checkout (run signoff_clean_1_1) rebuilt the frozen, kit-update and LE 1M
 databases and signed all three off with SIGNOFF PASS. It gave the same
 eco_final as the first ECO build (run eco_first) and the same le1m_5_final
@@ -51,18 +52,62 @@ signoff_clean_1_1b       ``make signoff`` from a clean checkout on a new      co
                          every own check passed
 release_1_1b             ``signoff run --release`` on the LE 1M level, on     commit 7dba16e, databases of
                          the databases of signoff_clean_1_1b, SIGNOFF PASS    signoff_clean_1_1b
+coded_eco                ``make coded`` on the working build: the coded-mode  commit b0e27b5, coded_5_final
+                         ECO on le1m_5_final, which gave coded_5_final        and le1m_5_final DEF 8e5938d4...
+signoff_coded_first      whole sign-off of coded_5_final, every check passed  coded_5_final of coded_eco
+                         but the record, which no clean run had written yet
 =======================  ===================================================  ================================
+
+Release 1.2
+-----------
+
+Release 1.2's hand-off views (``make handoff``, into ``build/coded/handoff``)
+come from the coded-mode ECO database, coded_5_final, which adds coded-mode
+frequency acquisition from the coded preamble to release 1.1. Ports, pins,
+pin order and outline are those of 1.1 and 1.0, which the sign-off
+command's frozen check holds against le1m_5_final, so the sections below
+hold for all three releases except where they give figures of eco_final.
+Release 1.1's views stay buildable with ``make handoff-1.1`` and release
+1.0's with ``make handoff-1.0``.
+
+The ports are those of 1.1. The estimator measures each coded packet's
+carrier from its own preamble and loads it at the packet's start mark, so
+the channelizer must keep two more rules (*Oahu-MLSE interface*, section
+Coded start mark): the eight frames before mark 1 carry the preamble's last
+eight frames, tagged S = 8 and aligned to the frame grid as the packet's
+later frames are, and a packet that received mark 1 ends each FEC block
+that it starts with an end-of-block mark. In the model every
+coded packet of the lock-range ladder decodes at amplitudes 64, 24 and 16,
+from -150 to +150 kHz, after every lead-in (run ``lock_range_weak_1_2``).
+
+Figures of coded_5_final from run ``signoff_coded_first``:
+
+=================================  =====================  =====================
+figure                             coded_5_final          le1m_5_final (1.1)
+=================================  =====================  =====================
+setup slack, func SS               +13.8 ps               +14.9 ps
+hold slack, FF (both modes)        +13.8 ps               +13.8 ps
+clk_core skew, port skew (SS)      32.4 ps, 13.1 ps       29.4 ps, 11.9 ps
+static IR drop (worst rail)        1.66% (11.6 mV)        1.62% (11.3 mV)
+power in the workload              70.2 mW                69.1 mW
+placed cells (fill aside)          73,777                 71,019
+1.1 cells kept in place            99.71% and 95.98%      (reference)
+scan chains                        16, 80 to 824 flops    16, 80 to 805 flops
+=================================  =====================  =====================
+
+The 1.2 flops went to 15 of the clk_core chains, so the shift takes 824
+cycles a pattern. The scan shift simulation passes through all 16 chains of
+the 1.2 netlist with its chain table (``build/coded/layout/scan_chains.txt``).
 
 Release 1.1
 -----------
 
-Release 1.1's hand-off views (``make handoff``, into ``build/le1m/handoff``)
+Release 1.1's hand-off views (``make handoff-1.1``, into ``build/le1m/handoff``)
 come from the LE 1M ECO database, le1m_5_final, which adds LE 1M frequency
 acquisition from the packet's preamble to release 1.0. Ports, pins, pin
 order and outline are those of 1.0, which the sign-off command's frozen
-check holds against the 1.0 ECO database, so the sections below hold for
-both releases except where they give figures of eco_final. Release 1.0's
-views stay buildable with ``make handoff-1.0``.
+check holds against the 1.0 ECO database. Release 1.0's views stay
+buildable with ``make handoff-1.0``.
 
 The channelizer must mark each LE 1M packet with ``in_mark = 1`` on the
 frame that holds preamble symbols 0 to 3, the next frame of the stream
@@ -319,9 +364,12 @@ of run signoff_final shifted patterns through all 16 chains under this rule.
 Views
 -----
 
-The hand-off views are in ``build/eco/handoff`` and come from eco_final
-under the updated kit. ``make handoff`` rebuilds them from the ECO
-database.
+The views of each release have the same files and are made the same way:
+release 1.2's (``make handoff``) in ``build/coded/handoff`` from
+coded_5_final, release 1.1's (``make handoff-1.1``) in
+``build/le1m/handoff`` from le1m_5_final, and release 1.0's (``make
+handoff-1.0``) in ``build/eco/handoff`` from eco_final, each under the
+updated kit. The table names release 1.0's database.
 
 ====================  ===================  ===========  =====================================================
 file                  view                 corner       made from

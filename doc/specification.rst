@@ -1350,6 +1350,14 @@ removed, that allows about 3,600 added cells. The 1.1 ECO's repair added
 at its first synthesis alone and the edits to existing units 300, which
 leaves about 1,000 for repair and hold buffers.
 
+The third RTL version meets the estimator's budget with 2,130 cells (run
+``coded_rtl_third``). It borrows the 1.1 estimator's sample register,
+magnitude and both CORDICs in coded bursts, which do no LE 1M estimation,
+so those CORDICs turn in c9 of a coded burst and the 1.1 estimator gains a
+small edit. Its edits come to about 140 cells at synthesis, and 336 in the
+netlist edit, which builds some changed terms again from registers
+(section Functional ECO of release 1.2).
+
 Error budget
 ~~~~~~~~~~~~
 
@@ -1681,3 +1689,44 @@ resized and moved 3 each, and kept 99.95% of the 1.0 ECO's cells in place,
 +14.9 ps at SS and +13.8 ps of hold at FF (run ``signoff_clean_1_1``, which
 rebuilt the same database bit for bit). ``runs/le1m_eco.rst`` gives the
 table of each stage.
+
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 is built the same way on the LE 1M ECO's final database,
+le1m_5_final, under the updated kit (``make coded``, ``flow/coded_eco.mk``).
+``eco/coded/rtl.patch`` is applied after the patches of ``eco/le1m``. The
+coded estimator is synthesized alone and its cells added under
+``u_coded_preamble.``, and ``scripts/coded_edits.py`` makes the edits to
+existing units on the 1.1 netlist.
+
+Netlist edits. At the context store's write pins, the selects of release
+1.1 take the coded estimator's values, and the seed bits, the code field's
+top bits, ``q`` and the state bits are written from it. The changes in the
+scheduler, the traceback and the LE 1M estimator lie in cones that they
+share with unchanged logic, so the script finds the one net that carries a
+changed term by its function on random register values, with the
+descriptor and candidate selects one-hot as in use, and mends it there. A
+term that the 1.1 netlist holds in no net of its own (the head's pending
+restart, the reduced sample, the traceback's empty job) is built again
+from registers. The edited netlist must be proved equal to a synthesis of
+the patched RTL register by register, and that synthesis equal to the
+patched RTL.
+
+Layout and measures. The stages, the repair loop and the measures are
+those of release 1.1, with the LE 1M ECO database as the start: no banned
+cell, every macro at its 1.1 place, at least 95% of the 1.1 logic cells at
+their origin and orientation as a share of both the 1.1 and the 1.2
+count, the new flops on chains with the scan shift and reset simulations
+passing. The shares against the 1.0 ECO and the frozen reference are
+printed beside them for information. The sign-off command's frozen check
+holds ports, pins, pin order and outline against le1m_5_final.
+
+Results. The build (run ``coded_eco``) added 2,852 cells (2,130 of the
+estimator, 336 of the edits, 386 of repair), removed 94, resized 144 and
+moved 108, and kept 99.71% of the 1.1 cells in place, 95.98% of the 1.2
+count. Setup read -1,305 ps once routed and +0.7 ps in the flow after
+three repair rounds. The sign-off command read +13.8 ps of setup at SS and
++13.8 ps of hold at FF, and a static drop of 1.66% (run
+``signoff_coded_first``). ``runs/coded_eco.rst`` gives the table of each
+stage.

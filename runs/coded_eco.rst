@@ -110,7 +110,8 @@ The worst setup paths of release 1.1 ran inside its estimator, from
 ``u_preamble.step_count`` to ``s_angle`` and ``u_angle`` (+0.3 ps in the
 flow, +14.9 ps at sign-off). After the 1.2 repair the same path,
 ``u_preamble.step_count[1]`` to ``u_preamble.u_angle[15]``, is still the
-worst in the flow's timing, at +0.7 ps. Its cause is the one that the 1.1
+worst in the flow's timing, at +0.7 ps, and in the sign-off's timing at
+SS, at +13.8 ps (below). Its cause is the one that the 1.1
 record gives (the arc constant decoded from the step count and a 16-bit
 add in one cycle), and the 1.2 repair on the same database left it where
 the 1.1 repair had.

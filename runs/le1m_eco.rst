@@ -130,6 +130,12 @@ margin that repair leaves, and the sign-off's extraction reads about 15 ps
 more. A stage of its own for the arc constant would remove the decode from
 these paths.
 
+Release 1.2 repairs on this database (run ``coded_eco``,
+``runs/coded_eco.rst``). After its repair the worst setup path of the whole
+block is still one of these, ``step_count[1]`` to ``u_angle[15]``, at +0.7
+ps in the flow and +13.8 ps in the sign-off's timing at SS (run
+``signoff_coded_first``).
+
 Weak points: the margins are small. Setup is +0.3 ps in the flow, with the
 worst paths inside the estimator, and about 240 more added cells would break
 the 95% bar. The incremental global route does not report how many nets it
