@@ -2,13 +2,15 @@
 #
 # The coded estimator is spliced in under u_coded_preamble and takes over
 # the LE 1M estimator's write-back values on their way to the context
-# macros. Changed logic in the scheduler and traceback is found by its
-# function on random register values and mended where one net carries the
-# change (the best-state load enable and bit 3, the merge push, the offer
-# of a traceback job, the code restart), or rebuilt from registers where
-# the 1.1 netlist has no such net (the head's pending restart, the
-# traceback's empty job). The register pairs proof against the synthesis
-# of the patched RTL decides whether a match was right.
+# macros. Changed logic in the scheduler, the traceback and the LE 1M
+# estimator is found by its function on random register values and mended
+# where one net carries the change (the best-state load enable and bit 3,
+# the merge push, the offer of a traceback job, the code restart, the
+# estimator's sample slot, CORDIC turn and U sum), or built again from
+# registers where the 1.1 netlist has no such net (the head's pending
+# restart, the traceback's empty job, the reduced sample). The register
+# pairs proof against the synthesis of the patched RTL decides whether a
+# match was right.
 
 import re
 
@@ -29,6 +31,8 @@ def read_pin(bit):
 # Readers of net outside both estimators read new instead. Buffer trees are
 # followed, and a buffer whose loads are all outside moves as a whole.
 INSIDE = ("\\u_preamble.", "\\u_coded_preamble.")
+
+
 def leaves_inside(eco, net, inside=INSIDE):
     result = set()
     for name, pin in eco.readers.get(net, []):
