@@ -615,6 +615,10 @@ ci:
 	equivalence() { placed && $(MAKE) --no-print-directory equiv; }; \
 	early() { placed && signoff run signoff/oahu_mlse.toml -j $(THREADS) -D build=$(BUILD) \
 		--early $(LAYOUT_DIR)/2_global.def --out $(BUILD)/signoff/ci-early; }; \
+	eco_early() { test -f $(BUILD)/synth/oahu_mlse.v || { echo "no synthesized netlist"; return 1; }; \
+		$(MAKE) --no-print-directory kit && \
+		signoff run signoff/oahu_mlse_eco.toml -j $(THREADS) -D build=$(ECO_BUILD) -D frozen=$(FROZEN_BUILD) \
+		--early $(BUILD)/synth/oahu_mlse.v --out $(BUILD)/signoff/ci-eco-early; }; \
 	le1m_function() { $(MAKE) --no-print-directory kit le1m-src && \
 		signoff run signoff/oahu_mlse_le1m.toml -j $(THREADS) -D build=$(LE1M_BUILD) -D eco=$(ECO_BUILD) \
 		--only lock,design,bench --out $(BUILD)/signoff/ci-le1m-function; }; \
@@ -632,6 +636,7 @@ ci:
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step equivalence equivalence; \
 	step early early; \
+	step eco-early eco_early; \
 	step merge-check $(MAKE) --no-print-directory merge-check; \
 	step le1m-function le1m_function; \
 	step le1m-load-check $(MAKE) --no-print-directory le1m-load-check; \
