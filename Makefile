@@ -604,7 +604,9 @@ check-faults: $(LAYOUT_DIR)/2_global.odb $(LAYOUT_DIR)/$(CHECK_STAGE).odb $(SYNT
 # Every step runs and is counted. The equivalence and early steps need the
 # globally placed layout, so they fail at once if the flow left none.
 # The LE 1M level's corners are the updated kit's, which its steps write
-# first (make kit).
+# first (make kit). The kit-update ECO's corners also read a Liberty of the
+# banned cell that the frozen layout holds; without a frozen build, CI
+# writes it from its own globally placed layout, which holds the same cell.
 ci:
 	@passed=0; failed=0; \
 	step() { name=$$1; shift; start=$$(date +%s); echo "=== $$name"; \
@@ -615,8 +617,9 @@ ci:
 	equivalence() { placed && $(MAKE) --no-print-directory equiv; }; \
 	early() { placed && signoff run signoff/oahu_mlse.toml -j $(THREADS) -D build=$(BUILD) \
 		--early $(LAYOUT_DIR)/2_global.def --out $(BUILD)/signoff/ci-early; }; \
-	eco_early() { test -f $(BUILD)/synth/oahu_mlse.v || { echo "no synthesized netlist"; return 1; }; \
-		$(MAKE) --no-print-directory kit && \
+	eco_early() { placed && $(MAKE) --no-print-directory kit && \
+		{ test -f $(FROZEN_VIEWS)/frozen_views_SS.lib || python3 scripts/frozen_views.py $(LAYOUT_DIR)/2_global.def \
+			--platform $(PLATFORM) --out $(FROZEN_VIEWS); } && \
 		signoff run signoff/oahu_mlse_eco.toml -j $(THREADS) -D build=$(ECO_BUILD) -D frozen=$(FROZEN_BUILD) \
 		--early $(BUILD)/synth/oahu_mlse.v --out $(BUILD)/signoff/ci-eco-early; }; \
 	le1m_function() { $(MAKE) --no-print-directory kit le1m-src && \
