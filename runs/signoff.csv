@@ -13,6 +13,20 @@ oahu_mlse,setup_slack_ns,0.05677
 oahu_mlse,synth_cells,54378
 oahu_mlse,timed_endpoints,49794
 oahu_mlse,wire_length_um,461062
+oahu_mlse_coded,bench_throughput_msym_s,197
+oahu_mlse_coded,cell_area_um2,10638.3
+oahu_mlse_coded,core_area_um2,38139
+oahu_mlse_coded,die_area_um2,40105.1
+oahu_mlse_coded,excepted_endpoints,3764
+oahu_mlse_coded,exceptions,24
+oahu_mlse_coded,hold_slack_ns,0.013788
+oahu_mlse_coded,max_delays_ns,15.9766
+oahu_mlse_coded,period_ns,0.976562
+oahu_mlse_coded,power_mw,70.1679
+oahu_mlse_coded,setup_slack_ns,0.013782
+oahu_mlse_coded,synth_cells,58690
+oahu_mlse_coded,timed_endpoints,52144
+oahu_mlse_coded,wire_length_um,517099
 oahu_mlse_eco,bench_throughput_msym_s,197
 oahu_mlse_eco,cell_area_um2,9851.72
 oahu_mlse_eco,core_area_um2,38139
