@@ -19,7 +19,10 @@ checkout (run signoff_clean_1_1) rebuilt the frozen, kit-update and LE 1M
 databases and signed all three off with SIGNOFF PASS. It gave the same
 eco_final as the first ECO build (run eco_first) and the same le1m_5_final
 as the first LE 1M build (run le1m_first), by hash, so the figures of those
-runs hold for the views. Every figure below names its run.
+runs hold for the views. The clean run of all four levels (run
+signoff_clean_1_2) gave the same three databases and a coded_5_final equal
+by hash to that of the first coded-mode build (run coded_eco). Every figure
+below names its run.
 
 =======================  ===================================================  ================================
 run                      what ran                                             commit or inputs
@@ -56,6 +59,11 @@ coded_eco                ``make coded`` on the working build: the coded-mode  co
                          ECO on le1m_5_final, which gave coded_5_final        and le1m_5_final DEF 8e5938d4...
 signoff_coded_first      whole sign-off of coded_5_final, every check passed  coded_5_final of coded_eco
                          but the record, which no clean run had written yet
+signoff_clean_1_2        ``make signoff`` from a clean checkout: all four     commit ffe9e31, coded_5_final DEF
+                         levels, SIGNOFF PASS for each, every own check       c334003c..., GDS 1baf0455...
+                         passed
+release_1_2              ``signoff run --release`` on the coded level, on     commit bb3a9ad, databases of
+                         the databases of signoff_clean_1_2, SIGNOFF PASS     signoff_clean_1_2
 =======================  ===================================================  ================================
 
 Release 1.2

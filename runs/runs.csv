@@ -29,3 +29,5 @@ release_1_1c,2026-12-21,207adaf,4,signoff,71019,12144,10275,337.9x112.9,14.9,0,1
 coded_rtl_third,2026-12-21,cad4249,4,synthesis,2130,279,,,-6.9,,,,,release 1.2 estimator third version borrowing the LE 1M estimator's sample register magnitude and CORDICs (budget 2300); design bench and coded load checks pass; whole patched synthesis 58698 cells proved equal to the RTL
 coded_eco,2026-12-21,b0e27b5,4,eco,73777,12426,,337.9x112.9,0.7,0,13.9,0,0,make coded on le1m_5_final at eight threads: 2852 cells added (2130 estimator 336 edits 386 repair) kept 99.71% / 95.98%; edited netlist proved equal to the patched synthesis; every measure and 8 of 8 planted faults pass
 signoff_coded_first,2026-12-21,b0e27b5,4,signoff,73777,12426,10638,337.9x112.9,13.8,0,13.8,0,0,whole sign-off of the coded level on coded_eco's database: every check passes but the record (no row yet); equiv 873 s of 4800; IR 1.66% / 1.34%; 70.2 mW
+signoff_clean_1_2,2026-12-22,ffe9e31,4,signoff,73777,12426,10638,337.9x112.9,13.8,0,13.8,0,0,clean checkout of four levels in 1 h 55 min: SIGNOFF PASS on each; equiv 284 278 485 and 578 s; every own check passes; coded level recorded; hashes as before and coded_5_final as coded_eco
+release_1_2,2026-12-22,bb3a9ad,4,signoff,73777,12426,10638,337.9x112.9,13.8,0,13.8,0,0,--release on the coded level (databases of signoff_clean_1_2): SIGNOFF PASS 30 checks; lock frozen and record pass; equiv 665 s of 4800; 1777 s
