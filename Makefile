@@ -315,6 +315,29 @@ le1m-mutant-check: $(LE1M_SRC)/patched
 -include flow/coded.mk
 -include flow/coded_eco.mk
 
+# Power re-spin (release 2.0)
+# The level's RTL is its own tree in r2/rtl, with the 1.1 and 1.2 changes
+# folded in. Its bench is release 1.2's: the frozen bench with the 1.1
+# bench patch, written into the build folder.
+R2_BUILD ?= build/r2
+R2_SRC := $(R2_BUILD)/src
+R2_RTL := $(sort $(wildcard r2/rtl/*.sv))
+
+.PHONY: r2-bench
+
+$(R2_SRC)/bench.sha: FORCE
+	$(call hash_inputs,tb/oahu_mlse_tb.sv eco/le1m/tb.patch,)
+
+$(R2_SRC)/tb/oahu_mlse_tb.sv: $(R2_SRC)/bench.sha
+	rm -rf $(R2_SRC)/tb
+	mkdir -p $(R2_SRC)/tb
+	cp tb/oahu_mlse_tb.sv $(R2_SRC)/tb/
+	patch -d $(R2_SRC) -p1 --no-backup-if-mismatch --quiet < eco/le1m/tb.patch
+
+r2-bench: $(R2_SRC)/tb/oahu_mlse_tb.sv
+
+-include flow/r2.mk
+
 # ECO measures
 # Kept placement, held macros and banned cells of the ECO against the frozen
 # layout, which the sign-off command does not measure

@@ -1,0 +1,835 @@
+// Scheduler
+//
+// Frame descriptors are taken in arrival order. A burst is issued two cycles
+// before its c0: word 0 of the frame is read then, word 1 one cycle later,
+// and the context read and the datapath start follow in c0. The next burst
+// may start as soon as this one leaves the lanes, so issues are spaced by the
+// burst's lane occupancy. Per-stream state sits in flops. A stream is busy
+// from its issue until its context is written back and its decisions are
+// merged, and a stream with a traceback pending or reading waits too. Mode
+// changes first flush the old sequence through the traceback engine and then
+// restart the stream with the waiting frame. A mode change with no step left
+// to emit raises no flush, so it sends no beat.
+
+module mlse_scheduler #(
+  parameter int L = 4
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+
+  // Descriptors
+  input  logic           desc_valid,
+  output logic           desc_ready,
+  input  logic [7:0]     desc_stream,
+  input  logic           desc_slot,
+  input  logic [1:0]     desc_mode,
+  input  logic [1:0]     desc_mark,
+  input  logic [159:0]   desc_select,
+
+  output logic           slot_free,
+  output logic [7:0]     slot_free_stream,
+  output logic           slot_free_slot,
+
+  output logic           fb_read,
+  output logic [9:0]     fb_read_addr,
+
+  input  logic [159:0]   enable,
+  input  logic [159:0]   enable_rise,
+  output logic           drop,
+  output logic           busy,
+
+  // Datapath, in c0
+  output logic           burst_start,
+  output logic [7:0]     burst_stream,
+  output logic           burst_fresh,
+  output logic           burst_code_restart,
+  output logic           burst_code_a,
+  output logic           burst_code_b,
+  output logic [1:0]     burst_mode,
+  output logic           burst_staged,
+  output logic           burst_end_mark,
+  output logic           burst_le_mark,
+  output logic           burst_coded_mark,
+  input  logic           burst_idle,
+
+  input  logic           wb_done,
+  input  logic           dec_valid,
+  input  logic           dec_code,
+  input  logic [15:0]    dec_word,
+  input  logic           burst_done,
+  input  logic [3:0]     best_state,
+  input  logic [2:0]     code_best,
+
+  // Survivor merges
+  output logic           merge_valid,
+  input  logic           merge_ready,
+  output logic [9:0]     merge_addr,
+  output logic [127:0]   merge_mask,
+  output logic [127:0]   merge_data,
+  input  logic           merge_done,
+
+  // Traceback jobs
+  output logic           tb_valid,
+  input  logic           tb_ready,
+  output logic [7:0]     tb_stream,
+  output logic [1:0]     tb_mode,
+  output logic           tb_code,
+  output logic [3:0]     tb_state,
+  output logic [5:0]     tb_pos,
+  output logic [6:0]     tb_walk,
+  output logic [6:0]     tb_emit,
+  output logic           tb_first,
+  output logic           tb_last,
+  input  logic           tb_read_done,
+  input  logic [7:0]     tb_read_stream
+);
+
+  localparam int Streams    = 160;
+  localparam int F          = 16 / L;
+  localparam int CodeCycles = (L == 4) ? 2 : 1;
+
+  localparam logic [1:0] ModeLe = 2'd0;
+  localparam logic [1:0] ModeS8 = 2'd1;
+  localparam logic [1:0] ModeS2 = 2'd2;
+
+  localparam logic [1:0] MarkStart   = 2'd1;
+  localparam logic [1:0] MarkEndHalf = 2'd3;
+
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  // Per-stream state
+  logic [Streams-1:0] valid;
+  logic [1:0]         mode [Streams];
+  logic [5:0]         pos [Streams];
+  logic [Streams-1:0] window;
+  logic [Streams-1:0] staged;
+  logic [3:0]         best [Streams];
+  logic [Streams-1:0] stream_busy;
+  logic [Streams-1:0] periodic;
+  logic [Streams-1:0] flush;
+  logic [Streams-1:0] flush_end;
+  logic [Streams-1:0] flush_zero;
+  logic [Streams-1:0] reading;
+  logic [Streams-1:0] first;
+  logic [Streams-1:0] restart_code;
+
+  // Head of the descriptor queue
+  logic       head_flushed;
+  logic       head_enabled;
+  logic       head_valid;
+  logic [1:0] head_old_mode;
+  logic       head_coded;
+  logic       big_change;
+  logic       small_change;
+  logic       head_pending;
+  logic       need_flush;
+  logic       head_free;
+  logic       issued_last;
+  logic [4:0] issue_wait;
+  logic       inflight_full;
+  logic       issue;
+  logic       head_drop;
+  logic       request_flush;
+
+  // The head's stream comes one-hot, so every lookup is an and-or tree
+  logic [5:0] head_pos;
+  logic       head_window;
+  logic       head_staged;
+  logic       head_first;
+  logic       head_restart;
+
+  always_comb begin
+    head_old_mode = 2'd0;
+    head_pos      = 6'd0;
+    for (int s = 0; s < Streams; s++) begin
+      head_old_mode = head_old_mode | (mode[s] & {2{desc_select[s]}});
+      head_pos      = head_pos | (pos[s] & {6{desc_select[s]}});
+    end
+  end
+
+  assign head_enabled  = |(enable & desc_select);
+  assign head_valid    = |(valid & ~enable_rise & desc_select);
+  assign head_window   = |(window & desc_select);
+  assign head_staged   = |(staged & desc_select);
+  assign head_first    = |(first & desc_select);
+  assign head_restart  = |(restart_code & desc_select);
+  assign head_free     = ~|((stream_busy | periodic | flush | reading) & desc_select);
+  assign head_coded    = desc_mode != ModeLe;
+  assign big_change    = head_valid && ((desc_mode == ModeLe) != (head_old_mode == ModeLe));
+  assign small_change  = head_valid && head_coded && head_old_mode != ModeLe && desc_mode != head_old_mode;
+  assign head_pending  = head_window | head_pos != 6'd0;
+  assign need_flush    = (big_change | small_change) & head_pending & ~head_flushed;
+
+  // Drops wait one cycle after an issue so that two slot frees never meet
+  assign head_drop     = desc_valid & ~head_enabled & ~issued_last;
+  assign request_flush = desc_valid & head_enabled & need_flush & head_free;
+  assign issue         = desc_valid & head_enabled & ~need_flush & head_free & issue_wait == 5'd0
+                         & ~inflight_full;
+  assign desc_ready    = issue | head_drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      head_flushed <= 1'b0;
+    end else if (desc_ready) begin
+      head_flushed <= 1'b0;
+    end else if (request_flush) begin
+      head_flushed <= 1'b1;
+    end
+  end
+
+  // Burst plan of the head
+  logic       fresh;
+  logic       code_restart;
+  logic       field_restart;
+  logic [5:0] pos_start;
+  logic       window_start;
+  logic       staged_start;
+  logic       first_start;
+  logic       end_mark;
+  logic [1:0] code_steps;
+  logic       plan_a;
+  logic       plan_b;
+  logic [6:0] pos_sum;
+  logic       window_next;
+  logic       staged_next;
+  logic       due;
+  logic [4:0] lane_cycles;
+
+  assign fresh        = ~head_valid | big_change;
+  assign code_restart = fresh | small_change | (head_coded && desc_mark == MarkStart) | head_restart;
+  assign pos_start    = code_restart ? 6'd0 : head_pos;
+  assign window_start = ~code_restart & head_window;
+  assign staged_start = ~code_restart & head_staged;
+  assign first_start  = code_restart | head_first;
+  assign end_mark     = head_coded && desc_mark[1];
+
+  // An S = 8 start mark runs no code step, so the context passes its code
+  // field on to the coded estimator, and the write-back restarts it
+  assign field_restart = fresh | small_change | (desc_mode == ModeS2 && desc_mark == MarkStart) | head_restart;
+
+  always_comb begin
+    plan_a      = 1'b0;
+    plan_b      = 1'b0;
+    code_steps  = 2'd0;
+    staged_next = 1'b0;
+    case (desc_mode)
+      ModeS2: begin
+        plan_a     = 1'b1;
+        plan_b     = desc_mark != MarkEndHalf;
+        code_steps = plan_b ? 2'd2 : 2'd1;
+      end
+      ModeS8: begin
+        plan_b      = staged_start | end_mark;
+        code_steps  = {1'b0, plan_b};
+        staged_next = ~staged_start & ~end_mark;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_comb begin
+    if (desc_mode == ModeLe) begin
+      pos_sum     = {1'b0, pos_start} + 7'd4;
+      window_next = window_start | pos_sum >= 7'd32;
+      due         = window_next && pos_sum[3:0] == 4'd0;
+    end else begin
+      pos_sum     = {1'b0, pos_start} + {5'd0, code_steps};
+      window_next = window_start | pos_sum[6];
+      due         = code_steps != 2'd0 && window_next && pos_sum[4:0] == 5'd0;
+    end
+  end
+
+  always_comb begin
+    if (plan_b) begin
+      lane_cycles = 5'(4 * F + 2 + CodeCycles);
+    end else if (plan_a) begin
+      lane_cycles = 5'(4 * F + CodeCycles);
+    end else begin
+      lane_cycles = 5'(4 * F);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      issue_wait  <= 5'd0;
+      issued_last <= 1'b0;
+    end else begin
+      issued_last <= issue;
+      if (issue) begin
+        issue_wait <= lane_cycles - 5'd1;
+      end else if (issue_wait != 5'd0) begin
+        issue_wait <= issue_wait - 5'd1;
+      end
+    end
+  end
+
+  // Frame-buffer reads, slot frees and drops
+  logic [7:0] issue_stream;
+  logic       issue_slot;
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      issue_stream <= desc_stream;
+      issue_slot   <= desc_slot;
+    end
+  end
+
+  assign fb_read      = issue | issued_last;
+  assign fb_read_addr = issue ? {desc_stream, desc_slot, 1'b0} : {issue_stream, issue_slot, 1'b1};
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      slot_free <= 1'b0;
+      drop      <= 1'b0;
+    end else begin
+      slot_free <= issued_last | head_drop;
+      drop      <= head_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issued_last) begin
+      slot_free_stream <= issue_stream;
+      slot_free_slot   <= issue_slot;
+    end else begin
+      slot_free_stream <= desc_stream;
+      slot_free_slot   <= desc_slot;
+    end
+  end
+
+  // Datapath start, two cycles after the issue
+  logic       start_c1;
+  logic [7:0] stream_c1;
+  logic       fresh_c1;
+  logic       restart_c1;
+  logic       code_a_c1;
+  logic       code_b_c1;
+  logic [1:0] mode_c1;
+  logic       staged_c1;
+  logic       end_c1;
+  logic       le_mark_c1;
+  logic       coded_mark_c1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      start_c1    <= 1'b0;
+      burst_start <= 1'b0;
+    end else begin
+      start_c1    <= issue;
+      burst_start <= start_c1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      stream_c1     <= desc_stream;
+      fresh_c1      <= fresh;
+      restart_c1    <= field_restart;
+      code_a_c1     <= plan_a;
+      code_b_c1     <= plan_b;
+      mode_c1       <= desc_mode;
+      staged_c1     <= staged_start;
+      end_c1        <= end_mark;
+      le_mark_c1    <= desc_mode == ModeLe && desc_mark == MarkStart;
+      coded_mark_c1 <= head_coded && desc_mark == MarkStart;
+    end
+    if (start_c1) begin
+      burst_stream       <= stream_c1;
+      burst_fresh        <= fresh_c1;
+      burst_code_restart <= restart_c1;
+      burst_code_a       <= code_a_c1;
+      burst_code_b       <= code_b_c1;
+      burst_mode         <= mode_c1;
+      burst_staged       <= staged_c1;
+      burst_end_mark     <= end_c1;
+      burst_le_mark      <= le_mark_c1;
+      burst_coded_mark   <= coded_mark_c1;
+    end
+  end
+
+  // Bursts in flight, oldest first
+  localparam int Depth = 8;
+
+  logic [7:0] entry_stream [Depth];
+  logic       entry_coded [Depth];
+  logic [5:0] entry_pos [Depth];
+  logic [1:0] entry_steps [Depth];
+  logic       entry_due [Depth];
+  logic       entry_end [Depth];
+  logic       entry_done [Depth];
+  logic       entry_merged [Depth];
+  logic       entry_written [Depth];
+  logic [2:0] issue_ptr;
+  logic [2:0] dec_ptr;
+  logic [2:0] done_ptr;
+  logic [2:0] wb_ptr;
+  logic [2:0] retire_ptr;
+  logic [3:0] inflight;
+  logic       retire;
+
+  assign inflight_full = inflight == 4'(Depth);
+  assign retire        = inflight != 4'd0 && entry_done[retire_ptr] && entry_merged[retire_ptr]
+                         && entry_written[retire_ptr];
+
+  // Decisions of the burst at dec_ptr: four GFSK words, then its code words
+  logic [2:0]  dec_count;
+  logic [47:0] payload;
+  logic        dec_last;
+  logic        merge_push;
+  logic [2:0]  merge_entry;
+
+  assign dec_last   = dec_valid && (entry_coded[dec_ptr] ? dec_count == 3'd3 + 3'(entry_steps[dec_ptr])
+                                                         : dec_count == 3'd3);
+  assign merge_push = dec_last && (!entry_coded[dec_ptr] || entry_steps[dec_ptr] != 2'd0) && !burst_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      dec_count <= 3'd0;
+      dec_ptr   <= 3'd0;
+    end else if (dec_last) begin
+      dec_count <= 3'd0;
+      dec_ptr   <= dec_ptr + 3'd1;
+    end else if (dec_valid) begin
+      dec_count <= dec_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++) begin
+      if (dec_valid && !dec_code && dec_count == 3'(j)) begin
+        payload[16*j +: 16] <= dec_word;
+      end
+    end
+    if (dec_valid && dec_code) begin
+      payload[8*dec_count[0] +: 8] <= dec_word[7:0];
+    end
+  end
+
+  // Merge word: LE steps are 16 bits at 16*(k mod 8), code steps 8 bits at 8*(k mod 16)
+  logic [63:0]  merge_bits;
+  logic [63:0]  merge_ones;
+  logic [127:0] push_data;
+  logic [127:0] push_mask;
+  logic [9:0]   push_addr;
+  logic [5:0]   push_pos;
+
+  assign push_pos = entry_pos[dec_ptr];
+
+  always_comb begin
+    if (!entry_coded[dec_ptr]) begin
+      merge_bits = {dec_word, payload[47:0]};
+      merge_ones = {64{1'b1}};
+      push_addr  = {entry_stream[dec_ptr], 2'(push_pos[4:3])};
+      push_data  = {64'd0, merge_bits} << (16 * push_pos[2:0]);
+      push_mask  = {64'd0, merge_ones} << (16 * push_pos[2:0]);
+    end else begin
+      merge_bits = entry_steps[dec_ptr] == 2'd2 ? {48'd0, dec_word[7:0], payload[7:0]} : {56'd0, dec_word[7:0]};
+      merge_ones = entry_steps[dec_ptr] == 2'd2 ? 64'hffff : 64'hff;
+      push_addr  = {entry_stream[dec_ptr], push_pos[5:4]};
+      push_data  = {64'd0, merge_bits} << (8 * push_pos[3:0]);
+      push_mask  = {64'd0, merge_ones} << (8 * push_pos[3:0]);
+    end
+  end
+
+  // Merge queue of two, and the order of merges awaiting merge_done. Bursts
+  // end at most every fourth cycle and the survivor takes a merge every third,
+  // so two entries never overflow.
+  logic [9:0]   queue_addr [2];
+  logic [127:0] queue_data [2];
+  logic [127:0] queue_mask [2];
+  logic [1:0]   queue_count;
+  logic         queue_pop;
+  logic [2:0]   waiting_entry [4];
+  logic [1:0]   waiting_in;
+  logic [1:0]   waiting_out;
+
+  assign queue_pop   = merge_valid & merge_ready;
+  assign merge_valid = queue_count != 2'd0;
+  assign merge_addr  = queue_addr[0];
+  assign merge_data  = queue_data[0];
+  assign merge_mask  = queue_mask[0];
+  assign merge_entry = waiting_entry[waiting_out];
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      queue_count <= 2'd0;
+      waiting_in  <= 2'd0;
+      waiting_out <= 2'd0;
+    end else begin
+      queue_count <= queue_count + 2'(merge_push) - 2'(queue_pop);
+      if (merge_push) begin
+        waiting_in <= waiting_in + 2'd1;
+      end
+      if (merge_done) begin
+        waiting_out <= waiting_out + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_addr[0] <= queue_addr[1];
+      queue_data[0] <= queue_data[1];
+      queue_mask[0] <= queue_mask[1];
+    end
+    if (merge_push) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
+        queue_addr[0] <= push_addr;
+        queue_data[0] <= push_data;
+        queue_mask[0] <= push_mask;
+      end else begin
+        queue_addr[1] <= push_addr;
+        queue_data[1] <= push_data;
+        queue_mask[1] <= push_mask;
+      end
+      waiting_entry[waiting_in] <= dec_ptr;
+    end
+  end
+
+  // Entry bookkeeping
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      issue_ptr  <= 3'd0;
+      done_ptr   <= 3'd0;
+      wb_ptr     <= 3'd0;
+      retire_ptr <= 3'd0;
+      inflight   <= 4'd0;
+    end else begin
+      if (issue) begin
+        issue_ptr <= issue_ptr + 3'd1;
+      end
+      if (burst_done) begin
+        done_ptr <= done_ptr + 3'd1;
+      end
+      if (wb_done) begin
+        wb_ptr <= wb_ptr + 3'd1;
+      end
+      if (retire) begin
+        retire_ptr <= retire_ptr + 3'd1;
+      end
+      inflight <= inflight + 4'(issue) - 4'(retire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      entry_stream[issue_ptr]  <= desc_stream;
+      entry_coded[issue_ptr]   <= head_coded;
+      entry_pos[issue_ptr]     <= pos_start;
+      entry_steps[issue_ptr]   <= code_steps;
+      entry_due[issue_ptr]     <= due;
+      entry_end[issue_ptr]     <= end_mark;
+      entry_done[issue_ptr]    <= 1'b0;
+      entry_merged[issue_ptr]  <= 1'b0;
+      entry_written[issue_ptr] <= 1'b0;
+    end
+    if (dec_last && !merge_push) begin
+      entry_merged[dec_ptr] <= 1'b1;
+    end
+    if (merge_done) begin
+      entry_merged[merge_entry] <= 1'b1;
+    end
+    if (burst_done) begin
+      entry_done[done_ptr] <= 1'b1;
+    end
+    if (wb_done) begin
+      entry_written[wb_ptr] <= 1'b1;
+    end
+  end
+
+  // Traceback candidates, round-robin from the stream last served, flushes first
+  logic [Streams-1:0] flush_ready;
+  logic [Streams-1:0] periodic_ready;
+  logic [Streams-1:0] flush_behind;
+  logic [Streams-1:0] periodic_behind;
+  logic               candidate_valid;
+  logic               candidate_flush;
+  logic [7:0]         candidate;
+  logic [Streams-1:0] candidate_select;
+
+  assign flush_ready    = flush & ~stream_busy;
+  assign periodic_ready = periodic & ~flush & ~stream_busy;
+
+  // Lowest requesting stream, in a tree of two-way choices
+  function automatic logic [8:0] lowest(input logic [Streams-1:0] request);
+    logic       any [256];
+    logic [7:0] index [256];
+    for (int s = 0; s < 256; s++) begin
+      any[s]   = 1'b0;
+      index[s] = 8'(s);
+    end
+    for (int s = 0; s < Streams; s++) begin
+      any[s] = request[s];
+    end
+    for (int width = 1; width < 256; width *= 2) begin
+      for (int s = 0; s < 256; s += 2 * width) begin
+        if (!any[s]) begin
+          any[s]   = any[s + width];
+          index[s] = index[s + width];
+        end
+      end
+    end
+    return {any[0], index[0]};
+  endfunction
+
+  // The first request above the stream last served, else the lowest. The
+  // streams up to the last served are marked in flops when it is served, so
+  // that no comparison with it is on the path. Stream 0 is never above it.
+  function automatic logic [8:0] round_robin(input logic [Streams-1:0] request,
+                                             input logic [Streams-1:0] behind);
+    logic [8:0] after;
+    after = lowest(request & ~behind & ~Streams'(1));
+    return after[8] ? after : lowest(request);
+  endfunction
+
+  function automatic logic [Streams-1:0] behind_of(input logic [7:0] last);
+    logic [Streams-1:0] behind;
+    for (int s = 0; s < Streams; s++) begin
+      behind[s] = 8'(s) <= last;
+    end
+    return behind;
+  endfunction
+
+  function automatic logic [Streams-1:0] decode(input logic [7:0] stream);
+    logic [Streams-1:0] select;
+    for (int s = 0; s < Streams; s++) begin
+      select[s] = stream == 8'(s);
+    end
+    return select;
+  endfunction
+
+  logic [8:0] flush_pick;
+  logic [8:0] periodic_pick;
+  logic [7:0] pick;
+
+  assign flush_pick    = round_robin(flush_ready, flush_behind);
+  assign periodic_pick = round_robin(periodic_ready, periodic_behind);
+  assign pick          = flush_pick[8] ? flush_pick[7:0] : periodic_pick[7:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= flush_pick[8] | periodic_pick[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_flush  <= flush_pick[8];
+    candidate        <= pick;
+    candidate_select <= decode(pick);
+  end
+
+  // The candidate is one cycle old, so its flags are checked again
+  logic       offer;
+  logic       accept;
+  logic       job_flush;
+  logic [1:0] job_mode;
+  logic [5:0] job_pos;
+  logic [3:0] job_best;
+  logic       job_window;
+  logic       job_periodic;
+  logic       job_first;
+  logic       job_end;
+  logic       job_zero;
+  logic       job_ready;
+  logic [6:0] held;
+  logic [6:0] count;
+  logic       job_idle;
+
+  always_comb begin
+    job_mode = 2'd0;
+    job_pos  = 6'd0;
+    job_best = 4'd0;
+    for (int s = 0; s < Streams; s++) begin
+      job_mode = job_mode | (mode[s] & {2{candidate_select[s]}});
+      job_pos  = job_pos | (pos[s] & {6{candidate_select[s]}});
+      job_best = job_best | (best[s] & {4{candidate_select[s]}});
+    end
+  end
+
+  assign job_window   = |(window & candidate_select);
+  assign job_periodic = |(periodic & candidate_select);
+  assign job_first    = |(first & candidate_select);
+  assign job_end      = |(flush_end & candidate_select);
+  assign job_zero     = |(flush_zero & candidate_select);
+  assign job_ready    = |((candidate_flush ? flush_ready : periodic_ready) & candidate_select);
+
+  assign offer  = ~tb_valid & candidate_valid & job_ready;
+  assign accept = tb_valid & tb_ready;
+  assign held     = job_mode == ModeLe ? 7'd32 : 7'd64;
+  assign job_idle = job_mode != ModeLe && job_best[3];
+
+  always_comb begin
+    if (job_idle) begin
+      count = 7'd0;
+    end else if (!job_window) begin
+      count = {1'b0, job_pos};
+    end else if (job_periodic) begin
+      count = held;
+    end else if (job_mode == ModeLe) begin
+      count = 7'd16 + {3'd0, job_pos[3:0]};
+    end else begin
+      count = 7'd32 + {2'd0, job_pos[4:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      tb_valid <= 1'b0;
+    end else if (offer) begin
+      tb_valid <= 1'b1;
+    end else if (accept) begin
+      tb_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (offer) begin
+      job_flush <= candidate_flush;
+      tb_stream <= candidate;
+      tb_mode   <= job_mode;
+      tb_code   <= job_mode != ModeLe;
+      tb_pos    <= job_pos;
+      tb_first  <= job_first | job_idle;
+      if (candidate_flush) begin
+        tb_state <= job_end | job_zero ? 4'd0 : job_best;
+        tb_walk  <= count;
+        tb_emit  <= count;
+        tb_last  <= job_end;
+      end else begin
+        tb_state <= job_best;
+        tb_walk  <= job_idle ? 7'd0 : held;
+        tb_emit  <= job_idle ? 7'd0 : held >> 1;
+        tb_last  <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && job_flush) begin
+      flush_behind <= behind_of(tb_stream);
+    end
+    if (accept && !job_flush) begin
+      periodic_behind <= behind_of(tb_stream);
+    end
+  end
+
+  // Per-stream updates
+  logic [7:0] retire_stream;
+  logic [7:0] done_stream;
+  logic       done_coded;
+
+  assign retire_stream = entry_stream[retire_ptr];
+  assign done_stream   = entry_stream[done_ptr];
+  assign done_coded    = entry_coded[done_ptr];
+
+  // Every burst writes its best state. A coded burst between packets sets
+  // bit 3, which no code state has, so that the jobs of its stream emit
+  // nothing but the one beat of an end-of-block flush. A coded burst
+  // without code steps finds the best of the metrics it kept.
+  logic [3:0] best_done;
+
+  assign best_done = done_coded ? {burst_idle, code_best} : best_state;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < Streams; s++) begin
+      logic issue_here;
+      logic retire_here;
+      logic done_here;
+      logic accept_here;
+      logic request_here;
+      issue_here   = issue && desc_select[s];
+      retire_here  = retire && retire_stream == 8'(s);
+      done_here    = burst_done && done_stream == 8'(s);
+      accept_here  = accept && tb_stream == 8'(s);
+      request_here = request_flush && desc_select[s];
+
+      if (!rst_q) begin
+        valid[s]        <= 1'b0;
+        stream_busy[s]  <= 1'b0;
+        periodic[s]     <= 1'b0;
+        flush[s]        <= 1'b0;
+        reading[s]      <= 1'b0;
+        restart_code[s] <= 1'b0;
+      end else begin
+        if (enable_rise[s]) begin
+          valid[s] <= 1'b0;
+        end else if (issue_here) begin
+          valid[s] <= 1'b1;
+        end
+
+        if (issue_here) begin
+          stream_busy[s] <= 1'b1;
+        end else if (retire_here) begin
+          stream_busy[s] <= 1'b0;
+        end
+
+        if (retire_here) begin
+          periodic[s] <= entry_due[retire_ptr];
+        end else if (accept_here) begin
+          periodic[s] <= 1'b0;
+        end
+
+        if (retire_here && entry_end[retire_ptr]) begin
+          flush[s] <= 1'b1;
+        end else if (request_here) begin
+          flush[s] <= 1'b1;
+        end else if (accept_here && job_flush) begin
+          flush[s] <= 1'b0;
+        end
+
+        if (accept_here) begin
+          reading[s] <= 1'b1;
+        end else if (tb_read_done && tb_read_stream == 8'(s)) begin
+          reading[s] <= 1'b0;
+        end
+
+        if (accept_here && job_flush && tb_last) begin
+          restart_code[s] <= 1'b1;
+        end else if (issue_here) begin
+          restart_code[s] <= 1'b0;
+        end
+      end
+
+      if (retire_here && entry_end[retire_ptr]) begin
+        flush_end[s]  <= 1'b1;
+        flush_zero[s] <= 1'b1;
+      end else if (request_here) begin
+        flush_end[s]  <= 1'b0;
+        flush_zero[s] <= small_change;
+      end
+
+      if (issue_here) begin
+        mode[s]   <= desc_mode;
+        pos[s]    <= pos_sum[5:0];
+        window[s] <= window_next;
+        first[s]  <= first_start;
+        staged[s] <= staged_next;
+        if (fresh) begin
+          best[s] <= 4'd0;
+        end
+      end else if (accept_here && job_flush && tb_last) begin
+        // The end-of-block flush restarts the code trellis
+        pos[s]    <= 6'd0;
+        window[s] <= 1'b0;
+        staged[s] <= 1'b0;
+        first[s]  <= 1'b1;
+      end else if (accept_here) begin
+        first[s] <= 1'b0;
+      end
+
+      if (done_here) begin
+        best[s] <= best_done;
+      end
+    end
+  end
+
+  assign busy = desc_valid | inflight != 4'd0 | (|periodic) | (|flush) | (|reading) | tb_valid;
+
+endmodule
