@@ -337,6 +337,7 @@ $(R2_SRC)/tb/oahu_mlse_tb.sv: $(R2_SRC)/bench.sha
 r2-bench: $(R2_SRC)/tb/oahu_mlse_tb.sv
 
 -include flow/r2.mk
+-include flow/r2_checks.mk
 
 # ECO measures
 # Kept placement, held macros and banned cells of the ECO against the frozen
