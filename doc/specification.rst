@@ -1730,3 +1730,146 @@ three repair rounds. The sign-off command read +13.8 ps of setup at SS and
 +13.8 ps of hold at FF, and a static drop of 1.66% (run
 ``signoff_coded_first``). ``runs/coded_eco.rst`` gives the table of each
 stage.
+
+Power re-spin (release 2.0)
+---------------------------
+
+Release 2.0 rebuilds the block from RTL with the function, ports, outline and
+pin places of release 1.2, so that it drops into the same top. Three ECOs
+have used up the frozen base: release 1.2 has +13.8 ps of setup at SS, no
+spare cells and 70.2 mW in the workload. The re-spin is the level
+``oahu_mlse_r2`` (RTL in ``r2/rtl``, build folder ``build/r2``). Its RTL is
+release 1.2's, with the patches of ``eco/le1m`` and ``eco/coded`` folded into
+one tree, and the changes below. Synthesis and layout use the updated kit
+from the start, so there is no banned cell and no swap padding. The locked
+testbench of release 1.2 is the judge of its function.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Power is taken at TT over the whole workload run of the bench, from the
+gate-level activity of the final netlist. The table groups release 1.2's
+sign-off power by kind (run ``release_1_2``, the 70.2 mW of the
+README). The limits add 3 mW for each macro on top of its Liberty power.
+
+=====================================  ========  =======
+kind                                   mW        share
+=====================================  ========  =======
+SRAM Liberty power (eight macros)      23.1      33%
+SRAM power added by the limits         24.0      34%
+flops, scheduler (5,069)               6.4       9%
+flops, other units (7,357)             6.4       9%
+clock-tree buffers (912)               5.4       8%
+clock gates (45)                       0.06      0%
+other logic                            4.8       7%
+=====================================  ========  =======
+
+The macro's Liberty charges 1.345 pJ on each edge of its clock pin, whether
+the macro is enabled or not, so a macro on the free clock costs 2.75 mW and
+the eight cost 22 mW of the 23.1 mW. The workload reaches the macros on far
+fewer cycles: each frame is written to the frame buffer and read once, each
+burst reads and writes its context word once in each context macro, and the
+survivor store sees a merge and the traceback reads. The scheduler's
+per-stream state (about 27 bits for each of the 160 streams) is written once
+or a few times a burst for one stream, but every one of its flops is clocked
+on every cycle.
+
+Power plan
+~~~~~~~~~~
+
+=========================================  ==========================  ============
+change                                     touches                     saving, mW
+=========================================  ==========================  ============
+SRAM clock gating                          eight macros                20.5
+stream banks in the scheduler              about 4,300 flops           5.0
+clock tree behind the bank gates           leaf buffers of the banks   1.5
+=========================================  ==========================  ============
+
+The expected total is 70.2 - 27.0 = 43.2 mW, 6.8 mW under the 50 mW of the
+level's limits. The savings are estimates from the table above. The SRAM
+figure takes about 0.53 macro accesses a cycle over the eight macros (the
+rate that the workload gives by the count above), so that the gated clocks
+cost about 1.5 mW instead of 22 mW, less a small cost for the eight gates
+and buffers.
+
+SRAM clock gating. Each macro takes its clock through its own clock gate in
+``mlse_sram_256x128``, enabled on the cycles that access it, and the macro's
+chip enable is tied high, so the gate is the macro's only access enable and
+a stuck enable shows in the read data. The gate's test enable is
+``scan_en``, as on every gate, so the macros are clocked in scan shift, and
+what they write then is lost, like any other memory content across a
+test. An ICGx1 cannot drive the 25 fF clock pin within the 60 ps slew
+limit at TT (about 175 ps, ICGx5 about 74 ps), so each gate drives a
+BUFx16f (``mlse_clock_buffer``) placed beside the pin. Gate and buffer add
+one cell delay to the macro's clock, so the layout hangs the gate's clock
+pin on the register tree one level above the leaves, and the macro's clock
+arrives close to the mean arrival at the flops that feed and read it. The
+tree builder does not see the gate-to-buffer and buffer-to-macro nets. The
+frozen flow's step that hangs each macro clock pin on a leaf does not run
+on this level, and an own check shows every macro clock pin behind its own
+buffer and gate.
+
+Stream banks. Each stream's state in the scheduler is one bank of flops
+behind its own clock gate, 160 banks of about 27 bits. A bank is one stream
+and not a group of streams, because every writer addresses one stream at a
+time, and a wider bank would need a hold path for the streams it does not
+address. The bank's enable is the OR of the synchronous reset and every
+writer of that stream (issue, retire, burst done, traceback accept, flush
+request, traceback read done and the stream's enable rising). A bank that
+opened only on its burst would keep its flags through reset and through a
+re-enable. Inside a bank a field keeps its own choice between writers only
+where another writer of the same stream can open the bank in a cycle that
+does not write that field. The minimum bank width for a gate elsewhere is 8
+bits, and a group that loads on most cycles gets no gate.
+
+Clock tree. Gates stand near their flops, and each gated branch is built
+as a tree of its own behind its gate. The clock slew at TT stays within
+the 60 ps limit, with its margin reported.
+
+Operand isolation of the correlator's multipliers is not planned: all logic
+outside the flops and the tree takes 4.8 mW, and the multipliers run on the
+frame-buffer data in every burst, so isolation between bursts could save a
+fraction of that at the cost of a gate level on their inputs.
+
+Setup path of release 1.1. The worst setup path of releases 1.1 and 1.2 is
+the LE 1M estimator's CORDIC step: an arc constant decoded from the step
+count, with 51 loads, and a 16-bit add in one cycle. The re-spin holds the
+next step's arc constant in a register loaded one cycle ahead, so the step
+is the add alone.
+
+Spare cells
+~~~~~~~~~~~
+
+Later fixes must be possible in metal alone, so the block carries 64 groups
+of spare cells (``mlse_spare_group``, instances ``u_spare``), about 1% of
+its cells. A group has two INVx2, two BUFx2, one NAND2x1, one NOR2x1, one
+AOI22x1, one OAI22x1, one scan flop and one clock gate, all whole drives.
+Data inputs are tied low and outputs are left open. The flop and the gate
+take clk_core, because a register without a clock fails the sign-off's
+check of constrained endpoints, and the flop joins a scan chain like every
+other. The layout spreads the groups over eight regions along the strip,
+eight to a region, marks them so that repair leaves them alone, and
+connects each spare clock pin to the nearest clk_core leaf. Spares are
+counted apart in every cell figure. The sign-off's coverage check holds a
+module without procedures to toggles, which tied inputs never reach, so its
+configuration excludes the spare wrapper alone, with that reason.
+
+Scan
+~~~~
+
+The level has 16 chains as before, chain 0 with the 80 clk_reg flops and
+15 clk_core chains. A chain never mixes the two clocks and never ends on a
+synchronizer's first stage. The 15 clk_core chains are balanced, with the
+longest within 5% of their mean. Over all 16 chains no such balance is
+possible, because the clk_reg chain holds its own 80 flops.
+
+Targets
+~~~~~~~
+
+Every limit of the block holds, and the level's own limits add power in the
+workload at TT of at most 50 mW and setup slack at SS of at least +30 ps,
+so that a metal-only ECO has room. The level's own checks add the SLVT
+share, scan shift and reset simulation on the final netlist, the final
+netlist proved equal to its synthesis, spares by count and by region, the
+clock report with the SRAM clock arrivals, the macro gate check, and a
+power table by unit and by kind against release 1.2.
