@@ -555,9 +555,12 @@ below come from the project's runs ``lock_range_weak_1_1`` and
      - The burst work, built as listed, would not fit the kept share; the
        sharing was left open.
      - medium
-     - Budget stated before the RTL; one magnitude unit, two shared
-       multipliers and one normalizer in the RTL.
-     - ``coded_rtl_second``: 3,172 cells against 2,300 (open)
+     - Budget stated before the RTL. The third RTL version borrows the LE
+       1M estimator's sample register, magnitude and both CORDICs in coded
+       bursts and rebuilds its own datapath around them.
+     - ``coded_rtl_third``: 2,130 cells against 2,300 (met; the second
+       version, ``coded_rtl_second``, had 3,172), and the ECO's kept share
+       of 95.98% in ``coded_eco``
    * - C10
      - A packet abandoned after FEC block 1 leaves the stream in state 2,
        so the next packet loads nothing.
