@@ -107,6 +107,40 @@ The 1.2 flops went to 15 of the clk_core chains, so the shift takes 824
 cycles a pattern. The scan shift simulation passes through all 16 chains of
 the 1.2 netlist with its chain table (``build/coded/layout/scan_chains.txt``).
 
+The clock figures in section Clocks below are those of eco_final. Release
+1.2 added clock leaves and flops, and the top must balance against its own
+figures. The sign-off command read these on coded_5_final in the
+functional mode (run ``release_1_2``, whose database equals that of
+``signoff_clean_1_2``):
+
+========  ======  =================
+clock     corner  mean arrival (ps)
+========  ======  =================
+clk_core  SS      280.1
+clk_core  TT      209.4
+clk_core  FF      170.2
+clk_reg   SS      137.6
+clk_reg   TT      100.8
+clk_reg   FF      79.9
+========  ======  =================
+
+The clk_core skew is 32.4 ps and the port skew 13.1 ps (limit 48.8 ps), and
+the worst clock slew is 54.3 ps at TT against the limit of 60 ps, 5.7 ps
+of margin. The flow's clock report on the same database
+(``make coded-clock-report``, on the flow's own extraction) gives:
+
+========  ======  =========  =====  ===========  ========================
+clock     corner  insertion  skew   port offset  SRAM offset from mean
+========  ======  =========  =====  ===========  ========================
+clk_core  SS      278.5      33.5   13.3         16.6
+clk_core  FF      168.5      20.5   5.4          20.3
+clk_reg   SS      138.5      4.8    2.5
+clk_reg   FF      80.3       3.1    1.7
+========  ======  =========  =====  ===========  ========================
+
+Figures are in ps. The flow's report puts the worst slew at a register clock
+pin at 81.6 ps at SS, where the sign-off limit of 60 ps applies at TT.
+
 Release 1.1
 -----------
 
