@@ -3,6 +3,7 @@
   "files": [
     "r2/rtl/mlse_acs_array.sv",
     "r2/rtl/mlse_acs_lane.sv",
+    "r2/rtl/mlse_clock_buffer.sv",
     "r2/rtl/mlse_clock_gate.sv",
     "r2/rtl/mlse_coded_preamble.sv",
     "r2/rtl/mlse_context.sv",

@@ -151,21 +151,23 @@ module mlse_context (
   assign address = write ? order[order_out] : ctx_stream;
 
   mlse_sram_256x128 u_ctx0 (
-    .clk   (clk),
-    .en    (ctx_read | write),
-    .write (write),
-    .addr  (address),
-    .wdata (wb_word[127:0]),
-    .rdata (read_word[127:0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .en          (ctx_read | write),
+    .write       (write),
+    .addr        (address),
+    .wdata       (wb_word[127:0]),
+    .rdata       (read_word[127:0])
   );
 
   mlse_sram_256x128 u_ctx1 (
-    .clk   (clk),
-    .en    (ctx_read | write),
-    .write (write),
-    .addr  (address),
-    .wdata (wb_word[255:128]),
-    .rdata (read_word[255:128])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .en          (ctx_read | write),
+    .write       (write),
+    .addr        (address),
+    .wdata       (wb_word[255:128]),
+    .rdata       (read_word[255:128])
   );
 
   // A stream without a valid flag starts from zero metrics, a code restart,

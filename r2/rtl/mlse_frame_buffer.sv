@@ -8,6 +8,7 @@
 module mlse_frame_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         fb_write,
   output logic         fb_write_ready,
@@ -52,30 +53,33 @@ module mlse_frame_buffer (
   end
 
   mlse_sram_256x128 u_fb0 (
-    .clk   (clk),
-    .en    (read_select[0] | macro_write[0]),
-    .write (macro_write[0]),
-    .addr  (macro_addr[0]),
-    .wdata (fb_write_data),
-    .rdata (macro_rdata[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .en          (read_select[0] | macro_write[0]),
+    .write       (macro_write[0]),
+    .addr        (macro_addr[0]),
+    .wdata       (fb_write_data),
+    .rdata       (macro_rdata[0])
   );
 
   mlse_sram_256x128 u_fb1 (
-    .clk   (clk),
-    .en    (read_select[1] | macro_write[1]),
-    .write (macro_write[1]),
-    .addr  (macro_addr[1]),
-    .wdata (fb_write_data),
-    .rdata (macro_rdata[1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .en          (read_select[1] | macro_write[1]),
+    .write       (macro_write[1]),
+    .addr        (macro_addr[1]),
+    .wdata       (fb_write_data),
+    .rdata       (macro_rdata[1])
   );
 
   mlse_sram_256x128 u_fb2 (
-    .clk   (clk),
-    .en    (read_select[2] | macro_write[2]),
-    .write (macro_write[2]),
-    .addr  (macro_addr[2]),
-    .wdata (fb_write_data),
-    .rdata (macro_rdata[2])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .en          (read_select[2] | macro_write[2]),
+    .write       (macro_write[2]),
+    .addr        (macro_addr[2]),
+    .wdata       (fb_write_data),
+    .rdata       (macro_rdata[2])
   );
 
   // Read return

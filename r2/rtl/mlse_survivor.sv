@@ -145,30 +145,33 @@ module mlse_survivor (
   end
 
   mlse_sram_256x128 u_sv0 (
-    .clk   (clk),
-    .en    (macro_enable[0]),
-    .write (write_select[0]),
-    .addr  (macro_addr[0]),
-    .wdata (write_data),
-    .rdata (macro_rdata[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .en          (macro_enable[0]),
+    .write       (write_select[0]),
+    .addr        (macro_addr[0]),
+    .wdata       (write_data),
+    .rdata       (macro_rdata[0])
   );
 
   mlse_sram_256x128 u_sv1 (
-    .clk   (clk),
-    .en    (macro_enable[1]),
-    .write (write_select[1]),
-    .addr  (macro_addr[1]),
-    .wdata (write_data),
-    .rdata (macro_rdata[1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .en          (macro_enable[1]),
+    .write       (write_select[1]),
+    .addr        (macro_addr[1]),
+    .wdata       (write_data),
+    .rdata       (macro_rdata[1])
   );
 
   mlse_sram_256x128 u_sv2 (
-    .clk   (clk),
-    .en    (macro_enable[2]),
-    .write (write_select[2]),
-    .addr  (macro_addr[2]),
-    .wdata (write_data),
-    .rdata (macro_rdata[2])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .en          (macro_enable[2]),
+    .write       (write_select[2]),
+    .addr        (macro_addr[2]),
+    .wdata       (write_data),
+    .rdata       (macro_rdata[2])
   );
 
   // Traceback read return

@@ -199,6 +199,7 @@ module oahu_mlse #(
   mlse_frame_buffer u_frame_buffer (
     .clk            (clk_core),
     .rst_n          (core_rst_n_sync),
+    .test_enable    (scan_en),
     .fb_write       (fb_write),
     .fb_write_ready (fb_write_ready),
     .fb_write_addr  (fb_write_addr),
