@@ -1,4 +1,8 @@
 # scripts/power_table.py on sign-off run release_1_2 (oahu_mlse_coded, verdict PASS), power_mw 70.168
+# ir_drop_pct 1.6579
+# ir_drop_mv 11.6050
+# drop/VDD pass: 1.6579 % (at most 2), 11.6 mV at clkbuf_1_0__f_clk_core (139.104, 50.49)
+# drop/VSS pass: 1.3377 % (at most 2), 9.36 mV at clkbuf_1_0__f_clk_core (139.104, 50.76)
 unit,SRAM clock pins,SRAM other pins,SRAM leakage,SRAM constant,flops,clock-tree buffers,clock gates,other logic,total
 u_acs_array,0.0000,0.0000,0.0000,0.0000,1.1943,0.0000,0.0000,0.0007,1.1950
 u_coded_preamble,0.0000,0.0000,0.0000,0.0000,0.4572,0.0000,0.0000,0.3067,0.7639

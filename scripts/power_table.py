@@ -274,7 +274,10 @@ def kind_of(name, cell, tree):
     return "logic"
 
 
+# The spare groups are one row, whatever their count.
 def unit_of(name, kind):
+    if name.startswith("u_spare"):
+        return "u_spare"
     if "." in name:
         return name.split(".")[0]
     return "clock tree" if kind == "clock_buffers" else "top level"
@@ -315,6 +318,17 @@ def build_table(folder, config, clocks):
     return report, table, power_mw, total, left_out, len(macros)
 
 
+def ir_figures(report):
+    lines = []
+    for name in ("ir_drop_pct", "ir_drop_mv"):
+        if name in report["figures"]:
+            lines.append(f"{name} {report['figures'][name]:.4f}")
+    ir = report["checks"].get("ir", {})
+    for item in ir.get("items", []):
+        lines.append(f"{item['name']} {item['status']}: {item['text']}")
+    return lines
+
+
 # Output
 def ordered_units(table):
     named = sorted(unit for unit in table if unit not in ("clock tree", "top level"))
@@ -350,13 +364,59 @@ def rst_table(header, lines, title):
     return [title, "=" * len(title), "", "Power in mW at TT over the workload run.", ""] + body
 
 
-def write_csv(path, header, lines, source):
+def write_csv(path, header, lines, notes):
     with open(path, "w", newline="") as output:
-        output.write(f"# {source}\n")
+        for note in notes:
+            output.write(f"# {note}\n")
         writer = csv.writer(output)
         writer.writerow(header)
         for line in lines:
             writer.writerow([line[0]] + [f"{value:.4f}" for value in line[1:]])
+
+
+# Table of an earlier run, as write_csv left it
+def read_csv(path):
+    path = Path(path)
+    if not path.is_file():
+        raise TableError(f"missing {path}")
+    notes = []
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            notes.append(line[1:].strip())
+        elif line.strip():
+            rows.append((number, next(csv.reader([line]))))
+    expected = ["unit"] + [label for _, label in KINDS] + ["total"]
+    if not rows or rows[0][1] != expected:
+        raise TableError(f"{path}: header is not {','.join(expected)}")
+    table = {}
+    for number, row in rows[1:]:
+        if len(row) != len(expected):
+            raise TableError(f"{path}:{number}: {len(row)} fields, expected {len(expected)}")
+        try:
+            table[row[0]] = [float(value) for value in row[1:]]
+        except ValueError:
+            raise TableError(f"{path}:{number}: a figure does not parse")
+    if "all" not in table:
+        raise TableError(f"{path}: no line 'all'")
+    return notes, table
+
+
+def side_by_side(base, lines):
+    current = {line[0]: line[1:] for line in lines}
+    units = [unit for unit in base if unit != "all"]
+    units += [unit for unit in current if unit not in base and unit != "all"]
+    output = [f"{'unit':<18} {'before':>8} {'now':>8} {'change':>8}"]
+    for unit in units + ["all"]:
+        before = base.get(unit, [0.0] * (len(KINDS) + 1))[-1]
+        now = current.get(unit, [0.0] * (len(KINDS) + 1))[-1]
+        output.append(f"{unit:<18} {before:>8.3f} {now:>8.3f} {round(now - before, 3) + 0.0:>+8.3f}")
+    output.append("")
+    output.append(f"{'kind':<18} {'before':>8} {'now':>8} {'change':>8}")
+    for column, (_, label) in enumerate(KINDS):
+        before, now = base["all"][column], current["all"][column]
+        output.append(f"{label:<18} {before:>8.3f} {now:>8.3f} {round(now - before, 3) + 0.0:>+8.3f}")
+    return output
 
 
 def main():
@@ -366,27 +426,37 @@ def main():
                         help="configuration of the run, for the macros' constant (default %(default)s)")
     parser.add_argument("--clocks", default="clk_core,clk_reg", help="clock ports (default %(default)s)")
     parser.add_argument("--out", help="folder for power_table.csv and power_table.rst")
+    parser.add_argument("--against", help="table of an earlier run (CSV) to print beside this one")
     arguments = parser.parse_args()
 
     folder = Path(arguments.folder)
     try:
         report, table, power_mw, total, left_out, macro_count = build_table(
             folder, arguments.config, arguments.clocks.split(","))
+        base_notes, base = read_csv(arguments.against) if arguments.against else ([], None)
     except TableError as error:
         print(f"power table: FAIL, {error}")
         sys.exit(1)
 
     header, lines = matrix(table)
-    source = (f"scripts/power_table.py on sign-off run {folder.name} ({report.get('name')}, "
-              f"verdict {report.get('verdict')}), power_mw {power_mw:.3f}")
+    notes = [f"scripts/power_table.py on sign-off run {folder.name} ({report.get('name')}, "
+             f"verdict {report.get('verdict')}), power_mw {power_mw:.3f}"] + ir_figures(report)
     print(f"power of {folder} in mW")
     print("\n".join(text_table(header, lines)))
     if left_out:
         print(f"note: the macros' bus pins would add {left_out:.3f} mW by Liberty, which the run's power leaves out")
+    if base is not None:
+        print(f"\nbefore: {base_notes[0] if base_notes else arguments.against}")
+        print(f"now: {notes[0]}\n")
+        print("\n".join(side_by_side(base, lines)))
+        print("\nIR drop before:")
+        print("\n".join(f"  {note}" for note in base_notes[1:]) or "  none recorded")
+        print("IR drop now:")
+        print("\n".join(f"  {note}" for note in notes[1:]) or "  none in the report")
     if arguments.out:
         out = Path(arguments.out)
         out.mkdir(parents=True, exist_ok=True)
-        write_csv(out / "power_table.csv", header, lines, source)
+        write_csv(out / "power_table.csv", header, lines, notes)
         title = f"Power of {report.get('name')} by unit and kind"
         (out / "power_table.rst").write_text("\n".join(rst_table(header, lines, title)) + "\n")
 
