@@ -4,18 +4,20 @@
 // before its c0: word 0 of the frame is read then, word 1 one cycle later,
 // and the context read and the datapath start follow in c0. The next burst
 // may start as soon as this one leaves the lanes, so issues are spaced by the
-// burst's lane occupancy. Per-stream state sits in flops. A stream is busy
-// from its issue until its context is written back and its decisions are
-// merged, and a stream with a traceback pending or reading waits too. Mode
-// changes first flush the old sequence through the traceback engine and then
-// restart the stream with the waiting frame. A mode change with no step left
-// to emit raises no flush, so it sends no beat.
+// burst's lane occupancy. Per-stream state sits in flops, each stream's
+// behind a clock gate of its own. A stream is busy from its issue until its
+// context is written back and its decisions are merged, and a stream with a
+// traceback pending or reading waits too. Mode changes first flush the old
+// sequence through the traceback engine and then restart the stream with the
+// waiting frame. A mode change with no step left to emit raises no flush, so
+// it sends no beat.
 
 module mlse_scheduler #(
   parameter int L = 4
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_enable,
 
   // Descriptors
   input  logic           desc_valid,
@@ -737,97 +739,141 @@ module mlse_scheduler #(
 
   assign best_done = done_coded ? {burst_idle, code_best} : best_state;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < Streams; s++) begin
-      logic issue_here;
-      logic retire_here;
-      logic done_here;
-      logic accept_here;
-      logic request_here;
-      issue_here   = issue && desc_select[s];
-      retire_here  = retire && retire_stream == 8'(s);
-      done_here    = burst_done && done_stream == 8'(s);
-      accept_here  = accept && tb_stream == 8'(s);
-      request_here = request_flush && desc_select[s];
+  // Each stream's state is clocked only when one of its writers or the reset
+  // acts on it. Every writer must open the gate, or a flag keeps a stale value.
+  for (genvar s = 0; s < Streams; s++) begin : stream_bank
+    logic issue_here;
+    logic retire_here;
+    logic done_here;
+    logic accept_here;
+    logic request_here;
+    logic read_done_here;
+    logic bank_clk;
 
+    assign issue_here     = issue && desc_select[s];
+    assign retire_here    = retire && retire_stream == 8'(s);
+    assign done_here      = burst_done && done_stream == 8'(s);
+    assign accept_here    = accept && tb_stream == 8'(s);
+    assign request_here   = request_flush && desc_select[s];
+    assign read_done_here = tb_read_done && tb_read_stream == 8'(s);
+
+    mlse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~rst_q | issue_here | retire_here | done_here | accept_here | request_here
+                    | read_done_here | enable_rise[s]),
+      .test_enable (test_enable),
+      .gated_clk   (bank_clk)
+    );
+
+    logic       valid_q;
+    logic       busy_q;
+    logic       periodic_q;
+    logic       flush_q;
+    logic       reading_q;
+    logic       restart_q;
+    logic       flush_end_q;
+    logic       flush_zero_q;
+    logic [1:0] mode_q;
+    logic [5:0] pos_q;
+    logic       window_q;
+    logic       first_q;
+    logic       staged_q;
+    logic [3:0] best_q;
+
+    always_ff @(posedge bank_clk) begin
       if (!rst_q) begin
-        valid[s]        <= 1'b0;
-        stream_busy[s]  <= 1'b0;
-        periodic[s]     <= 1'b0;
-        flush[s]        <= 1'b0;
-        reading[s]      <= 1'b0;
-        restart_code[s] <= 1'b0;
+        valid_q    <= 1'b0;
+        busy_q     <= 1'b0;
+        periodic_q <= 1'b0;
+        flush_q    <= 1'b0;
+        reading_q  <= 1'b0;
+        restart_q  <= 1'b0;
       end else begin
         if (enable_rise[s]) begin
-          valid[s] <= 1'b0;
+          valid_q <= 1'b0;
         end else if (issue_here) begin
-          valid[s] <= 1'b1;
+          valid_q <= 1'b1;
         end
 
         if (issue_here) begin
-          stream_busy[s] <= 1'b1;
+          busy_q <= 1'b1;
         end else if (retire_here) begin
-          stream_busy[s] <= 1'b0;
+          busy_q <= 1'b0;
         end
 
         if (retire_here) begin
-          periodic[s] <= entry_due[retire_ptr];
+          periodic_q <= entry_due[retire_ptr];
         end else if (accept_here) begin
-          periodic[s] <= 1'b0;
+          periodic_q <= 1'b0;
         end
 
         if (retire_here && entry_end[retire_ptr]) begin
-          flush[s] <= 1'b1;
+          flush_q <= 1'b1;
         end else if (request_here) begin
-          flush[s] <= 1'b1;
+          flush_q <= 1'b1;
         end else if (accept_here && job_flush) begin
-          flush[s] <= 1'b0;
+          flush_q <= 1'b0;
         end
 
         if (accept_here) begin
-          reading[s] <= 1'b1;
-        end else if (tb_read_done && tb_read_stream == 8'(s)) begin
-          reading[s] <= 1'b0;
+          reading_q <= 1'b1;
+        end else if (read_done_here) begin
+          reading_q <= 1'b0;
         end
 
         if (accept_here && job_flush && tb_last) begin
-          restart_code[s] <= 1'b1;
+          restart_q <= 1'b1;
         end else if (issue_here) begin
-          restart_code[s] <= 1'b0;
+          restart_q <= 1'b0;
         end
       end
 
       if (retire_here && entry_end[retire_ptr]) begin
-        flush_end[s]  <= 1'b1;
-        flush_zero[s] <= 1'b1;
+        flush_end_q  <= 1'b1;
+        flush_zero_q <= 1'b1;
       end else if (request_here) begin
-        flush_end[s]  <= 1'b0;
-        flush_zero[s] <= small_change;
+        flush_end_q  <= 1'b0;
+        flush_zero_q <= small_change;
       end
 
       if (issue_here) begin
-        mode[s]   <= desc_mode;
-        pos[s]    <= pos_sum[5:0];
-        window[s] <= window_next;
-        first[s]  <= first_start;
-        staged[s] <= staged_next;
+        mode_q   <= desc_mode;
+        pos_q    <= pos_sum[5:0];
+        window_q <= window_next;
+        first_q  <= first_start;
+        staged_q <= staged_next;
         if (fresh) begin
-          best[s] <= 4'd0;
+          best_q <= 4'd0;
         end
       end else if (accept_here && job_flush && tb_last) begin
         // The end-of-block flush restarts the code trellis
-        pos[s]    <= 6'd0;
-        window[s] <= 1'b0;
-        staged[s] <= 1'b0;
-        first[s]  <= 1'b1;
+        pos_q    <= 6'd0;
+        window_q <= 1'b0;
+        staged_q <= 1'b0;
+        first_q  <= 1'b1;
       end else if (accept_here) begin
-        first[s] <= 1'b0;
+        first_q <= 1'b0;
       end
 
       if (done_here) begin
-        best[s] <= best_done;
+        best_q <= best_done;
       end
     end
+
+    assign valid[s]        = valid_q;
+    assign stream_busy[s]  = busy_q;
+    assign periodic[s]     = periodic_q;
+    assign flush[s]        = flush_q;
+    assign reading[s]      = reading_q;
+    assign restart_code[s] = restart_q;
+    assign flush_end[s]    = flush_end_q;
+    assign flush_zero[s]   = flush_zero_q;
+    assign mode[s]         = mode_q;
+    assign pos[s]          = pos_q;
+    assign window[s]       = window_q;
+    assign first[s]        = first_q;
+    assign staged[s]       = staged_q;
+    assign best[s]         = best_q;
   end
 
   assign busy = desc_valid | inflight != 4'd0 | (|periodic) | (|flush) | (|reading) | tb_valid;

@@ -287,6 +287,7 @@ module oahu_mlse #(
   mlse_scheduler #(.L(L)) u_scheduler (
     .clk                (clk_core),
     .rst_n              (core_rst_n_sync),
+    .test_enable        (scan_en),
     .desc_valid         (desc_valid),
     .desc_ready         (desc_ready),
     .desc_stream        (desc_stream),
