@@ -604,3 +604,123 @@ below come from the project's runs ``lock_range_weak_1_1`` and
      - low
      - The check requires ``M >= 64``.
      - model tests (minimum ``M``, silence loads nothing)
+
+Power re-spin review
+--------------------
+
+The power plan of release 2.0 was reviewed before its RTL by one reviewer,
+who read the requirements, the architecture plan and *Oahu-MLSE
+specification*, section Power re-spin (release 2.0), with the sections it
+rests on (Burst schedule, Memories, Hazards and interlocks, Clocks and
+resets). The plan was checked against the committed RTL of the new level
+(release 1.2 with its patches folded in), the Liberty of the macro and of
+ICGx1 and the worst paths of run ``signoff_clean``, and a small simulation of
+the frame buffer with the macro model was run for Q5. No flow was run, and
+findings that the plan had already taken in are not repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 34 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - A frame-buffer gate opens on the wrapper's access enable, which comes
+       from the scheduler's ``issue`` through ``fb_read``. That cone ends the
+       worst path of the kit-update ECO under the updated kit (+46.2 ps at
+       SS, ``desc_select`` into the third frame-buffer macro), where the
+       macro clock lay 23 ps after the flops. A gate hung one level above
+       the leaves gets its clock about 55 ps ahead of the flops at SS (a
+       BUFx4 leaf), and ICGx1 needs about 45 ps of enable setup against the
+       macro's 50 ps, so the same path ends near -25 ps against the +30 ps
+       target. The bank enables carry the same ``issue`` and flush-request
+       terms to gates that stand two cells ahead of their flops (the gate,
+       and the buffer that ICGx1 needs to drive a bank within the 60 ps
+       slew), so those paths lose about 100 ps against their present paths
+       into the flops.
+     - high
+     - Every gate enable starts at flops. Frame-buffer macro ``m`` opens
+       when the head descriptor's first word (only while ``issue_wait`` is
+       zero), the last issue's second word or the waiting ingress word lies
+       on ``m``. This is a superset of the accesses, and its extra edges are
+       reads that nothing takes (Q5), while the write pin keeps the exact
+       write. Bank ``s`` opens on ``desc_valid`` and ``desc_select[s]`` in
+       place of its issue and flush-request terms, which is safe because
+       every field keeps its hold path (Q2). The specification states each
+       gate's enable budget against its own clock arrival.
+     - placed timing of the trial netlist at SS with the gates at their
+       planned tree level, clock-gating checks listed per gate group, and
+       sign-off setup of at least +30 ps
+   * - Q2
+     - Under the plan's own rule every one of the 23 bits that a stream's
+       writers touch keeps its hold path. Reset opens the bank without
+       writing the 17 bits that have no reset (``mode``, ``pos``, ``best``
+       and the rest), and every other writer leaves most fields alone
+       (``valid`` is written only by reset, issue and the enable's rise).
+       The gate is therefore not the bank's only enable, and a wider enable
+       changes no output. A mutant that turns ``retire && retire_stream ==
+       s`` into an OR in one bank's enable clocks that bank on every retire,
+       every field keeps its value, and the locked testbench passes. The
+       reason that the architecture plan gives for its mutant plan (no hold
+       multiplexer, so a stuck enable shows in the data) does not hold for
+       the banks.
+     - medium
+     - State that the banks keep their hold paths and that their gates are
+       power enables. Keep the 160 enables in one module, and propose beside
+       the locked testbench a bound check that fails when a bank is clocked
+       in a cycle that its stated enable does not name. A narrower enable
+       already shows in the data.
+     - the mutant check on the banked RTL, with the mutant above as the
+       bound check's own failing case
+   * - Q3
+     - The plan's 27 bits a stream (about 4,300 flops) add up only with
+       ``flush_behind``, ``periodic_behind`` and ``candidate_select``. The
+       first two are rewritten for all 160 streams on every traceback accept
+       and the third on every cycle, so they break the rule that every
+       writer addresses one stream, and inside banks with the listed
+       writers they freeze. With the marks left at stream 100, stream 120
+       served and requests from streams 5 and 110, the arbiter serves 110
+       before 5. Once every stream has been served its own mark stays set,
+       and the round robin becomes a fixed priority. Left out of the banks,
+       the banks hold 3,680 flops and save about 4.5 mW, not 5.0.
+     - medium
+     - Bank only the 23 bits that are written one stream at a time. The two
+       160-bit mark vectors take one gate of their own, opened by reset and
+       by any accept, and ``candidate_select`` stays on the free clock. The
+       bank and tree savings are restated from 3,680 flops.
+     - the synthesis list of flops behind each gate against the plan's
+       table, and the power table by unit
+   * - Q4
+     - Spare flops and gates hang on the nearest ``clk_core`` leaf, and the
+       leaves behind the 160 bank gates and the 45 unit gates are gated.
+       The scheduler's 4,160 banked flops, a third of the block's, stand
+       beside the context pair, so a spare group there is likely to find a
+       bank leaf nearest. Its flop is then clocked only when that stream's
+       bank opens, a few cycles in every 160 bursts. Scan shift opens every
+       gate, so the chain test and the shift simulation pass, and the fault
+       shows only when a metal-only ECO uses the flop.
+     - medium
+     - Every spare clock pin hangs on the nearest ungated leaf, one whose
+       path to the ``clk_core`` port passes no clock gate.
+     - the spares check, which traces each spare clock pin to the port and
+       fails on a gate in the path, seen to fail once
+   * - Q5
+     - The plan says that a stuck macro gate shows in the read data. That
+       holds for a gate stuck shut, not for one stuck open. With the chip
+       enable tied high, an extra edge with the write pin low is a read that
+       nothing takes, because every consumer takes a macro's word in the
+       cycle after its read. In a simulation of the frame buffer with the
+       macro model, 5,010 random reads gave no wrong word with the gates
+       held open and 5,010 wrong words with them shut on reads. An open
+       macro costs about 2.6 mW, so two of them leave the level at about
+       48.4 mW, under its 50 mW, and the macro gate check only looks at the
+       netlist.
+     - low
+     - The sentence is limited to a gate stuck shut. A check on the
+       activity of the power run compares each macro's clock edges with the
+       count that its stated enable allows, and fails on any excess.
+     - that check on the final netlist's workload run, seen to fail once
+       with one gate held open

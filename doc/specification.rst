@@ -1781,21 +1781,25 @@ Power plan
 change                                     touches                     saving, mW
 =========================================  ==========================  ============
 SRAM clock gating                          eight macros                20.5
-stream banks in the scheduler              about 4,300 flops           5.0
-clock tree behind the bank gates           leaf buffers of the banks   1.5
+stream banks in the scheduler              3,680 flops                 4.5
+clock tree behind the bank gates           leaf buffers of the banks   1.3
 =========================================  ==========================  ============
 
-The expected total is 70.2 - 27.0 = 43.2 mW, 6.8 mW under the 50 mW of the
-level's limits. The savings are estimates from the table above. The SRAM
-figure takes about 0.53 macro accesses a cycle over the eight macros (the
-rate that the workload gives by the count above), so that the gated clocks
-cost about 1.5 mW instead of 22 mW, less a small cost for the eight gates
-and buffers.
+The expected total is 70.2 - 26.3 = 43.9 mW, 6.1 mW under the 50 mW of the
+level's limits. The savings are estimates from the table above. The eight
+macros see 0.448 accesses a cycle together in the workload run (counted by
+``scripts/r2_access_count.py``), so that their gated clock pins cost about
+1.2 mW instead of 22.0 mW, less a small cost for the eight gates and
+buffers.
 
 SRAM clock gating. Each macro takes its clock through its own clock gate in
 ``mlse_sram_256x128``, enabled on the cycles that access it, and the macro's
 chip enable is tied high, so the gate is the macro's only access enable and
-a stuck enable shows in the read data. The gate's test enable is
+a gate stuck shut shows in the read data. A gate stuck open shows only as
+power, because an extra edge with the write pin low is a read that nothing
+takes (every reader takes a macro's word at the first edge after its read).
+An own check therefore compares each macro's clock edges in the workload
+with its accesses. The gate's test enable is
 ``scan_en``, as on every gate, so the macros are clocked in scan shift, and
 what they write then is lost, like any other memory content across a
 test. An ICGx1 cannot drive the 25 fF clock pin within the 60 ps slew
@@ -1810,7 +1814,9 @@ on this level, and an own check shows every macro clock pin behind its own
 buffer and gate.
 
 Stream banks. Each stream's state in the scheduler is one bank of flops
-behind its own clock gate, 160 banks of about 27 bits. A bank is one stream
+behind its own clock gate, 160 banks of 23 bits (valid, busy, periodic,
+flush, reading, code restart, the two flush flags, mode, position, window,
+first, staged and best state). A bank is one stream
 and not a group of streams, because every writer addresses one stream at a
 time, and a wider bank would need a hold path for the streams it does not
 address. The bank's enable is the OR of the synchronous reset and every
@@ -1819,8 +1825,22 @@ request, traceback read done and the stream's enable rising). A bank that
 opened only on its burst would keep its flags through reset and through a
 re-enable. Inside a bank a field keeps its own choice between writers only
 where another writer of the same stream can open the bank in a cycle that
-does not write that field. The minimum bank width for a gate elsewhere is 8
-bits, and a group that loads on most cycles gets no gate.
+does not write that field. The banks therefore keep their hold paths, and
+their gates are power enables: a narrower enable shows in the data, a wider
+one only in power. The arbiter's two 160-bit marks of the last stream served
+are rewritten for all streams at every traceback accept, so they are not
+part of the banks. The minimum bank width for a gate elsewhere is 8 bits,
+and a group that loads on most cycles gets no gate.
+
+Gate enables. A gate takes its clock ahead of the flops or the macro behind
+it, so its enable must arrive earlier than a flop's data would. Every gate
+enable therefore starts at flops with little logic after them. A
+frame-buffer macro opens on a superset of its accesses that is known from
+flops (the head descriptor's first word, the last issue's second word and
+the waiting ingress word), and its write pin keeps the exact write. A
+stream's bank opens while a descriptor of that stream is at the head of
+the queue, which covers its issue and flush request, and on its other
+writers.
 
 Clock tree. Gates stand near their flops, and each gated branch is built
 as a tree of its own behind its gate. The clock slew at TT stays within
