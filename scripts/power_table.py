@@ -434,6 +434,8 @@ def main():
         report, table, power_mw, total, left_out, macro_count = build_table(
             folder, arguments.config, arguments.clocks.split(","))
         base_notes, base = read_csv(arguments.against) if arguments.against else ([], None)
+        if base is not None and "ir_drop_pct" not in report["figures"]:
+            raise TableError(f"{folder}/report.json has no IR drop figure")
     except TableError as error:
         print(f"power table: FAIL, {error}")
         sys.exit(1)
