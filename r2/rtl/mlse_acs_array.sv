@@ -13,6 +13,7 @@ module mlse_acs_array #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   // Burst in c0 and its code steps
   input  logic             burst_start,
@@ -623,11 +624,20 @@ module mlse_acs_array #(
   end
 
   // Code store: context values at the first lane cycle, results after each code step
-  always_ff @(posedge clk) begin
+  logic store_clk;
+
+  mlse_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_init | code_end),
+    .test_enable (test_enable),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     for (int t = 0; t < 8; t++) begin
       if (store_init) begin
         code_store[t] <= code_init[t];
-      end else if (code_end) begin
+      end else begin
         code_store[t] <= code_result[t];
       end
     end
@@ -662,14 +672,21 @@ module mlse_acs_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_end) begin
-      for (int s = 0; s < 16; s++) begin
-        snap[s] <= snap_next[s];
-      end
-      snap_step   <= step;
-      snap_lead_b <= head_gap[7];
+  logic snap_clk;
+
+  mlse_clock_gate u_snap_gate (
+    .clk         (clk),
+    .enable      (step_end),
+    .test_enable (test_enable),
+    .gated_clk   (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      snap[s] <= snap_next[s];
     end
+    snap_step   <= step;
+    snap_lead_b <= head_gap[7];
   end
 
   for (genvar s = 0; s < 16; s++) begin : g_final
@@ -711,17 +728,24 @@ module mlse_acs_array #(
 
   assign snap_parity = ~snap_step[0] ^ snap_lead_b;
 
-  always_ff @(posedge clk) begin
-    if (snap_fresh) begin
-      for (int g = 0; g < 4; g++) begin
-        group_max[9*g +: 9] <= group_value[g];
-      end
-      group_step   <= snap_step;
-      group_lead_b <= snap_lead_b;
-      lead_parity  <= snap_parity;
-      lead_max     <= {group_value[2*int'(snap_parity) + 1], group_value[2*int'(snap_parity)]};
-      lead_index   <= {group_place[2*int'(snap_parity) + 1], group_place[2*int'(snap_parity)]};
+  logic group_clk;
+
+  mlse_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (snap_fresh),
+    .test_enable (test_enable),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    for (int g = 0; g < 4; g++) begin
+      group_max[9*g +: 9] <= group_value[g];
     end
+    group_step   <= snap_step;
+    group_lead_b <= snap_lead_b;
+    lead_parity  <= snap_parity;
+    lead_max     <= {group_value[2*int'(snap_parity) + 1], group_value[2*int'(snap_parity)]};
+    lead_index   <= {group_place[2*int'(snap_parity) + 1], group_place[2*int'(snap_parity)]};
   end
 
   // Best state of the leading half

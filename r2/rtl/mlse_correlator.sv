@@ -44,9 +44,25 @@ module mlse_correlator #(
     if (fb_read) begin
       read_half <= fb_read_half;
     end
-    if (fb_read_valid) begin
-      frame[read_half] <= fb_read_data;
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_frame
+    logic frame_clk;
+
+    mlse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fb_read_valid && read_half == 1'(h)),
+      .test_enable (test_enable),
+      .gated_clk   (frame_clk)
+    );
+
+    logic [127:0] stored;
+
+    always_ff @(posedge frame_clk) begin
+      stored <= fb_read_data;
     end
+
+    assign frame[h] = stored;
   end
 
   // Active table

@@ -178,26 +178,48 @@ module mlse_ingress (
   logic [1:0]         frame_mark;
   logic [1:0]         frame_beats;
 
-  always_ff @(posedge clk) begin
-    for (int stream = 0; stream < Streams; stream++) begin
-      if (!rst_q) begin
-        slot0_busy[stream] <= 1'b0;
-        slot1_busy[stream] <= 1'b0;
-      end else begin
-        if (allocate && beat_stream == 8'(stream) && !allocate_slot) begin
-          slot0_busy[stream] <= 1'b1;
-        end else if ((slot_free && slot_free_stream == 8'(stream) && !slot_free_slot)
-                     || (drop_partial && frame_stream == 8'(stream) && !frame_slot)) begin
-          slot0_busy[stream] <= 1'b0;
-        end
-        if (allocate && beat_stream == 8'(stream) && allocate_slot) begin
-          slot1_busy[stream] <= 1'b1;
-        end else if ((slot_free && slot_free_stream == 8'(stream) && slot_free_slot)
-                     || (drop_partial && frame_stream == 8'(stream) && frame_slot)) begin
-          slot1_busy[stream] <= 1'b0;
+  // Sixteen streams a bank, each bank clocked only by the reset or a change
+  // of one of its flags
+  for (genvar bank = 0; bank < Streams / 16; bank++) begin : g_slot_bank
+    logic        bank_clk;
+    logic [15:0] slot0_stored;
+    logic [15:0] slot1_stored;
+
+    mlse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~rst_q | (allocate && beat_stream[7:4] == 4'(bank))
+                    | (slot_free && slot_free_stream[7:4] == 4'(bank))
+                    | (drop_partial && frame_stream[7:4] == 4'(bank))),
+      .test_enable (test_enable),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      for (int index = 0; index < 16; index++) begin
+        logic [7:0] stream;
+        stream = 8'(16 * bank + index);
+        if (!rst_q) begin
+          slot0_stored[index] <= 1'b0;
+          slot1_stored[index] <= 1'b0;
+        end else begin
+          if (allocate && beat_stream == stream && !allocate_slot) begin
+            slot0_stored[index] <= 1'b1;
+          end else if ((slot_free && slot_free_stream == stream && !slot_free_slot)
+                       || (drop_partial && frame_stream == stream && !frame_slot)) begin
+            slot0_stored[index] <= 1'b0;
+          end
+          if (allocate && beat_stream == stream && allocate_slot) begin
+            slot1_stored[index] <= 1'b1;
+          end else if ((slot_free && slot_free_stream == stream && slot_free_slot)
+                       || (drop_partial && frame_stream == stream && frame_slot)) begin
+            slot1_stored[index] <= 1'b0;
+          end
         end
       end
     end
+
+    assign slot0_busy[16*bank +: 16] = slot0_stored;
+    assign slot1_busy[16*bank +: 16] = slot1_stored;
   end
 
   // Lookup for the head beat, with this cycle's flag changes bypassed
@@ -386,10 +408,17 @@ module mlse_ingress (
   // buffer, so that fb_write_ready (late, behind the scheduler's issue) only
   // moves the pointers. The frame holds a credit, so the FIFO has a free
   // entry at the write pointer.
-  always_ff @(posedge clk) begin
-    if (push_waiting) begin
-      descriptors[desc_write_pointer] <= push_word;
-    end
+  logic entry_clk;
+
+  mlse_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (push_waiting),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    descriptors[desc_write_pointer] <= push_word;
   end
 
   always_ff @(posedge clk) begin
@@ -433,11 +462,20 @@ module mlse_ingress (
   assign take_second = desc_pop && desc_count != 5'd1;
   assign take_push   = push_waiting && (desc_count == 5'd0 || (desc_count == 5'd1 && desc_pop));
 
-  always_ff @(posedge clk) begin
+  logic head_clk;
+
+  mlse_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (take_second | take_push),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (take_second) begin
       {desc_stream, desc_slot, desc_mode, desc_mark} <= second_word;
       desc_select <= decode(second_word[12:5]);
-    end else if (take_push) begin
+    end else begin
       {desc_stream, desc_slot, desc_mode, desc_mark} <= push_word;
       desc_select <= decode(push_word[12:5]);
     end

@@ -16,6 +16,7 @@ module mlse_preamble #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   // Burst from c0
   input  logic             burst_start,
@@ -218,21 +219,40 @@ module mlse_preamble #(
   logic [15:0] z_old;
   logic [31:0] z_late_n;
 
+  logic z_clk;
+  logic late_clk;
+
   assign z_in = {reduce(corr[51:42]), reduce(corr[38:29])};
 
-  always_ff @(posedge clk) begin
+  mlse_clock_gate u_z_gate (
+    .clk         (clk),
+    .enable      (cycle == 4'd1 || c5_now),
+    .test_enable (test_enable),
+    .gated_clk   (z_clk)
+  );
+
+  mlse_clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (cycle == 4'd11 || cycle == 4'd15),
+    .test_enable (test_enable),
+    .gated_clk   (late_clk)
+  );
+
+  always_ff @(posedge z_clk) begin
     if (cycle == 4'd1) begin
       z_mid <= ctx_code[15:0];
       z_new <= ctx_code[31:16];
-    end else if (c5_now) begin
+    end else begin
       z_old <= z_mid;
       z_mid <= z_new;
       z_new <= z_in;
     end
+  end
+
+  always_ff @(posedge late_clk) begin
     if (cycle == 4'd11) begin
       z_late_n[15:0] <= ~z_in;
-    end
-    if (cycle == 4'd15) begin
+    end else begin
       z_late_n[31:16] <= ~z_in;
     end
   end
@@ -274,16 +294,25 @@ module mlse_preamble #(
   assign mac_sum  = mac_base + 19'(product1) + 19'(product2);
 
   // A coded burst loads S4 << 7, so that the CORDIC turns S4 << 4
-  always_ff @(posedge clk) begin
+  logic sum_clk;
+
+  mlse_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (cycle == 4'd1 || (mac_on && (at_c5 || at_c2))),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (cycle == 4'd1 && burst_mode != ModeLe) begin
       sum_re <= 19'(signed'({ctx_code[39:29], 7'd0}));
       sum_im <= 19'(signed'({ctx_code[50:40], 7'd0}));
     end else if (cycle == 4'd1) begin
       sum_re <= 19'(signed'(ctx_code[49:32]));
       sum_im <= 19'(signed'(ctx_code[67:50]));
-    end else if (mac_on && at_c5) begin
+    end else if (at_c5) begin
       sum_re <= mac_sum;
-    end else if (mac_on && at_c2) begin
+    end else begin
       sum_im <= mac_sum;
     end
   end

@@ -274,11 +274,19 @@ module mlse_scheduler #(
   logic [7:0] issue_stream;
   logic       issue_slot;
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      issue_stream <= desc_stream;
-      issue_slot   <= desc_slot;
-    end
+  // Registers loaded at the issue share one gate
+  logic issue_clk;
+
+  mlse_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_stream <= desc_stream;
+    issue_slot   <= desc_slot;
   end
 
   assign fb_read      = issue | issued_last;
@@ -327,31 +335,39 @@ module mlse_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      stream_c1     <= desc_stream;
-      fresh_c1      <= fresh;
-      restart_c1    <= field_restart;
-      code_a_c1     <= plan_a;
-      code_b_c1     <= plan_b;
-      mode_c1       <= desc_mode;
-      staged_c1     <= staged_start;
-      end_c1        <= end_mark;
-      le_mark_c1    <= desc_mode == ModeLe && desc_mark == MarkStart;
-      coded_mark_c1 <= head_coded && desc_mark == MarkStart;
-    end
-    if (start_c1) begin
-      burst_stream       <= stream_c1;
-      burst_fresh        <= fresh_c1;
-      burst_code_restart <= restart_c1;
-      burst_code_a       <= code_a_c1;
-      burst_code_b       <= code_b_c1;
-      burst_mode         <= mode_c1;
-      burst_staged       <= staged_c1;
-      burst_end_mark     <= end_c1;
-      burst_le_mark      <= le_mark_c1;
-      burst_coded_mark   <= coded_mark_c1;
-    end
+  always_ff @(posedge issue_clk) begin
+    stream_c1     <= desc_stream;
+    fresh_c1      <= fresh;
+    restart_c1    <= field_restart;
+    code_a_c1     <= plan_a;
+    code_b_c1     <= plan_b;
+    mode_c1       <= desc_mode;
+    staged_c1     <= staged_start;
+    end_c1        <= end_mark;
+    le_mark_c1    <= desc_mode == ModeLe && desc_mark == MarkStart;
+    coded_mark_c1 <= head_coded && desc_mark == MarkStart;
+  end
+
+  logic start_clk;
+
+  mlse_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_c1),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    burst_stream       <= stream_c1;
+    burst_fresh        <= fresh_c1;
+    burst_code_restart <= restart_c1;
+    burst_code_a       <= code_a_c1;
+    burst_code_b       <= code_b_c1;
+    burst_mode         <= mode_c1;
+    burst_staged       <= staged_c1;
+    burst_end_mark     <= end_c1;
+    burst_le_mark      <= le_mark_c1;
+    burst_coded_mark   <= coded_mark_c1;
   end
 
   // Bursts in flight, oldest first
@@ -441,9 +457,12 @@ module mlse_scheduler #(
   // Merge queue of two, and the order of merges awaiting merge_done. Bursts
   // end at most every fourth cycle and the survivor takes a merge every third,
   // so two entries never overflow.
-  logic [9:0]   queue_addr [2];
-  logic [127:0] queue_data [2];
-  logic [127:0] queue_mask [2];
+  logic [9:0]   front_addr;
+  logic [127:0] front_data;
+  logic [127:0] front_mask;
+  logic [9:0]   back_addr;
+  logic [127:0] back_data;
+  logic [127:0] back_mask;
   logic [1:0]   queue_count;
   logic         queue_pop;
   logic [2:0]   waiting_entry [4];
@@ -452,9 +471,9 @@ module mlse_scheduler #(
 
   assign queue_pop   = merge_valid & merge_ready;
   assign merge_valid = queue_count != 2'd0;
-  assign merge_addr  = queue_addr[0];
-  assign merge_data  = queue_data[0];
-  assign merge_mask  = queue_mask[0];
+  assign merge_addr  = front_addr;
+  assign merge_data  = front_data;
+  assign merge_mask  = front_mask;
   assign merge_entry = waiting_entry[waiting_out];
 
   always_ff @(posedge clk) begin
@@ -474,23 +493,48 @@ module mlse_scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue_addr[0] <= queue_addr[1];
-      queue_data[0] <= queue_data[1];
-      queue_mask[0] <= queue_mask[1];
-    end
     if (merge_push) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
-        queue_addr[0] <= push_addr;
-        queue_data[0] <= push_data;
-        queue_mask[0] <= push_mask;
-      end else begin
-        queue_addr[1] <= push_addr;
-        queue_data[1] <= push_data;
-        queue_mask[1] <= push_mask;
-      end
       waiting_entry[waiting_in] <= dec_ptr;
     end
+  end
+
+  // Queue entries, a gate each
+  logic push_front;
+  logic front_clk;
+  logic back_clk;
+
+  assign push_front = queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop);
+
+  mlse_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (queue_pop | (merge_push & push_front)),
+    .test_enable (test_enable),
+    .gated_clk   (front_clk)
+  );
+
+  mlse_clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (merge_push & ~push_front),
+    .test_enable (test_enable),
+    .gated_clk   (back_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
+    if (merge_push && push_front) begin
+      front_addr <= push_addr;
+      front_data <= push_data;
+      front_mask <= push_mask;
+    end else begin
+      front_addr <= back_addr;
+      front_data <= back_data;
+      front_mask <= back_mask;
+    end
+  end
+
+  always_ff @(posedge back_clk) begin
+    back_addr <= push_addr;
+    back_data <= push_data;
+    back_mask <= push_mask;
   end
 
   // Entry bookkeeping
@@ -518,14 +562,17 @@ module mlse_scheduler #(
     end
   end
 
+  always_ff @(posedge issue_clk) begin
+    entry_stream[issue_ptr] <= desc_stream;
+    entry_coded[issue_ptr]  <= head_coded;
+    entry_pos[issue_ptr]    <= pos_start;
+    entry_steps[issue_ptr]  <= code_steps;
+    entry_due[issue_ptr]    <= due;
+    entry_end[issue_ptr]    <= end_mark;
+  end
+
   always_ff @(posedge clk) begin
     if (issue) begin
-      entry_stream[issue_ptr]  <= desc_stream;
-      entry_coded[issue_ptr]   <= head_coded;
-      entry_pos[issue_ptr]     <= pos_start;
-      entry_steps[issue_ptr]   <= code_steps;
-      entry_due[issue_ptr]     <= due;
-      entry_end[issue_ptr]     <= end_mark;
       entry_done[issue_ptr]    <= 1'b0;
       entry_merged[issue_ptr]  <= 1'b0;
       entry_written[issue_ptr] <= 1'b0;
@@ -691,35 +738,58 @@ module mlse_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (offer) begin
-      job_flush <= candidate_flush;
-      tb_stream <= candidate;
-      tb_mode   <= job_mode;
-      tb_code   <= job_mode != ModeLe;
-      tb_pos    <= job_pos;
-      tb_first  <= job_first | job_idle;
-      if (candidate_flush) begin
-        tb_state <= job_end | job_zero ? 4'd0 : job_best;
-        tb_walk  <= count;
-        tb_emit  <= count;
-        tb_last  <= job_end;
-      end else begin
-        tb_state <= job_best;
-        tb_walk  <= job_idle ? 7'd0 : held;
-        tb_emit  <= job_idle ? 7'd0 : held >> 1;
-        tb_last  <= 1'b0;
-      end
+  logic offer_clk;
+
+  mlse_clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (offer),
+    .test_enable (test_enable),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    job_flush <= candidate_flush;
+    tb_stream <= candidate;
+    tb_mode   <= job_mode;
+    tb_code   <= job_mode != ModeLe;
+    tb_pos    <= job_pos;
+    tb_first  <= job_first | job_idle;
+    if (candidate_flush) begin
+      tb_state <= job_end | job_zero ? 4'd0 : job_best;
+      tb_walk  <= count;
+      tb_emit  <= count;
+      tb_last  <= job_end;
+    end else begin
+      tb_state <= job_best;
+      tb_walk  <= job_idle ? 7'd0 : held;
+      tb_emit  <= job_idle ? 7'd0 : held >> 1;
+      tb_last  <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && job_flush) begin
-      flush_behind <= behind_of(tb_stream);
-    end
-    if (accept && !job_flush) begin
-      periodic_behind <= behind_of(tb_stream);
-    end
+  logic flush_behind_clk;
+  logic periodic_behind_clk;
+
+  mlse_clock_gate u_flush_behind_gate (
+    .clk         (clk),
+    .enable      (accept & job_flush),
+    .test_enable (test_enable),
+    .gated_clk   (flush_behind_clk)
+  );
+
+  mlse_clock_gate u_periodic_behind_gate (
+    .clk         (clk),
+    .enable      (accept & ~job_flush),
+    .test_enable (test_enable),
+    .gated_clk   (periodic_behind_clk)
+  );
+
+  always_ff @(posedge flush_behind_clk) begin
+    flush_behind <= behind_of(tb_stream);
+  end
+
+  always_ff @(posedge periodic_behind_clk) begin
+    periodic_behind <= behind_of(tb_stream);
   end
 
   // Per-stream updates

@@ -13,6 +13,7 @@ module mlse_soft_demap #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   // Burst in c0
   input  logic              burst_start,
@@ -224,14 +225,21 @@ module mlse_soft_demap #(
   logic signed [12:0] last_re [8];
   logic signed [12:0] last_im [8];
 
-  always_ff @(posedge clk) begin
-    if (rotated_valid && rotated_symbol == 2'd3) begin
-      for (int j = 0; j < Slots; j++) begin
-        for (int g = 0; g < F; g++) begin
-          if (rotated_group == 2'(g)) begin
-            last_re[4*(j / PerHalf) + g*PerHalf + (j % PerHalf)] <= rotated[26*j +: 13];
-            last_im[4*(j / PerHalf) + g*PerHalf + (j % PerHalf)] <= rotated[26*j + 13 +: 13];
-          end
+  logic last_clk;
+
+  mlse_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (rotated_valid && rotated_symbol == 2'd3),
+    .test_enable (test_enable),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    for (int j = 0; j < Slots; j++) begin
+      for (int g = 0; g < F; g++) begin
+        if (rotated_group == 2'(g)) begin
+          last_re[4*(j / PerHalf) + g*PerHalf + (j % PerHalf)] <= rotated[26*j +: 13];
+          last_im[4*(j / PerHalf) + g*PerHalf + (j % PerHalf)] <= rotated[26*j + 13 +: 13];
         end
       end
     end
@@ -247,37 +255,49 @@ module mlse_soft_demap #(
   logic signed [2:0]  rotation_net;
   logic signed [10:0] rotation_scaled;
   logic signed [10:0] pull;
+  logic               trace_clk;
 
-  always_ff @(posedge clk) begin
-    if (gfsk_done) begin
-      for (int i = 0; i < 8; i++) begin
-        int state;
-        int phi;
-        logic [2:0] pattern;
-        int rotation;
-        state    = 8 * (i >> 2) + 4 * int'(group_lead_b) + (i & 3);
-        phi      = state >> 2;
-        pattern  = dec_word[state] ? 3'(4 + (i & 3)) : 3'(i & 3);
-        rotation = dec_word[state] ? (phi + 3) % 4 : (phi + 1) % 4;
-        case (rotation)
-          0:       candidate[i] <= last_im[pattern];
-          1:       candidate[i] <= -last_re[pattern];
-          2:       candidate[i] <= -last_im[pattern];
-          default: candidate[i] <= last_re[pattern];
-        endcase
-      end
+  mlse_clock_gate u_trace_gate (
+    .clk         (clk),
+    .enable      (gfsk_done),
+    .test_enable (test_enable),
+    .gated_clk   (trace_clk)
+  );
+
+  always_ff @(posedge trace_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      int state;
+      int phi;
+      logic [2:0] pattern;
+      int rotation;
+      state    = 8 * (i >> 2) + 4 * int'(group_lead_b) + (i & 3);
+      phi      = state >> 2;
+      pattern  = dec_word[state] ? 3'(4 + (i & 3)) : 3'(i & 3);
+      rotation = dec_word[state] ? (phi + 3) % 4 : (phi + 1) % 4;
+      case (rotation)
+        0:       candidate[i] <= last_im[pattern];
+        1:       candidate[i] <= -last_re[pattern];
+        2:       candidate[i] <= -last_im[pattern];
+        default: candidate[i] <= last_re[pattern];
+      endcase
     end
   end
 
   // Decisions of steps 1 and 2, for the trace back from step 3
   logic [15:0] dec_step2;
   logic [15:0] dec_step1;
+  logic        step_clk;
 
-  always_ff @(posedge clk) begin
-    if (dec_valid && !dec_code) begin
-      dec_step2 <= dec_word;
-      dec_step1 <= dec_step2;
-    end
+  mlse_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (dec_valid & ~dec_code),
+    .test_enable (test_enable),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    dec_step2 <= dec_word;
+    dec_step1 <= dec_step2;
   end
 
   function automatic logic [3:0] predecessor(input logic [1:0] phi, input logic y, input logic z);
@@ -297,17 +317,15 @@ module mlse_soft_demap #(
   // Older symbols s0[1] to s3[1] along the path into each leading state
   logic [2:0] path_ones [8];
 
-  always_ff @(posedge clk) begin
-    if (gfsk_done) begin
-      for (int i = 0; i < 8; i++) begin
-        logic [3:0] s3;
-        logic [3:0] s2;
-        logic [3:0] s1;
-        s3 = {1'(i >> 2), trace_lead_b, 2'(i & 3)};
-        s2 = predecessor(s3[3:2], s3[1], dec_word[s3]);
-        s1 = predecessor(s2[3:2], s2[1], dec_step2[s2]);
-        path_ones[i] <= 3'(s3[1]) + 3'(s2[1]) + 3'(s1[1]) + 3'(dec_step1[s1]);
-      end
+  always_ff @(posedge trace_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      logic [3:0] s3;
+      logic [3:0] s2;
+      logic [3:0] s1;
+      s3 = {1'(i >> 2), trace_lead_b, 2'(i & 3)};
+      s2 = predecessor(s3[3:2], s3[1], dec_word[s3]);
+      s1 = predecessor(s2[3:2], s2[1], dec_step2[s2]);
+      path_ones[i] <= 3'(s3[1]) + 3'(s2[1]) + 3'(s1[1]) + 3'(dec_step1[s1]);
     end
   end
 

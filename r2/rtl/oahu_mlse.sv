@@ -415,6 +415,7 @@ module oahu_mlse #(
   mlse_acs_array #(.L(L)) u_acs_array (
     .clk           (clk_core),
     .rst_n         (core_rst_n_sync),
+    .test_enable   (scan_en),
     .burst_start   (burst_start),
     .burst_code_a  (burst_code_a),
     .burst_code_b  (burst_code_b),
@@ -446,6 +447,7 @@ module oahu_mlse #(
   mlse_soft_demap #(.L(L)) u_soft_demap (
     .clk            (clk_core),
     .rst_n          (core_rst_n_sync),
+    .test_enable    (scan_en),
     .burst_start    (burst_start),
     .burst_mode     (burst_mode),
     .burst_staged   (burst_staged),
@@ -482,6 +484,7 @@ module oahu_mlse #(
   mlse_preamble #(.L(L)) u_preamble (
     .clk            (clk_core),
     .rst_n          (core_rst_n_sync),
+    .test_enable    (scan_en),
     .burst_start    (burst_start),
     .burst_mode     (burst_mode),
     .burst_le_mark  (burst_le_mark),
