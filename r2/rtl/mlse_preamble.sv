@@ -334,10 +334,12 @@ module mlse_preamble #(
   // its angle starts at 32768 + 8 instead of 8, so that bits 15:4 are the
   // rounded angle in NCO units. Steps 0 to 6 run in c15 to c21, and step 7,
   // which only moves the angle, in c22.
-  logic       turn_now;
-  logic       run;
-  logic [2:0] step_count;
-  logic       done;
+  logic        turn_now;
+  logic        run;
+  logic [2:0]  step_count;
+  logic [2:0]  step_next;
+  logic [13:0] step_arc;
+  logic        done;
 
   // A coded burst turns in c9, after the previous burst's write-back
   assign turn_now = head_coded ? cycle == 4'd9 : cycle == 4'd14;
@@ -356,8 +358,13 @@ module mlse_preamble #(
     end
   end
 
+  // The step's arc constant is decoded a cycle ahead into its own register,
+  // which keeps the decode and its fan-out off the angle adders.
+  assign step_next = turn_now ? 3'd0 : step_count + 3'd1;
+
   always_ff @(posedge clk) begin
-    step_count <= turn_now ? 3'd0 : step_count + 3'd1;
+    step_count <= step_next;
+    step_arc   <= 14'(arc(step_next));
   end
 
   // U: j*z(0) + r(1) + j*z(2) for polarity A, -j*r(0) + z(1) - j*r(2) for
@@ -442,7 +449,7 @@ module mlse_preamble #(
     if (turn_now) begin
       u_angle <= ux[10] ? 16'd32776 : 16'd8;
     end else begin
-      u_angle <= uy[10] ? u_angle - arc(step_count) : u_angle + arc(step_count);
+      u_angle <= uy[10] ? u_angle - 16'(step_arc) : u_angle + 16'(step_arc);
     end
   end
 
@@ -521,7 +528,7 @@ module mlse_preamble #(
     if (turn_now) begin
       s_angle <= s_x[15] ? 16'd32776 : 16'd8;
     end else begin
-      s_angle <= sy[16] ? s_angle - arc(step_count) : s_angle + arc(step_count);
+      s_angle <= sy[16] ? s_angle - 16'(step_arc) : s_angle + 16'(step_arc);
     end
   end
 
