@@ -639,4 +639,12 @@ module oahu_mlse #(
     .traceback_busy (traceback_busy)
   );
 
+  // Spare cell groups
+  for (genvar g = 0; g < 64; g++) begin : u_spare
+    mlse_spare_group u_group (
+      .clk         (clk_core),
+      .test_enable (scan_en)
+    );
+  end
+
 endmodule
