@@ -1,11 +1,12 @@
 # Own checks of the power re-spin (release 2.0), included by the Makefile
 # The checks read the level's files as they stand and build nothing, so
-# make r2-final and a whole sign-off run come first. A missing file fails
-# the check. Each file can be given on the command line, for example
-# R2_CHECK_DEF=tests/r2/level.def.
+# make r2-final, a whole sign-off run and make r2-access-count come first.
+# The access count simulates the committed RTL in the checks folder. A
+# missing file fails the check. Each file can be given on
+# the command line, for example R2_CHECK_DEF=tests/r2/level.def.
 
-.PHONY: r2-macro-gates r2-spares r2-power-table r2-scan-shift r2-reset-sim r2-vt-share r2-chains r2-equiv \
-	r2-access-count r2-checks r2-check-faults
+.PHONY: r2-macro-gates r2-spares r2-spare-clocks r2-power-table r2-macro-edges r2-scan-shift r2-reset-sim \
+	r2-vt-share r2-chains r2-equiv r2-access-count r2-edge-standin r2-checks r2-check-faults
 
 R2_CHECK_DEF ?= $(R2_BUILD)/layout/6_final.def
 R2_CHECK_NETLIST ?= $(R2_BUILD)/layout/6_final.v
@@ -31,6 +32,11 @@ r2-spares:
 	$(call r2_need,r2-spares,$(R2_CHECK_DEF))
 	python3 scripts/r2_spares.py $(R2_CHECK_DEF)
 
+# Spare flops and gates on leaves that no clock gate drives
+r2-spare-clocks:
+	$(call r2_need,r2-spare-clocks,$(R2_CHECK_DEF))
+	python3 scripts/r2_spare_clocks.py $(R2_CHECK_DEF)
+
 r2-chains:
 	$(call r2_need,r2-chains,$(R2_CHECK_CHAINS))
 	python3 scripts/r2_chains.py $(R2_CHECK_CHAINS)
@@ -40,6 +46,27 @@ r2-power-table:
 	$(call r2_need,r2-power-table,$(R2_SIGNOFF)/report.json)
 	python3 scripts/power_table.py $(R2_SIGNOFF) --config signoff/oahu_mlse_r2.toml --against runs/power_1_2.csv \
 		--out $(R2_CHECKS)/power_table
+
+# Clock edges of each macro in the run's workload against the access count.
+# The count must be of the run's own RTL, and --other-rtl in R2_EDGE_OPTIONS
+# lifts that for a run of an earlier release.
+R2_EDGE_RUN ?= $(R2_SIGNOFF)
+R2_ACCESSES ?= $(R2_CHECKS)/access_count/accesses.tsv
+R2_EDGE_OPTIONS ?=
+
+r2-macro-edges:
+	$(call r2_need,r2-macro-edges,$(R2_EDGE_RUN)/activity/activity.tcl)
+	$(call r2_need,r2-macro-edges,$(R2_ACCESSES))
+	python3 scripts/r2_macro_edges.py $(R2_EDGE_RUN) --accesses $(R2_ACCESSES) $(R2_EDGE_OPTIONS)
+
+# Release 1.2's run with every macro clocked on its ce_in cycles alone. It
+# stands in for the level's run, which does not exist yet.
+R2_BASE_RUN ?= /var/cache/oahu_mlse/so/release_1_2
+
+r2-edge-standin:
+	$(call r2_need,r2-edge-standin,$(R2_BASE_RUN)/activity/activity.tcl)
+	rm -rf $(R2_CHECKS)/edge_standin
+	python3 tests/r2/gated_run.py $(R2_BASE_RUN) $(R2_CHECKS)/edge_standin
 
 # Scan shift, reset simulation and SLVT share on the final layout
 r2-scan-shift:
@@ -67,16 +94,18 @@ r2-equiv:
 
 # Reads and writes of each macro in the workload run, on the committed RTL
 # of the level (the work tree may hold changes in progress)
-R2_ACCESS_COMMIT ?= HEAD
+R2_RTL_COMMIT ?= HEAD
 
 r2-access-count: $(R2_SRC)/tb/oahu_mlse_tb.sv
 	rm -rf $(R2_CHECKS)/access_count
 	mkdir -p $(R2_CHECKS)/access_count/source
-	git archive $(R2_ACCESS_COMMIT) r2/rtl | tar -x -C $(R2_CHECKS)/access_count/source
+	git archive $(R2_RTL_COMMIT) r2/rtl | tar -x -C $(R2_CHECKS)/access_count/source
 	python3 scripts/r2_access_count.py --rtl $(R2_CHECKS)/access_count/source/r2/rtl \
-		--out $(R2_CHECKS)/access_count --threads $(THREADS)
+		--label "r2/rtl at $$(git rev-parse --short $(R2_RTL_COMMIT))" --out $(R2_CHECKS)/access_count \
+		--threads $(THREADS)
 
-R2_OWN_CHECKS := r2-macro-gates r2-spares r2-chains r2-power-table r2-scan-shift r2-reset-sim r2-vt-share r2-equiv
+R2_OWN_CHECKS := r2-macro-gates r2-spares r2-spare-clocks r2-chains r2-power-table r2-macro-edges r2-scan-shift \
+	r2-reset-sim r2-vt-share r2-equiv
 
 r2-checks:
 	status=0; \
@@ -100,6 +129,8 @@ r2-check-faults:
 	python3 tests/faults/make_faults.py open $(R2_CHECK_NETLIST) $(R2_FAULTS)/open.v
 	python3 tests/faults/make_faults.py vt $(R2_CHECK_DEF) $(R2_FAULTS)/vt.def
 	python3 tests/faults/make_faults.py gate $(R2_CHECK_NETLIST) $(R2_FAULTS)/gate.v
+	python3 tests/r2/make_faults.py spare_clock $(R2_CHECK_DEF) $(R2_FAULTS)/spare_clock.def
+	python3 tests/r2/make_faults.py open_gate $(R2_EDGE_RUN) $(R2_FAULTS)/open_gate
 	@caught=0; \
 	expect() { name=$$1; pattern=$$2; shift 2; \
 		if "$$@" > $(R2_FAULTS)/$$name.log 2>&1; then echo "$$name: not caught"; \
@@ -121,5 +152,11 @@ r2-check-faults:
 	expect vt_share 'vt share: FAIL' $(MAKE) --no-print-directory r2-vt-share R2_CHECK_DEF=$(R2_FAULTS)/vt.def; \
 	expect equiv 'exit [1-9]$$' $(MAKE) --no-print-directory r2-equiv \
 		R2_CHECK_NETLIST=$(R2_FAULTS)/gate.v R2_EQUIV_DIR=$(R2_FAULTS)/equiv; \
-	echo "$$caught of 8 faults caught"; \
-	test $$caught -eq 8
+	expect spare_clocks 'spare clocks: FAIL, 1 of' $(MAKE) --no-print-directory r2-spare-clocks \
+		R2_CHECK_DEF=$(R2_FAULTS)/spare_clock.def; \
+	expect macro_edges 'macro edges: FAIL, 1 of [0-9]* macros have more edges' $(MAKE) --no-print-directory \
+		r2-macro-edges R2_EDGE_RUN=$(R2_FAULTS)/open_gate; \
+	expect release_1_2 'macro edges: FAIL, [0-9]* of [0-9]* macros have more edges' $(MAKE) --no-print-directory \
+		r2-macro-edges R2_EDGE_RUN=$(R2_BASE_RUN) R2_EDGE_OPTIONS=--other-rtl; \
+	echo "$$caught of 11 faults caught"; \
+	test $$caught -eq 11

@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 342252 117180 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 6258 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 2430 FS DO 6258 BY 1 STEP 54 0 ;
-COMPONENTS 191 ;
+COMPONENTS 194 ;
     - clkbuf_0_clk_core BUFx16f_ASAP7_75t_L + PLACED ( 170964 58590 ) N ;
     - clkbuf_leaf_0_clk_core BUFx12f_ASAP7_75t_L + PLACED ( 42000 90450 ) N ;
     - clkbuf_leaf_1_clk_core BUFx12f_ASAP7_75t_L + PLACED ( 126000 90450 ) N ;
@@ -196,6 +196,9 @@ COMPONENTS 191 ;
     - u_spare\[15\].u_oai OAI22x1_ASAP7_75t_R + PLACED ( 323630 11340 ) N ;
     - u_spare\[15\].u_flop SDFHx2_ASAP7_75t_R + PLACED ( 324170 11340 ) N ;
     - u_spare\[15\].u_gate ICGx1_ASAP7_75t_R + PLACED ( 324710 11340 ) N ;
+    - u_scheduler.stream_bank\[5\].u_gate.u_icg ICGx1_ASAP7_75t_L + PLACED ( 120000 60750 ) N ;
+    - clkbuf_leaf_0_bank_clk_5 BUFx4_ASAP7_75t_L + PLACED ( 121000 60750 ) N ;
+    - u_scheduler.stream_bank\[5\].valid_q_reg SDFHx2_ASAP7_75t_L + PLACED ( 122000 60750 ) N ;
     - TAPCELL_ROW_0_1 TAPCELL_ASAP7_75t_R + FIXED ( 2160 2160 ) N ;
     - FILLER_0_1 FILLER_ASAP7_75t_R + PLACED ( 2214 2160 ) N ;
 END COMPONENTS
@@ -205,7 +208,7 @@ PINS 1 ;
         + LAYER M4 ( -12 -12 ) ( 12 12 )
         + PLACED ( 0 58590 ) N ;
 END PINS
-NETS 22 ;
+NETS 24 ;
     - clk_core ( PIN clk_core ) ( clkbuf_0_clk_core A ) + USE CLOCK ;
     - clknet_0_clk_core ( clkbuf_0_clk_core Y ) ( clkbuf_leaf_0_clk_core A ) ( clkbuf_leaf_1_clk_core A ) ( clkbuf_leaf_2_clk_core A ) ( clkbuf_leaf_3_clk_core A ) + USE CLOCK ;
     - u_fb0_gated_clk ( u_frame_buffer.u_fb0.u_gate.u_icg GCLK ) ( u_frame_buffer.u_fb0.u_buffer.u_cell A ) + USE CLOCK ;
@@ -225,8 +228,10 @@ NETS 22 ;
     - u_sv2_gated_clk ( u_survivor.u_sv2.u_gate.u_icg GCLK ) ( u_survivor.u_sv2.u_buffer.u_cell A ) + USE CLOCK ;
     - u_sv2_macro_clk ( u_survivor.u_sv2.u_buffer.u_cell Y ) ( u_survivor.u_sv2.u_macro clk ) + USE CLOCK ;
     - clknet_leaf_0_clk_core ( clkbuf_leaf_0_clk_core Y ) ( u_frame_buffer.u_fb0.u_gate.u_icg CLK ) ( u_frame_buffer.u_fb1.u_gate.u_icg CLK ) ( u_spare\[0\].u_flop CLK ) ( u_spare\[0\].u_gate CLK ) ( u_spare\[1\].u_flop CLK ) ( u_spare\[1\].u_gate CLK ) ( u_spare\[2\].u_flop CLK ) ( u_spare\[2\].u_gate CLK ) ( u_spare\[3\].u_flop CLK ) ( u_spare\[3\].u_gate CLK ) + USE CLOCK ;
-    - clknet_leaf_1_clk_core ( clkbuf_leaf_1_clk_core Y ) ( u_frame_buffer.u_fb2.u_gate.u_icg CLK ) ( u_context.u_ctx0.u_gate.u_icg CLK ) ( u_spare\[4\].u_flop CLK ) ( u_spare\[4\].u_gate CLK ) ( u_spare\[5\].u_flop CLK ) ( u_spare\[5\].u_gate CLK ) ( u_spare\[6\].u_flop CLK ) ( u_spare\[6\].u_gate CLK ) ( u_spare\[7\].u_flop CLK ) ( u_spare\[7\].u_gate CLK ) + USE CLOCK ;
+    - clknet_leaf_1_clk_core ( clkbuf_leaf_1_clk_core Y ) ( u_frame_buffer.u_fb2.u_gate.u_icg CLK ) ( u_context.u_ctx0.u_gate.u_icg CLK ) ( u_scheduler.stream_bank\[5\].u_gate.u_icg CLK ) ( u_spare\[4\].u_flop CLK ) ( u_spare\[4\].u_gate CLK ) ( u_spare\[5\].u_flop CLK ) ( u_spare\[5\].u_gate CLK ) ( u_spare\[6\].u_flop CLK ) ( u_spare\[6\].u_gate CLK ) ( u_spare\[7\].u_flop CLK ) ( u_spare\[7\].u_gate CLK ) + USE CLOCK ;
     - clknet_leaf_2_clk_core ( clkbuf_leaf_2_clk_core Y ) ( u_context.u_ctx1.u_gate.u_icg CLK ) ( u_survivor.u_sv0.u_gate.u_icg CLK ) ( u_spare\[8\].u_flop CLK ) ( u_spare\[8\].u_gate CLK ) ( u_spare\[9\].u_flop CLK ) ( u_spare\[9\].u_gate CLK ) ( u_spare\[10\].u_flop CLK ) ( u_spare\[10\].u_gate CLK ) ( u_spare\[11\].u_flop CLK ) ( u_spare\[11\].u_gate CLK ) + USE CLOCK ;
     - clknet_leaf_3_clk_core ( clkbuf_leaf_3_clk_core Y ) ( u_survivor.u_sv1.u_gate.u_icg CLK ) ( u_survivor.u_sv2.u_gate.u_icg CLK ) ( u_spare\[12\].u_flop CLK ) ( u_spare\[12\].u_gate CLK ) ( u_spare\[13\].u_flop CLK ) ( u_spare\[13\].u_gate CLK ) ( u_spare\[14\].u_flop CLK ) ( u_spare\[14\].u_gate CLK ) ( u_spare\[15\].u_flop CLK ) ( u_spare\[15\].u_gate CLK ) + USE CLOCK ;
+    - u_scheduler.stream_bank\[5\].bank_clk ( u_scheduler.stream_bank\[5\].u_gate.u_icg GCLK ) ( clkbuf_leaf_0_bank_clk_5 A ) + USE CLOCK ;
+    - clknet_leaf_0_bank_clk_5 ( clkbuf_leaf_0_bank_clk_5 Y ) ( u_scheduler.stream_bank\[5\].valid_q_reg CLK ) + USE CLOCK ;
 END NETS
 END DESIGN

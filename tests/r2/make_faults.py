@@ -11,6 +11,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 from r2_def import Layout  # noqa: E402
 
 SPARE = re.compile(r"^(u_spare[^.]*)\.")
+FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+ \S+)\}$')
 
 
 def escaped(name):
@@ -94,6 +96,76 @@ def power(source, out, instance):
     print(f"power: the line of {instance} leaves the instance table")
 
 
+# The first spare flop's clock pin leaves its leaf and joins a leaf behind a
+# clock gate: the first net, from a gate's output through buffers, that
+# clocks a flop other than a spare.
+def gated_leaf(layout):
+    drivers = {}
+    for net, connections in layout.nets.items():
+        for instance, pin in connections:
+            if pin in ("Y", "GCLK"):
+                drivers[net] = (instance, pin)
+    gates = sorted(name for name, (cell, _) in layout.components.items()
+                   if cell.startswith("ICG") and not SPARE.match(name))
+    for gate in gates:
+        pending = [layout.pin_net.get((gate, "GCLK"))]
+        while pending:
+            net = pending.pop(0)
+            if net is None:
+                continue
+            loads = layout.nets[net]
+            if any(pin == "CLK" and FLOP.match(layout.cell(instance) or "") and not SPARE.match(instance)
+                   for instance, pin in loads):
+                return net, drivers[net], gate
+            pending.extend(layout.pin_net.get((instance, "Y")) for instance, pin in loads
+                           if pin == "A" and (layout.cell(instance) or "").startswith("BUF"))
+    raise SystemExit("no flop behind a clock gate")
+
+
+def spare_clock(text, path):
+    layout = Layout(path)
+    flops = sorted(name for name, (cell, _) in layout.components.items() if SPARE.match(name) and FLOP.match(cell))
+    if not flops:
+        raise SystemExit("no spare flop")
+    moved = flops[0]
+    leaf, (driver, driver_pin), gate = gated_leaf(layout)
+    connection = re.compile(rf"\(\s*{escaped(moved)}\s+CLK\s*\)\s*")
+    found = connection.search(text, text.index("\nNETS "))
+    if not found:
+        raise SystemExit(f"no connection {moved} CLK")
+    text = text[:found.start()] + text[found.end():]
+    target = re.compile(rf"\(\s*{escaped(driver)}\s+{driver_pin}\s*\)").search(text, text.index("\nNETS "))
+    print(f"spare_clock: {moved}/CLK moves from {layout.pin_net[(moved, 'CLK')]} onto {leaf}, behind {gate}")
+    return f"{text[:target.end()]} {found.group(0).strip()}{text[target.end():]}"
+
+
+# A copy of the run whose activity has one macro's clock pin on the free
+# clock, as if its gate were held open.
+EDGE_FILES = ["report.json", "power/instances.tsv", "activity/activity.tcl"]
+
+
+def open_gate(source, out, macro, clock):
+    for name in EDGE_FILES:
+        (out / name).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(source / name, out / name)
+    activity = out / "activity/activity.tcl"
+    lines = activity.read_text().splitlines()
+    values = {}
+    for line in lines:
+        match = ACTIVITY.match(line)
+        if match:
+            values[match.group(1).replace("\\", "")] = match.group(2)
+    pin = f"{macro}.clk"
+    if pin not in values or clock not in values:
+        raise SystemExit(f"no activity for {pin} or {clock} in {source}")
+    for number, line in enumerate(lines):
+        match = ACTIVITY.match(line)
+        if match and match.group(1).replace("\\", "") == pin:
+            lines[number] = f'set "::so::activity({match.group(1)})" {{{values[clock]}}}'
+    activity.write_text("\n".join(lines) + "\n")
+    print(f"open_gate: {pin} toggles as {clock} ({values[clock].split()[0]} a second)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     faults = parser.add_subparsers(dest="fault", required=True)
@@ -108,7 +180,11 @@ def main():
     shortened.add_argument("--share", type=float, default=0.1)
     dropped = faults.add_parser("power", help="a sign-off folder whose instance table lost one macro")
     dropped.add_argument("--instance", default="u_survivor.u_sv2.u_macro")
-    for command in (moved, removed, shortened, dropped):
+    spare = faults.add_parser("spare_clock", help="one spare flop clocked from a leaf behind a clock gate")
+    opened = faults.add_parser("open_gate", help="a copy of a run's activity with one macro on the free clock")
+    opened.add_argument("--macro", default="u_frame_buffer.u_fb2.u_macro")
+    opened.add_argument("--clock", default="clk_core")
+    for command in (moved, removed, shortened, dropped, spare, opened):
         command.add_argument("source")
         command.add_argument("out")
     arguments = parser.parse_args()
@@ -119,11 +195,16 @@ def main():
     if arguments.fault == "power":
         power(source, out, arguments.instance)
         return
+    if arguments.fault == "open_gate":
+        open_gate(source, out, arguments.macro, arguments.clock)
+        return
     text = source.read_text()
     if arguments.fault == "macro_clock":
         text = macro_clock(text, arguments.moved, arguments.onto)
     elif arguments.fault == "spares":
         text = spares(text, source, arguments.region, arguments.regions)
+    elif arguments.fault == "spare_clock":
+        text = spare_clock(text, source)
     else:
         text = chain(text, arguments.index, arguments.share)
     out.parent.mkdir(parents=True, exist_ok=True)
