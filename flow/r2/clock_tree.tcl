@@ -6,11 +6,14 @@ source $flow_dir/repair.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Spares are free until the tree stands. Spare flops take leaves of the
-# tree like other sinks, and one at the end of a chain takes the buffer of
-# its scan output.
+# Spare flops and gates are free until the tree stands, so that they take
+# leaves of the tree like other sinks and a flop at the end of a chain takes
+# the buffer of its scan output. The other spare cells stay marked, or their
+# tie would be split into one tie cell for each pin.
 foreach inst [spare_cells] {
-    $inst setDoNotTouch 0
+    if {[$inst findITerm CLK] ne "NULL"} {
+        $inst setDoNotTouch 0
+    }
 }
 
 # Port buffers

@@ -41,8 +41,9 @@ set hold_margin 15
 set macro_hold_uncertainty 23
 
 # Routing
-# The detailed router is left a fifth of each layer for vias and pin
-# access, against a quarter in the frozen flow. The south band carries all
-# east-west traffic between the bays below the macros, and a quarter left
-# a few of its gcell edges one track over.
-set layer_adjustment 0.20
+# The global router holds back a quarter of M2 and M3 for the detailed
+# router's pin access and vias, as the frozen flow does on every layer, and
+# 15% of M4 to M7. The south band and the corners of the context macros
+# carry all east-west traffic between the bays, and a quarter on the upper
+# layers left one or two gcell edges there over capacity.
+set layer_adjustments {M2-M3 0.25 M4-M7 0.15}

@@ -16,7 +16,9 @@ foreach inst [spare_cells] {
 }
 
 # The routability pass sees the capacity that global routing will have.
-set_global_routing_layer_adjustment M2-M7 $layer_adjustment
+foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 global_placement -timing_driven -routability_driven -density $place_density
 
 proc centre {insts} {

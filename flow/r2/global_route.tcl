@@ -7,7 +7,9 @@ source $flow_dir/repair.tcl
 protect_fixed_cells
 
 # Routes
-set_global_routing_layer_adjustment M2-M7 $layer_adjustment
+foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $out_dir/5_1_congestion.rpt -congestion_iterations 100 -verbose
 
 estimate_parasitics -global_routing
