@@ -17,7 +17,7 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global place cts grt route final gds frozen handoff handoff-1.0 handoff-1.1 signoff clock-report check-final banned-final \
+.PHONY: all synth floorplan global place cts grt route final gds frozen handoff handoff-1.0 handoff-1.1 handoff-1.2 signoff clock-report check-final banned-final \
 	ci-flow check-place early picture banned clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -346,11 +346,11 @@ eco-measure: $(ECO_DIR)/eco_final.odb
 	python3 scripts/eco_measure.py $(FROZEN_LAYOUT)/6_final.def $(ECO_DIR)/eco_final.def --netlist $(ECO_DIR)/eco_final.v
 
 # Hand-off views
-# The views come from an ECO database and the updated kit: release 1.2's
-# from the coded-mode ECO (make handoff, into build/coded/handoff), release
-# 1.1's from the LE 1M ECO (make handoff-1.1, into build/le1m/handoff) and
-# release 1.0's from the kit-update ECO (make handoff-1.0, into
-# build/eco/handoff).
+# The views come from a database under the updated kit: release 2.0's from
+# the re-spin (make handoff, into build/r2/handoff), release 1.2's from the
+# coded-mode ECO (make handoff-1.2, into build/coded/handoff), release 1.1's
+# from the LE 1M ECO (make handoff-1.1, into build/le1m/handoff) and release
+# 1.0's from the kit-update ECO (make handoff-1.0, into build/eco/handoff).
 # Each Liberty view comes from a session with its corner alone, and from the
 # functional constraints without set_driving_cell, whose slow cell would be
 # counted into every arc of the model. The kit has one set of extraction
@@ -401,7 +401,24 @@ CODED_HANDOFF_DIR := $(CODED_BUILD)/handoff
 CODED_HANDOFF := $(addprefix $(CODED_HANDOFF_DIR)/oahu_mlse,$(HANDOFF_VIEWS))
 $(eval $(call handoff_rules,$(CODED_HANDOFF_DIR),$(CODED_DIR)/coded_5_final))
 
-handoff: $(CODED_HANDOFF)
+handoff-1.2: $(CODED_HANDOFF)
+
+# Release 2.0's views come from the re-spin's own final database.
+R2_HANDOFF_DIR := $(R2_BUILD)/handoff
+R2_HANDOFF := $(addprefix $(R2_HANDOFF_DIR)/oahu_mlse,$(HANDOFF_VIEWS))
+
+$(R2_BUILD)/layout/6_final_SS.spef $(R2_BUILD)/layout/6_final_FF.spef $(R2_BUILD)/layout/6_final_func.sdc \
+		$(R2_BUILD)/layout/6_final_shift.sdc &: $(R2_BUILD)/layout/6_final.odb flow/r2_views.tcl
+	FLOW_OUT=$(R2_BUILD)/layout FLOW_THREADS=$(THREADS) FLOW_KIT=$(KIT_DIR) FLOW_DB=$(R2_BUILD)/layout/6_final.odb \
+		$(call layout,flow/r2_views.tcl,$(R2_BUILD)/layout/6_final_views.log)
+
+$(eval $(call handoff_rules,$(R2_HANDOFF_DIR),$(R2_BUILD)/layout/6_final))
+
+$(foreach corner,SS FF,$(eval $(R2_HANDOFF_DIR)/oahu_mlse_$(corner).spef $(R2_HANDOFF_DIR)/oahu_mlse_$(corner).lib: \
+	$(R2_BUILD)/layout/6_final_$(corner).spef))
+$(foreach mode,func shift,$(eval $(R2_HANDOFF_DIR)/oahu_mlse_$(mode).sdc: $(R2_BUILD)/layout/6_final_$(mode).sdc))
+
+handoff: $(R2_HANDOFF)
 
 # Clock skew, insertion delay and port registers of the final layout
 clock-report: $(LAYOUT_DIR)/6_final.odb
@@ -414,10 +431,10 @@ check-final: $(LAYOUT_DIR)/6_final.odb
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/5_2_route.def
 
 # Sign-off
-# The four levels, one after the other, since a whole sign-off takes about
+# The five levels, one after the other, since a whole sign-off takes about
 # 36 GB: the frozen database under the installed kit with its own checks,
-# then the kit-update ECO, the LE 1M ECO and the coded-mode ECO under the
-# updated kit, each with its own checks. Every check runs, and the target
+# then the kit-update ECO, the LE 1M ECO, the coded-mode ECO and the power
+# re-spin under the updated kit, each with its own checks. Every check runs, and the target
 # fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -425,6 +442,7 @@ OWN_CHECKS := scan-shift reset-sim vt-share check-final banned-final clock-repor
 ECO_CHECKS := eco-measure eco-scan-shift eco-reset-sim eco-vt-share eco-check-final eco-clock-report
 LE1M_OWN_CHECKS := le1m-checks le1m-load-check
 CODED_OWN_CHECKS := coded-checks coded-load-check
+R2_LEVEL_CHECKS := r2-checks
 
 signoff:
 	status=0; \
@@ -439,10 +457,14 @@ signoff:
 	signoff run signoff/oahu_mlse_le1m.toml -j $(SIGNOFF_JOBS) -D build=$(LE1M_BUILD) -D eco=$(ECO_BUILD) \
 		$(SIGNOFF_FLAGS) || status=1; \
 	for check in $(LE1M_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(MAKE) --no-print-directory coded handoff || status=1; \
+	$(MAKE) --no-print-directory coded handoff-1.2 || status=1; \
 	signoff run signoff/oahu_mlse_coded.toml -j $(SIGNOFF_JOBS) -D build=$(CODED_BUILD) -D le1m=$(LE1M_BUILD) \
 		-D eco=$(ECO_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(CODED_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory r2-gds handoff || status=1; \
+	signoff run signoff/oahu_mlse_r2.toml -j $(SIGNOFF_JOBS) -D build=$(R2_BUILD) -D eco=$(ECO_BUILD) \
+		-D coded=$(CODED_BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(R2_LEVEL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # Own checks of the ECO layout. The scan chains and the reset paths are
