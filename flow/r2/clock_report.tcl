@@ -66,15 +66,10 @@ foreach clock {clk_core clk_reg} {
     set period [get_property [get_clocks $clock] period]
     set window [expr {max(0.05 * $period, 30.0)}]
     set pins {}
-    set gates 0
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-        set inst [get_property $pin instance]
-        if {[get_full_name $inst] in $macros} continue
-        if {[string match ICG* [get_property [get_property $inst liberty_cell] name]]} {
-            incr gates
-            continue
+        if {[get_full_name [get_property $pin instance]] ni $macros} {
+            lappend pins $pin
         }
-        lappend pins $pin
     }
     foreach {corner scene} $corner_scenes {
         set times [dict create]
@@ -120,8 +115,42 @@ foreach clock {clk_core clk_reg} {
                 $local_mean [expr {$time - $local_mean}]]
         }
     }
-    lappend lines "$clock: $gates clock gates among the sinks"
 }
+
+# Gated branches: the flops behind each clock gate, through buffers, and
+# the worst clock slew among them at SS
+set gates 0
+set gated 0
+set gated_slew 0.0
+set widest 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    set flops 0
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$load findITerm Y] getNet]
+            } elseif {[regexp {^(SDF|DFF)} $master]} {
+                incr flops
+                set pin [get_pins "[$load getName]/CLK"]
+                set gated_slew [expr {max($gated_slew, [get_property $pin slew_max_rise])}]
+            }
+        }
+    }
+    if {$flops} {
+        incr gates
+        incr gated $flops
+        set widest [expr {max($widest, $flops)}]
+    }
+}
+lappend lines [format "clock gates with flops behind them: %d, %d flops (at most %d behind one gate), worst slew there %.1f ps at SS" \
+    $gates $gated $widest $gated_slew]
 lappend lines "port registers: [dict size $port_flops]; slew is the worst at a register clock pin at SS"
 lappend lines "neighbours are the flops that feed a macro's inputs or take its read data"
 
