@@ -1,9 +1,10 @@
 # Own checks of the power re-spin (release 2.0), included by the Makefile
 # The checks read the level's files as they stand and build nothing, so
-# make r2-final, a whole sign-off run and make r2-access-count come first.
-# The access count simulates the committed RTL in the checks folder. A
-# missing file fails the check. Each file can be given on
-# the command line, for example R2_CHECK_DEF=tests/r2/level.def.
+# make r2-final and a whole sign-off run come first. The access count
+# simulates the committed RTL in the checks folder, and r2-checks counts the
+# accesses ahead of the macro edges. A missing file fails the check. Each
+# file can be given on the command line, for example
+# R2_CHECK_DEF=tests/r2/level.def.
 
 .PHONY: r2-macro-gates r2-spares r2-spare-clocks r2-power-table r2-macro-edges r2-scan-shift r2-reset-sim \
 	r2-vt-share r2-chains r2-equiv r2-access-count r2-edge-standin r2-checks r2-check-faults
@@ -104,8 +105,8 @@ r2-access-count: $(R2_SRC)/tb/oahu_mlse_tb.sv
 		--label "r2/rtl at $$(git rev-parse --short $(R2_RTL_COMMIT))" --out $(R2_CHECKS)/access_count \
 		--threads $(THREADS)
 
-R2_OWN_CHECKS := r2-macro-gates r2-spares r2-spare-clocks r2-chains r2-power-table r2-macro-edges r2-scan-shift \
-	r2-reset-sim r2-vt-share r2-equiv
+R2_OWN_CHECKS := r2-macro-gates r2-spares r2-spare-clocks r2-chains r2-power-table r2-access-count r2-macro-edges \
+	r2-scan-shift r2-reset-sim r2-vt-share r2-equiv
 
 r2-checks:
 	status=0; \
