@@ -158,3 +158,86 @@ Signals from the estimator to the context: ``est_pending``,
 ``est_theta[11:0]``, ``est_freq[11:0]``. They change only in c10 to c22 of
 their burst and hold from the write-back in c23 until c26 of the next burst
 at the earliest, which the 16-cycle spacing of bursts allows.
+
+Release 2.0
+-----------
+
+Release 2.0 is the power re-spin, the level ``oahu_mlse_r2`` (*Oahu-MLSE
+specification*, section Power re-spin (release 2.0)). Its RTL is the tree
+``r2/rtl``, which holds release 1.2's sources with the patches of
+``eco/le1m`` and ``eco/coded`` folded in, one module per file as under
+``rtl/``, and two new modules: ``mlse_clock_buffer``, a BUFx16f as
+``u_cell``, and ``mlse_spare_group``. Nine files are release 1.2's as they
+were, among them the derotator, the traceback, both register units and
+``mlse_clock_gate``. The units keep their jobs and the signals between
+them. The frame buffer, scheduler, ACS array, soft demapper and LE 1M
+estimator gain a ``test_enable`` input, which the top ties to ``scan_en``.
+Otherwise the changes move register groups behind clock gates:
+
+==================================  =====  =====================  ====================================
+gate                                flops  registers              opened by
+==================================  =====  =====================  ====================================
+``u_gate`` in each SRAM wrapper     macro  the macro, through     the wrapper's ``en``, a read or a
+                                           ``u_buffer.u_cell``    write of that macro
+u_scheduler.stream_bank[s].u_gate   23     stream ``s``'s state   the reset or a writer of stream ``s``
+u_scheduler.u_issue_gate            179    issue registers and    ``issue``
+                                           entry fields
+u_scheduler.u_start_gate            18     ``burst_*`` fields     ``start_c1``
+u_scheduler.u_front_gate            266    merge queue front      a pop, or a push into the front
+u_scheduler.u_back_gate             266    merge queue back       a push behind the front
+u_scheduler.u_offer_gate            38     traceback job fields   ``offer``
+u_scheduler.u_flush_behind_gate,    159    round-robin marks      an accepted flush job, an accepted
+u_periodic_behind_gate              each                          periodic job
+u_ingress.g_slot_bank[b].u_gate     32     slot flags of streams  the reset, or an allocation, slot
+                                           ``16b`` to ``16b+15``  release or partial drop in bank ``b``
+u_ingress.u_entry_gate              208    descriptor FIFO        ``push_waiting``
+u_ingress.u_head_gate               173    FIFO head with         a new head (second word or push)
+                                           ``desc_select``
+u_correlator.g_frame[h].u_gate      128    frame word ``h``       ``fb_read_valid`` on half ``h``
+u_soft_demap.u_last_gate            208    last symbol            a rotated symbol 3
+u_soft_demap.u_trace_gate           128    error candidates and   ``gfsk_done``
+                                           path counts
+u_soft_demap.u_step_gate            32     step decisions         ``dec_valid`` without ``dec_code``
+u_acs_array.u_store_gate            72     code store             ``store_init`` or ``code_end``
+u_acs_array.u_snap_gate             147    snapshot               ``step_end``
+u_acs_array.u_group_gate            62     group maxima           ``snap_fresh``
+u_preamble.u_z_gate                 48     z(m)                   cycle 1 or ``c5_now``
+u_preamble.u_late_gate              32     late z                 cycles 11 and 15
+u_preamble.u_sum_gate               38     sum S                  cycle 1, or ``at_c5`` or ``at_c2``
+                                                                  with ``mac_on``
+u_spare[g].u_group.u_gate           none   nothing                never (enable tied low)
+==================================  =====  =====================  ====================================
+
+Flops are counted on the synthesis netlist of run ``r2_rtl``. The eight
+wrappers are ``u_fb0`` to ``u_fb2``, ``u_ctx0``, ``u_ctx1`` and ``u_sv0``
+to ``u_sv2``. Each gate drives ``u_buffer.u_cell``, which drives the clock
+pin of ``u_macro``, and ``ce_in`` is tied high. A frame-buffer macro opens
+on its exact access (``fb_read`` or the ingress write), and a bank on
+``issue`` and ``request_flush`` themselves. The earlier terms from flops
+that the specification gives for these gates under Gate enables (the head
+descriptor's words, ``desc_valid`` with ``desc_select``) are not used. The
+final layout meets setup with these enables, with +53.8 ps at SS.
+
+A stream bank holds the 23 bits of one stream (valid, busy, periodic,
+flush, reading, code restart, the two flush flags, mode, position, window,
+first, staged and best state). Its writers are issue, retire, burst done,
+traceback accept, flush request, traceback read done and the rise of the
+stream's enable. Every field keeps its hold path, so the gate is a power
+enable only.
+
+The LE 1M estimator's CORDIC keeps its arc constant in ``step_arc``, a
+14-bit register on the free clock, loaded each cycle with ``arc`` of the
+next step count. The ``u_angle`` and ``s_angle`` adders read it in place of
+the decode from ``step_count``.
+
+The top holds 64 spare groups ``u_spare[g].u_group``. Each has two INVx2,
+two BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, a DFFHQNx1 and a clock gate
+whose test enable is ``scan_en``. The flop and the gate take clk_core, the
+inputs are tied low and the outputs left open.
+
+Synthesis gives 307 clock gates: the 45 of release 1.2, 8 macro gates, 160
+bank gates, 30 on other register groups and 64 spare gates. Of these, 235
+have flops behind them, 9,776 in all (45 on clk_reg behind the register
+bridge's gate, and at most 512 behind one gate), and 2,686 clk_core flops
+stay on the free clock, the 64 spare flops among them. The clock report of
+the final layout counts the same 235 gates and 9,776 flops.

@@ -589,3 +589,85 @@ Not covered:
   at amplitude 16.
 * A preamble cut by a mode change, an enable change or a core reset before
   its mark, and a load in a phase that a core reset cuts.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps release 1.2's function (*Oahu-MLSE microarchitecture*,
+section Release 2.0), so its bench is release 1.2's locked bench unchanged,
+with the twelve runs of ``eco/coded/cases`` (``make r2-bench``). The
+sign-off command's design, bench, coverage and mutant checks ran on the
+folded tree before any power change and on the final RTL:
+
+=========  =======  ============  ===============================  ===============
+run        commit   bench         coverage                         mutants caught
+=========  =======  ============  ===============================  ===============
+r2_fold    5bbaa51  12 of 12 at   passed (figures not recorded)    27 of 30, 18 of
+                    197 Msym/s                                     20 in control
+r2_rtl     62583aa  12 of 12 at   lines 99.711% (1,724 of 1,729),  26 of 30, 17 of
+                    197 Msym/s    branches 99.743% (777 of 779)    20 in control
+=========  =======  ============  ===============================  ===============
+
+The bars are 26 of 30 and 14 of 20. The power changes went in as five
+steps, and after each the bench passed 12 of 12 with the output beats and
+every context write-back equal to the folded RTL's at every cycle. The 160
+bank clocks raise the RTL simulation of the twelve runs from 17.3 s to 29 s
+of the 40 s allowed. The folded RTL kept release 1.2's survivors 24, 26 and
+29, and 95 and 110, control mutants that the bench does not reach. On the
+final RTL the draw moved with the edited text:
+
+=========  ======================================  ================================================
+mutant     change                                  reason
+=========  ======================================  ================================================
+24, 27,    ``merge_ready`` inverted, or            release 1.2's 24, 26 and 29, for the reasons
+28, 108    ``write_valid``, ``sample[6]`` or       given above, and the folded RTL's 110
+           ``start_pipe[7]`` held at 1
+109        ``u_survivor.macro_enable[0]`` held     SV0's gate stays open and nothing takes the
+           at 1                                    extra reads, so only power shows it
+94         ``job_flush`` held at 1 in              an accepted periodic job clears ``first`` of
+           ``stream_bank[78].first_q``             stream 78 like a flush, which no case reaches
+10         ``difference != 9'd0`` held at 1 in     no reason recorded
+           ``u_acs_array``
+=========  ======================================  ================================================
+
+The level's own checks (``make r2-checks``) read its final files and
+sign-off run, and ``make r2-check-faults`` needs each to fail on its fault:
+===================  =============================================  =================================
+target               holds                                          planted fault
+===================  =============================================  =================================
+``r2-macro-gates``   each macro on its own buffer and gate          FB1's macro clock on FB0's buffer
+``r2-spares``        a spare group in each of 8 regions, all alike  region 3's groups removed
+``r2-spare-clocks``  spare clocks reach clk_core via buffers alone  a spare flop on a gated leaf
+``r2-chains``        clk_core chains within 5% of their mean        chain 5 cut to a tenth
+``r2-power-table``   units and kinds add up within 0.1 mW           SV2's macro dropped
+``r2-macro-edges``   macro clock edges within the access count      FB2 on the free clock, 1.2's run
+``r2-scan-shift``    scan shift on the final netlist                chains 0 and 1 swapped
+``r2-reset-sim``     reset simulation on the final netlist          an undriven reset stage
+``r2-vt-share``      SLVT share of the final DEF                    every cell SLVT
+``r2-equiv``         final netlist equal to synthesis               ``reg_ack``'s driver as its dual
+===================  =============================================  =================================
+
+The edge check reads the table of ``make r2-access-count``, which binds
+``tests/r2/sram_access_count.sv`` into the SRAM wrapper. The eight macros
+see 0.448 accesses a cycle together, the ce_in rates of release 1.2, and
+gating took their clock edges in the workload from 1,578,304 to 88,320.
+All 11 faults were caught on release 1.2's files, ``tests/r2/level.def``
+and a copy of release 1.2's activity gated on ce_in. On the level's final
+files only ``r2-spares`` has a recorded pass. No whole sign-off run of the
+level is recorded, so the other own checks have no recorded run on it.
+
+=====================  ===========================================  ============================
+bound check            result on the final RTL                      planted fault
+=====================  ===========================================  ============================
+coded load check       12 of 12, 33 coded and 8 LE 1M loads equal   theta_round caught in
+                                                                    ``coded_s2_packet``
+merge-queue check      12 of 12                                     ``merge_ready``, 0 of 12 pass
+survivor-read check    fails 5 of 12, alike on the folded RTL       not run
+=====================  ===========================================  ============================
+
+These checks ran by copies of the scripts that read the level's design
+file. The survivor-read check models release 1.0's merge rule, which does
+not fit release 1.2's function. Not run on the level: the LE 1M load check,
+``make merge-mutant-check`` and ``make le1m-mutant-check``. No bound check
+holds a bank gate to its stated enable, so a bank enable wider than its
+writers shows only in power.
