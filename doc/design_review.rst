@@ -642,18 +642,15 @@ findings that the plan had already taken in are not repeated.
        slew), so those paths lose about 100 ps against their present paths
        into the flops.
      - high
-     - Every gate enable starts at flops. Frame-buffer macro ``m`` opens
-       when the head descriptor's first word (only while ``issue_wait`` is
-       zero), the last issue's second word or the waiting ingress word lies
-       on ``m``. This is a superset of the accesses, and its extra edges are
-       reads that nothing takes (Q5), while the write pin keeps the exact
-       write. Bank ``s`` opens on ``desc_valid`` and ``desc_select[s]`` in
-       place of its issue and flush-request terms, which is safe because
-       every field keeps its hold path (Q2). The specification states each
-       gate's enable budget against its own clock arrival.
-     - placed timing of the trial netlist at SS with the gates at their
-       planned tree level, clock-gating checks listed per gate group, and
-       sign-off setup of at least +30 ps
+     - Proposed: every gate enable from flops (a superset of each macro's
+       accesses, a bank opened while its stream waits at the head of the
+       queue). Taken instead: the enables stay exact, each bank gate
+       stands beside its flops and drives them without a buffer level, and
+       each macro gate hangs one tree level above the leaves, so the issue
+       cone keeps its budget. The flops-first enables stay the fallback.
+     - sign-off timing of the level's layout (run ``flow_timing3``):
+       every setup and gating item passes, worst setup +64.7 ps at SS,
+       hold +10.1 ps
    * - Q2
      - Under the plan's own rule every one of the 23 bits that a stream's
        writers touch keeps its hold path. Reset opens the bank without

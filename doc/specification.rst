@@ -1833,14 +1833,19 @@ part of the banks. The minimum bank width for a gate elsewhere is 8 bits,
 and a group that loads on most cycles gets no gate.
 
 Gate enables. A gate takes its clock ahead of the flops or the macro behind
-it, so its enable must arrive earlier than a flop's data would. Every gate
-enable therefore starts at flops with little logic after them. A
-frame-buffer macro opens on a superset of its accesses that is known from
-flops (the head descriptor's first word, the last issue's second word and
-the waiting ingress word), and its write pin keeps the exact write. A
-stream's bank opens while a descriptor of that stream is at the head of
-the queue, which covers its issue and flush request, and on its other
-writers.
+it, so its enable must arrive earlier than a flop's data would. The
+enables are the exact accesses and writers: a frame-buffer macro opens on
+its burst read or its ingress write, and a stream's bank on its issue,
+flush request and other writers, all of which come from the scheduler's
+issue cone. The layout keeps that cone short where the gates take their
+clock: each bank gate stands beside its flops and drives them without a
+buffer level, and each macro gate is hung one tree level above the leaves.
+The sign-off's gating checks are among its setup items, and the level's
+layout met every one with the level's worst setup slack of +64.7 ps at SS
+(run ``flow_timing3``). Enables taken from flops ahead of the issue (a
+superset of each macro's accesses, or a bank opened while its stream's
+descriptor waits at the head of the queue) were the fallback, and were not
+needed.
 
 Clock tree. Gates stand near their flops, and each gated branch is built
 as a tree of its own behind its gate. The clock slew at TT stays within
