@@ -168,13 +168,22 @@ proc report_stage {stage} {
     set area 0.0
     set macro_area 0.0
     set cells 0
+    set spares 0
+    set spare_area 0.0
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set spare_set [dict create]
+    foreach inst [spare_cells] {
+        dict set spare_set [$inst getName] 1
+    }
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $size}]
+        } elseif {[dict exists $spare_set [$inst getName]]} {
+            set spare_area [expr {$spare_area + $size}]
+            incr spares
         } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
             set area [expr {$area + $size}]
             incr cells
@@ -182,8 +191,8 @@ proc report_stage {stage} {
     }
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-    puts $file [format "cells %d, cell area %.0f um2, utilization %.1f%% with the macros" $cells $area \
-        [expr {100.0 * ($area + $macro_area) / $core_area}]]
+    puts $file [format "cells %d (%.0f um2) and spare cells with their ties %d (%.0f um2), utilization %.1f%% with the macros" \
+        $cells $area $spares $spare_area [expr {100.0 * ($area + $spare_area + $macro_area) / $core_area}]]
     close $file
     puts [exec cat $out_dir/${stage}_summary.txt]
 
