@@ -336,6 +336,19 @@ $(R2_SRC)/tb/oahu_mlse_tb.sv: $(R2_SRC)/bench.sha
 
 r2-bench: $(R2_SRC)/tb/oahu_mlse_tb.sv
 
+# Release 1.2's die area and pins, which the re-spin's floorplan reads from
+# r2/pins.def, written again from the 1.2 database (the file must not change)
+.PHONY: r2-pin-file r2-rtl-equiv
+
+r2-pin-file: $(CODED_DIR)/coded_5_final.odb
+	python3 scripts/r2_pin_file.py $(CODED_DIR)/coded_5_final.def --out r2/pins.def
+	git diff --exit-code r2/pins.def
+
+# The globally placed netlist of the level against its RTL, scan_en at 0 and
+# the scan outputs taken off
+r2-rtl-equiv: $(R2_BUILD)/layout/2_global.odb
+	$(call le1m_equivalence,$(R2_BUILD)/layout/2_global.v,$(R2_BUILD)/checks/equiv_rtl,$(R2_RTL),$(R2_BUILD)/synth/stages)
+
 -include flow/r2.mk
 -include flow/r2_checks.mk
 
@@ -494,8 +507,10 @@ banned-final: $(LAYOUT_DIR)/6_final.odb
 	@! grep -vE '^(cell |SDFHx1_|total )' $(LAYOUT_DIR)/6_final_banned.txt > /dev/null || \
 		{ echo "banned cells other than the SDFHx1 scan flops"; exit 1; }
 
-# Continuous integration: through global placement, then the checks
+# Continuous integration: through global placement, then the checks. The
+# re-spin's mutant check runs its twelve bench runs at CI_JOBS at a time.
 MODES := func shift
+CI_JOBS ?= 8
 
 ci-flow: $(LAYOUT_DIR)/2_global.odb
 	for mode in $(MODES); do \
@@ -680,6 +695,21 @@ ci:
 	le1m_early() { $(MAKE) --no-print-directory kit le1m-synth && \
 		signoff run signoff/oahu_mlse_le1m.toml -j $(THREADS) -D build=$(LE1M_BUILD) -D eco=$(ECO_BUILD) \
 		--early $(LE1M_BUILD)/synth/oahu_mlse.v --out $(BUILD)/signoff/ci-le1m-early; }; \
+	r2_function() { $(MAKE) --no-print-directory kit r2-bench && \
+		signoff run signoff/oahu_mlse_r2.toml -j $(CI_JOBS) -D build=$(R2_BUILD) -D eco=$(ECO_BUILD) \
+		-D coded=$(CODED_BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-r2-function; }; \
+	r2_flow() { $(MAKE) --no-print-directory r2-global && \
+		for mode in $(MODES); do \
+			FLOW_OUT=$(R2_BUILD)/layout FLOW_THREADS=$(THREADS) FLOW_KIT=$(KIT_DIR) FLOW_OUTLINE=r2/pins.def \
+			FLOW_SETUP=flow/r2/setup.tcl FLOW_MODE=$$mode FLOW_SDC=flow/constraints/$$mode.sdc \
+			FLOW_DB=$(R2_BUILD)/layout/2_global.odb \
+			$(call layout,flow/check.tcl,$(R2_BUILD)/layout/check_$$mode.log) || return 1; \
+		done && \
+		python3 scripts/check_floorplan.py --global --eco $(R2_BUILD)/layout/2_global.def && \
+		python3 scripts/check_floorplan.py --global --eco --self-test $(R2_BUILD)/layout/2_global.def; }; \
+	r2_early() { test -f $(R2_BUILD)/layout/2_global.def || { echo "no globally placed layout of the re-spin"; return 1; }; \
+		signoff run signoff/oahu_mlse_r2.toml -j $(THREADS) -D build=$(R2_BUILD) -D eco=$(ECO_BUILD) \
+		-D coded=$(CODED_BUILD) --early $(R2_BUILD)/layout/2_global.def --out $(BUILD)/signoff/ci-r2-early; }; \
 	step function signoff run signoff/oahu_mlse.toml -j $(THREADS) -D build=$(BUILD) \
 		--only lock,design,bench,coverage --out $(BUILD)/signoff/ci-function; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
@@ -693,6 +723,10 @@ ci:
 	step coded-function coded_function; \
 	step coded-load-check $(MAKE) --no-print-directory coded-load-check; \
 	step coded-early coded_early; \
+	step r2-function r2_function; \
+	step r2-flow r2_flow; \
+	step r2-equivalence $(MAKE) --no-print-directory r2-rtl-equiv; \
+	step r2-early r2_early; \
 	step model python3 -m pytest -q model/test_model.py; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

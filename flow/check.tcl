@@ -12,7 +12,16 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     }]
 }
 
-source [file join [file dirname [info script]] setup.tcl]
+# A level with its own stage settings names them in FLOW_SETUP. They read
+# both modes and free scan_en for repair, so the mode to check is named in
+# FLOW_MODE and its constraints are read again as the sign-off reads them.
+if {[info exists ::env(FLOW_SETUP)]} {
+    source $::env(FLOW_SETUP)
+    set_mode $::env(FLOW_MODE)
+    read_sdc $::env(FLOW_SDC)
+} else {
+    source [file join [file dirname [info script]] setup.tcl]
+}
 
 set block [ord::get_db_block]
 set faults {}

@@ -9,7 +9,9 @@ include tools/r2.mk
 
 R2_SYNTH := $(R2_BUILD)/synth
 R2_LAYOUT := $(R2_BUILD)/layout
-R2_OUTLINE := $(CODED_BUILD)/layout/coded_5_final.def
+# Release 1.2's die area and pins, written from its final DEF by
+# scripts/r2_pin_file.py, so that the level builds without the 1.2 database
+R2_OUTLINE := r2/pins.def
 R2_COMMON := flow/config.tcl flow/r2/config.tcl flow/r2/setup.tcl flow/constraints/func.sdc \
 	flow/constraints/shift.sdc $(KIT_FILES) $(KIT_DIR)/kit.txt
 r2_env = FLOW_OUT=$(R2_LAYOUT) FLOW_THREADS=$(THREADS) FLOW_KIT=$(KIT_DIR) FLOW_OUTLINE=$(R2_OUTLINE)
