@@ -510,7 +510,7 @@ banned-final: $(LAYOUT_DIR)/6_final.odb
 # Continuous integration: through global placement, then the checks. The
 # re-spin's mutant check runs its twelve bench runs at CI_JOBS at a time.
 MODES := func shift
-CI_JOBS ?= 8
+CI_JOBS ?= 12
 
 ci-flow: $(LAYOUT_DIR)/2_global.odb
 	for mode in $(MODES); do \
