@@ -66,10 +66,62 @@ release_1_2              ``signoff run --release`` on the coded level, on     co
                          the databases of signoff_clean_1_2, SIGNOFF PASS     signoff_clean_1_2
 =======================  ===================================================  ================================
 
+Release 2.0
+-----------
+
+Release 2.0 is a re-spin of the block from RTL with release 1.2's function,
+ports, pins, pin order and outline, so it takes release 1.2's place in the
+same top. Its hand-off views (``make handoff``, into ``build/r2/handoff``)
+come from the re-spin's own database (``build/r2/layout/6_final``), built
+under the updated kit from the start. The sign-off command's frozen check
+holds ports, pins, pin order and outline against coded_5_final. The
+channelizer keeps every rule of release 1.2 (*Oahu-MLSE interface*,
+sections LE 1M start mark and Coded start mark).
+
+What changes for the top:
+
+* Clock latency. The tree is new and longer, because 307 clock gates now
+  stand in it (the SRAM gates and the flop banks). The top must balance
+  against these arrivals, measured by the sign-off command in the
+  functional mode (run ``flow_timing3``):
+
+  ========  ======  =================  =================
+  clock     corner  release 2.0 (ps)   release 1.2 (ps)
+  ========  ======  =================  =================
+  clk_core  SS      319.1              280.1
+  clk_core  TT      235.6              209.4
+  clk_core  FF      189.2              170.2
+  clk_reg   SS      171.4              137.6
+  clk_reg   TT      126.1              100.8
+  clk_reg   FF      99.9               79.9
+  ========  ======  =================  =================
+
+  The clk_core skew is 26.3 ps and the port skew 12.3 ps, and the worst
+  clock slew is 36.2 ps at TT against the limit of 60 ps.
+
+* Timing margin. Setup slack at SS is +64.7 ps and hold slack at FF
+  +10.1 ps (run ``flow_timing3``), where release 1.2 had +13.8 ps of each.
+
+* Scan. The 16 chains keep their ports. Chain 0 holds the 80 clk_reg flops,
+  and the 15 clk_core chains hold 827 or 828 flops each, so a pattern
+  shifts in 828 cycles (824 in release 1.2). The scan flops are SDFHx2,
+  SDFHx3 and SDFHx4 (12,055, 213 and 222), and the 14 synchronizer and
+  reset-synchronizer stages stay DFFHQNx1 off the chains.
+
+* Spare cells. 64 groups of spare cells are spread over the block, eight in
+  each of eight regions along the strip, for fixes in metal alone. A group
+  holds two INVx2, two BUFx2, a NAND2x1, a NOR2x1, an AOI22x1, an OAI22x1,
+  a scan flop on a chain and a clock gate, with its own tie cell. Their
+  inputs are tied, their outputs open, and the flop and gate take clk_core
+  from an ungated leaf. A metal-only ECO reconnects a group's inputs and
+  output to the logic it mends. The flop is already clocked and on a chain,
+  so using it as a functional register needs no new clock wire but changes
+  that chain's contents, which the pattern set must follow.
+
 Release 1.2
 -----------
 
-Release 1.2's hand-off views (``make handoff``, into ``build/coded/handoff``)
+Release 1.2's hand-off views (``make handoff-1.2``, into ``build/coded/handoff``)
 come from the coded-mode ECO database, coded_5_final, which adds coded-mode
 frequency acquisition from the coded preamble to release 1.1. Ports, pins,
 pin order and outline are those of 1.1 and 1.0, which the sign-off
