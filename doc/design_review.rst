@@ -618,6 +618,11 @@ ICGx1 and the worst paths of run ``signoff_clean``, and a small simulation of
 the frame buffer with the macro model was run for Q5. No flow was run, and
 findings that the plan had already taken in are not repeated.
 
+Rows P1 to P5 come from the earlier review of the architecture plan's
+section on the re-spin, which read the released project and the sign-off
+command's rules and ran no flow. Rows Q1 to Q5 come from the review of the
+power plan. The fix column gives what the level now does.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 34 16
@@ -627,6 +632,58 @@ findings that the plan had already taken in are not repeated.
      - severity
      - fix
      - covered by
+   * - P1
+     - No clock gate beside a macro meets the 60 ps clock slew at TT on the
+       25 fF clock pin (ICGx1 about 175 ps, ICGx5 about 74 ps), and the
+       frozen flow hangs each macro clock pin on the nearest ungated leaf,
+       which would bypass a gate in the RTL.
+     - high
+     - Each gate drives a BUFx16f beside the pin (``mlse_clock_buffer``),
+       and the gate hangs one tree level above the leaves. The frozen
+       flow's step does not run on the level.
+     - clock slew 36.2 ps at TT (``flow_timing3``); SRAM arrivals 15 to
+       30 ps after their flops at SS (``r2_layout``); ``make
+       r2-macro-gates`` on the final DEF, seen failing on a macro moved to
+       another's buffer
+   * - P2
+     - Spare flops and gates without a clock fail the sign-off's
+       constrained check, tied gates are constant outputs for the
+       structure check, and a wrapper without procedures is held to
+       toggle coverage.
+     - high
+     - Spare flops and gates are sinks of the clk_core tree on ungated
+       leaves, the flops are on the chains, and every group has its own
+       tie cell. Coverage passed without an exclusion, so the
+       configuration has none.
+     - sign-off timing groups (``flow_timing3``); coverage on the final
+       RTL (``r2_rtl``); ``make r2-spares`` and ``make r2-spare-clocks``
+   * - P3
+     - A bank gated by its load enable alone keeps its flags through the
+       synchronous reset and through a stream's re-enable.
+     - high
+     - Every bank enable is the OR of the synchronous reset and every
+       writer of the bank, the stream's enable rising among them.
+     - ``core_reset``, ``reg_reset`` and ``enable`` bench runs on the
+       final RTL (``r2_rtl``); the sign-off's gate-level runs from random
+       starts and all ones; the reset simulation on the final netlist
+   * - P4
+     - The bench already has its twelve runs, and a power-only enable
+       gives mutants that change no output, so one new survivor can drop
+       the mutant check below its bar.
+     - medium
+     - Every gate is its group's only enable. The mutant and coverage
+       checks ran on the folded RTL before any power change and on the
+       final RTL after. No stronger case was needed to pass, so none was
+       proposed beside the locked bench.
+     - ``r2_fold``: 27 of 30 and 18 of 20; ``r2_rtl``: 26 of 30 and 17
+       of 20, at the bars, with survivor 109 (a macro gate held open) a
+       power-only mutant (Q5)
+   * - P5
+     - With the 80 clk_reg flops on a chain of their own, no balance of
+       5% over all 16 chains is possible.
+     - medium
+     - The balance is held over the 15 clk_core chains.
+     - ``make r2-chains``: 827 to 828 flops, spread 0.08%
    * - Q1
      - A frame-buffer gate opens on the wrapper's access enable, which comes
        from the scheduler's ``issue`` through ``fb_read``. That cone ends the
@@ -670,8 +727,9 @@ findings that the plan had already taken in are not repeated.
        the locked testbench a bound check that fails when a bank is clocked
        in a cycle that its stated enable does not name. A narrower enable
        already shows in the data.
-     - the mutant check on the banked RTL, with the mutant above as the
-       bound check's own failing case
+     - the mutant check on the banked RTL (``r2_rtl``: no survivor in the
+       bank enables); the bank enable check (``make r2-bank-check``), with
+       a widened enable as its failing case
    * - Q3
      - The plan's 27 bits a stream (about 4,300 flops) add up only with
        ``flush_behind``, ``periodic_behind`` and ``candidate_select``. The
@@ -688,8 +746,9 @@ findings that the plan had already taken in are not repeated.
        160-bit mark vectors take one gate of their own, opened by reset and
        by any accept, and ``candidate_select`` stays on the free clock. The
        bank and tree savings are restated from 3,680 flops.
-     - the synthesis list of flops behind each gate against the plan's
-       table, and the power table by unit
+     - ``r2_rtl``: 23 flops a stream in the banks and the two marks behind
+       a gate of their own; the power table by unit (``make
+       r2-power-table``)
    * - Q4
      - Spare flops and gates hang on the nearest ``clk_core`` leaf, and the
        leaves behind the 160 bank gates and the 45 unit gates are gated.
@@ -702,8 +761,9 @@ findings that the plan had already taken in are not repeated.
      - medium
      - Every spare clock pin hangs on the nearest ungated leaf, one whose
        path to the ``clk_core`` port passes no clock gate.
-     - the spares check, which traces each spare clock pin to the port and
-       fails on a gate in the path, seen to fail once
+     - ``make r2-spare-clocks``: 128 spare clock pins on 67 ungated
+       leaves of the final layout; seen failing on a spare flop moved
+       behind a gate
    * - Q5
      - The plan says that a stuck macro gate shows in the read data. That
        holds for a gate stuck shut, not for one stuck open. With the chip
@@ -719,5 +779,5 @@ findings that the plan had already taken in are not repeated.
      - The sentence is limited to a gate stuck shut. A check on the
        activity of the power run compares each macro's clock edges with the
        count that its stated enable allows, and fails on any excess.
-     - that check on the final netlist's workload run, seen to fail once
-       with one gate held open
+     - ``make r2-macro-edges`` on the whole sign-off's workload run, seen
+       failing with one gate held open and on release 1.2's run
