@@ -56,7 +56,8 @@
     ],
     "inc": [],
     "data": [
-      "eco/coded/cases"
+      "eco/coded/cases",
+      "tests/cases/workload"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -72,7 +73,7 @@
       "+test=reg_reset +cases=eco/coded/cases",
       "+test=broken +cases=eco/coded/cases",
       "+test=flush_priority +cases=eco/coded/cases",
-      "+test=workload +cases=eco/coded/cases"
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",
