@@ -6,7 +6,9 @@ final layout of run ``r2_layout`` (``signoff run signoff/oahu_mlse_r2.toml
 --only power -j 2``, 12 min 46 s), with the level's design file at commit
 a3a1c1f::
 
-    PASS  power        ...
+    PASS  power        4 of 4 items passed, 763 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
     figures: power_mw=40.424
 
 Power is taken at TT over the whole workload run of the locked bench, from
