@@ -1898,3 +1898,17 @@ share, scan shift and reset simulation on the final netlist, the final
 netlist proved equal to its synthesis, spares by count and by region, the
 clock report with the SRAM clock arrivals, the macro gate check, and a
 power table by unit and by kind against release 1.2.
+
+Results
+~~~~~~~
+
+The final RTL synthesizes to 58,407 cells with 12,504 registers and 307
+clock gates, 640 of the cells in the spare groups (run ``r2_rtl``). The
+layout holds 72,904 standard cells besides taps, fill and the 704 spare
+cells and ties, at 57.7% utilization in release 1.2's outline (run
+``r2_layout``). The sign-off command's timing groups read +64.7 ps of setup
+at SS and +10.1 ps of hold at FF, 36.2 ps of clock slew at TT and 12.3 ps of
+port skew (run ``flow_timing3``), and its power check 40.4 mW in the
+workload against 50 mW (run ``power2``, ``runs/r2_power.rst``): the SRAM
+clock pins take 1.2 mW instead of 22.0 mW and the flops 5.2 mW instead of
+12.8 mW.
