@@ -422,7 +422,8 @@ R2_HANDOFF := $(addprefix $(R2_HANDOFF_DIR)/oahu_mlse,$(HANDOFF_VIEWS))
 
 $(R2_BUILD)/layout/6_final_SS.spef $(R2_BUILD)/layout/6_final_FF.spef $(R2_BUILD)/layout/6_final_func.sdc \
 		$(R2_BUILD)/layout/6_final_shift.sdc &: $(R2_BUILD)/layout/6_final.odb flow/r2_views.tcl
-	FLOW_OUT=$(R2_BUILD)/layout FLOW_THREADS=$(THREADS) FLOW_KIT=$(KIT_DIR) FLOW_DB=$(R2_BUILD)/layout/6_final.odb \
+	FLOW_OUT=$(R2_BUILD)/layout FLOW_THREADS=$(THREADS) FLOW_KIT=$(KIT_DIR) FLOW_OUTLINE=$(R2_OUTLINE) \
+		FLOW_DB=$(R2_BUILD)/layout/6_final.odb \
 		$(call layout,flow/r2_views.tcl,$(R2_BUILD)/layout/6_final_views.log)
 
 $(eval $(call handoff_rules,$(R2_HANDOFF_DIR),$(R2_BUILD)/layout/6_final))
