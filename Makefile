@@ -475,7 +475,7 @@ signoff:
 	signoff run signoff/oahu_mlse_coded.toml -j $(SIGNOFF_JOBS) -D build=$(CODED_BUILD) -D le1m=$(LE1M_BUILD) \
 		-D eco=$(ECO_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(CODED_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(MAKE) --no-print-directory r2-gds handoff || status=1; \
+	$(MAKE) --no-print-directory r2-bench r2-gds handoff || status=1; \
 	signoff run signoff/oahu_mlse_r2.toml -j $(SIGNOFF_JOBS) -D build=$(R2_BUILD) -D eco=$(ECO_BUILD) \
 		-D coded=$(CODED_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(R2_LEVEL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
