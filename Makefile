@@ -452,6 +452,8 @@ check-final: $(LAYOUT_DIR)/6_final.odb
 # fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+# Flags for the re-spin's level alone, such as --release on the clean run
+R2_SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift reset-sim vt-share check-final banned-final clock-report
 ECO_CHECKS := eco-measure eco-scan-shift eco-reset-sim eco-vt-share eco-check-final eco-clock-report
 LE1M_OWN_CHECKS := le1m-checks le1m-load-check
@@ -477,7 +479,7 @@ signoff:
 	for check in $(CODED_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory r2-bench r2-gds handoff || status=1; \
 	signoff run signoff/oahu_mlse_r2.toml -j $(SIGNOFF_JOBS) -D build=$(R2_BUILD) -D eco=$(ECO_BUILD) \
-		-D coded=$(CODED_BUILD) $(SIGNOFF_FLAGS) || status=1; \
+		-D coded=$(CODED_BUILD) $(SIGNOFF_FLAGS) $(R2_SIGNOFF_FLAGS) || status=1; \
 	for check in $(R2_LEVEL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
