@@ -7,7 +7,7 @@
 # R2_CHECK_DEF=tests/r2/level.def.
 
 .PHONY: r2-macro-gates r2-spares r2-spare-clocks r2-power-table r2-macro-edges r2-scan-shift r2-reset-sim \
-	r2-vt-share r2-chains r2-equiv r2-access-count r2-edge-standin r2-checks r2-check-faults
+	r2-vt-share r2-chains r2-equiv r2-access-count r2-bank-check r2-edge-standin r2-checks r2-check-faults
 
 R2_CHECK_DEF ?= $(R2_BUILD)/layout/6_final.def
 R2_CHECK_NETLIST ?= $(R2_BUILD)/layout/6_final.v
@@ -105,8 +105,26 @@ r2-access-count: $(R2_SRC)/tb/oahu_mlse_tb.sv
 		--label "r2/rtl at $$(git rev-parse --short $(R2_RTL_COMMIT))" --out $(R2_CHECKS)/access_count \
 		--threads $(THREADS)
 
+# Each stream bank's gate enable against the writers that the specification
+# states for it, every cycle of the twelve bench runs, on the committed RTL.
+# R2_BANK_RTL names another RTL folder (the fault below).
+R2_BANK_RTL ?=
+R2_BANK_DIR ?= $(R2_CHECKS)/bank_check
+
+r2-bank-check: $(R2_SRC)/tb/oahu_mlse_tb.sv
+	rm -rf $(R2_BANK_DIR)
+	mkdir -p $(R2_BANK_DIR)/source
+	if [ -n "$(R2_BANK_RTL)" ]; then \
+		python3 scripts/r2_bank_check.py --rtl $(R2_BANK_RTL) --label $(R2_BANK_RTL) --out $(R2_BANK_DIR) \
+			--threads $(THREADS); \
+	else \
+		git archive $(R2_RTL_COMMIT) r2/rtl | tar -x -C $(R2_BANK_DIR)/source && \
+		python3 scripts/r2_bank_check.py --rtl $(R2_BANK_DIR)/source/r2/rtl \
+			--label "r2/rtl at $$(git rev-parse --short $(R2_RTL_COMMIT))" --out $(R2_BANK_DIR) --threads $(THREADS); \
+	fi
+
 R2_OWN_CHECKS := r2-macro-gates r2-spares r2-spare-clocks r2-chains r2-power-table r2-access-count r2-macro-edges \
-	r2-scan-shift r2-reset-sim r2-vt-share r2-equiv
+	r2-bank-check r2-scan-shift r2-reset-sim r2-vt-share r2-equiv
 
 r2-checks:
 	status=0; \
@@ -132,6 +150,10 @@ r2-check-faults:
 	python3 tests/faults/make_faults.py gate $(R2_CHECK_NETLIST) $(R2_FAULTS)/gate.v
 	python3 tests/r2/make_faults.py spare_clock $(R2_CHECK_DEF) $(R2_FAULTS)/spare_clock.def
 	python3 tests/r2/make_faults.py open_gate $(R2_EDGE_RUN) $(R2_FAULTS)/open_gate
+	mkdir -p $(R2_FAULTS)/bank_source
+	git archive $(R2_RTL_COMMIT) r2/rtl | tar -x -C $(R2_FAULTS)/bank_source
+	python3 tests/r2/make_faults.py bank_enable $(R2_FAULTS)/bank_source/r2/rtl/mlse_scheduler.sv \
+		$(R2_FAULTS)/bank_source/r2/rtl/mlse_scheduler.sv
 	@caught=0; \
 	expect() { name=$$1; pattern=$$2; shift 2; \
 		if "$$@" > $(R2_FAULTS)/$$name.log 2>&1; then echo "$$name: not caught"; \
@@ -159,5 +181,7 @@ r2-check-faults:
 		r2-macro-edges R2_EDGE_RUN=$(R2_FAULTS)/open_gate; \
 	expect release_1_2 'macro edges: FAIL, [0-9]* of [0-9]* macros have more edges' $(MAKE) --no-print-directory \
 		r2-macro-edges R2_EDGE_RUN=$(R2_BASE_RUN) R2_EDGE_OPTIONS=--other-rtl; \
-	echo "$$caught of 11 faults caught"; \
-	test $$caught -eq 11
+	expect bank_enable 'the bench passed 12 of 12' $(MAKE) --no-print-directory r2-bank-check \
+		R2_BANK_RTL=$(R2_FAULTS)/bank_source/r2/rtl R2_BANK_DIR=$(R2_FAULTS)/bank_check; \
+	echo "$$caught of 12 faults caught"; \
+	test $$caught -eq 12

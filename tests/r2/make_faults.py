@@ -166,6 +166,15 @@ def open_gate(source, out, macro, clock):
     print(f"open_gate: {pin} toggles as {clock} ({values[clock].split()[0]} a second)")
 
 
+# The stream banks' gate enable opened on every retire instead of the retire
+# of its own stream: a wider enable, which changes no output of the bench
+def bank_enable(text):
+    line = "      .enable      (~rst_q | issue_here | retire_here | done_here"
+    if text.count(line) != 1:
+        raise SystemExit("the stream bank's gate enable is not found once in the scheduler")
+    return text.replace(line, line.replace("retire_here", "retire"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     faults = parser.add_subparsers(dest="fault", required=True)
@@ -184,7 +193,8 @@ def main():
     opened = faults.add_parser("open_gate", help="a copy of a run's activity with one macro on the free clock")
     opened.add_argument("--macro", default="u_frame_buffer.u_fb2.u_macro")
     opened.add_argument("--clock", default="clk_core")
-    for command in (moved, removed, shortened, dropped, spare, opened):
+    widened = faults.add_parser("bank_enable", help="the scheduler with every stream bank opened on any retire")
+    for command in (moved, removed, shortened, dropped, spare, opened, widened):
         command.add_argument("source")
         command.add_argument("out")
     arguments = parser.parse_args()
@@ -205,6 +215,8 @@ def main():
         text = spares(text, source, arguments.region, arguments.regions)
     elif arguments.fault == "spare_clock":
         text = spare_clock(text, source)
+    elif arguments.fault == "bank_enable":
+        text = bank_enable(text)
     else:
         text = chain(text, arguments.index, arguments.share)
     out.parent.mkdir(parents=True, exist_ok=True)
