@@ -1912,3 +1912,8 @@ port skew (run ``flow_timing3``), and its power check 40.4 mW in the
 workload against 50 mW (run ``power2``, ``runs/r2_power.rst``): the SRAM
 clock pins take 1.2 mW instead of 22.0 mW and the flops 5.2 mW instead of
 12.8 mW.
+The clean five-level run ``signoff_clean_2_0b`` rebuilt the same database
+(equal by hash) and its sign-off gave the same timing and power, 58,399
+cells at synthesis as the sign-off command counts them, and a static drop
+of 0.63% on VDD and 0.58% on VSS against 2% (release 1.2: 1.66% and
+1.34%).
