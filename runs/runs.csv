@@ -38,3 +38,4 @@ power2,2026-12-22,a3a1c1f,4,signoff,72904,12504,10690,337.9x112.9,,,,,,power che
 signoff_clean_2_0,2026-12-22,f9f67da,4,signoff,72904,12504,10690,337.9x112.9,64.7,0,10.1,0,0,clean checkout of five levels in 166 min: SIGNOFF PASS on the four 1.x levels with their hashes; 2.0 FAIL on the checks that run the bench (not built by make signoff then) and 20 passed; 2.0 database equal to r2_layout by hash
 r2_bank_check,2026-12-22,cacbf29,4,rtl,,,,,,,,,,bank enable check bound into the scheduler: 12 of 12 runs pass on the committed RTL; with every bank opened on any retire the bench passes 12 of 12 and the check fails 12 of 12
 signoff_clean_2_0b,2026-12-22,cacbf29,4,signoff,73608,12504,10781,337.9x112.9,64.7,0,10.1,0,0,clean checkout of five levels in 134 min on a replaced machine: SIGNOFF PASS on the four 1.x levels with their hashes; 2.0 level recorded in a run of its own (SIGNOFF PASS; --record and --release cannot be combined); 40.424 mW; IR 0.63%; equivalence under half of every time-out
+release_2_0,2026-12-22,416525e,4,signoff,73608,12504,10781,337.9x112.9,64.7,0,10.1,0,0,signoff run --release on the 2.0 level of signoff_clean_2_0b's databases: SIGNOFF PASS (29 passed; record 16 of 16 within the record)

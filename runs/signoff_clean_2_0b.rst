@@ -22,10 +22,18 @@ command does not take ``--record`` and ``--release`` together::
 
 So the level was then signed off on the same clone and databases with
 ``signoff run signoff/oahu_mlse_r2.toml -j 12 -D build=build/r2 -D
-eco=build/eco -D coded=build/coded --record`` (1,573 s), and the release
-bars were applied in a run of their own (record ``release_2_0``)::
+eco=build/eco -D coded=build/coded --record`` (1,573 s), ::
 
     SIGNOFF PASS oahu_mlse_r2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+and after the record was committed, the release bars were applied in a run
+of their own, ``signoff run signoff/oahu_mlse_r2.toml -j 12 -D
+build=build/r2 -D eco=build/eco -D coded=build/coded --release --out
+build/signoff/oahu_mlse_r2_release`` at commit 416525e (run
+``release_2_0``, 1,592 s; equivalence 195 s)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS oahu_mlse_r2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 Its figures went into ``runs/signoff.csv`` (commit 416525e): setup
 +64.7 ps at SS, hold +10.1 ps at FF, 40.424 mW in the whole workload run at
