@@ -452,7 +452,8 @@ check-final: $(LAYOUT_DIR)/6_final.odb
 # fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-# Flags for the re-spin's level alone, such as --release on the clean run
+# Flags for the re-spin's level alone. The sign-off command takes --release
+# only in a run without --record, so a release runs apart, after the record.
 R2_SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift reset-sim vt-share check-final banned-final clock-report
 ECO_CHECKS := eco-measure eco-scan-shift eco-reset-sim eco-vt-share eco-check-final eco-clock-report
