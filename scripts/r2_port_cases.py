@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+"""Port-level directed cases of the 2.0 level on a copy of its RTL."""
+
+import argparse
+import concurrent.futures
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import r2_bench  # noqa: E402
+
+ROOT = r2_bench.ROOT
+TIMESCALE = "1ns/1ps"
+RUN_TIMEOUT = 240
+
+BENCHES = {
+    "ports": {"top": "port_cases_tb", "files": ["tests/r2/ports/port_cases_tb.sv"]},
+    "race": {"top": "reg_race_tb", "files": ["tests/r2/ports/reg_race_tb.sv"]},
+}
+
+CASES = [
+    ("table_reset", "ports"),
+    ("enable_toggle", "ports"),
+    ("reg_reset_race", "race"),
+    ("flush_in_step", "ports"),
+    ("flush_in_step_shuffled", "ports"),
+]
+
+# Internal signals that the race bench reads by hierarchical name
+PROBES = ["dut.u_regs.core_ack", "dut.u_regs.core_rdata", "dut.u_regs.access"]
+
+VERDICT = re.compile(r"^CASE (\S+) (PASS|FAIL: .+)$")
+
+
+def build_bench(name, rtl_dir, out_dir, threads):
+    bench = dict(BENCHES[name], timescale=TIMESCALE)
+    started = time.monotonic()
+    try:
+        binary = r2_bench.build(out_dir / name, bench, rtl_dir, [], threads)
+        return binary, None, time.monotonic() - started
+    except r2_bench.BenchError as error:
+        return None, build_failure(name, out_dir / name / "build.log", error), time.monotonic() - started
+
+
+# A probe that the RTL no longer has stops the build, and the message names it
+def build_failure(name, log_path, error):
+    text = log_path.read_text(errors="replace") if log_path.is_file() else ""
+    missing = sorted(set(re.findall(r"Can't find definition of .* in dotted \S+: '([^']+)'", text)))
+    if missing:
+        return (f"internal signal not found in the RTL: {', '.join(missing)} "
+                f"(the case probes {', '.join(PROBES)}), see {log_path}")
+    return str(error)
+
+
+def run_case(binary, case, log_path):
+    command = [str(binary), f"+case={case}"]
+    started = time.monotonic()
+    with log_path.open("w") as log:
+        try:
+            status = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=RUN_TIMEOUT).returncode
+        except subprocess.TimeoutExpired:
+            status = None
+    seconds = time.monotonic() - started
+    lines = log_path.read_text(errors="replace").splitlines()
+    return judge(case, status, lines, log_path), figures(lines), seconds
+
+
+def judge(case, status, lines, log_path):
+    if status is None:
+        return False, f"timed out after {RUN_TIMEOUT} s, see {log_path}"
+    verdicts = [line for line in lines if line.startswith("CASE ")]
+    if not verdicts:
+        return False, f"no verdict line (exit {status}), see {log_path}"
+    if len(verdicts) > 1:
+        return False, f"{len(verdicts)} verdict lines, see {log_path}"
+    match = VERDICT.match(verdicts[0])
+    if not match or match.group(1) != case:
+        return False, f"unparsed verdict '{verdicts[0]}'"
+    if match.group(2) == "PASS":
+        if status != 0:
+            return False, f"PASS printed but the simulation exited {status}"
+        return True, "PASS"
+    return False, match.group(2)[len("FAIL: "):]
+
+
+def figures(lines):
+    found = [line[len("FIGURES "):] for line in lines if line.startswith("FIGURES ")]
+    return found[-1] if found else ""
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rtl", default="r2/rtl", help="folder of the level's RTL")
+    parser.add_argument("--label", default="", help="name of the RTL in the printout")
+    parser.add_argument("--out", default="build/r2/checks/port_cases", help="build and log folder")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--expect-fail", action="store_true",
+                        help="pass only when every case runs and fails with its own verdict")
+    arguments = parser.parse_args()
+
+    rtl_dir = (ROOT / arguments.rtl).resolve()
+    out_dir = (ROOT / arguments.out).resolve()
+    out_dir.mkdir(parents=True, exist_ok=True)
+    threads = max(1, arguments.threads)
+    label = arguments.label or arguments.rtl
+    print(f"port cases on {rtl_dir} ({label}), {threads} threads, output in {out_dir}")
+    print(f"race probes: {', '.join(PROBES)}")
+
+    # Both benches build side by side on half the threads each
+    started = time.monotonic()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(BENCHES)) as pool:
+        builds = {name: pool.submit(build_bench, name, rtl_dir, out_dir, max(1, threads // len(BENCHES)))
+                  for name in BENCHES}
+        builds = {name: future.result() for name, future in builds.items()}
+    for name, (binary, error, seconds) in builds.items():
+        print(f"build {name}: {'done' if binary else 'FAIL'} in {seconds:.0f} s" + (f", {error}" if error else ""))
+
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
+        futures = {}
+        for case, bench in CASES:
+            binary, error, _ = builds[bench]
+            if binary is None:
+                results[case] = ((False, f"build failed: {error}"), "", 0.0, False)
+            else:
+                futures[case] = pool.submit(run_case, binary, case, out_dir / f"{case}.log")
+        for case, future in futures.items():
+            verdict, figure_text, seconds = future.result()
+            results[case] = (verdict, figure_text, seconds, True)
+
+    rows = []
+    for case, _ in CASES:
+        (passed, reason), figure_text, seconds, ran = results[case]
+        verdict = "PASS" if passed else f"FAIL: {reason}"
+        print(f"{case:24} {verdict}")
+        print(f"{'':24} {seconds:.0f} s  {figure_text}")
+        rows.append("\t".join([case, "PASS" if passed else "FAIL", reason, f"{seconds:.1f}", figure_text]))
+    (out_dir / "results.tsv").write_text("case\tverdict\treason\tseconds\tfigures\n" + "\n".join(rows) + "\n")
+
+    passed = sum(1 for case, _ in CASES if results[case][0][0])
+    failed = len(CASES) - passed
+    elapsed = time.monotonic() - started
+    print(f"port cases ({label}): {passed} passed, {failed} failed in {elapsed:.0f} s")
+
+    if arguments.expect_fail:
+        unseen = [case for case, _ in CASES if results[case][0][0] or not results[case][3]
+                  or results[case][0][1].startswith(("timed out", "no verdict", "unparsed", "PASS printed"))]
+        if unseen:
+            print(f"port cases before the repair: FAIL, not failed by their own verdict: {', '.join(unseen)}")
+            return 1
+        print(f"port cases before the repair: PASS, all {len(CASES)} cases fail")
+        return 0
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
