@@ -87,7 +87,7 @@ module port_cases_tb;
     else if (errors == 1)
       $display("CASE %s FAIL: %s", case_name, first_error);
     else
-      $display("CASE %s FAIL: %s (and %0d more errors)", case_name, first_error, errors - 1);
+      $display("CASE %s FAIL: %s (%0d errors in all)", case_name, first_error, errors);
     $finish;
   endtask
 
@@ -547,6 +547,7 @@ module port_cases_tb;
   localparam int NONE = -1;
 
   bit shuffled = 0;
+  int current_draw = 0;
   int order [STREAMS];
   bit in_step [STREAMS];
   int block_end [STREAMS];
@@ -568,7 +569,7 @@ module port_cases_tb;
   function automatic void end_frame_accepted(int stream, int mode, int mark, longint offered, int period);
     if (mode != MODE_LE && mark >= 2) begin
       if (end_waiting[stream])
-        fail($sformatf("stream %0d ended a block before its last flush left", stream));
+        fail($sformatf("stream %0d ended a block before its last flush left (draw %0d)", stream, current_draw));
       end_waiting[stream] = 1;
       end_accepted[stream] = cycle;
       end_offered[stream] = offered;
@@ -585,7 +586,7 @@ module port_cases_tb;
     if (!beat.last)
       return;
     if (!end_waiting[stream]) begin
-      fail($sformatf("out_last with no end of block waiting: %s", beat_text(beat)));
+      fail($sformatf("out_last with no end of block waiting (draw %0d): %s", current_draw, beat_text(beat)));
       return;
     end
     end_waiting[stream] = 0;
@@ -608,7 +609,8 @@ module port_cases_tb;
     if (from_offer > worst_from_offer)
       worst_from_offer = from_offer;
     if (latency >= FLUSH_BOUND)
-      fail($sformatf("end-of-block flush of stream %0d (period %0d) took %0d cycles", stream, period, latency));
+      fail($sformatf("end-of-block flush of stream %0d (period %0d, draw %0d) took %0d cycles", stream, period,
+                     current_draw, latency));
   endfunction
 
   // Mode and mark of the frame a stream sends in a period, or NONE
@@ -641,12 +643,16 @@ module port_cases_tb;
     end
   endfunction
 
-  task automatic flush_in_step();
+  // One draw of roles, order and gaps from power-up to the drain
+  task automatic flush_draw(int draw);
     int pick [STREAMS];
     logic [STREAMS-1:0] enables = '1;
     logic [31:0] drops;
     longint base;
+    longint frames_before = frames_in;
     longint frames_offered = 0;
+
+    current_draw = draw;
 
     // eight streams with blocks of their own, the rest in step
     foreach (pick[i])
@@ -662,8 +668,9 @@ module port_cases_tb;
         in_step[stream] = 1;
         block_end[stream] = 38 + (i - 8) / 8;
       end
-      $display("stream %0d: %s, block ends in period %0d%s", stream, in_step[stream] ? "in step" : "own block",
-               block_end[stream], in_step[stream] ? "" : $sformatf(", starts in period %0d", block_start[stream]));
+      $display("draw %0d stream %0d: %s, block ends in period %0d%s", draw, stream,
+               in_step[stream] ? "in step" : "own block", block_end[stream],
+               in_step[stream] ? "" : $sformatf(", starts in period %0d", block_start[stream]));
     end
     foreach (order[i])
       order[i] = i;
@@ -671,9 +678,17 @@ module port_cases_tb;
     for (int p = 0; p < PERIODS; p++) begin
       period_worst[p] = -1;
       period_worst_offer[p] = -1;
+      period_ends[p] = 0;
     end
+    end_waiting = '{default: 0};
+    ends_seen = 0;
+    ends_sent = 0;
+    worst = -1;
+    worst_from_offer = -1;
+    ready_low = 0;
+    ready_low_worst = 0;
 
-    cycle_limit = PERIODS * PERIOD_CYCLES + 60000;
+    cycle_limit = cycle + PERIODS * PERIOD_CYCLES + 80000;
     out_ready = 1;
     reset_both();
     write_enables(enables);
@@ -704,27 +719,67 @@ module port_cases_tb;
     end
     wait_quiet(5000, 60000);
     watch_ready = 0;
+    measuring = 0;
     reg_read_word(DROPS, drops);
 
+    $display("draw %0d", draw);
     $display("period  ends  worst from last beat  worst from first offer");
     for (int p = 0; p < PERIODS; p++)
       if (period_ends[p] > 0)
         $display("%6d %5d %21d %23d", p, period_ends[p], period_worst[p], period_worst_offer[p]);
-    $display("worst latency %0d cycles (stream %0d, period %0d), %0d from the first offer; in_ready low for %0d cycles at most",
-             worst, worst_stream, worst_period, worst_from_offer, ready_low_worst);
-    $display("FIGURES worst=%0d worst_stream=%0d worst_period=%0d worst_from_offer=%0d ends=%0d/%0d frames=%0d/%0d drops=%0d ready_low=%0d",
-             worst, worst_stream, worst_period, worst_from_offer, ends_seen, ends_sent, frames_in, frames_offered,
-             drops, ready_low_worst);
+    $display("draw %0d: worst latency %0d cycles (stream %0d, period %0d), %0d from the first offer; in_ready low for %0d cycles at most; %0d of %0d frames accepted; %0d dropped",
+             draw, worst, worst_stream, worst_period, worst_from_offer, ready_low_worst, frames_in - frames_before,
+             frames_offered, drops);
 
     for (int s = 0; s < STREAMS; s++)
       if (end_waiting[s])
-        fail($sformatf("the end of block of stream %0d (period %0d) sent no out_last beat", s, end_period[s]));
+        fail($sformatf("draw %0d: the end of block of stream %0d (period %0d) sent no out_last beat", draw, s,
+                       end_period[s]));
     if (ends_sent != 152 * 2 + 8)
-      fail($sformatf("%0d ends of block were accepted, 312 were sent", ends_sent));
-    if (frames_in != frames_offered)
-      fail($sformatf("%0d of %0d frames offered were accepted", frames_in, frames_offered));
+      fail($sformatf("draw %0d: %0d ends of block were accepted, 312 were sent", draw, ends_sent));
+    if (frames_in - frames_before != frames_offered)
+      fail($sformatf("draw %0d: %0d of %0d frames offered were accepted", draw, frames_in - frames_before,
+                     frames_offered));
     if (drops != 0)
-      fail($sformatf("the dropped-frame count reads %0d", drops));
+      fail($sformatf("draw %0d: the dropped-frame count reads %0d", draw, drops));
+
+    all_worst.push_back(worst);
+    all_from_offer.push_back(worst_from_offer);
+    all_ready_low.push_back(ready_low_worst);
+    all_drops.push_back(int'(drops));
+    if (worst > case_worst) begin
+      case_worst = worst;
+      case_worst_text = $sformatf("worst_stream=%0d worst_period=%0d worst_draw=%0d", worst_stream, worst_period,
+                                  draw);
+    end
+  endtask
+
+  // Whether a late flush shows depends on the draw, so the case runs several
+  longint all_worst [$];
+  longint all_from_offer [$];
+  longint all_ready_low [$];
+  int all_drops [$];
+  longint case_worst = -1;
+  string case_worst_text = "";
+  int draws = 3;
+
+  function automatic string list_text(longint values [$]);
+    string text = "";
+    foreach (values[i])
+      text = {text, i ? "," : "", $sformatf("%0d", values[i])};
+    return text;
+  endfunction
+
+  task automatic flush_in_step();
+    longint drop_values [$];
+    void'($value$plusargs("draws=%d", draws));
+    for (int draw = 0; draw < draws; draw++)
+      flush_draw(draw);
+    foreach (all_drops[i])
+      drop_values.push_back(all_drops[i]);
+    $display("FIGURES worst=%0d %s worst_by_draw=%s from_offer_by_draw=%s ready_low_by_draw=%s drops_by_draw=%s",
+             case_worst, case_worst_text, list_text(all_worst), list_text(all_from_offer), list_text(all_ready_low),
+             list_text(drop_values));
   endtask
 
   // ------------------------------------------------------------------
@@ -732,7 +787,7 @@ module port_cases_tb;
   initial begin : main
     if (!$value$plusargs("case=%s", case_name))
       case_name = "";
-    void'($value$plusargs("seed=%h", seed));
+    void'($value$plusargs("seed=%d", seed));
     $display("case %s", case_name);
     case (case_name)
       "table_reset": table_reset();
