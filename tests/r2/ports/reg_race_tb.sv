@@ -3,6 +3,7 @@
 module reg_race_tb;
 
   localparam int REG_TIMEOUT = 200;
+  localparam real REG_PERIOD = 5.0;
   localparam int STEP_PS = 50;
   localparam int LAST_PS = 12000;
   localparam logic [31:0] READ_VALUE = 32'hA5A5_F00F;
@@ -61,7 +62,7 @@ module reg_race_tb;
     #2.1;
     forever begin
       clk_reg = ~clk_reg;
-      #2.5;
+      #(REG_PERIOD / 2);
     end
   end
 
@@ -85,21 +86,16 @@ module reg_race_tb;
     if (probe_access)
       accesses++;
 
-  // Core reset window as seen by clk_reg
+  // reg_ack rises late in a core reset
   real reset_fall = 0;
-  int reg_edges_in_reset = 0;
   bit late_rise = 0;
 
-  always @(negedge core_rst_n) begin
+  always @(negedge core_rst_n)
     reset_fall = $realtime;
-  end
-
-  always @(posedge clk_reg)
-    reg_edges_in_reset = core_rst_n ? 0 : reg_edges_in_reset + 1;
 
   always @(posedge reg_ack) begin
     ack_rises++;
-    if (!core_rst_n && $realtime >= reset_fall + 20.0)
+    if (!core_rst_n && $realtime >= reset_fall + 4 * REG_PERIOD)
       late_rise = 1;
   end
 
@@ -215,7 +211,7 @@ module reg_race_tb;
             #(hold_ps / 1000.0);
             core_rst_n = 1;
           end
-          #(REG_TIMEOUT * 5.0);
+          #(REG_TIMEOUT * REG_PERIOD);
         join_any
         disable fork;
       end
