@@ -2,7 +2,7 @@ Port cases of the 2.0 level
 ===========================
 
 Run ``r2_port_cases``: the five port-level cases of ``tests/r2/ports`` at
-commit 9f35789, first on ``r2/rtl`` of commit df419f5, which holds the four
+commit 210b48c, first on ``r2/rtl`` of commit df419f5, which holds the four
 faults the cases were written for, then on the work tree's ``r2/rtl`` while
 its repair was still uncommitted. Both ran with 4 threads::
 
@@ -10,10 +10,12 @@ its repair was still uncommitted. Both ran with 4 threads::
     make -f flow/r2_ports.mk r2-port-cases
 
 The first target passed (every case ran and failed with its own verdict) in
-92 s, of which 72 s were the build. The second passed all five cases in
-98 s, 73 s of them the build.
+79 s, of which 61 s were the build. The second passed all five cases in
+45 s, since only the register bench had to be built again (27 s). The same
+two targets at commit 9f35789, whose benches differ only in an unused
+counter, gave the same figures in 92 s and 98 s with full builds.
 
-The work tree's RTL differed from commit 9f35789, whose ``r2/rtl`` equals
+The work tree's RTL differed from commit 210b48c, whose ``r2/rtl`` equals
 df419f5's, as follows (the hash of ``git diff r2/rtl`` was 51e99455f81f,
 and no RTL file changed during the run)::
 

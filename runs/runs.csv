@@ -39,4 +39,4 @@ signoff_clean_2_0,2026-12-22,f9f67da,4,signoff,72904,12504,10690,337.9x112.9,64.
 r2_bank_check,2026-12-22,cacbf29,4,rtl,,,,,,,,,,bank enable check bound into the scheduler: 12 of 12 runs pass on the committed RTL; with every bank opened on any retire the bench passes 12 of 12 and the check fails 12 of 12
 signoff_clean_2_0b,2026-12-22,cacbf29,4,signoff,73608,12504,10781,337.9x112.9,64.7,0,10.1,0,0,clean checkout of five levels in 134 min on a replaced machine: SIGNOFF PASS on the four 1.x levels with their hashes; 2.0 level recorded in a run of its own (SIGNOFF PASS; --record and --release cannot be combined); 40.424 mW; IR 0.63%; equivalence under half of every time-out
 release_2_0,2026-12-22,416525e,4,signoff,73608,12504,10781,337.9x112.9,64.7,0,10.1,0,0,signoff run --release on the 2.0 level of signoff_clean_2_0b's databases: SIGNOFF PASS (29 passed; record 16 of 16 within the record)
-r2_port_cases,2026-12-23,9f35789,4,rtl,,,,,,,,,,port cases on the RTL of df419f5: 5 of 5 fail (table kept over a core reset; 2 frames dropped across an enable toggle; register access performed up to 11 times across a core reset; end-of-block flush 2261 and 6754 cycles against 1024); on the uncommitted work-tree RTL (diff hash 51e99455f81f) 5 of 5 pass
+r2_port_cases,2026-12-23,210b48c,4,rtl,,,,,,,,,,port cases on the RTL of df419f5: 5 of 5 fail (table kept over a core reset; 2 frames dropped across an enable toggle; register access performed up to 11 times across a core reset; end-of-block flush 2261 and 6754 cycles against 1024); on the uncommitted work-tree RTL (diff hash 51e99455f81f) 5 of 5 pass
