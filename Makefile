@@ -351,6 +351,7 @@ r2-rtl-equiv: $(R2_BUILD)/layout/2_global.odb
 
 -include flow/r2.mk
 -include flow/r2_checks.mk
+-include flow/r2_ports.mk
 
 # ECO measures
 # Kept placement, held macros and banned cells of the ECO against the frozen

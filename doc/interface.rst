@@ -112,8 +112,12 @@ offered while ``in_ready`` is 1 is accepted, dropped or not.
 
 ``in_ready`` comes from a flop, and falls when the input register is full.
 That happens when the next frame's stream has both of its frame-buffer slots
-full or the frame descriptor queue is full. A stalled frame stalls the whole
-port.
+full or the frame descriptor queue (16 frames) is full. A stalled frame stalls
+the whole port. While the output has room for a traceback, a frame whose
+stream waits for its own traceback or burst is set aside with its stream and
+leaves the queue, so it holds back only the later frames of that stream. While
+the output is full (``out_ready`` low for a while), frames stay in arrival
+order, and back-pressure reaches ``in_ready`` after 16 frames.
 
 Coded start mark
 ~~~~~~~~~~~~~~~~
@@ -170,8 +174,13 @@ covers it:
 * LE 1M: symbol ``n`` leaves with the beat after symbol ``n + 16 + (15 - n mod 16)``
   has been received, within one frame time plus the burst and traceback times.
 * Coded: information bit ``k`` leaves after code step ``k + 32 + (31 - k mod 32)``.
-* End of block: every bit of the block leaves with the flush, which is served
-  before all periodic tracebacks, in under 1 us with ``out_ready`` high.
+* End of block: every bit of the block leaves with the flush. With
+  ``out_ready`` high, the flush's ``out_last`` beat is taken within 1,024
+  clk_core cycles (1 us) of the cycle in which the marked frame's fourth
+  beat is accepted. This holds for frames in any order and spacing at no more
+  than the rated load on average (160 frames in 4 us), as long as at most two
+  end-of-block frames of other streams are accepted within the 1,024 cycles
+  before it. Each further one can add up to 172 cycles.
 
 Register port
 -------------
@@ -238,8 +247,13 @@ core_rst_n alone  Every frame, burst, traceback and output beat in flight is los
                   control register and drop counter return to their reset values.
                   ``in_ready`` and ``out_valid`` fall within three clk_core cycles
                   of the assertion and stay low until two cycles after the units
-                  leave reset. A register access in flight waits, with ``reg_ack``
-                  low, and completes once clk_core has left reset.
+                  leave reset. A register access in flight is performed exactly
+                  once. If clk_core performed it before its units entered reset,
+                  it completes with the data read then (a write is then undone by
+                  the reset), and ``reg_ack`` rises either within three clk_reg
+                  cycles of the assertion or after the units leave reset.
+                  Otherwise it waits, with ``reg_ack`` low, and is performed once
+                  clk_core has left reset.
 reg_rst_n alone   The bridge forgets the access in flight and lowers ``reg_ack``
                   within three clk_reg cycles. A write whose request had already
                   reached clk_core may still take effect. clk_core traffic goes on.

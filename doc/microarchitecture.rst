@@ -20,8 +20,9 @@ u_reg_reset         mlse_reset_sync        register reset synchronizer and gate 
 u_ingress           mlse_ingress           input register, frame assembly, slot flags,
                                            drop rules, frame descriptor FIFO (16 entries)
 u_frame_buffer      mlse_frame_buffer      FB0 to FB2, burst reads ahead of ingress writes
-u_scheduler         mlse_scheduler         descriptor order, per-stream state and
-                                           interlocks, burst sequencing, traceback requests
+u_scheduler         mlse_scheduler         descriptor order, set-aside frames, per-stream
+                                           state and interlocks, burst sequencing,
+                                           traceback requests
 u_context           mlse_context           CTX0 and CTX1, read at c0, write-back buffer
 u_correlator        mlse_correlator        active reference table, ``2L`` complex
                                            multiply-accumulates a cycle
@@ -179,15 +180,15 @@ gate                                flops  registers              opened by
 ==================================  =====  =====================  ====================================
 ``u_gate`` in each SRAM wrapper     macro  the macro, through     the wrapper's ``en``, a read or a
                                            ``u_buffer.u_cell``    write of that macro
-u_scheduler.stream_bank[s].u_gate   23     stream ``s``'s state   the reset or a writer of stream ``s``
+u_scheduler.stream_bank[s].u_gate   34     stream ``s``'s state   the reset or a writer of stream ``s``
 u_scheduler.u_issue_gate            179    issue registers and    ``issue``
                                            entry fields
 u_scheduler.u_start_gate            18     ``burst_*`` fields     ``start_c1``
 u_scheduler.u_front_gate            266    merge queue front      a pop, or a push into the front
 u_scheduler.u_back_gate             266    merge queue back       a push behind the front
 u_scheduler.u_offer_gate            38     traceback job fields   ``offer``
-u_scheduler.u_flush_behind_gate,    159    round-robin marks      an accepted flush job, an accepted
-u_periodic_behind_gate              each                          periodic job
+u_scheduler.u_job_behind_gate       159    round-robin marks      an accepted traceback job
+u_scheduler.u_pick_behind_gate      159    round-robin marks      a set-aside frame issued or dropped
 u_ingress.g_slot_bank[b].u_gate     32     slot flags of streams  the reset, or an allocation, slot
                                            ``16b`` to ``16b+15``  release or partial drop in bank ``b``
 u_ingress.u_entry_gate              208    descriptor FIFO        ``push_waiting``
@@ -218,11 +219,12 @@ that the specification gives for these gates under Gate enables (the head
 descriptor's words, ``desc_valid`` with ``desc_select``) are not used. The
 final layout meets setup with these enables, with +53.8 ps at SS.
 
-A stream bank holds the 23 bits of one stream (valid, busy, periodic,
+A stream bank holds the 34 bits of one stream (valid, busy, periodic,
 flush, reading, code restart, the two flush flags, mode, position, window,
-first, staged and best state). Its writers are issue, retire, burst done,
-traceback accept, flush request, traceback read done and the rise of the
-stream's enable. Every field keeps its hold path, so the gate is a power
+first, staged and best state, and the two set-aside frames' waiting flags,
+order, modes and marks). Its writers are issue or drop of its frame, a
+queue head set aside, retire, burst done, traceback accept, flush request,
+traceback read done and the rise of the stream's enable. Every field keeps its hold path, so the gate is a power
 enable only.
 
 The LE 1M estimator's CORDIC keeps its arc constant in ``step_arc``, a

@@ -426,8 +426,10 @@ with nothing to emit sends no beat. An end-of-block flush always sends at least
 one beat, with ``out_count = 0`` if nothing is pending, and sets ``out_last`` on
 its final beat.
 
-Traceback requests are kept per stream. The engine serves flushes before
-periodic tracebacks, and each kind round-robin from the stream last served.
+Traceback requests are kept per stream. The engine serves flushes, and the
+periodic tracebacks of streams that hold back an end-of-block frame, before
+all other periodic tracebacks, each class round-robin from the stream last
+served.
 It reads the four survivor words, then walks, then writes its beats into an
 8-beat output FIFO. It starts a traceback only when the FIFO has room for four
 beats, the most that one job sends, so it never stops half way. With
@@ -470,28 +472,69 @@ runs the last code step with ``qb = 0``. A code restart sets the code metrics
 to the restart values, the position to 0, and clears the window and staged
 flags; the next beat of the stream carries ``out_start``.
 
-The end-of-block flush goes ahead of every queued periodic traceback, so the
-decoded CI field leaves the block within a bounded time: the frame's wait in
-the descriptor FIFO, its burst (at most 20 cycles at L = 4), one traceback in
-progress and its own (at most 2 x 72 cycles), and the output FIFO. With
-``out_ready`` held high and no back-pressure this is under 1 us, well before
-the first frame of FEC block 2 arrives 4 us later.
+The end-of-block flush goes ahead of the periodic tracebacks, so the decoded
+CI field leaves the block within a bounded time, well before the first frame
+of FEC block 2 arrives 4 us later. We count from the cycle in which the
+marked frame's fourth beat is accepted to the cycle in which its ``out_last``
+beat is taken, with ``out_ready`` high, at L = 4. A burst holds the lanes for
+at most 20 cycles, and a traceback takes at most 76 (4 reads, 64 steps and
+its beats). ``k`` is the number of other streams' end-of-block frames and
+flushes that can be served first.
+
+==========================================  ================
+term                                        cycles, at most
+==========================================  ================
+frame assembly and descriptor write         8
+15 frames ahead in the descriptor queue     300
+a set-aside frame chosen a cycle before     20
+its stream's earlier burst, to retire       45
+its stream's periodic traceback, if due     76 + 76 ``k``
+pick of the set-aside frame, and the lanes  22 + 20 ``k``
+its own burst, to the flush request         45
+flush: the traceback in progress            76
+flush: others first, then its own           76 ``k`` + 76
+output FIFO ahead of its beats, and beats   8
+total                                       676 + 172 ``k``
+==========================================  ================
+
+Every frame ahead in the queue leaves it within one burst time: it is
+issued, dropped, or set aside in one cycle when its stream must wait. The
+choice between the queue head and a set-aside frame is made a cycle ahead,
+so one set-aside frame without a mark can start while the queue was empty a
+cycle before. A set-aside frame with an end-of-block mark goes ahead of the
+queue head, and its stream's periodic traceback goes ahead of the other
+periodic tracebacks, so the marked frame waits for no traceback but its own
+stream's and the ones counted in ``k``. With ``k`` = 2 the bound is 1,020
+cycles, and so the interface promises 1 us for at most two other
+end-of-block frames in the 1,024 cycles before.
 
 Hazards and interlocks
 ----------------------
 
-The scheduler takes frame descriptors in arrival order and starts a burst
-only when all of these hold for its stream:
+The scheduler takes frame descriptors from a 16-entry queue in arrival order
+and starts a burst only when all of these hold for its stream:
 
 * no earlier burst of the stream is still in flight (context write-back and
   decision merge done); there is no bypass,
 * no traceback of the stream waits to read its survivor words,
-* the stream is enabled (a frame of a disabled stream is dropped here and its
-  slot freed).
+* the stream is enabled (a frame of a disabled stream is dropped where its
+  burst would start, and its slot freed).
+
+A queue head whose stream fails the first two conditions, or whose stream
+already has a frame set aside, is set aside with its stream while the
+output has room for a traceback. Each stream keeps up to two set-aside
+frames (one for each frame-buffer slot), oldest first, so a stream that
+waits for its own traceback holds back only its own frames. A round robin
+picks streams whose oldest set-aside frame could start, those with an
+end-of-block frame first. A picked end-of-block frame goes ahead of the
+queue head, and any other one only when the queue is empty or the output is
+full. The pick is registered twice, and every condition is checked again for
+the picked stream before its burst starts.
 
 Back-pressure propagates backward: with ``out_ready`` low the output FIFO
-fills, tracebacks stop, streams with a traceback pending stop, the frame
-buffer fills and ``in_ready`` falls. No survivor word is overwritten before
+fills, tracebacks stop, streams with a traceback pending stop, and since
+nothing is set aside while the output is full, the queue and the frame
+buffer fill and ``in_ready`` falls. No survivor word is overwritten before
 its traceback has read it.
 
 Reference table writes go to a shadow table. A write to the commit register
@@ -1814,22 +1857,24 @@ on this level, and an own check shows every macro clock pin behind its own
 buffer and gate.
 
 Stream banks. Each stream's state in the scheduler is one bank of flops
-behind its own clock gate, 160 banks of 23 bits (valid, busy, periodic,
+behind its own clock gate, 160 banks of 34 bits (valid, busy, periodic,
 flush, reading, code restart, the two flush flags, mode, position, window,
-first, staged and best state). A bank is one stream
+first, staged and best state, and for the set-aside frames two waiting
+flags, their order, and each one's mode and mark). A bank is one stream
 and not a group of streams, because every writer addresses one stream at a
 time, and a wider bank would need a hold path for the streams it does not
 address. The bank's enable is the OR of the synchronous reset and every
-writer of that stream (issue, retire, burst done, traceback accept, flush
-request, traceback read done and the stream's enable rising). A bank that
+writer of that stream (issue or drop of its frame, a queue head set aside,
+retire, burst done, traceback accept, flush request, traceback read done and
+the stream's enable rising). A bank that
 opened only on its burst would keep its flags through reset and through a
 re-enable. Inside a bank a field keeps its own choice between writers only
 where another writer of the same stream can open the bank in a cycle that
 does not write that field. The banks therefore keep their hold paths, and
 their gates are power enables: a narrower enable shows in the data, a wider
-one only in power. The arbiter's two 160-bit marks of the last stream served
-are rewritten for all streams at every traceback accept, so they are not
-part of the banks. The minimum bank width for a gate elsewhere is 8 bits,
+one only in power. The 160-bit marks of the last stream served, one for the
+traceback jobs and one for the set-aside frames, are rewritten for all
+streams at every accept or pick, so they are not part of the banks. The minimum bank width for a gate elsewhere is 8 bits,
 and a group that loads on most cycles gets no gate.
 
 Gate enables. A gate takes its clock ahead of the flops or the macro behind

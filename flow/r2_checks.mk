@@ -124,7 +124,7 @@ r2-bank-check: $(R2_SRC)/tb/oahu_mlse_tb.sv
 	fi
 
 R2_OWN_CHECKS := r2-macro-gates r2-spares r2-spare-clocks r2-chains r2-power-table r2-access-count r2-macro-edges \
-	r2-bank-check r2-scan-shift r2-reset-sim r2-vt-share r2-equiv
+	r2-bank-check r2-port-cases r2-scan-shift r2-reset-sim r2-vt-share r2-equiv
 
 r2-checks:
 	status=0; \
@@ -154,6 +154,8 @@ r2-check-faults:
 	git archive $(R2_RTL_COMMIT) r2/rtl | tar -x -C $(R2_FAULTS)/bank_source
 	python3 tests/r2/make_faults.py bank_enable $(R2_FAULTS)/bank_source/r2/rtl/mlse_scheduler.sv \
 		$(R2_FAULTS)/bank_source/r2/rtl/mlse_scheduler.sv
+	mkdir -p $(R2_FAULTS)/port_source
+	git archive $(R2_PORT_BEFORE) r2/rtl | tar -x -C $(R2_FAULTS)/port_source
 	@caught=0; \
 	expect() { name=$$1; pattern=$$2; shift 2; \
 		if "$$@" > $(R2_FAULTS)/$$name.log 2>&1; then echo "$$name: not caught"; \
@@ -183,5 +185,7 @@ r2-check-faults:
 		r2-macro-edges R2_EDGE_RUN=$(R2_BASE_RUN) R2_EDGE_OPTIONS=--other-rtl; \
 	expect bank_enable 'the bench passed 12 of 12' $(MAKE) --no-print-directory r2-bank-check \
 		R2_BANK_RTL=$(R2_FAULTS)/bank_source/r2/rtl R2_BANK_DIR=$(R2_FAULTS)/bank_check; \
-	echo "$$caught of 12 faults caught"; \
-	test $$caught -eq 12
+	expect port_cases '0 passed, 5 failed' $(MAKE) --no-print-directory r2-port-cases \
+		R2_PORT_RTL=$(R2_FAULTS)/port_source/r2/rtl R2_PORT_DIR=$(R2_FAULTS)/port_cases; \
+	echo "$$caught of 13 faults caught"; \
+	test $$caught -eq 13

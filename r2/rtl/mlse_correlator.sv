@@ -72,9 +72,11 @@ module mlse_correlator #(
 
   assign copy = fb_read_valid & ~read_half & commit_pending;
 
+  // The table also copies in reset. The shadow table is cleared by the same
+  // reset, so from the second reset cycle on the active table loads zero.
   mlse_clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (copy),
+    .enable      (copy | ~rst_q),
     .test_enable (test_enable),
     .gated_clk   (table_clk)
   );

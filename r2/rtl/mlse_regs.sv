@@ -1,10 +1,12 @@
 // Register file on clk_core
 //
-// An access starts when the synchronized request is high and no acknowledge
-// is out. Its write and the read data capture happen on that edge, and the
-// acknowledge stays high until the request falls, so every request is served
-// exactly once. Writes to the shadow table and the enables go through clock
-// gates, one per word.
+// An access starts when the synchronized request is high, the units are out
+// of reset and the request has not been served yet. Its write and the read
+// data capture happen on that edge. The served flag and the read data have no
+// reset and hold until the request falls, so a core reset neither repeats an
+// access nor changes the data that clk_reg is about to capture. The
+// acknowledge is the served flag with the units out of reset. Writes to the
+// shadow table and the enables go through clock gates, one per word.
 
 module mlse_regs (
   input  logic         clk,
@@ -53,18 +55,19 @@ module mlse_regs (
   // Access start
   logic access;
   logic write_access;
+  logic served;
+  logic served_next;
 
-  assign access       = core_req & ~core_ack;
+  assign access       = core_req & ~served & rst_q;
   assign write_access = access & core_write;
+  assign served_next  = core_req & (served | access);
 
+  // A core reset that cuts the acknowledge short is caught or missed by the
+  // synchronizer in clk_reg. Either way the served flag holds, so the access
+  // completes once, after the reset if the acknowledge was missed.
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      core_ack <= 1'b0;
-    end else if (access) begin
-      core_ack <= 1'b1;
-    end else if (!core_req) begin
-      core_ack <= 1'b0;
-    end
+    served   <= served_next;
+    core_ack <= served_next & rst_n;
   end
 
   // Address decode

@@ -1,16 +1,20 @@
 // Scheduler
 //
-// Frame descriptors are taken in arrival order. A burst is issued two cycles
-// before its c0: word 0 of the frame is read then, word 1 one cycle later,
-// and the context read and the datapath start follow in c0. The next burst
-// may start as soon as this one leaves the lanes, so issues are spaced by the
-// burst's lane occupancy. Per-stream state sits in flops, each stream's
-// behind a clock gate of its own. A stream is busy from its issue until its
-// context is written back and its decisions are merged, and a stream with a
-// traceback pending or reading waits too. Mode changes first flush the old
-// sequence through the traceback engine and then restart the stream with the
-// waiting frame. A mode change with no step left to emit raises no flush, so
-// it sends no beat.
+// Each stream keeps the descriptors of the frames waiting in its two slots,
+// oldest first, so a stream that must wait holds back only its own frames.
+// Every cycle a round robin picks a stream whose oldest frame could start,
+// streams with an end-of-block frame first, and the pick is checked again
+// a cycle later against the stream's state as it then stands. A burst is
+// issued two cycles before its c0: word 0 of the frame is read then, word 1
+// one cycle later, and the context read and the datapath start follow in c0.
+// The next burst may start as soon as this one leaves the lanes, so issues
+// are spaced by the burst's lane occupancy. Per-stream state sits in flops,
+// each stream's behind a clock gate of its own. A stream is busy from its
+// issue until its context is written back and its decisions are merged, and
+// a stream with a traceback pending or reading waits too. Mode changes first
+// flush the old sequence through the traceback engine and then restart the
+// stream with the waiting frame. A mode change with no step left to emit
+// raises no flush, so it sends no beat.
 
 module mlse_scheduler #(
   parameter int L = 4
@@ -83,7 +87,8 @@ module mlse_scheduler #(
   output logic           tb_first,
   output logic           tb_last,
   input  logic           tb_read_done,
-  input  logic [7:0]     tb_read_stream
+  input  logic [7:0]     tb_read_stream,
+  input  logic           out_full
 );
 
   localparam int Streams    = 160;
@@ -118,9 +123,154 @@ module mlse_scheduler #(
   logic [Streams-1:0] reading;
   logic [Streams-1:0] first;
   logic [Streams-1:0] restart_code;
+  logic [Streams-1:0] waiting;
+  logic [Streams-1:0] end_waiting;
+  logic               head_slot_of [Streams];
+  logic [1:0]         head_mode_of [Streams];
+  logic [1:0]         head_mark_of [Streams];
 
-  // Head of the descriptor queue
-  logic       head_flushed;
+  // Round-robin helpers
+  function automatic logic [8:0] lowest(input logic [Streams-1:0] request);
+    logic       any [256];
+    logic [7:0] index [256];
+    for (int s = 0; s < 256; s++) begin
+      any[s]   = 1'b0;
+      index[s] = 8'(s);
+    end
+    for (int s = 0; s < Streams; s++) begin
+      any[s] = request[s];
+    end
+    for (int width = 1; width < 256; width *= 2) begin
+      for (int s = 0; s < 256; s += 2 * width) begin
+        if (!any[s]) begin
+          any[s]   = any[s + width];
+          index[s] = index[s + width];
+        end
+      end
+    end
+    return {any[0], index[0]};
+  endfunction
+
+  // The first request above the stream last served, else the lowest. The
+  // streams up to the last served are marked in flops when it is served, so
+  // that no comparison with it is on the path. Stream 0 is never above it.
+  function automatic logic [8:0] round_robin(input logic [Streams-1:0] request,
+                                             input logic [Streams-1:0] behind);
+    logic [8:0] after;
+    after = lowest(request & ~behind & ~Streams'(1));
+    return after[8] ? after : lowest(request);
+  endfunction
+
+  function automatic logic [Streams-1:0] behind_of(input logic [7:0] last);
+    logic [Streams-1:0] behind;
+    for (int s = 0; s < Streams; s++) begin
+      behind[s] = 8'(s) <= last;
+    end
+    return behind;
+  endfunction
+
+  function automatic logic [Streams-1:0] decode(input logic [7:0] stream);
+    logic [Streams-1:0] select;
+    for (int s = 0; s < Streams; s++) begin
+      select[s] = stream == 8'(s);
+    end
+    return select;
+  endfunction
+
+  // Frames set aside
+  // While tracebacks can run, a queue head whose stream must wait is set
+  // aside with its stream, so that it holds back only that stream's frames.
+  // While the output has no room for a traceback, none can run, so heads
+  // stay in arrival order and back-pressure reaches in_ready as before.
+  // The pick is two cycles old when it is used, so every condition is looked
+  // up again for the picked stream then.
+  logic [Streams-1:0] stream_free;
+  logic [Streams-1:0] ready_streams;
+  logic [Streams-1:0] urgent_streams;
+  logic [Streams-1:0] pick_request;
+  logic               pick_urgent;
+  logic [Streams-1:0] pick_behind;
+  logic [8:0]         stream_pick;
+  logic [7:0]         park_stream;
+  logic [Streams-1:0] park_select;
+  logic               parked_slot;
+  logic [1:0]         parked_mode;
+  logic [1:0]         parked_mark;
+  logic               use_parked;
+  logic               park;
+  logic               head_ok;
+  logic               head_take;
+  logic [7:0]         head_stream;
+  logic [Streams-1:0] head_select;
+  logic               head_slot;
+  logic [1:0]         head_mode;
+  logic [1:0]         head_mark;
+
+  assign stream_free    = ~(stream_busy | periodic | flush | reading);
+  assign ready_streams  = waiting & stream_free;
+  assign urgent_streams = ready_streams & end_waiting;
+
+  always_ff @(posedge clk) begin
+    pick_urgent  <= |urgent_streams;
+    pick_request <= |urgent_streams ? urgent_streams : ready_streams;
+  end
+
+  assign stream_pick = round_robin(pick_request, pick_behind);
+
+  // An end-of-block frame set aside goes ahead of the queue head, and any
+  // other one when the queue is empty or the output is full. The choice is
+  // made a cycle ahead from the state then, so that it comes from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      use_parked <= 1'b0;
+    end else begin
+      use_parked <= stream_pick[8] & (pick_urgent | ~desc_valid | out_full);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_stream <= stream_pick[7:0];
+    park_select <= decode(stream_pick[7:0]);
+  end
+
+  always_comb begin
+    parked_slot = 1'b0;
+    parked_mode = 2'd0;
+    parked_mark = 2'd0;
+    for (int s = 0; s < Streams; s++) begin
+      parked_slot = parked_slot | (head_slot_of[s] & park_select[s]);
+      parked_mode = parked_mode | (head_mode_of[s] & {2{park_select[s]}});
+      parked_mark = parked_mark | (head_mark_of[s] & {2{park_select[s]}});
+    end
+  end
+
+  // A pick that has gone stale only costs a cycle
+  assign head_stream = use_parked ? park_stream : desc_stream;
+  assign head_select = use_parked ? park_select : desc_select;
+  assign head_slot   = use_parked ? parked_slot : desc_slot;
+  assign head_mode   = use_parked ? parked_mode : desc_mode;
+  assign head_mark   = use_parked ? parked_mark : desc_mark;
+  assign head_ok     = use_parked ? |(waiting & park_select) : desc_valid & ~|(waiting & desc_select);
+
+  // The queue head is set aside when its stream must wait or already has a
+  // frame set aside, and the output has room for a traceback.
+  assign park       = ~use_parked & desc_valid & ~out_full & |((~stream_free | waiting) & desc_select);
+  assign desc_ready = (head_take & ~use_parked) | park;
+
+  logic pick_behind_clk;
+
+  mlse_clock_gate u_pick_behind_gate (
+    .clk         (clk),
+    .enable      (head_take & use_parked),
+    .test_enable (test_enable),
+    .gated_clk   (pick_behind_clk)
+  );
+
+  always_ff @(posedge pick_behind_clk) begin
+    pick_behind <= behind_of(park_stream);
+  end
+
+  // Head: a set-aside frame or the queue head
   logic       head_enabled;
   logic       head_valid;
   logic [1:0] head_old_mode;
@@ -148,40 +298,32 @@ module mlse_scheduler #(
     head_old_mode = 2'd0;
     head_pos      = 6'd0;
     for (int s = 0; s < Streams; s++) begin
-      head_old_mode = head_old_mode | (mode[s] & {2{desc_select[s]}});
-      head_pos      = head_pos | (pos[s] & {6{desc_select[s]}});
+      head_old_mode = head_old_mode | (mode[s] & {2{head_select[s]}});
+      head_pos      = head_pos | (pos[s] & {6{head_select[s]}});
     end
   end
 
-  assign head_enabled  = |(enable & desc_select);
-  assign head_valid    = |(valid & ~enable_rise & desc_select);
-  assign head_window   = |(window & desc_select);
-  assign head_staged   = |(staged & desc_select);
-  assign head_first    = |(first & desc_select);
-  assign head_restart  = |(restart_code & desc_select);
-  assign head_free     = ~|((stream_busy | periodic | flush | reading) & desc_select);
-  assign head_coded    = desc_mode != ModeLe;
-  assign big_change    = head_valid && ((desc_mode == ModeLe) != (head_old_mode == ModeLe));
-  assign small_change  = head_valid && head_coded && head_old_mode != ModeLe && desc_mode != head_old_mode;
+  assign head_enabled  = |(enable & head_select);
+  assign head_valid    = |(valid & ~enable_rise & head_select);
+  assign head_window   = |(window & head_select);
+  assign head_staged   = |(staged & head_select);
+  assign head_first    = |(first & head_select);
+  assign head_restart  = |(restart_code & head_select);
+  assign head_free     = ~|((stream_busy | periodic | flush | reading) & head_select);
+  assign head_coded    = head_mode != ModeLe;
+  assign big_change    = head_valid && ((head_mode == ModeLe) != (head_old_mode == ModeLe));
+  assign small_change  = head_valid && head_coded && head_old_mode != ModeLe && head_mode != head_old_mode;
   assign head_pending  = head_window | head_pos != 6'd0;
-  assign need_flush    = (big_change | small_change) & head_pending & ~head_flushed;
+  assign need_flush    = (big_change | small_change) & head_pending;
 
-  // Drops wait one cycle after an issue so that two slot frees never meet
-  assign head_drop     = desc_valid & ~head_enabled & ~issued_last;
-  assign request_flush = desc_valid & head_enabled & need_flush & head_free;
-  assign issue         = desc_valid & head_enabled & ~need_flush & head_free & issue_wait == 5'd0
+  // A frame of a disabled stream is dropped where its burst would start. The
+  // lanes are then free, which also keeps its slot free apart from an
+  // issue's.
+  assign head_drop     = head_ok & ~head_enabled & head_free & issue_wait == 5'd0 & ~inflight_full;
+  assign request_flush = head_ok & head_enabled & need_flush & head_free;
+  assign issue         = head_ok & head_enabled & ~need_flush & head_free & issue_wait == 5'd0
                          & ~inflight_full;
-  assign desc_ready    = issue | head_drop;
-
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      head_flushed <= 1'b0;
-    end else if (desc_ready) begin
-      head_flushed <= 1'b0;
-    end else if (request_flush) begin
-      head_flushed <= 1'b1;
-    end
-  end
+  assign head_take    = issue | head_drop;
 
   // Burst plan of the head
   logic       fresh;
@@ -202,26 +344,26 @@ module mlse_scheduler #(
   logic [4:0] lane_cycles;
 
   assign fresh        = ~head_valid | big_change;
-  assign code_restart = fresh | small_change | (head_coded && desc_mark == MarkStart) | head_restart;
+  assign code_restart = fresh | small_change | (head_coded && head_mark == MarkStart) | head_restart;
   assign pos_start    = code_restart ? 6'd0 : head_pos;
   assign window_start = ~code_restart & head_window;
   assign staged_start = ~code_restart & head_staged;
   assign first_start  = code_restart | head_first;
-  assign end_mark     = head_coded && desc_mark[1];
+  assign end_mark     = head_coded && head_mark[1];
 
   // An S = 8 start mark runs no code step, so the context passes its code
   // field on to the coded estimator, and the write-back restarts it
-  assign field_restart = fresh | small_change | (desc_mode == ModeS2 && desc_mark == MarkStart) | head_restart;
+  assign field_restart = fresh | small_change | (head_mode == ModeS2 && head_mark == MarkStart) | head_restart;
 
   always_comb begin
     plan_a      = 1'b0;
     plan_b      = 1'b0;
     code_steps  = 2'd0;
     staged_next = 1'b0;
-    case (desc_mode)
+    case (head_mode)
       ModeS2: begin
         plan_a     = 1'b1;
-        plan_b     = desc_mark != MarkEndHalf;
+        plan_b     = head_mark != MarkEndHalf;
         code_steps = plan_b ? 2'd2 : 2'd1;
       end
       ModeS8: begin
@@ -235,7 +377,7 @@ module mlse_scheduler #(
   end
 
   always_comb begin
-    if (desc_mode == ModeLe) begin
+    if (head_mode == ModeLe) begin
       pos_sum     = {1'b0, pos_start} + 7'd4;
       window_next = window_start | pos_sum >= 7'd32;
       due         = window_next && pos_sum[3:0] == 4'd0;
@@ -285,12 +427,12 @@ module mlse_scheduler #(
   );
 
   always_ff @(posedge issue_clk) begin
-    issue_stream <= desc_stream;
-    issue_slot   <= desc_slot;
+    issue_stream <= head_stream;
+    issue_slot   <= head_slot;
   end
 
   assign fb_read      = issue | issued_last;
-  assign fb_read_addr = issue ? {desc_stream, desc_slot, 1'b0} : {issue_stream, issue_slot, 1'b1};
+  assign fb_read_addr = issue ? {head_stream, head_slot, 1'b0} : {issue_stream, issue_slot, 1'b1};
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -307,8 +449,8 @@ module mlse_scheduler #(
       slot_free_stream <= issue_stream;
       slot_free_slot   <= issue_slot;
     end else begin
-      slot_free_stream <= desc_stream;
-      slot_free_slot   <= desc_slot;
+      slot_free_stream <= head_stream;
+      slot_free_slot   <= head_slot;
     end
   end
 
@@ -336,16 +478,16 @@ module mlse_scheduler #(
   end
 
   always_ff @(posedge issue_clk) begin
-    stream_c1     <= desc_stream;
+    stream_c1     <= head_stream;
     fresh_c1      <= fresh;
     restart_c1    <= field_restart;
     code_a_c1     <= plan_a;
     code_b_c1     <= plan_b;
-    mode_c1       <= desc_mode;
+    mode_c1       <= head_mode;
     staged_c1     <= staged_start;
     end_c1        <= end_mark;
-    le_mark_c1    <= desc_mode == ModeLe && desc_mark == MarkStart;
-    coded_mark_c1 <= head_coded && desc_mark == MarkStart;
+    le_mark_c1    <= head_mode == ModeLe && head_mark == MarkStart;
+    coded_mark_c1 <= head_coded && head_mark == MarkStart;
   end
 
   logic start_clk;
@@ -563,7 +705,7 @@ module mlse_scheduler #(
   end
 
   always_ff @(posedge issue_clk) begin
-    entry_stream[issue_ptr] <= desc_stream;
+    entry_stream[issue_ptr] <= head_stream;
     entry_coded[issue_ptr]  <= head_coded;
     entry_pos[issue_ptr]    <= pos_start;
     entry_steps[issue_ptr]  <= code_steps;
@@ -591,11 +733,14 @@ module mlse_scheduler #(
     end
   end
 
-  // Traceback candidates, round-robin from the stream last served, flushes first
+  // Traceback candidates, round-robin from the stream last served. Flushes,
+  // and periodic tracebacks that hold back an end-of-block frame, go first.
   logic [Streams-1:0] flush_ready;
   logic [Streams-1:0] periodic_ready;
-  logic [Streams-1:0] flush_behind;
-  logic [Streams-1:0] periodic_behind;
+  logic [Streams-1:0] urgent_jobs;
+  logic [Streams-1:0] job_request;
+  logic [Streams-1:0] job_behind;
+  logic [8:0]         job_pick;
   logic               candidate_valid;
   logic               candidate_flush;
   logic [7:0]         candidate;
@@ -603,78 +748,28 @@ module mlse_scheduler #(
 
   assign flush_ready    = flush & ~stream_busy;
   assign periodic_ready = periodic & ~flush & ~stream_busy;
+  assign urgent_jobs    = flush_ready | (periodic_ready & end_waiting);
 
-  // Lowest requesting stream, in a tree of two-way choices
-  function automatic logic [8:0] lowest(input logic [Streams-1:0] request);
-    logic       any [256];
-    logic [7:0] index [256];
-    for (int s = 0; s < 256; s++) begin
-      any[s]   = 1'b0;
-      index[s] = 8'(s);
-    end
-    for (int s = 0; s < Streams; s++) begin
-      any[s] = request[s];
-    end
-    for (int width = 1; width < 256; width *= 2) begin
-      for (int s = 0; s < 256; s += 2 * width) begin
-        if (!any[s]) begin
-          any[s]   = any[s + width];
-          index[s] = index[s + width];
-        end
-      end
-    end
-    return {any[0], index[0]};
-  endfunction
+  always_ff @(posedge clk) begin
+    job_request <= |urgent_jobs ? urgent_jobs : periodic_ready;
+  end
 
-  // The first request above the stream last served, else the lowest. The
-  // streams up to the last served are marked in flops when it is served, so
-  // that no comparison with it is on the path. Stream 0 is never above it.
-  function automatic logic [8:0] round_robin(input logic [Streams-1:0] request,
-                                             input logic [Streams-1:0] behind);
-    logic [8:0] after;
-    after = lowest(request & ~behind & ~Streams'(1));
-    return after[8] ? after : lowest(request);
-  endfunction
-
-  function automatic logic [Streams-1:0] behind_of(input logic [7:0] last);
-    logic [Streams-1:0] behind;
-    for (int s = 0; s < Streams; s++) begin
-      behind[s] = 8'(s) <= last;
-    end
-    return behind;
-  endfunction
-
-  function automatic logic [Streams-1:0] decode(input logic [7:0] stream);
-    logic [Streams-1:0] select;
-    for (int s = 0; s < Streams; s++) begin
-      select[s] = stream == 8'(s);
-    end
-    return select;
-  endfunction
-
-  logic [8:0] flush_pick;
-  logic [8:0] periodic_pick;
-  logic [7:0] pick;
-
-  assign flush_pick    = round_robin(flush_ready, flush_behind);
-  assign periodic_pick = round_robin(periodic_ready, periodic_behind);
-  assign pick          = flush_pick[8] ? flush_pick[7:0] : periodic_pick[7:0];
+  assign job_pick = round_robin(job_request, job_behind);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= flush_pick[8] | periodic_pick[8];
+      candidate_valid <= job_pick[8];
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_flush  <= flush_pick[8];
-    candidate        <= pick;
-    candidate_select <= decode(pick);
+    candidate        <= job_pick[7:0];
+    candidate_select <= decode(job_pick[7:0]);
   end
 
-  // The candidate is one cycle old, so its flags are checked again
+  // The candidate is two cycles old, so its flags are checked again
   logic       offer;
   logic       accept;
   logic       job_flush;
@@ -707,7 +802,8 @@ module mlse_scheduler #(
   assign job_first    = |(first & candidate_select);
   assign job_end      = |(flush_end & candidate_select);
   assign job_zero     = |(flush_zero & candidate_select);
-  assign job_ready    = |((candidate_flush ? flush_ready : periodic_ready) & candidate_select);
+  assign candidate_flush = |(flush & candidate_select);
+  assign job_ready       = |((flush_ready | periodic_ready) & candidate_select);
 
   assign offer  = ~tb_valid & candidate_valid & job_ready;
   assign accept = tb_valid & tb_ready;
@@ -767,29 +863,17 @@ module mlse_scheduler #(
     end
   end
 
-  logic flush_behind_clk;
-  logic periodic_behind_clk;
+  logic job_behind_clk;
 
-  mlse_clock_gate u_flush_behind_gate (
+  mlse_clock_gate u_job_behind_gate (
     .clk         (clk),
-    .enable      (accept & job_flush),
+    .enable      (accept),
     .test_enable (test_enable),
-    .gated_clk   (flush_behind_clk)
+    .gated_clk   (job_behind_clk)
   );
 
-  mlse_clock_gate u_periodic_behind_gate (
-    .clk         (clk),
-    .enable      (accept & ~job_flush),
-    .test_enable (test_enable),
-    .gated_clk   (periodic_behind_clk)
-  );
-
-  always_ff @(posedge flush_behind_clk) begin
-    flush_behind <= behind_of(tb_stream);
-  end
-
-  always_ff @(posedge periodic_behind_clk) begin
-    periodic_behind <= behind_of(tb_stream);
+  always_ff @(posedge job_behind_clk) begin
+    job_behind <= behind_of(tb_stream);
   end
 
   // Per-stream updates
@@ -812,6 +896,9 @@ module mlse_scheduler #(
   // Each stream's state is clocked only when one of its writers or the reset
   // acts on it. Every writer must open the gate, or a flag keeps a stale value.
   for (genvar s = 0; s < Streams; s++) begin : stream_bank
+    logic park_here;
+    logic take_here;
+    logic unpark_here;
     logic issue_here;
     logic retire_here;
     logic done_here;
@@ -820,17 +907,20 @@ module mlse_scheduler #(
     logic read_done_here;
     logic bank_clk;
 
-    assign issue_here     = issue && desc_select[s];
+    assign park_here      = park && desc_select[s];
+    assign take_here      = head_take && head_select[s];
+    assign unpark_here    = take_here && use_parked;
+    assign issue_here     = issue && head_select[s];
     assign retire_here    = retire && retire_stream == 8'(s);
     assign done_here      = burst_done && done_stream == 8'(s);
     assign accept_here    = accept && tb_stream == 8'(s);
-    assign request_here   = request_flush && desc_select[s];
+    assign request_here   = request_flush && head_select[s];
     assign read_done_here = tb_read_done && tb_read_stream == 8'(s);
 
     mlse_clock_gate u_gate (
       .clk         (clk),
-      .enable      (~rst_q | issue_here | retire_here | done_here | accept_here | request_here
-                    | read_done_here | enable_rise[s]),
+      .enable      (~rst_q | park_here | take_here | retire_here | done_here | accept_here
+                    | request_here | read_done_here | enable_rise[s]),
       .test_enable (test_enable),
       .gated_clk   (bank_clk)
     );
@@ -849,6 +939,41 @@ module mlse_scheduler #(
     logic       first_q;
     logic       staged_q;
     logic [3:0] best_q;
+    logic [1:0] queued_q;
+    logic       older_q;
+    logic [1:0] frame_mode_q [2];
+    logic [1:0] frame_mark_q [2];
+    logic       oldest_slot;
+
+    // Oldest waiting frame: slot 1 when it waits alone or came first
+    assign oldest_slot = queued_q[1] & (~queued_q[0] | older_q);
+
+    always_ff @(posedge bank_clk) begin
+      if (!rst_q) begin
+        queued_q <= 2'b00;
+      end else begin
+        for (int slot = 0; slot < 2; slot++) begin
+          if (park_here && desc_slot == 1'(slot)) begin
+            queued_q[slot] <= 1'b1;
+          end else if (unpark_here && oldest_slot == 1'(slot)) begin
+            queued_q[slot] <= 1'b0;
+          end
+        end
+      end
+
+      if (park_here) begin
+        older_q                 <= queued_q[~desc_slot] ? ~desc_slot : desc_slot;
+        frame_mode_q[desc_slot] <= desc_mode;
+        frame_mark_q[desc_slot] <= desc_mark;
+      end
+    end
+
+    assign waiting[s]      = |queued_q;
+    assign end_waiting[s]  = (queued_q[0] && frame_mode_q[0] != ModeLe && frame_mark_q[0][1])
+                             || (queued_q[1] && frame_mode_q[1] != ModeLe && frame_mark_q[1][1]);
+    assign head_slot_of[s] = oldest_slot;
+    assign head_mode_of[s] = frame_mode_q[oldest_slot];
+    assign head_mark_of[s] = frame_mark_q[oldest_slot];
 
     always_ff @(posedge bank_clk) begin
       if (!rst_q) begin
@@ -907,7 +1032,7 @@ module mlse_scheduler #(
       end
 
       if (issue_here) begin
-        mode_q   <= desc_mode;
+        mode_q   <= head_mode;
         pos_q    <= pos_sum[5:0];
         window_q <= window_next;
         first_q  <= first_start;
@@ -921,6 +1046,12 @@ module mlse_scheduler #(
         window_q <= 1'b0;
         staged_q <= 1'b0;
         first_q  <= 1'b1;
+      end else if (accept_here && job_flush) begin
+        // A mode-change flush leaves nothing to emit, so the waiting frame
+        // raises no second one
+        pos_q    <= 6'd0;
+        window_q <= 1'b0;
+        first_q  <= 1'b0;
       end else if (accept_here) begin
         first_q <= 1'b0;
       end
@@ -946,6 +1077,6 @@ module mlse_scheduler #(
     assign best[s]         = best_q;
   end
 
-  assign busy = desc_valid | inflight != 4'd0 | (|periodic) | (|flush) | (|reading) | tb_valid;
+  assign busy = (|waiting) | inflight != 4'd0 | (|periodic) | (|flush) | (|reading) | tb_valid;
 
 endmodule

@@ -40,6 +40,7 @@ module mlse_traceback (
   output logic [4:0]   out_count,
   output logic         out_start,
   output logic         out_last,
+  output logic         out_full,
 
   output logic         busy
 );
@@ -83,6 +84,7 @@ module mlse_traceback (
 
   // A job can need four beats, so the FIFO must have room for four.
   assign tb_ready  = phase == Idle && fifo_count <= 4'(Depth - 4);
+  assign out_full  = fifo_count > 4'(Depth - 4);
   assign start_job = tb_valid & tb_ready;
 
   // Job fields

@@ -149,6 +149,7 @@ module oahu_mlse #(
   logic         tb_last;
   logic         tb_read_done;
   logic [7:0]   tb_read_stream;
+  logic         tb_out_full;
 
   // Traceback to survivor
   logic         tb_read;
@@ -341,7 +342,8 @@ module oahu_mlse #(
     .tb_first           (tb_first),
     .tb_last            (tb_last),
     .tb_read_done       (tb_read_done),
-    .tb_read_stream     (tb_read_stream)
+    .tb_read_stream     (tb_read_stream),
+    .out_full           (tb_out_full)
   );
 
   mlse_context u_context (
@@ -588,6 +590,7 @@ module oahu_mlse #(
     .out_count      (out_count),
     .out_start      (out_start),
     .out_last       (out_last),
+    .out_full       (tb_out_full),
     .busy           (traceback_busy)
   );
 

@@ -2,8 +2,9 @@
 //
 // The specification, section Power re-spin (release 2.0), states each bank's
 // enable as the OR of the synchronous reset and every writer of its stream:
-// issue, retire, burst done, traceback accept, flush request, traceback read
-// done and the stream's enable rising. This check forms that OR from the
+// issue or drop of its frame, a queue head set aside, retire, burst done,
+// traceback accept, flush request, traceback read done and the stream's
+// enable rising. This check forms that OR from the
 // scheduler's writer events and compares it, every cycle, with the enable
 // that each bank's clock gate takes. A bank that opens in a cycle that no
 // writer names (a wider enable, which changes no output) counts as extra;
@@ -14,8 +15,10 @@ module bank_enable_check #(
 ) (
   input logic               clk,
   input logic               rst_q,
-  input logic               issue,
+  input logic               take,
   input logic               request_flush,
+  input logic [Streams-1:0] head_select,
+  input logic               park,
   input logic [Streams-1:0] desc_select,
   input logic               retire,
   input logic [7:0]         retire_stream,
@@ -33,8 +36,9 @@ module bank_enable_check #(
 
   for (genvar s = 0; s < Streams; s++) begin : stream
     assign stated[s] = !rst_q
-                       || (issue && desc_select[s])
-                       || (request_flush && desc_select[s])
+                       || (take && head_select[s])
+                       || (park && desc_select[s])
+                       || (request_flush && head_select[s])
                        || (retire && retire_stream == 8'(s))
                        || (burst_done && done_stream == 8'(s))
                        || (accept && tb_stream == 8'(s))
@@ -77,8 +81,10 @@ endmodule
 bind mlse_scheduler bank_enable_check u_bank_enable_check (
   .clk            (clk),
   .rst_q          (rst_q),
-  .issue          (issue),
+  .take           (head_take),
   .request_flush  (request_flush),
+  .head_select    (head_select),
+  .park           (park),
   .desc_select    (desc_select),
   .retire         (retire),
   .retire_stream  (retire_stream),

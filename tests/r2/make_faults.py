@@ -169,7 +169,7 @@ def open_gate(source, out, macro, clock):
 # The stream banks' gate enable opened on every retire instead of the retire
 # of its own stream: a wider enable, which changes no output of the bench
 def bank_enable(text):
-    line = "      .enable      (~rst_q | issue_here | retire_here | done_here"
+    line = "      .enable      (~rst_q | park_here | take_here | retire_here | done_here"
     if text.count(line) != 1:
         raise SystemExit("the stream bank's gate enable is not found once in the scheduler")
     return text.replace(line, line.replace("retire_here", "retire"))
