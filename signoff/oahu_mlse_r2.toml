@@ -182,7 +182,7 @@ reason = "access fields loaded with the request and held while it is up; clk_cor
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
 to = ["u_reg_bridge.reg_rdata"]
-reason = "read data held while the acknowledge is up; clk_reg loads it only after the synchronized acknowledge"
+reason = "read data loaded with the access and held until the request falls, through a core reset too; clk_reg loads it only after the synchronized acknowledge (assertion in make r2-port-cases, case reg_reset_race)"
 
 # Reset pins, asynchronous at the pins and synchronized in mlse_reset_sync
 [[crossing]]
