@@ -36,8 +36,10 @@ u_survivor          mlse_survivor          SV0 to SV2, decision read-merge-write
                                            traceback reads
 u_traceback         mlse_traceback         traceback engine, 8-beat output FIFO, out port
 u_reg_bridge        mlse_reg_bridge        reg port on clk_reg, four-phase crossing
-u_regs              mlse_regs              register file on clk_core, shadow table, enables,
+u_regs              mlse_regs              register file on clk_core, shadow table,
                                            control, drop counter
+u_enables           mlse_stream_enables    the five stream enable words and their rises,
+                                           beside the scheduler
 (wrappers)          mlse_sram_256x128,     macro, ICGx1 clock gate, two-flop synchronizer
                     mlse_clock_gate,
                     mlse_sync
@@ -68,9 +70,15 @@ Signals between units
 
 Ingress to scheduler (descriptor FIFO, valid/ready):
 ``desc_valid``, ``desc_ready``, ``desc_stream[7:0]``, ``desc_slot``,
-``desc_mode[1:0]``, ``desc_mark[1:0]``, and ``desc_select[159:0]``, a
-registered one-hot copy of the head's stream, so that the scheduler's 160-way
-lookups start at a flop.
+``desc_mode[1:0]``, ``desc_mark[1:0]``, and for the scheduler's own one-hot
+copy of the head's stream (``desc_select``, loaded as the ingress loads its
+head) ``second_stream[7:0]``, ``push_stream[7:0]``, ``desc_count[4:0]`` and
+``push_waiting``. The copy sits beside the per-stream state, so that the
+scheduler's 160-way lookups start at a flop and only stream numbers cross
+from the ingress.
+
+Traceback to scheduler: ``out_full``, high while the output FIFO has no room
+for a traceback's four beats. The scheduler sets no queue head aside then.
 
 Scheduler to ingress: ``slot_free``, ``slot_free_stream[7:0]``,
 ``slot_free_slot`` (a pulse when a burst has read both words of a slot, or
@@ -89,9 +97,15 @@ correlator, which the scheduler tells which word is arriving.
 Registers to datapath: ``shadow_table[511:0]``, ``commit_pending``,
 ``commit_done`` (pulse back from the correlator when it has copied),
 ``bm_shift[2:0]``, ``soft2_shift[2:0]``, ``soft8_shift[2:0]``,
-``kp_shift[2:0]``, ``ki_shift[3:0]``, ``kf_shift[2:0]``, ``enable[159:0]``,
+``kp_shift[2:0]``, ``ki_shift[3:0]``, ``kf_shift[2:0]``.
+
+Registers to stream enables: ``enable_write``, ``enable_word[2:0]`` and the
+bridge's ``core_wdata``; back comes ``enable_read[31:0]``, the addressed
+word. The enables give the scheduler ``enable[159:0]`` and
 ``enable_rise[159:0]`` (a one-cycle pulse for each stream whose enable went
-from 0 to 1).
+from 0 to 1), and the ingress ``stream_enabled`` for the stream of its head
+beat (``enable_stream[7:0]``). The enables sit with the scheduler, so that
+the 320 bits do not cross the south band under the macros.
 
 Ingress and scheduler to registers: ``drop`` pulses (one per dropped frame),
 ``busy``.
@@ -192,8 +206,9 @@ u_scheduler.u_pick_behind_gate      159    round-robin marks      a set-aside fr
 u_ingress.g_slot_bank[b].u_gate     32     slot flags of streams  the reset, or an allocation, slot
                                            ``16b`` to ``16b+15``  release or partial drop in bank ``b``
 u_ingress.u_entry_gate              208    descriptor FIFO        ``push_waiting``
-u_ingress.u_head_gate               173    FIFO head with         a new head (second word or push)
-                                           ``desc_select``
+u_ingress.u_head_gate               13     FIFO head              a new head (second word or push)
+u_scheduler.u_select_gate           160    ``desc_select``        the same loads as ``u_head_gate``
+u_enables.g_word[i].u_gate          32     enable word ``i``      the reset, or a write of the word
 u_correlator.g_frame[h].u_gate      128    frame word ``h``       ``fb_read_valid`` on half ``h``
 u_soft_demap.u_last_gate            208    last symbol            a rotated symbol 3
 u_soft_demap.u_trace_gate           128    error candidates and   ``gfsk_done``

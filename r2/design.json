@@ -19,6 +19,7 @@
     "r2/rtl/mlse_soft_demap.sv",
     "r2/rtl/mlse_spare_group.sv",
     "r2/rtl/mlse_sram_256x128.sv",
+    "r2/rtl/mlse_stream_enables.sv",
     "r2/rtl/mlse_survivor.sv",
     "r2/rtl/mlse_sync.sv",
     "r2/rtl/mlse_traceback.sv",

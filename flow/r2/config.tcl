@@ -43,7 +43,8 @@ set macro_hold_uncertainty 23
 # Routing
 # The global router holds back a quarter of M2 and M3 for the detailed
 # router's pin access and vias, as the frozen flow does on every layer, and
-# 15% of M4 to M7. The south band and the corners of the context macros
-# carry all east-west traffic between the bays, and a quarter on the upper
-# layers left one or two gcell edges there over capacity.
-set layer_adjustments {M2-M3 0.25 M4-M7 0.15}
+# a tenth of M4 to M7. The south band and the corners of the context macros
+# carry all east-west traffic between the bays. A quarter on the upper
+# layers left one or two gcell edges there over capacity, and 15% left 68
+# once the scheduler kept set-aside frames.
+set layer_adjustments {M2-M3 0.25 M4-M7 0.10}

@@ -7,8 +7,9 @@
 // rules, pairs beats into frame-buffer words and, once a frame's last word is
 // written, queues its descriptor. A frame gets a slot and a descriptor credit
 // on its first beat, and waits there while either is missing. The head of the
-// descriptor FIFO is held in registers, its stream also one-hot for the
-// scheduler.
+// descriptor FIFO is held in registers. The scheduler keeps the one-hot copy
+// of the head's stream beside its own state, from the streams and the queue
+// count that it is given here.
 
 module mlse_ingress (
   input  logic         clk,
@@ -23,7 +24,8 @@ module mlse_ingress (
   input  logic         in_first,
   input  logic [1:0]   in_mark,
 
-  input  logic [159:0] enable,
+  output logic [7:0]   enable_stream,
+  input  logic         stream_enabled,
 
   output logic         desc_valid,
   input  logic         desc_ready,
@@ -31,7 +33,10 @@ module mlse_ingress (
   output logic         desc_slot,
   output logic [1:0]   desc_mode,
   output logic [1:0]   desc_mark,
-  output logic [159:0] desc_select,
+  output logic [7:0]   second_stream,
+  output logic [7:0]   push_stream,
+  output logic [4:0]   desc_count,
+  output logic         push_waiting,
 
   input  logic         slot_free,
   input  logic [7:0]   slot_free_stream,
@@ -120,6 +125,7 @@ module mlse_ingress (
 
   assign {head_first, head_mark, head_mode, head_stream, head_data} = head;
   assign head_in_range = head_stream < 8'(Streams);
+  assign enable_stream = head_stream;
 
   // Held beat
   logic        beat_valid;
@@ -250,7 +256,7 @@ module mlse_ingress (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      beat_enabled   <= head_in_range && enable[head_stream];
+      beat_enabled   <= stream_enabled;
       beat_slot_busy <= (head_slot_busy & ~head_slot_clear) | head_slot_set;
     end else begin
       beat_slot_busy <= beat_slot_busy & ~held_slot_clear;
@@ -391,11 +397,9 @@ module mlse_ingress (
   logic [DescWidth-1:0] descriptors [DescDepth];
   logic [3:0]           desc_write_pointer;
   logic [3:0]           desc_read_pointer;
-  logic [4:0]           desc_count;
   logic [4:0]           desc_count_next;
   logic                 desc_push;
   logic                 desc_pop;
-  logic                 push_waiting;
   logic [DescWidth-1:0] push_word;
 
   assign push_waiting    = write_valid & write_last;
@@ -441,19 +445,10 @@ module mlse_ingress (
     end
   end
 
-  // Head of the FIFO in registers, with its stream decoded one-hot, so that
-  // the scheduler's per-stream lookups start at a flop. A pop loads the entry
-  // behind the head. While the FIFO is empty, or empties in this cycle, the
-  // waiting descriptor is loaded even before its push goes ahead, because
-  // desc_valid says whether the head holds one.
-  function automatic logic [Streams-1:0] decode(input logic [7:0] stream);
-    logic [Streams-1:0] select;
-    for (int s = 0; s < Streams; s++) begin
-      select[s] = stream == 8'(s);
-    end
-    return select;
-  endfunction
-
+  // Head of the FIFO in registers. A pop loads the entry behind the head.
+  // While the FIFO is empty, or empties in this cycle, the waiting descriptor
+  // is loaded even before its push goes ahead, because desc_valid says
+  // whether the head holds one.
   logic [DescWidth-1:0] second_word;
   logic                 take_second;
   logic                 take_push;
@@ -474,12 +469,13 @@ module mlse_ingress (
   always_ff @(posedge head_clk) begin
     if (take_second) begin
       {desc_stream, desc_slot, desc_mode, desc_mark} <= second_word;
-      desc_select <= decode(second_word[12:5]);
     end else begin
       {desc_stream, desc_slot, desc_mode, desc_mark} <= push_word;
-      desc_select <= decode(push_word[12:5]);
     end
   end
+
+  assign second_stream = second_word[12:5];
+  assign push_stream   = push_word[12:5];
 
   // Frames in flight
   always_ff @(posedge clk) begin

@@ -6,7 +6,8 @@
 // reset and hold until the request falls, so a core reset neither repeats an
 // access nor changes the data that clk_reg is about to capture. The
 // acknowledge is the served flag with the units out of reset. Writes to the
-// shadow table and the enables go through clock gates, one per word.
+// shadow table go through clock gates, one per word. The stream enables are
+// kept in mlse_stream_enables, beside the scheduler.
 
 module mlse_regs (
   input  logic         clk,
@@ -29,8 +30,9 @@ module mlse_regs (
   output logic [2:0]   kp_shift,
   output logic [3:0]   ki_shift,
   output logic [2:0]   kf_shift,
-  output logic [159:0] enable,
-  output logic [159:0] enable_rise,
+  output logic         enable_write,
+  output logic [2:0]   enable_word,
+  input  logic [31:0]  enable_read,
 
   input  logic [1:0]   ingress_drop,
   input  logic         scheduler_drop,
@@ -113,35 +115,9 @@ module mlse_regs (
     assign shadow_table[32*word +: 32] = stored;
   end
 
-  // Stream enables
-  for (genvar word = 0; word < 5; word++) begin : g_enable
-    logic enable_clk;
-
-    mlse_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (~rst_q | (write_access & enable_hit[word])),
-      .test_enable (test_enable),
-      .gated_clk   (enable_clk)
-    );
-
-    logic [31:0] stored;
-
-    always_ff @(posedge enable_clk) begin
-      stored <= load_data;
-    end
-
-    assign enable[32*word +: 32] = stored;
-
-    always_ff @(posedge clk) begin
-      if (!rst_q) begin
-        enable_rise[32*word +: 32] <= '0;
-      end else if (write_access && enable_hit[word]) begin
-        enable_rise[32*word +: 32] <= core_wdata & ~enable[32*word +: 32];
-      end else begin
-        enable_rise[32*word +: 32] <= '0;
-      end
-    end
-  end
+  // Stream enables, kept beside the scheduler
+  assign enable_write = write_access & |enable_hit;
+  assign enable_word  = core_addr[2:0];
 
   // Commit request
   always_ff @(posedge clk) begin
@@ -208,21 +184,16 @@ module mlse_regs (
   // Read data
   logic [31:0] read_data;
   logic [31:0] shadow_word;
-  logic [31:0] enable_word;
 
   always_comb begin
     shadow_word = '0;
     for (int word = 0; word < 16; word++) begin
       shadow_word = shadow_word | (shadow_table[32*word +: 32] & {32{shadow_hit[word]}});
     end
-    enable_word = '0;
-    for (int word = 0; word < 5; word++) begin
-      enable_word = enable_word | (enable[32*word +: 32] & {32{enable_hit[word]}});
-    end
   end
 
   always_comb begin
-    read_data = shadow_word | enable_word;
+    read_data = shadow_word | (enable_read & {32{|enable_hit}});
     case (core_addr)
       CommitAddr:  read_data = {31'd0, commit_pending};
       ControlAddr: read_data = {9'd0, kf_shift, ki_shift, 1'b0, kp_shift, 1'b0, soft8_shift,

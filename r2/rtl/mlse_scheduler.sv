@@ -30,7 +30,10 @@ module mlse_scheduler #(
   input  logic           desc_slot,
   input  logic [1:0]     desc_mode,
   input  logic [1:0]     desc_mark,
-  input  logic [159:0]   desc_select,
+  input  logic [7:0]     second_stream,
+  input  logic [7:0]     push_stream,
+  input  logic [4:0]     desc_count,
+  input  logic           push_waiting,
 
   output logic           slot_free,
   output logic [7:0]     slot_free_stream,
@@ -176,6 +179,30 @@ module mlse_scheduler #(
     end
     return select;
   endfunction
+
+  // Queue head, one-hot
+  // The ingress loads its head registers on a pop that leaves an entry
+  // behind, or from the waiting push when the queue is or gets empty. The
+  // one-hot copy follows the same loads here, beside the per-stream state,
+  // so that only stream numbers cross from the ingress.
+  logic [Streams-1:0] desc_select;
+  logic               select_second;
+  logic               select_push;
+  logic               select_clk;
+
+  assign select_second = desc_valid & desc_ready & desc_count != 5'd1;
+  assign select_push   = push_waiting & (desc_count == 5'd0 | (desc_count == 5'd1 & desc_valid & desc_ready));
+
+  mlse_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_second | select_push),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    desc_select <= decode(select_second ? second_stream : push_stream);
+  end
 
   // Frames set aside
   // While tracebacks can run, a queue head whose stream must wait is set

@@ -88,7 +88,10 @@ module oahu_mlse #(
   logic         desc_slot;
   logic [1:0]   desc_mode;
   logic [1:0]   desc_mark;
-  logic [159:0] desc_select;
+  logic [7:0]   second_stream;
+  logic [7:0]   push_stream;
+  logic [4:0]   desc_count;
+  logic         push_waiting;
 
   // Scheduler to ingress
   logic         slot_free;
@@ -119,6 +122,11 @@ module oahu_mlse #(
   logic [2:0]   kf_shift;
   logic [159:0] enable;
   logic [159:0] enable_rise;
+  logic         enable_write;
+  logic [2:0]   enable_word;
+  logic [31:0]  enable_read;
+  logic [7:0]   enable_stream;
+  logic         stream_enabled;
 
   // Drop pulses and busy flags to registers
   logic [1:0]   ingress_drop;
@@ -178,14 +186,18 @@ module oahu_mlse #(
     .in_mode          (in_mode),
     .in_first         (in_first),
     .in_mark          (in_mark),
-    .enable           (enable),
+    .enable_stream    (enable_stream),
+    .stream_enabled   (stream_enabled),
     .desc_valid       (desc_valid),
     .desc_ready       (desc_ready),
     .desc_stream      (desc_stream),
     .desc_slot        (desc_slot),
     .desc_mode        (desc_mode),
     .desc_mark        (desc_mark),
-    .desc_select      (desc_select),
+    .second_stream    (second_stream),
+    .push_stream      (push_stream),
+    .desc_count       (desc_count),
+    .push_waiting     (push_waiting),
     .slot_free        (slot_free),
     .slot_free_stream (slot_free_stream),
     .slot_free_slot   (slot_free_slot),
@@ -295,7 +307,10 @@ module oahu_mlse #(
     .desc_slot          (desc_slot),
     .desc_mode          (desc_mode),
     .desc_mark          (desc_mark),
-    .desc_select        (desc_select),
+    .second_stream      (second_stream),
+    .push_stream        (push_stream),
+    .desc_count         (desc_count),
+    .push_waiting       (push_waiting),
     .slot_free          (slot_free),
     .slot_free_stream   (slot_free_stream),
     .slot_free_slot     (slot_free_slot),
@@ -633,13 +648,28 @@ module oahu_mlse #(
     .kp_shift       (kp_shift),
     .ki_shift       (ki_shift),
     .kf_shift       (kf_shift),
-    .enable         (enable),
-    .enable_rise    (enable_rise),
+    .enable_write   (enable_write),
+    .enable_word    (enable_word),
+    .enable_read    (enable_read),
     .ingress_drop   (ingress_drop),
     .scheduler_drop (scheduler_drop),
     .ingress_busy   (ingress_busy),
     .scheduler_busy (scheduler_busy),
     .traceback_busy (traceback_busy)
+  );
+
+  mlse_stream_enables u_enables (
+    .clk            (clk_core),
+    .rst_n          (core_rst_n_sync),
+    .test_enable    (scan_en),
+    .write          (enable_write),
+    .word           (enable_word),
+    .write_data     (core_wdata),
+    .read_word      (enable_read),
+    .lookup_stream  (enable_stream),
+    .lookup_enabled (stream_enabled),
+    .enable         (enable),
+    .enable_rise    (enable_rise)
   );
 
   // Spare cell groups
