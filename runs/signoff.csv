@@ -55,17 +55,17 @@ oahu_mlse_le1m,setup_slack_ns,0.014863
 oahu_mlse_le1m,synth_cells,57045
 oahu_mlse_le1m,timed_endpoints,51012
 oahu_mlse_le1m,wire_length_um,488502
-oahu_mlse_r2,bench_throughput_msym_s,197
-oahu_mlse_r2,cell_area_um2,10780.8
+oahu_mlse_r2,bench_throughput_msym_s,204
+oahu_mlse_r2,cell_area_um2,12990.1
 oahu_mlse_r2,core_area_um2,38139
 oahu_mlse_r2,die_area_um2,40105.1
 oahu_mlse_r2,excepted_endpoints,3764
 oahu_mlse_r2,exceptions,24
-oahu_mlse_r2,hold_slack_ns,0.010113
+oahu_mlse_r2,hold_slack_ns,0.012255
 oahu_mlse_r2,max_delays_ns,15.9766
 oahu_mlse_r2,period_ns,0.976562
-oahu_mlse_r2,power_mw,40.4238
-oahu_mlse_r2,setup_slack_ns,0.064668
-oahu_mlse_r2,synth_cells,58399
-oahu_mlse_r2,timed_endpoints,52700
-oahu_mlse_r2,wire_length_um,509635
+oahu_mlse_r2,power_mw,40.8896
+oahu_mlse_r2,setup_slack_ns,0.0596
+oahu_mlse_r2,synth_cells,70517
+oahu_mlse_r2,timed_endpoints,61702
+oahu_mlse_r2,wire_length_um,686450
