@@ -80,33 +80,44 @@ sections LE 1M start mark and Coded start mark).
 
 What changes for the top:
 
-* Clock latency. The tree is new and longer, because 307 clock gates now
+* Clock latency. The tree is new and longer, because 308 clock gates now
   stand in it (the SRAM gates and the flop banks). The top must balance
   against these arrivals, measured by the sign-off command in the
-  functional mode (run ``flow_timing3``):
+  functional mode (run ``signoff_r2_mend``, the layout of the mended RTL):
 
   ========  ======  =================  =================
   clock     corner  release 2.0 (ps)   release 1.2 (ps)
   ========  ======  =================  =================
-  clk_core  SS      319.1              280.1
-  clk_core  TT      235.6              209.4
-  clk_core  FF      189.2              170.2
-  clk_reg   SS      171.4              137.6
-  clk_reg   TT      126.1              100.8
-  clk_reg   FF      99.9               79.9
+  clk_core  SS      318.9              280.1
+  clk_core  TT      239.0              209.4
+  clk_core  FF      194.7              170.2
+  clk_reg   SS      137.3              137.6
+  clk_reg   TT      100.7              100.8
+  clk_reg   FF      79.5               79.9
   ========  ======  =================  =================
 
-  The clk_core skew is 26.3 ps and the port skew 12.3 ps, and the worst
-  clock slew is 36.2 ps at TT against the limit of 60 ps.
+  The clk_core skew is 35.8 ps and the port skew 14.6 ps, and the worst
+  clock slew is 37.6 ps at TT against the limit of 60 ps.
 
-* Timing margin. Setup slack at SS is +64.7 ps and hold slack at FF
-  +10.1 ps (run ``flow_timing3``), where release 1.2 had +13.8 ps of each.
+* Timing margin. Setup slack at SS is +59.6 ps and hold slack at FF
+  +12.3 ps (run ``signoff_r2_mend``), where release 1.2 had +13.8 ps of
+  each.
 
 * Scan. The 16 chains keep their ports. Chain 0 holds the 80 clk_reg flops,
-  and the 15 clk_core chains hold 827 or 828 flops each, so a pattern
-  shifts in 828 cycles (824 in release 1.2). The scan flops are SDFHx2,
-  SDFHx3 and SDFHx4 (12,055, 213 and 222), and the 14 synchronizer and
+  and the 15 clk_core chains hold 977 or 978 flops each, so a pattern
+  shifts in 978 cycles (824 in release 1.2). The scan flops are SDFHx2,
+  SDFHx3 and SDFHx4 (14,355, 128 and 257), and the 14 synchronizer and
   reset-synchronizer stages stay DFFHQNx1 off the chains.
+
+* Behaviour at the ports. The mended RTL changes three outcomes that the
+  top may see (*Oahu-MLSE interface*): a register access that meets a core
+  reset is performed exactly once, and its ``reg_ack`` rises either within
+  three clk_reg cycles of the assertion or after the units leave reset; a
+  frame of a stream that was disabled is dropped only where its burst
+  would start; and an end-of-block flush leaves within 1,024 cycles of the
+  marked frame's last beat for at most two other end-of-block frames in
+  the 1,024 cycles before, since frames that wait for their own stream's
+  traceback no longer hold the others.
 
 * Spare cells. 64 groups of spare cells are spread over the block, eight in
   each of eight regions along the strip, for fixes in metal alone. A group

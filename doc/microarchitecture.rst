@@ -224,7 +224,8 @@ u_preamble.u_sum_gate               38     sum S                  cycle 1, or ``
 u_spare[g].u_group.u_gate           none   nothing                never (enable tied low)
 ==================================  =====  =====================  ====================================
 
-Flops are counted on the synthesis netlist of run ``r2_rtl``. The eight
+Flops are counted on the synthesis netlist of run ``r2_rtl``, and for the
+gates that the mends added or changed on that of ``r2_mend_layout``. The eight
 wrappers are ``u_fb0`` to ``u_fb2``, ``u_ctx0``, ``u_ctx1`` and ``u_sv0``
 to ``u_sv2``. Each gate drives ``u_buffer.u_cell``, which drives the clock
 pin of ``u_macro``, and ``ce_in`` is tied high. A frame-buffer macro opens
@@ -252,9 +253,8 @@ two BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, a DFFHQNx1 and a clock gate
 whose test enable is ``scan_en``. The flop and the gate take clk_core, the
 inputs are tied low and the outputs left open.
 
-Synthesis gives 307 clock gates: the 45 of release 1.2, 8 macro gates, 160
-bank gates, 30 on other register groups and 64 spare gates. Of these, 235
-have flops behind them, 9,776 in all (45 on clk_reg behind the register
-bridge's gate, and at most 512 behind one gate), and 2,686 clk_core flops
-stay on the free clock, the 64 spare flops among them. The clock report of
-the final layout counts the same 235 gates and 9,776 flops.
+Synthesis of the mended RTL gives 308 clock gates: the 45 of release 1.2,
+8 macro gates, 160 bank gates, 31 on other register groups and 64 spare
+gates. The clock report of its final layout (run ``r2_mend_layout``)
+counts 236 gates with flops behind them, 11,536 flops in all, at most 512
+behind one gate.

@@ -1962,3 +1962,13 @@ The clean five-level run ``signoff_clean_2_0b`` rebuilt the same database
 cells at synthesis as the sign-off command counts them, and a static drop
 of 0.63% on VDD and 0.58% on VSS against 2% (release 1.2: 1.66% and
 1.34%).
+
+The RTL mended for the four faults at the ports (the active table's reset,
+the drop where the burst would start, the register access across a core
+reset and the set-aside frames) synthesizes to 70,517 cells with 14,754
+registers and 308 clock gates. Its new layout holds 90,326 standard cells
+besides the spares at 63.5% utilization, and its sign-off read +59.6 ps of
+setup at SS, +12.3 ps of hold at FF, 40.89 mW in the workload and a static
+drop of 0.93% on VDD and 0.83% on VSS (run ``signoff_r2_mend``). The
+set-aside frames cost 1,760 bank flops and the pick, and the stream
+enables moved beside the scheduler so that the south band stays clear.
