@@ -143,5 +143,13 @@ flops), reset simulation, the register-by-register proof of the final
 netlist against its synthesis, the power table (40.890 mW, SRAM clock pins
 1.27 mW, flops 5.93 mW) and macro edges (88,320 against 88,320).
 
+``make r2-check-faults`` on this database caught 12 of its 13 faults, the
+port cases' fault (df419f5's RTL, 0 of 5 cases pass) among them. The
+``release_1_2`` fault failed without its message, because it needs release
+1.2's whole sign-off run, which was not made on this machine::
+
+    release_1_2: failed without 'macro edges: FAIL, [0-9]* of [0-9]* macros have more edges', see build/r2/checks/faults/release_1_2.log
+    12 of 13 faults caught
+
 Not run here: the 1.x levels' sign-offs (their databases were rebuilt on
 this machine and not signed off again), and the LE 1M load check on 2.0.
