@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -27,12 +28,17 @@ CASES = [
     ("reg_reset_race", "race"),
     ("flush_in_step", "ports"),
     ("flush_in_step_shuffled", "ports"),
+    ("stream_symmetry", "ports"),
 ]
 
 # Internal signals that the race bench reads by hierarchical name
 PROBES = ["dut.u_regs.core_ack", "dut.u_regs.core_rdata", "dut.u_regs.access"]
 
 VERDICT = re.compile(r"^CASE (\S+) (PASS|FAIL: .+)$")
+
+# The mode-change branch of the scheduler's stream bank, which clears the
+# stream's position and window
+MODE_FLUSH_BRANCH = re.compile(r"( *end else if \(accept_here && )job_flush(\) begin\n(?: *//.*\n)* *pos_q +<= 6'd0;)")
 
 
 def build_bench(name, rtl_dir, out_dir, threads):
@@ -53,6 +59,27 @@ def build_failure(name, log_path, error):
         return (f"internal signal not found in the RTL: {', '.join(missing)} "
                 f"(the case probes {', '.join(PROBES)}), see {log_path}")
     return str(error)
+
+
+# Copies the RTL and makes one stream's bank take every accepted traceback
+# for a mode-change flush
+def plant_mode_flush(rtl_dir, out_dir, stream):
+    copy = out_dir / "rtl"
+    if copy.exists():
+        shutil.rmtree(copy)
+    shutil.copytree(rtl_dir, copy)
+    path = copy / "mlse_scheduler.sv"
+    text = path.read_text()
+    bank = text.find("begin : stream_bank")
+    found = [match for match in MODE_FLUSH_BRANCH.finditer(text) if bank >= 0 and match.start() > bank]
+    if len(found) != 1:
+        raise SystemExit(f"plant: the mode-change branch of stream_bank was found {len(found)} times in {path}, "
+                         "exactly 1 expected")
+    match = found[0]
+    planted = f"{match.group(1)}(job_flush || s == {stream}){match.group(2)}"
+    path.write_text(text[:match.start()] + planted + text[match.end():])
+    print(f"planted in {path}: {match.group(0).splitlines()[0].strip()} -> {planted.splitlines()[0].strip()}")
+    return copy
 
 
 def run_case(binary, case, log_path):
@@ -98,23 +125,39 @@ def main():
     parser.add_argument("--label", default="", help="name of the RTL in the printout")
     parser.add_argument("--out", default="build/r2/checks/port_cases", help="build and log folder")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--case", action="append", dest="cases", metavar="NAME",
+                        help="run this case only (repeatable); all cases by default")
+    parser.add_argument("--plant-mode-flush", type=int, metavar="STREAM",
+                        help="run on a copy of the RTL whose bank of STREAM treats every accepted traceback "
+                             "as a mode-change flush")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only when every case runs and fails with its own verdict")
     arguments = parser.parse_args()
 
+    known = [case for case, _ in CASES]
+    unknown = [case for case in arguments.cases or [] if case not in known]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}, the cases are {', '.join(known)}")
+    cases = [(case, bench) for case, bench in CASES if not arguments.cases or case in arguments.cases]
+    benches = sorted({bench for _, bench in cases})
+
     rtl_dir = (ROOT / arguments.rtl).resolve()
     out_dir = (ROOT / arguments.out).resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
-    threads = max(1, arguments.threads)
     label = arguments.label or arguments.rtl
+    if arguments.plant_mode_flush is not None:
+        rtl_dir = plant_mode_flush(rtl_dir, out_dir, arguments.plant_mode_flush)
+        label = f"{label} with stream {arguments.plant_mode_flush} flushing on every traceback"
+    threads = max(1, arguments.threads)
     print(f"port cases on {rtl_dir} ({label}), {threads} threads, output in {out_dir}")
-    print(f"race probes: {', '.join(PROBES)}")
+    if "race" in benches:
+        print(f"race probes: {', '.join(PROBES)}")
 
-    # Both benches build side by side on half the threads each
+    # The benches build side by side and share the threads
     started = time.monotonic()
-    with concurrent.futures.ThreadPoolExecutor(max_workers=len(BENCHES)) as pool:
-        builds = {name: pool.submit(build_bench, name, rtl_dir, out_dir, max(1, threads // len(BENCHES)))
-                  for name in BENCHES}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(benches)) as pool:
+        builds = {name: pool.submit(build_bench, name, rtl_dir, out_dir, max(1, threads // len(benches)))
+                  for name in benches}
         builds = {name: future.result() for name, future in builds.items()}
     for name, (binary, error, seconds) in builds.items():
         print(f"build {name}: {'done' if binary else 'FAIL'} in {seconds:.0f} s" + (f", {error}" if error else ""))
@@ -122,7 +165,7 @@ def main():
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
         futures = {}
-        for case, bench in CASES:
+        for case, bench in cases:
             binary, error, _ = builds[bench]
             if binary is None:
                 results[case] = ((False, f"build failed: {error}"), "", 0.0, False)
@@ -133,7 +176,7 @@ def main():
             results[case] = (verdict, figure_text, seconds, True)
 
     rows = []
-    for case, _ in CASES:
+    for case, _ in cases:
         (passed, reason), figure_text, seconds, ran = results[case]
         verdict = "PASS" if passed else f"FAIL: {reason}"
         print(f"{case:24} {verdict}")
@@ -141,18 +184,19 @@ def main():
         rows.append("\t".join([case, "PASS" if passed else "FAIL", reason, f"{seconds:.1f}", figure_text]))
     (out_dir / "results.tsv").write_text("case\tverdict\treason\tseconds\tfigures\n" + "\n".join(rows) + "\n")
 
-    passed = sum(1 for case, _ in CASES if results[case][0][0])
-    failed = len(CASES) - passed
+    passed = sum(1 for case, _ in cases if results[case][0][0])
+    failed = len(cases) - passed
     elapsed = time.monotonic() - started
     print(f"port cases ({label}): {passed} passed, {failed} failed in {elapsed:.0f} s")
 
     if arguments.expect_fail:
-        unseen = [case for case, _ in CASES if results[case][0][0] or not results[case][3]
+        unseen = [case for case, _ in cases if results[case][0][0] or not results[case][3]
                   or results[case][0][1].startswith(("timed out", "no verdict", "unparsed", "PASS printed"))]
         if unseen:
-            print(f"port cases before the repair: FAIL, not failed by their own verdict: {', '.join(unseen)}")
+            print(f"port cases expected to fail ({label}): FAIL, not failed by their own verdict: "
+                  f"{', '.join(unseen)}")
             return 1
-        print(f"port cases before the repair: PASS, all {len(CASES)} cases fail")
+        print(f"port cases expected to fail ({label}): PASS, {len(cases)} of {len(cases)} cases fail")
         return 0
     return 1 if failed else 0
 

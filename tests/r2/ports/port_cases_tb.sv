@@ -783,6 +783,162 @@ module port_cases_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // stream_symmetry
+
+  localparam int SYMMETRY_STREAMS = 5;
+  localparam int SYMMETRY_LE = 20;
+  localparam int SYMMETRY_S8 = 264;
+  localparam int SYMMETRY_S2 = 68;
+  localparam int SYMMETRY_FRAMES = SYMMETRY_LE + SYMMETRY_S8 + SYMMETRY_S2;
+
+  // Fewest beats the rules allow: 4 LE 1M periodic tracebacks and the
+  // mode-change flush, then 3 coded periodic tracebacks of 2 beats and the
+  // end-of-block flush in each block.
+  localparam int SYMMETRY_MIN_BEATS = 4 + 1 + 2 * (3 * 2 + 1);
+
+  bit stalling = 0;
+  longint held_beats = 0;
+
+  always @(posedge clk_core)
+    if (stalling && out_valid && !out_ready)
+      held_beats++;
+
+  initial begin : output_stalls
+    forever begin
+      @(negedge clk_core);
+      if (stalling && random_below(16) == 0) begin
+        out_ready = 0;
+        repeat (1 + random_below(24)) @(negedge clk_core);
+        out_ready = 1;
+      end
+    end
+  end
+
+  function automatic int symmetry_mode(int frame, output int mark);
+    mark = 0;
+    if (frame < SYMMETRY_LE)
+      return MODE_LE;
+    if (frame < SYMMETRY_LE + SYMMETRY_S8) begin
+      if (frame == SYMMETRY_LE)
+        mark = 1;
+      else if (frame == SYMMETRY_LE + SYMMETRY_S8 - 1)
+        mark = 2;
+      return MODE_S8;
+    end
+    if (frame == SYMMETRY_LE + SYMMETRY_S8)
+      mark = 1;
+    else if (frame == SYMMETRY_FRAMES - 1)
+      mark = 2;
+    return MODE_S2;
+  endfunction
+
+  function automatic bit same_beat(beat_t a, beat_t b);
+    return a.data == b.data && a.count == b.count && a.start == b.start && a.last == b.last && a.mode == b.mode;
+  endfunction
+
+  task automatic stream_symmetry();
+    int streams [SYMMETRY_STREAMS] = '{5, 77, 78, 79, 140};
+    int copier = 6;
+    int round_order [SYMMETRY_STREAMS];
+    logic [STREAMS-1:0] enables = '0;
+    logic [63:0] samples [4];
+    logic [31:0] drops;
+    logic [31:0] rdata;
+    beat_t reference [$];
+    beat_t found [$];
+    string counts = "";
+    string lasts = "";
+    int fewest = -1;
+
+    cycle_limit = 600000;
+    out_ready = 1;
+    reset_both();
+    foreach (streams[i])
+      enables[streams[i]] = 1;
+    enables[copier] = 1;
+    write_enables(enables);
+
+    // The zero table decodes every frame to 0 bits, so a nonzero one is
+    // committed first. Its copy waits for a frame, which comes from a stream
+    // outside the comparison.
+    for (int word = 0; word < 16; word++)
+      reg_write_word(12'(word), next_random());
+    reg_write_word(COMMIT, 1);
+    send_random(copier, MODE_LE, 0);
+    wait_quiet(200, 20000);
+    reg_read_word(COMMIT, rdata);
+    if (rdata[0])
+      fail($sformatf("the commit still waits after a frame of stream %0d", copier));
+    stalling = 1;
+
+    // the same frames on every stream, in a new order each round
+    round_order = streams;
+    for (int f = 0; f < SYMMETRY_FRAMES; f++) begin
+      int mark;
+      int mode = symmetry_mode(f, mark);
+      random_frame(samples);
+      for (int i = SYMMETRY_STREAMS - 1; i > 0; i--) begin
+        int j = random_below(i + 1);
+        int keep = round_order[i];
+        round_order[i] = round_order[j];
+        round_order[j] = keep;
+      end
+      foreach (round_order[i])
+        send_frame(round_order[i], mode, mark, samples, 3);
+    end
+    $display("cycle %0d: %0d frames sent on each of %0d streams", cycle, SYMMETRY_FRAMES, SYMMETRY_STREAMS);
+
+    // drain
+    stalling = 0;
+    repeat (30) @(negedge clk_core);
+    out_ready = 1;
+    wait_quiet(3000, 60000);
+    reg_read_word(DROPS, drops);
+
+    stream_beats(streams[0], 0, reference);
+    foreach (streams[s]) begin
+      int ends = 0;
+      stream_beats(streams[s], 0, found);
+      foreach (found[i])
+        ends += found[i].last;
+      counts = {counts, s ? "," : "", $sformatf("%0d", found.size())};
+      lasts = {lasts, s ? "," : "", $sformatf("%0d", ends)};
+      if (fewest < 0 || found.size() < fewest)
+        fewest = found.size();
+      $display("stream %0d: %0d beats, %0d with out_last", streams[s], found.size(), ends);
+    end
+    show_beats($sformatf("stream %0d", streams[0]), reference);
+    $display("FIGURES beats=%s lasts=%s fewest=%0d least_allowed=%0d held=%0d drops=%0d frames=%0d", counts,
+             lasts, fewest, SYMMETRY_MIN_BEATS, held_beats, drops, frames_in);
+
+    if (frames_in != SYMMETRY_FRAMES * SYMMETRY_STREAMS + 1)
+      fail($sformatf("%0d frames accepted, %0d sent", frames_in, SYMMETRY_FRAMES * SYMMETRY_STREAMS + 1));
+    if (drops != 0)
+      fail($sformatf("the dropped-frame count reads %0d", drops));
+
+    // every stream against the first
+    for (int s = 1; s < SYMMETRY_STREAMS; s++) begin
+      int i = 0;
+      stream_beats(streams[s], 0, found);
+      while (i < found.size() && i < reference.size() && same_beat(found[i], reference[i]))
+        i++;
+      if (i < found.size() && i < reference.size()) begin
+        show_beats($sformatf("stream %0d", streams[s]), found);
+        fail($sformatf("beat %0d of stream %0d differs from stream %0d's: %s, against %s", i, streams[s],
+                       streams[0], beat_text(found[i]), beat_text(reference[i])));
+      end else if (found.size() != reference.size()) begin
+        show_beats($sformatf("stream %0d", streams[s]), found);
+        fail($sformatf("stream %0d sent %0d beats and stream %0d %0d, beat %0d is the first without a match: %s",
+                       streams[s], found.size(), streams[0], reference.size(), i,
+                       beat_text(i < found.size() ? found[i] : reference[i])));
+      end
+    end
+
+    if (fewest < SYMMETRY_MIN_BEATS)
+      fail($sformatf("a stream sent only %0d beats, at least %0d are due", fewest, SYMMETRY_MIN_BEATS));
+  endtask
+
+  // ------------------------------------------------------------------
 
   initial begin : main
     if (!$value$plusargs("case=%s", case_name))
@@ -797,6 +953,7 @@ module port_cases_tb;
         shuffled = 1;
         flush_in_step();
       end
+      "stream_symmetry": stream_symmetry();
       default: fail($sformatf("unknown case '%s'", case_name));
     endcase
     finish_case();
