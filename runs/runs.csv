@@ -42,3 +42,4 @@ release_2_0,2026-12-22,416525e,4,signoff,73608,12504,10781,337.9x112.9,64.7,0,10
 r2_port_cases,2026-12-23,210b48c,4,rtl,,,,,,,,,,port cases on the RTL of df419f5: 5 of 5 fail (table kept over a core reset; 2 frames dropped across an enable toggle; register access performed up to 11 times across a core reset; end-of-block flush 2261 and 6754 cycles against 1024); on the uncommitted work-tree RTL (diff hash 51e99455f81f) 5 of 5 pass
 r2_mend_layout,2026-12-23,9a91ccd,4,gds,90326,14754,12900,337.9x112.9,57.1,0,12.7,0,0,mended 2.0 RTL laid out anew in 8.5 min; stream enables beside the scheduler and the scheduler's own one-hot queue head clear the south band (68 gcell edges over before); 704 spare cells apart
 signoff_r2_mend,2026-12-23,9a91ccd,4,signoff,91030,14754,12990,337.9x112.9,59.6,0,12.3,0,0,record run of the mended 2.0 level: SIGNOFF PASS (29 passed; 4792 s); 40.89 mW; IR 0.93% VDD 0.83% VSS; 70517 cells at synthesis; mutants 28 of 30 and 18 of 20; every own check passed
+r2_symmetry,2026-12-23,fc5155a,4,rtl,,,,,,,,,,port case stream_symmetry (same 352 LE 1M/S = 8/S = 2 frames on streams 5 77 78 79 140 with output stalls): PASS on r2/rtl (23 beats each; 6 of 6 port cases in 178 s); FAIL on a copy whose stream 78 bank flushes on every traceback (beat 1 of stream 78 differs; 13 beats against 23) so r2-port-cases-mutant passes in 73 s; also passes on df419f5 so the port-case fault of r2-check-faults no longer finds 0 passed 5 failed
