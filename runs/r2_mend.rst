@@ -133,7 +133,8 @@ of the run's 80 minutes; the previous record took 26. The survivors are
 21 of the set-aside pick's request held at 0, which changes only the order
 among streams, and nothing that the bench judges), 95 (``job_flush`` held
 at 1 in stream 78's bank, so a periodic job of stream 78 clears its
-position, which the bench's stream 78 never reaches again) and 109, as
+position, which the bench's stream 78 never reaches again; the later port
+case ``stream_symmetry`` catches it, run ``r2_symmetry``) and 109, as
 before.
 
 Own checks on this database, each passed: macro gates, spares (64 groups),
