@@ -137,6 +137,14 @@ position, which the bench's stream 78 never reaches again; the later port
 case ``stream_symmetry`` catches it, run ``r2_symmetry``) and 109, as
 before.
 
+After the record was committed (c02fd41), ``signoff run
+signoff/oahu_mlse_r2.toml -j 8 -D build=build/r2 -D eco=build/eco -D
+coded=build/coded --release --out build/signoff/oahu_mlse_r2_release`` on
+the same database gave the release (run ``release_2_0_mend``, 3,808 s)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS oahu_mlse_r2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Own checks on this database, each passed: macro gates, spares (64 groups),
 spare clocks, chains (977 to 978 flops, chain 0 with 80), SLVT 14.9%,
 access count (0.461 accesses a cycle), scan shift (16 chains, 14,740
