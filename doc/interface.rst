@@ -138,7 +138,7 @@ so the next packet loads no estimate. In release 1.2 coded frames outside a
 block (after a sequence start, or after the end-of-block mark of FEC block
 2, until the next mark 1) are not decoded: they send no beat, and an
 end-of-block mark there sends one beat with ``out_count = 0``,
-``out_start = 1`` and ``out_last = 1``.
+``out_start = 1``, ``out_last = 1`` and the marked frame's mode.
 
 Decided-bit output
 ------------------
@@ -172,7 +172,8 @@ With ``out_ready`` high, a decided bit leaves at the latest traceback that
 covers it:
 
 * LE 1M: symbol ``n`` leaves with the beat after symbol ``n + 16 + (15 - n mod 16)``
-  has been received, within one frame time plus the burst and traceback times.
+  has been received, within one frame time (4 us at 1 Msym/s) plus the burst
+  and traceback times.
 * Coded: information bit ``k`` leaves after code step ``k + 32 + (31 - k mod 32)``.
 * End of block: every bit of the block leaves with the flush. With
   ``out_ready`` high, the flush's ``out_last`` beat is taken within 1,024
@@ -206,7 +207,9 @@ address        access  contents
                        bits 7:0 I and 15:8 Q of sample ``2h``, bits 23:16 I and
                        31:24 Q of sample ``2h + 1``
 0x010          RW      commit: writing bit 0 as 1 requests a copy of the shadow table
-                       into the active table; reads 1 while the request waits
+                       into the active table; reads 1 while the request waits; with
+                       no frame in progress, the copy waits for the next frame of an
+                       enabled stream
 0x011          RW      control: bits 2:0 ``bm_shift`` (reset 4), 6:4 ``soft2_shift``
                        (reset 1), 10:8 ``soft8_shift`` (reset 3), 14:12 ``kp_shift``
                        (reset 0), 19:16 ``ki_shift`` (reset 3), 22:20
@@ -214,9 +217,12 @@ address        access  contents
 0x020-0x024    RW      stream enables, stream ``32i + j`` in bit ``j`` of word
                        ``0x020 + i``; bits above stream 159 read 0; reset 0
 0x030          RO      dropped-frame count, 16 bits, saturating; cleared by core reset
-0x031          RO      status: bit 0 busy (a frame, burst or traceback in flight)
+0x031          RO      status: bit 0 busy (a frame from its first beat, also a partial
+                       one still open, a burst or a traceback in flight)
 0x03F          RO      identification, 0x4D4C5345
 =============  ======  ============================================================
+
+Bits that a row does not name read 0 and ignore writes.
 
 Writes reach the registers in the order they are acknowledged. A change of
 enable takes effect for every frame whose first beat is accepted, and every

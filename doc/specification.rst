@@ -433,8 +433,8 @@ served.
 It reads the four survivor words, then walks, then writes its beats into an
 8-beat output FIFO. It starts a traceback only when the FIFO has room for four
 beats, the most that one job sends, so it never stops half way. With
-``out_ready`` low the block therefore holds at most six beats of output
-(five in the FIFO and one in the output register) before tracebacks stop.
+``out_ready`` low the block therefore holds at most nine beats of output
+(eight in the FIFO and one in the output register) before tracebacks stop.
 
 Modes and sequences
 -------------------
@@ -1200,8 +1200,9 @@ free bits say where a coded stream stands:
 =====  ===============  ======================================================
 state  meaning          entered
 =====  ===============  ======================================================
-0      between packets  at a sequence start, and at an end-of-block mark in
-                        state 0 or 2, with bits 215:144 written as zero
+0      between packets  at a sequence start, with an empty run, and at an
+                        end-of-block mark in state 0 or 2, with bits 215:144
+                        written as zero
 1      FEC block 1      at a start-of-block mark, in any state
 2      FEC block 2      at an end-of-block mark in state 1
 =====  ===============  ======================================================
@@ -1213,8 +1214,9 @@ the staged bit's field belong to the estimator. A change between S = 8 and
 S = 2 in state 0 neither flushes nor restarts the code, because there are no
 code steps to flush and a restart would write the restart metrics over the
 estimator's sums. The S = 2 frame clears the run as below. The write-back
-that enters state 0 (an end-of-block mark in state 0 or 2, and a sequence
-start) writes bits 215:144 as zero, which is an empty run. An end-of-block
+of an end-of-block mark in state 0 or 2 writes bits 215:144 as zero, which
+is an empty run. The first frame of a sequence starts from an empty run and
+adds its own terms. An end-of-block
 mark in state 0 still sends its one beat with ``out_count = 0``,
 ``out_last`` and ``out_start``. The start flag is always set in state 0,
 because every way into the state ends with a code restart or a sequence
@@ -1277,7 +1279,7 @@ frame that fits neither kind is a miss. With ``N`` clear it is taken as the
 expected kind in the same way, but sets ``N``. A second miss in a row (``N``
 set) clears the run, the sums, ``U`` and ``N``, and sets ``T`` to the
 expected kind. A frame that fits the other kind restarts the run at 1 with
-that kind, and clears the sums, ``U`` and ``N``. An S = 2 frame clears the
+that kind, adds no terms of its own, and clears the sums, ``U`` and ``N``. An S = 2 frame clears the
 run, the sums, ``U``, ``T`` and ``N``. Weak preamble frames miss the frame
 test far more often than they fit the wrong kind, so a single miss does not
 end the run, and the second miss keeps noise from passing the check as
@@ -1285,8 +1287,8 @@ often (see Weak signals below).
 
 Terms. ``z(m) = red(C13)`` of the expected kind's pattern of symbol ``m``,
 with ``red`` of the 1.1 estimator, and ``B(m)`` is its base phase.
-``nrm_n(v)`` shifts a vector left or right until the larger of its parts
-has exactly ``n`` magnitude bits, and leaves zero as it is. Each sum starts
+``nrm_n(v) = (v << 7) >>> (b + 7 - n)`` on each part, with ``b`` the bit
+length of the larger of ``|Re v|`` and ``|Im v|``, so zero stays zero. Each sum starts
 from zero on the first frame of a run and otherwise leaks by a quarter.
 
 * Coarse: ``c1 = nrm_5(z(2) * conj(z(0)))`` and
