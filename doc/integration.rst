@@ -115,9 +115,10 @@ What changes for the top:
   three clk_reg cycles of the assertion or after the units leave reset; a
   frame of a stream that was disabled is dropped only where its burst
   would start; and an end-of-block flush leaves within 1,024 cycles of the
-  marked frame's last beat for at most two other end-of-block frames in
-  the 1,024 cycles before, since frames that wait for their own stream's
-  traceback no longer hold the others.
+  cycle in which the marked frame's fourth beat is accepted, as long as at
+  most two end-of-block frames of other streams, or their flushes, wait at
+  some time between that cycle and the start of its own flush, since frames
+  that wait for their own stream's traceback no longer hold the others.
 
 * Spare cells. 64 groups of spare cells are spread over the block, eight in
   each of eight regions along the strip, for fixes in metal alone. A group

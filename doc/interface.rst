@@ -179,9 +179,10 @@ covers it:
   ``out_ready`` high, the flush's ``out_last`` beat is taken within 1,024
   clk_core cycles (1 us) of the cycle in which the marked frame's fourth
   beat is accepted. This holds for frames in any order and spacing at no more
-  than the rated load on average (160 frames in 4 us), as long as at most two
-  end-of-block frames of other streams are accepted within the 1,024 cycles
-  before it. Each further one can add up to 172 cycles.
+  than the rated load on average (160 frames in 4 us), as long as at most
+  two end-of-block frames of other streams, or their flushes, wait at some
+  time between that cycle and the start of its own flush. Each further one
+  can add up to 172 cycles.
 
 Register port
 -------------

@@ -473,13 +473,16 @@ to the restart values, the position to 0, and clears the window and staged
 flags; the next beat of the stream carries ``out_start``.
 
 The end-of-block flush goes ahead of the periodic tracebacks, so the decoded
-CI field leaves the block within a bounded time, well before the first frame
-of FEC block 2 arrives 4 us later. We count from the cycle in which the
-marked frame's fourth beat is accepted to the cycle in which its ``out_last``
-beat is taken, with ``out_ready`` high, at L = 4. A burst holds the lanes for
-at most 20 cycles, and a traceback takes at most 76 (4 reads, 64 steps and
-its beats). ``k`` is the number of other streams' end-of-block frames and
-flushes that can be served first.
+CI field leaves the block within a bounded time. It leaves before the first
+frame of FEC block 2 arrives 4 us later as long as at most 19 other
+end-of-block frames, or their flushes, wait while this one does:
+676 + 172 ``k`` stays under 4,096 cycles up to ``k`` = 19. We count from the
+cycle in which the marked frame's fourth beat is accepted to the cycle in
+which its ``out_last`` beat is taken, with ``out_ready`` high, at L = 4. A
+burst holds the lanes for at most 20 cycles, and a traceback takes at most
+76 (4 reads, 64 steps and its beats). ``k`` is the number of other streams'
+end-of-block frames and flushes that can be served first: those whose frame
+or flush waits at some time while this one does.
 
 ==========================================  ================
 term                                        cycles, at most
@@ -505,8 +508,8 @@ cycle before. A set-aside frame with an end-of-block mark goes ahead of the
 queue head, and its stream's periodic traceback goes ahead of the other
 periodic tracebacks, so the marked frame waits for no traceback but its own
 stream's and the ones counted in ``k``. With ``k`` = 2 the bound is 1,020
-cycles, and so the interface promises 1 us for at most two other
-end-of-block frames in the 1,024 cycles before.
+cycles, and so the interface promises 1 us for at most two other end-of-block
+frames, or their flushes, waiting while this one does.
 
 Hazards and interlocks
 ----------------------
