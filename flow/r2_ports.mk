@@ -1,6 +1,6 @@
 # Port-level directed cases of the 2.0 level, included by the Makefile
 
-.PHONY: r2-port-cases r2-port-cases-before r2-port-cases-mutant
+.PHONY: r2-port-cases r2-port-cases-before r2-port-cases-mutant r2-port-cases-pick-mutant
 
 R2_PORT_RTL ?=
 R2_PORT_DIR ?= build/r2/checks/port_cases
@@ -32,3 +32,14 @@ r2-port-cases-mutant:
 	rm -rf $(R2_PORT_DIR)/mutant
 	python3 scripts/r2_port_cases.py --rtl $(or $(R2_PORT_RTL),r2/rtl) --out $(R2_PORT_DIR)/mutant \
 		--plant-mode-flush $(R2_PORT_MUTANT_STREAM) --case stream_symmetry --threads $(R2_PORT_THREADS) --expect-fail
+
+# A copy of the RTL whose set-aside pick never requests stream 21, as the
+# sign-off's surviving mutant 22 does. The target passes only when both
+# flush cases fail there.
+R2_PORT_PICK_STREAM ?= 21
+
+r2-port-cases-pick-mutant:
+	rm -rf $(R2_PORT_DIR)/pick_mutant
+	python3 scripts/r2_port_cases.py --rtl $(or $(R2_PORT_RTL),r2/rtl) --out $(R2_PORT_DIR)/pick_mutant \
+		--plant-pick-mask $(R2_PORT_PICK_STREAM) --case flush_in_step --case flush_in_step_shuffled \
+		--threads $(R2_PORT_THREADS) --expect-fail

@@ -40,6 +40,9 @@ VERDICT = re.compile(r"^CASE (\S+) (PASS|FAIL: .+)$")
 # stream's position and window
 MODE_FLUSH_BRANCH = re.compile(r"( *end else if \(accept_here && )job_flush(\) begin\n(?: *//.*\n)* *pos_q +<= 6'd0;)")
 
+# The register of the set-aside pick's request
+PICK_REQUEST = re.compile(r"(pick_request <= )(\|urgent_streams \? urgent_streams : ready_streams);")
+
 
 def build_bench(name, rtl_dir, out_dir, threads):
     bench = dict(BENCHES[name], timescale=TIMESCALE)
@@ -79,6 +82,26 @@ def plant_mode_flush(rtl_dir, out_dir, stream):
     planted = f"{match.group(1)}(job_flush || s == {stream}){match.group(2)}"
     path.write_text(text[:match.start()] + planted + text[match.end():])
     print(f"planted in {path}: {match.group(0).splitlines()[0].strip()} -> {planted.splitlines()[0].strip()}")
+    return copy
+
+
+# Copies the RTL and holds one bit of the set-aside pick's request at 0, so
+# that the pick never chooses that stream's set-aside frames
+def plant_pick_mask(rtl_dir, out_dir, stream):
+    copy = out_dir / "rtl"
+    if copy.exists():
+        shutil.rmtree(copy)
+    shutil.copytree(rtl_dir, copy)
+    path = copy / "mlse_scheduler.sv"
+    text = path.read_text()
+    found = list(PICK_REQUEST.finditer(text))
+    if len(found) != 1:
+        raise SystemExit(f"plant: the pick request register was found {len(found)} times in {path}, "
+                         "exactly 1 expected")
+    match = found[0]
+    planted = f"{match.group(1)}({match.group(2)}) & ~(160'd1 << {stream});"
+    path.write_text(text[:match.start()] + planted + text[match.end():])
+    print(f"planted in {path}: {match.group(0).strip()} -> {planted.strip()}")
     return copy
 
 
@@ -130,6 +153,8 @@ def main():
     parser.add_argument("--plant-mode-flush", type=int, metavar="STREAM",
                         help="run on a copy of the RTL whose bank of STREAM treats every accepted traceback "
                              "as a mode-change flush")
+    parser.add_argument("--plant-pick-mask", type=int, metavar="STREAM",
+                        help="run on a copy of the RTL whose set-aside pick never requests STREAM")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only when every case runs and fails with its own verdict")
     arguments = parser.parse_args()
@@ -148,6 +173,11 @@ def main():
     if arguments.plant_mode_flush is not None:
         rtl_dir = plant_mode_flush(rtl_dir, out_dir, arguments.plant_mode_flush)
         label = f"{label} with stream {arguments.plant_mode_flush} flushing on every traceback"
+    if arguments.plant_pick_mask is not None:
+        if arguments.plant_mode_flush is not None:
+            parser.error("plant one fault at a time")
+        rtl_dir = plant_pick_mask(rtl_dir, out_dir, arguments.plant_pick_mask)
+        label = f"{label} with stream {arguments.plant_pick_mask} never picked from the set-aside frames"
     threads = max(1, arguments.threads)
     print(f"port cases on {rtl_dir} ({label}), {threads} threads, output in {out_dir}")
     if "race" in benches:
