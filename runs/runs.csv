@@ -44,3 +44,4 @@ r2_mend_layout,2026-12-23,9a91ccd,4,gds,90326,14754,12900,337.9x112.9,57.1,0,12.
 signoff_r2_mend,2026-12-23,9a91ccd,4,signoff,91030,14754,12990,337.9x112.9,59.6,0,12.3,0,0,record run of the mended 2.0 level: SIGNOFF PASS (29 passed; 4792 s); 40.89 mW; IR 0.93% VDD 0.83% VSS; 70517 cells at synthesis; mutants 28 of 30 and 18 of 20; every own check passed
 r2_symmetry,2026-12-23,fc5155a,4,rtl,,,,,,,,,,port case stream_symmetry (same 352 LE 1M/S = 8/S = 2 frames on streams 5 77 78 79 140 with output stalls): PASS on r2/rtl (23 beats each; 6 of 6 port cases in 178 s); FAIL on a copy whose stream 78 bank flushes on every traceback (beat 1 of stream 78 differs; 13 beats against 23) so r2-port-cases-mutant passes in 73 s; also passes on df419f5 so the port-case fault of r2-check-faults no longer finds 0 passed 5 failed
 release_2_0_mend,2026-12-23,c02fd41,4,signoff,91030,14754,12990,337.9x112.9,59.6,0,12.3,0,0,signoff run --release on the mended 2.0 database of signoff_r2_mend: SIGNOFF PASS (30 passed; record 16 of 16 within the record; 3808 s)
+release_1_2b,2026-12-23,ab11a8b,4,signoff,73777,12426,10638,337.9x112.9,13.8,0,13.8,0,0,signoff run --release on the coded level rebuilt on a new machine (coded_5_final DEF c334003c as release 1.2): SIGNOFF PASS (30 passed; record 16 of 16; 1965 s with -j 6); base run of r2-check-faults
