@@ -124,7 +124,8 @@ r2-bank-check: $(R2_SRC)/tb/oahu_mlse_tb.sv
 	fi
 
 R2_OWN_CHECKS := r2-macro-gates r2-spares r2-spare-clocks r2-chains r2-power-table r2-access-count r2-macro-edges \
-	r2-bank-check r2-port-cases r2-scan-shift r2-reset-sim r2-vt-share r2-equiv
+	r2-bank-check r2-port-cases r2-tie-case r2-coded-load-check r2-le1m-load-check r2-merge-check \
+	r2-scan-shift r2-reset-sim r2-vt-share r2-equiv
 
 r2-checks:
 	status=0; \
@@ -185,7 +186,7 @@ r2-check-faults:
 		r2-macro-edges R2_EDGE_RUN=$(R2_BASE_RUN) R2_EDGE_OPTIONS=--other-rtl; \
 	expect bank_enable 'the bench passed 12 of 12' $(MAKE) --no-print-directory r2-bank-check \
 		R2_BANK_RTL=$(R2_FAULTS)/bank_source/r2/rtl R2_BANK_DIR=$(R2_FAULTS)/bank_check; \
-	expect port_cases '1 passed, 5 failed' $(MAKE) --no-print-directory r2-port-cases \
+	expect port_cases '1 passed, 6 failed' $(MAKE) --no-print-directory r2-port-cases \
 		R2_PORT_RTL=$(R2_FAULTS)/port_source/r2/rtl R2_PORT_DIR=$(R2_FAULTS)/port_cases; \
 	echo "$$caught of 13 faults caught"; \
 	test $$caught -eq 13

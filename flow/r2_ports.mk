@@ -1,6 +1,6 @@
 # Port-level directed cases of the 2.0 level, included by the Makefile
 
-.PHONY: r2-port-cases r2-port-cases-before r2-port-cases-mutant r2-port-cases-pick-mutant
+.PHONY: r2-port-cases r2-port-cases-before r2-port-cases-mutant r2-port-cases-pick-mutant r2-port-cases-flush-fault
 
 R2_PORT_RTL ?=
 R2_PORT_DIR ?= build/r2/checks/port_cases
@@ -43,3 +43,14 @@ r2-port-cases-pick-mutant:
 	python3 scripts/r2_port_cases.py --rtl $(or $(R2_PORT_RTL),r2/rtl) --out $(R2_PORT_DIR)/pick_mutant \
 		--plant-pick-mask $(R2_PORT_PICK_STREAM) --case flush_in_step --case flush_in_step_shuffled \
 		--threads $(R2_PORT_THREADS) --expect-fail
+
+# A copy of the RTL whose traceback unit walks an end-of-block flush one step
+# every 4 cycles, so that a flush holds it for longer than the 172 cycles the
+# bound allows for each other flush in flight. The target passes only when
+# flush_all_streams fails there.
+R2_PORT_FLUSH_STEP ?= 4
+
+r2-port-cases-flush-fault:
+	rm -rf $(R2_PORT_DIR)/flush_fault
+	python3 scripts/r2_port_cases.py --rtl $(or $(R2_PORT_RTL),r2/rtl) --out $(R2_PORT_DIR)/flush_fault \
+		--plant-slow-flush $(R2_PORT_FLUSH_STEP) --case flush_all_streams --threads $(R2_PORT_THREADS) --expect-fail

@@ -20,6 +20,7 @@ RUN_TIMEOUT = 240
 BENCHES = {
     "ports": {"top": "port_cases_tb", "files": ["tests/r2/ports/port_cases_tb.sv"]},
     "race": {"top": "reg_race_tb", "files": ["tests/r2/ports/reg_race_tb.sv"]},
+    "load": {"top": "flush_load_tb", "files": ["tests/r2/ports/flush_load_tb.sv"]},
 }
 
 CASES = [
@@ -29,6 +30,7 @@ CASES = [
     ("flush_in_step", "ports"),
     ("flush_in_step_shuffled", "ports"),
     ("stream_symmetry", "ports"),
+    ("flush_all_streams", "load"),
 ]
 
 # Internal signals that the race bench reads by hierarchical name
@@ -42,6 +44,11 @@ MODE_FLUSH_BRANCH = re.compile(r"( *end else if \(accept_here && )job_flush(\) b
 
 # The register of the set-aside pick's request
 PICK_REQUEST = re.compile(r"(pick_request <= )(\|urgent_streams \? urgent_streams : ready_streams);")
+
+# The traceback unit's job start, walk step and end of walk
+JOB_START = re.compile(r"^( *)assign start_job = tb_valid & tb_ready;\n", re.M)
+WALK_STEP = re.compile(r"(end else if \(phase == Prepare \|\| )(phase == Walk)(\) begin)")
+WALK_END = re.compile(r"(Walk: +if \()(remaining == 7'd1)(\) phase <= Emit;)")
 
 
 def build_bench(name, rtl_dir, out_dir, threads):
@@ -105,6 +112,35 @@ def plant_pick_mask(rtl_dir, out_dir, stream):
     return copy
 
 
+# Copies the RTL and lets the traceback unit walk an end-of-block flush one
+# step every few cycles instead of every cycle, so that each flush holds the
+# unit for longer than the bound allows for each other flush in flight
+def plant_slow_flush(rtl_dir, out_dir, step_cycles):
+    if not 2 <= step_cycles <= 16:
+        raise SystemExit(f"plant: {step_cycles} cycles a walk step, 2 to 16 expected")
+    copy = out_dir / "rtl"
+    if copy.exists():
+        shutil.rmtree(copy)
+    shutil.copytree(rtl_dir, copy)
+    path = copy / "mlse_traceback.sv"
+    text = path.read_text()
+    for name, pattern in (("job start", JOB_START), ("walk step", WALK_STEP), ("end of walk", WALK_END)):
+        found = len(pattern.findall(text))
+        if found != 1:
+            raise SystemExit(f"plant: the {name} of the traceback unit was found {found} times in {path}, "
+                             "exactly 1 expected")
+    text = JOB_START.sub(lambda match: (
+        f"{match.group(0)}{match.group(1)}logic [3:0] walk_wait;\n"
+        f"{match.group(1)}always_ff @(posedge clk) walk_wait <= start_job || walk_wait == 4'd{step_cycles - 1} "
+        "? 4'd0 : walk_wait + 4'd1;\n"
+        f"{match.group(1)}wire walk_go = !job_last || walk_wait == 4'd0;\n"), text)
+    text = WALK_STEP.sub(r"\1(\2 && walk_go)\3", text)
+    text = WALK_END.sub(r"\1\2 && walk_go\3", text)
+    path.write_text(text)
+    print(f"planted in {path}: an end-of-block flush walks one step every {step_cycles} cycles")
+    return copy
+
+
 def run_case(binary, case, log_path):
     command = [str(binary), f"+case={case}"]
     started = time.monotonic()
@@ -155,6 +191,9 @@ def main():
                              "as a mode-change flush")
     parser.add_argument("--plant-pick-mask", type=int, metavar="STREAM",
                         help="run on a copy of the RTL whose set-aside pick never requests STREAM")
+    parser.add_argument("--plant-slow-flush", type=int, metavar="CYCLES",
+                        help="run on a copy of the RTL whose traceback unit walks an end-of-block flush one step "
+                             "every CYCLES cycles")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only when every case runs and fails with its own verdict")
     arguments = parser.parse_args()
@@ -178,6 +217,11 @@ def main():
             parser.error("plant one fault at a time")
         rtl_dir = plant_pick_mask(rtl_dir, out_dir, arguments.plant_pick_mask)
         label = f"{label} with stream {arguments.plant_pick_mask} never picked from the set-aside frames"
+    if arguments.plant_slow_flush is not None:
+        if arguments.plant_mode_flush is not None or arguments.plant_pick_mask is not None:
+            parser.error("plant one fault at a time")
+        rtl_dir = plant_slow_flush(rtl_dir, out_dir, arguments.plant_slow_flush)
+        label = f"{label} with end-of-block flushes walked one step every {arguments.plant_slow_flush} cycles"
     threads = max(1, arguments.threads)
     print(f"port cases on {rtl_dir} ({label}), {threads} threads, output in {out_dir}")
     if "race" in benches:
