@@ -352,6 +352,8 @@ r2-rtl-equiv: $(R2_BUILD)/layout/2_global.odb
 -include flow/r2.mk
 -include flow/r2_checks.mk
 -include flow/r2_ports.mk
+-include flow/r2_ties.mk
+-include flow/r2_bound_checks.mk
 
 # ECO measures
 # Kept placement, held macros and banned cells of the ECO against the frozen

@@ -11,7 +11,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from le1m_load_check import PASS_LINE, RUN_TIMEOUT, build, faulted_copy, read_design, run  # noqa: E402
+from le1m_load_check import PASS_LINE, RUN_TIMEOUT, build, default_cases, faulted_copy, read_design, run  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = ROOT / "eco/coded/design.json"
@@ -67,9 +67,11 @@ def stamp(rtl_dir):
     return digest.hexdigest()
 
 
-def check_all(rtl_dir, out_dir, threads):
+def check_all(rtl_dir, out_dir, threads, design=DESIGN, source="coded-src", cases=None):
     (out_dir / "runs").mkdir(parents=True, exist_ok=True)
-    bench, sources, runs = read_design(rtl_dir, LABEL, DESIGN, "coded-src")
+    bench, sources, runs = read_design(rtl_dir, LABEL, design, source)
+    if cases:
+        runs = default_cases(runs, cases, LABEL)
     names = [run_args[0].split("=", 1)[1] for run_args in runs]
 
     start = time.monotonic()
@@ -99,13 +101,17 @@ def main():
                         help="work folder of the run without the fault (default %(default)s)")
     parser.add_argument("--out", help="work folder (default: the clean one)")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--design", default=str(DESIGN.relative_to(ROOT)), help="design file (default %(default)s)")
+    parser.add_argument("--source", default="coded-src", help="make target that writes the bench")
+    parser.add_argument("--cases", help="case folder for runs that name none, where its files are the same")
     arguments = parser.parse_args()
+    level = {"design": ROOT / arguments.design, "source": arguments.source, "cases": arguments.cases}
 
     rtl_dir = (ROOT / arguments.rtl).resolve()
     clean_dir = (ROOT / arguments.clean).resolve()
     record = clean_dir / "outcome.json"
     if not arguments.fault:
-        outcome = check_all(rtl_dir, clean_dir, arguments.threads)
+        outcome = check_all(rtl_dir, clean_dir, arguments.threads, **level)
         record.write_text(json.dumps({"stamp": stamp(rtl_dir), "runs": outcome}, indent=1))
         return 0 if all(o["pass"] for o in outcome.values()) else 1
 
@@ -113,13 +119,13 @@ def main():
     clean = json.loads(record.read_text()) if record.is_file() else {}
     if clean.get("stamp") != stamp(rtl_dir):
         print(f"{LABEL}: no current run without the fault in {clean_dir}, running it first")
-        clean = {"runs": check_all(rtl_dir, clean_dir, arguments.threads)}
+        clean = {"runs": check_all(rtl_dir, clean_dir, arguments.threads, **level)}
         record.write_text(json.dumps({"stamp": stamp(rtl_dir), "runs": clean["runs"]}, indent=1))
 
     out_dir = (ROOT / (arguments.out or f"build/coded/load_check/{Path(arguments.fault).stem}")).resolve()
     (out_dir / "runs").mkdir(parents=True, exist_ok=True)
     faulted = faulted_copy(rtl_dir, (ROOT / arguments.fault).resolve(), out_dir, LABEL)
-    outcome = check_all(faulted, out_dir, arguments.threads)
+    outcome = check_all(faulted, out_dir, arguments.threads, **level)
     caught = []
     for name, result in outcome.items():
         new = sorted(set(result["messages"]) - set(clean["runs"][name]["messages"]))

@@ -43,6 +43,21 @@ def read_design(rtl_dir, label="load check", design_path=DESIGN, source_target="
     return bench, sources, runs
 
 
+# A run that names no case folder reads tests/cases. It may read another
+# folder instead only where every file it would read there is the same.
+def default_cases(runs, folder, label="load check"):
+    for run_args in runs:
+        if any(argument.startswith("+cases=") for argument in run_args):
+            continue
+        test = run_args[0].split("=", 1)[1]
+        for path in sorted((ROOT / "tests/cases" / test).glob("*")):
+            other = ROOT / folder / test / path.name
+            if not other.is_file() or other.read_bytes() != path.read_bytes():
+                raise SystemExit(f"{label}: {other} differs from {path}, so {test} cannot read {folder}")
+        run_args.append(f"+cases={folder}")
+    return runs
+
+
 # The fault is applied to a copy of the patched RTL, as the RTL patch is to the frozen one
 def faulted_copy(rtl_dir, patch, out_dir, label="load check"):
     shutil.rmtree(out_dir / "rtl", ignore_errors=True)
@@ -120,6 +135,10 @@ def main():
     parser.add_argument("--fault", help="patch applied to a copy of the RTL; the check must then fire in a run")
     parser.add_argument("--out", default="build/le1m/load_check", help="work folder")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--design", default=str(DESIGN.relative_to(ROOT)), help="design file (default %(default)s)")
+    parser.add_argument("--checker", default=str(CHECKER.relative_to(ROOT)), help="bound check (default %(default)s)")
+    parser.add_argument("--source", default="le1m-src", help="make target that writes the bench")
+    parser.add_argument("--cases", help="case folder for runs that name none, where its files are the same")
     arguments = parser.parse_args()
 
     rtl_dir = (ROOT / arguments.rtl).resolve()
@@ -127,11 +146,13 @@ def main():
     (out_dir / "runs").mkdir(parents=True, exist_ok=True)
     if arguments.fault:
         rtl_dir = faulted_copy(rtl_dir, (ROOT / arguments.fault).resolve(), out_dir)
-    bench, sources, runs = read_design(rtl_dir)
+    bench, sources, runs = read_design(rtl_dir, design_path=ROOT / arguments.design, source_target=arguments.source)
+    if arguments.cases:
+        runs = default_cases(runs, arguments.cases)
     names = [run_args[0].split("=", 1)[1] for run_args in runs]
 
     start = time.monotonic()
-    binary = build(out_dir, bench, sources, arguments.threads)
+    binary = build(out_dir, bench, sources, arguments.threads, checker=ROOT / arguments.checker)
     print(f"built from {rtl_dir} in {time.monotonic() - start:.0f} s")
 
     logs = [out_dir / "runs" / f"{name}.log" for name in names]

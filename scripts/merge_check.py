@@ -22,8 +22,8 @@ PASS_LINE = "BENCH PASS"
 RUN_TIMEOUT = 600
 
 
-def read_design(rtl_dir):
-    design = json.loads((ROOT / "design.json").read_text())
+def read_design(rtl_dir, design_name="design.json"):
+    design = json.loads((ROOT / design_name).read_text())
     bench = design["bench"]
     sources = []
     for name in design["files"]:
@@ -33,18 +33,18 @@ def read_design(rtl_dir):
         sources.append(path)
     runs = [argument for argument in bench["plusargs"] if argument.startswith("+test=")]
     if not runs or len(runs) != len(bench["plusargs"]):
-        raise SystemExit(f"merge check: expected +test= plusargs in design.json, read {bench['plusargs']}")
+        raise SystemExit(f"merge check: expected +test= plusargs in {design_name}, read {bench['plusargs']}")
     return bench, sources, runs
 
 
-def build(out_dir, bench, sources, threads):
+def build(out_dir, bench, sources, threads, checkers=CHECKERS):
     # The RTL instantiates one kit cell, the LVT clock gate, so the LVT models are read as a library
     cell_models.write_models(out_dir / "cells")
     lvt_cells = out_dir / "cells/asap7_cells_L.v"
     command = ["verilator", "--binary", "--timing", "--timescale", bench["timescale"],
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
                "--top-module", bench["top"], "--Mdir", str(out_dir / "obj"), "-j", str(threads), "-o", "bench",
-               "-v", str(lvt_cells), str(MACRO_MODEL), *map(str, sources), *map(str, CHECKERS),
+               "-v", str(lvt_cells), str(MACRO_MODEL), *map(str, sources), *map(str, checkers),
                *(str(ROOT / name) for name in bench["files"])]
     log_path = out_dir / "build.log"
     with log_path.open("w") as log:
@@ -65,7 +65,7 @@ def run(binary, plusarg, log_path):
     start = time.monotonic()
     with log_path.open("w") as log:
         try:
-            status = subprocess.run([str(binary), plusarg], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+            status = subprocess.run([str(binary), *plusarg.split()], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
                                     timeout=RUN_TIMEOUT).returncode
         except subprocess.TimeoutExpired:
             status = "timeout"
@@ -93,18 +93,21 @@ def main():
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL sources (default %(default)s)")
     parser.add_argument("--out", default="build/checks/merge_check", help="work folder")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--design", default="design.json", help="design file (default %(default)s)")
+    parser.add_argument("--checker", action="append", help="bound check, once for each (default both of tb/)")
     arguments = parser.parse_args()
+    checkers = [ROOT / name for name in arguments.checker] if arguments.checker else CHECKERS
 
     rtl_dir = (ROOT / arguments.rtl).resolve()
     out_dir = (ROOT / arguments.out).resolve()
-    bench, sources, runs = read_design(rtl_dir)
+    bench, sources, runs = read_design(rtl_dir, arguments.design)
     (out_dir / "runs").mkdir(parents=True, exist_ok=True)
 
     start = time.monotonic()
-    binary = build(out_dir, bench, sources, arguments.threads)
+    binary = build(out_dir, bench, sources, arguments.threads, checkers)
     print(f"built from {rtl_dir} in {time.monotonic() - start:.0f} s")
 
-    names = [plusarg.split("=", 1)[1] for plusarg in runs]
+    names = [plusarg.split()[0].split("=", 1)[1] for plusarg in runs]
     logs = [out_dir / "runs" / f"{name}.log" for name in names]
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
         results = list(pool.map(run, [binary] * len(runs), runs, logs))
