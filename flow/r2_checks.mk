@@ -50,7 +50,8 @@ r2-power-table:
 
 # Clock edges of each macro in the run's workload against the access count.
 # The count must be of the run's own RTL, and --other-rtl in R2_EDGE_OPTIONS
-# lifts that for a run of an earlier release.
+# lifts that for a run of an earlier release and scales the counts to the
+# length of that run's workload.
 R2_EDGE_RUN ?= $(R2_SIGNOFF)
 R2_ACCESSES ?= $(R2_CHECKS)/access_count/accesses.tsv
 R2_EDGE_OPTIONS ?=

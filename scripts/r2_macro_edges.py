@@ -126,7 +126,13 @@ def main():
     print(f"run {run} ({report.get('name')}), workload window {window_ns:.3f} ns, "
           f"{window_cycles:.1f} cycles of {CLOCK_PORT}")
     print(f"access count {arguments.accesses}, {counted_cycles} cycles")
-    if abs(window_cycles - counted_cycles) > WINDOW_SHARE * counted_cycles:
+    # A run of an earlier release has its own workload length, so its
+    # counts are scaled to the window there
+    scale = 1.0
+    if arguments.other_rtl:
+        scale = window_cycles / counted_cycles
+        print(f"note: counts scaled by {scale:.4f} to the window of a run of other RTL")
+    elif abs(window_cycles - counted_cycles) > WINDOW_SHARE * counted_cycles:
         print(f"macro edges: FAIL, the activity window holds {window_cycles:.0f} cycles and the counted run "
               f"{counted_cycles}")
         sys.exit(1)
@@ -149,6 +155,7 @@ def main():
         margin = 1 + rounding(text) * seconds / 2
         accesses = reads + writes
         allowed = max(opened, accesses) if wrapper.startswith(SUPERSET) else accesses
+        allowed = round(allowed * scale)
         excess = edges - allowed
         result = "FAIL" if excess > margin else "pass"
         if result == "FAIL":
