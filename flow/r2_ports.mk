@@ -33,9 +33,9 @@ r2-port-cases-mutant:
 	python3 scripts/r2_port_cases.py --rtl $(or $(R2_PORT_RTL),r2/rtl) --out $(R2_PORT_DIR)/mutant \
 		--plant-mode-flush $(R2_PORT_MUTANT_STREAM) --case stream_symmetry --threads $(R2_PORT_THREADS) --expect-fail
 
-# A copy of the RTL whose set-aside pick never requests stream 21, as the
-# sign-off's surviving mutant 22 does. The target passes only when both
-# flush cases fail there.
+# A copy of the RTL whose set-aside pick skips stream 21 in its search above
+# the stream last served, as the sign-off's surviving mutant 22 does. The
+# target passes only when both flush cases fail there, which they do not.
 R2_PORT_PICK_STREAM ?= 21
 
 r2-port-cases-pick-mutant:

@@ -42,8 +42,11 @@ VERDICT = re.compile(r"^CASE (\S+) (PASS|FAIL: .+)$")
 # stream's position and window
 MODE_FLUSH_BRANCH = re.compile(r"( *end else if \(accept_here && )job_flush(\) begin\n(?: *//.*\n)* *pos_q +<= 6'd0;)")
 
-# The register of the set-aside pick's request
-PICK_REQUEST = re.compile(r"(pick_request <= )(\|urgent_streams \? urgent_streams : ready_streams);")
+# The set-aside pick and the round-robin step that looks above the stream
+# last served
+PICK_CALL = re.compile(r"assign stream_pick = round_robin\(pick_request, pick_behind\);")
+AFTER_STEP = re.compile(r"after = lowest\(request & ~behind & ~Streams'\(1\)\);")
+ROUND_ROBIN = re.compile(r"( *)function automatic logic \[8:0\] round_robin\(.*?endfunction\n", re.S)
 
 # The traceback unit's job start, walk step and end of walk
 JOB_START = re.compile(r"^( *)assign start_job = tb_valid & tb_ready;\n", re.M)
@@ -92,8 +95,9 @@ def plant_mode_flush(rtl_dir, out_dir, stream):
     return copy
 
 
-# Copies the RTL and holds one bit of the set-aside pick's request at 0, so
-# that the pick never chooses that stream's set-aside frames
+# Copies the RTL and holds one stream's bit at 0 in the set-aside pick's
+# search above the stream last served, so that the pick reaches that stream
+# only when it wraps round to the lowest request
 def plant_pick_mask(rtl_dir, out_dir, stream):
     copy = out_dir / "rtl"
     if copy.exists():
@@ -101,43 +105,19 @@ def plant_pick_mask(rtl_dir, out_dir, stream):
     shutil.copytree(rtl_dir, copy)
     path = copy / "mlse_scheduler.sv"
     text = path.read_text()
-    found = list(PICK_REQUEST.finditer(text))
-    if len(found) != 1:
-        raise SystemExit(f"plant: the pick request register was found {len(found)} times in {path}, "
-                         "exactly 1 expected")
-    match = found[0]
-    planted = f"{match.group(1)}({match.group(2)}) & ~(160'd1 << {stream});"
-    path.write_text(text[:match.start()] + planted + text[match.end():])
-    print(f"planted in {path}: {match.group(0).strip()} -> {planted.strip()}")
-    return copy
-
-
-# Copies the RTL and lets the traceback unit walk an end-of-block flush one
-# step every few cycles instead of every cycle, so that each flush holds the
-# unit for longer than the bound allows for each other flush in flight
-def plant_slow_flush(rtl_dir, out_dir, step_cycles):
-    if not 2 <= step_cycles <= 16:
-        raise SystemExit(f"plant: {step_cycles} cycles a walk step, 2 to 16 expected")
-    copy = out_dir / "rtl"
-    if copy.exists():
-        shutil.rmtree(copy)
-    shutil.copytree(rtl_dir, copy)
-    path = copy / "mlse_traceback.sv"
-    text = path.read_text()
-    for name, pattern in (("job start", JOB_START), ("walk step", WALK_STEP), ("end of walk", WALK_END)):
+    for name, pattern in (("the set-aside pick", PICK_CALL), ("the round-robin function", ROUND_ROBIN)):
         found = len(pattern.findall(text))
         if found != 1:
-            raise SystemExit(f"plant: the {name} of the traceback unit was found {found} times in {path}, "
-                             "exactly 1 expected")
-    text = JOB_START.sub(lambda match: (
-        f"{match.group(0)}{match.group(1)}logic [3:0] walk_wait;\n"
-        f"{match.group(1)}always_ff @(posedge clk) walk_wait <= start_job || walk_wait == 4'd{step_cycles - 1} "
-        "? 4'd0 : walk_wait + 4'd1;\n"
-        f"{match.group(1)}wire walk_go = !job_last || walk_wait == 4'd0;\n"), text)
-    text = WALK_STEP.sub(r"\1(\2 && walk_go)\3", text)
-    text = WALK_END.sub(r"\1\2 && walk_go\3", text)
+            raise SystemExit(f"plant: {name} was found {found} times in {path}, exactly 1 expected")
+    function = ROUND_ROBIN.search(text)
+    if len(AFTER_STEP.findall(function.group(0))) != 1:
+        raise SystemExit(f"plant: the search above the last served was not found exactly once in {path}")
+    planted = AFTER_STEP.sub(f"after = lowest(request & ~behind & ~Streams'(1) & ~(Streams'(1) << {stream}));",
+                             function.group(0).replace("round_robin(", "round_robin_planted("))
+    text = text[:function.end()] + planted + text[function.end():]
+    text = PICK_CALL.sub("assign stream_pick = round_robin_planted(pick_request, pick_behind);", text)
     path.write_text(text)
-    print(f"planted in {path}: an end-of-block flush walks one step every {step_cycles} cycles")
+    print(f"planted in {path}: stream_pick searches above the last served without stream {stream}")
     return copy
 
 
@@ -190,7 +170,8 @@ def main():
                         help="run on a copy of the RTL whose bank of STREAM treats every accepted traceback "
                              "as a mode-change flush")
     parser.add_argument("--plant-pick-mask", type=int, metavar="STREAM",
-                        help="run on a copy of the RTL whose set-aside pick never requests STREAM")
+                        help="run on a copy of the RTL whose set-aside pick skips STREAM in its search above the "
+                             "stream last served")
     parser.add_argument("--plant-slow-flush", type=int, metavar="CYCLES",
                         help="run on a copy of the RTL whose traceback unit walks an end-of-block flush one step "
                              "every CYCLES cycles")
@@ -216,7 +197,7 @@ def main():
         if arguments.plant_mode_flush is not None:
             parser.error("plant one fault at a time")
         rtl_dir = plant_pick_mask(rtl_dir, out_dir, arguments.plant_pick_mask)
-        label = f"{label} with stream {arguments.plant_pick_mask} never picked from the set-aside frames"
+        label = f"{label} with stream {arguments.plant_pick_mask} skipped above the last served in the set-aside pick"
     if arguments.plant_slow_flush is not None:
         if arguments.plant_mode_flush is not None or arguments.plant_pick_mask is not None:
             parser.error("plant one fault at a time")
