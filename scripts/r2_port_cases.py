@@ -121,6 +121,35 @@ def plant_pick_mask(rtl_dir, out_dir, stream):
     return copy
 
 
+# Copies the RTL and lets the traceback unit walk an end-of-block flush one
+# step every few cycles instead of every cycle, so that each flush holds the
+# unit for longer than the bound allows for each other flush in flight
+def plant_slow_flush(rtl_dir, out_dir, step_cycles):
+    if not 2 <= step_cycles <= 16:
+        raise SystemExit(f"plant: {step_cycles} cycles a walk step, 2 to 16 expected")
+    copy = out_dir / "rtl"
+    if copy.exists():
+        shutil.rmtree(copy)
+    shutil.copytree(rtl_dir, copy)
+    path = copy / "mlse_traceback.sv"
+    text = path.read_text()
+    for name, pattern in (("job start", JOB_START), ("walk step", WALK_STEP), ("end of walk", WALK_END)):
+        found = len(pattern.findall(text))
+        if found != 1:
+            raise SystemExit(f"plant: the {name} of the traceback unit was found {found} times in {path}, "
+                             "exactly 1 expected")
+    text = JOB_START.sub(lambda match: (
+        f"{match.group(0)}{match.group(1)}logic [3:0] walk_wait;\n"
+        f"{match.group(1)}always_ff @(posedge clk) walk_wait <= start_job || walk_wait == 4'd{step_cycles - 1} "
+        "? 4'd0 : walk_wait + 4'd1;\n"
+        f"{match.group(1)}wire walk_go = !job_last || walk_wait == 4'd0;\n"), text)
+    text = WALK_STEP.sub(r"\1(\2 && walk_go)\3", text)
+    text = WALK_END.sub(r"\1\2 && walk_go\3", text)
+    path.write_text(text)
+    print(f"planted in {path}: an end-of-block flush walks one step every {step_cycles} cycles")
+    return copy
+
+
 def run_case(binary, case, log_path):
     command = [str(binary), f"+case={case}"]
     started = time.monotonic()
