@@ -630,6 +630,22 @@ mutant     change                                  reason
            ``u_acs_array``
 =========  ======================================  ================================================
 
+After the mends the draw moved again, and run ``signoff_r2_mend`` caught
+28 of 30 and 18 of 20:
+
+=========  ======================================  ================================================
+mutant     change                                  case outside the sign-off's bench
+=========  ======================================  ================================================
+11         ties of the code best state go to the   the tie case fails on it (``make
+           higher index (``code_quad_state``)      r2-tie-mutant``)
+22         stream 21 skipped in the set-aside      none: every port case passes on it (``make
+           pick's search above the last served     r2-port-cases-pick-mutant`` fails)
+95         ``job_flush`` held at 1 in              ``stream_symmetry`` fails on it (``make
+           ``stream_bank[78].first_q``             r2-port-cases-mutant``)
+109        ``u_survivor.macro_enable[0]`` held     ``make r2-macro-edges``, power only
+           at 1
+=========  ======================================  ================================================
+
 The level's own checks (``make r2-checks``) read its final files and
 sign-off run, and ``make r2-check-faults`` needs each to fail on its fault:
 ===================  =============================================  =================================
@@ -651,23 +667,27 @@ The edge check reads the table of ``make r2-access-count``, which binds
 ``tests/r2/sram_access_count.sv`` into the SRAM wrapper. The eight macros
 see 0.448 accesses a cycle together, the ce_in rates of release 1.2, and
 gating took their clock edges in the workload from 1,578,304 to 88,320.
-All 11 faults were caught on release 1.2's files, ``tests/r2/level.def``
-and a copy of release 1.2's activity gated on ce_in. On the level's final
-files only ``r2-spares`` has a recorded pass. No whole sign-off run of the
-level is recorded, so the other own checks have no recorded run on it.
+For release 1.2's run the counts are scaled to that run's longer workload.
+The level's checks also run the bank check, the port cases and the tie
+case (``tests/r2/README.rst``) and the bound checks of the earlier levels:
 
-=====================  ===========================================  ============================
-bound check            result on the final RTL                      planted fault
-=====================  ===========================================  ============================
-coded load check       12 of 12, 33 coded and 8 LE 1M loads equal   theta_round caught in
+=====================  ===========================================  ==================================
+bound check            result on the mended RTL                     planted fault
+=====================  ===========================================  ==================================
+coded load check       12 of 12, 34 coded and 8 LE 1M loads equal   ``theta_round`` caught in
                                                                     ``coded_s2_packet``
-merge-queue check      12 of 12                                     ``merge_ready``, 0 of 12 pass
-survivor-read check    fails 5 of 12, alike on the folded RTL       not run
-=====================  ===========================================  ============================
+LE 1M load check       12 of 12                                     ``angle_step`` past the registered
+                                                                    arc constant, caught in 2 of 12
+merge-queue check      12 of 12                                     ``merge_ready``, caught in 12 of 12
+survivor-read check    12 of 12, the rule of this level             ``late_write``, caught in 10 of 12
+=====================  ===========================================  ==================================
 
-These checks ran by copies of the scripts that read the level's design
-file. The survivor-read check models release 1.0's merge rule, which does
-not fit release 1.2's function. Not run on the level: the LE 1M load check,
-``make merge-mutant-check`` and ``make le1m-mutant-check``. No bound check
-holds a bank gate to its stated enable, so a bank enable wider than its
-writers shows only in power.
+The survivor-read check of release 1.0 modelled which bursts merge, and
+failed 5 of 12 runs here because a coded burst between packets merges
+nothing. The level's own check instead holds that a burst's merge write
+lands before any traceback of its stream accepted after the burst's issue,
+and that no burst of a stream issues while its traceback reads or before
+its last context write-back. In run ``r2_recheck`` (d06e308) every check of
+``make r2-checks`` passed on the mended level's final files and sign-off run,
+and ``make r2-check-faults`` caught 13 of 13 faults. Not run on the level:
+``make merge-mutant-check`` and ``make le1m-mutant-check``.
