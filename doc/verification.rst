@@ -638,8 +638,8 @@ mutant     change                                  case outside the sign-off's b
 =========  ======================================  ================================================
 11         ties of the code best state go to the   the tie case fails on it (``make
            higher index (``code_quad_state``)      r2-tie-mutant``)
-22         stream 21 skipped in the set-aside      none: every port case passes on it (``make
-           pick's search above the last served     r2-port-cases-pick-mutant`` fails)
+22         stream 21 skipped in the set-aside      ``pick_order`` fails on it (``make
+           pick's search above the last served     r2-port-cases-pick-mutant``)
 95         ``job_flush`` held at 1 in              ``stream_symmetry`` fails on it (``make
            ``stream_bank[78].first_q``             r2-port-cases-mutant``)
 109        ``u_survivor.macro_enable[0]`` held     ``make r2-macro-edges``, power only

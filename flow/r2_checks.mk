@@ -187,7 +187,7 @@ r2-check-faults:
 		r2-macro-edges R2_EDGE_RUN=$(R2_BASE_RUN) R2_EDGE_OPTIONS=--other-rtl; \
 	expect bank_enable 'the bench passed 12 of 12' $(MAKE) --no-print-directory r2-bank-check \
 		R2_BANK_RTL=$(R2_FAULTS)/bank_source/r2/rtl R2_BANK_DIR=$(R2_FAULTS)/bank_check; \
-	expect port_cases '1 passed, 6 failed' $(MAKE) --no-print-directory r2-port-cases \
+	expect port_cases '1 passed, 7 failed' $(MAKE) --no-print-directory r2-port-cases \
 		R2_PORT_RTL=$(R2_FAULTS)/port_source/r2/rtl R2_PORT_DIR=$(R2_FAULTS)/port_cases; \
 	echo "$$caught of 13 faults caught"; \
 	test $$caught -eq 13

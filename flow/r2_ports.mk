@@ -35,13 +35,13 @@ r2-port-cases-mutant:
 
 # A copy of the RTL whose set-aside pick skips stream 21 in its search above
 # the stream last served, as the sign-off's surviving mutant 22 does. The
-# target passes only when both flush cases fail there, which they do not.
+# target passes only when pick_order fails there.
 R2_PORT_PICK_STREAM ?= 21
 
 r2-port-cases-pick-mutant:
 	rm -rf $(R2_PORT_DIR)/pick_mutant
 	python3 scripts/r2_port_cases.py --rtl $(or $(R2_PORT_RTL),r2/rtl) --out $(R2_PORT_DIR)/pick_mutant \
-		--plant-pick-mask $(R2_PORT_PICK_STREAM) --case flush_in_step --case flush_in_step_shuffled \
+		--plant-pick-mask $(R2_PORT_PICK_STREAM) --case pick_order \
 		--threads $(R2_PORT_THREADS) --expect-fail
 
 # A copy of the RTL whose traceback unit walks an end-of-block flush one step

@@ -61,15 +61,15 @@ Cases and their faults
 =============================  ===============================  ==========================================
 target                         result                           meaning
 =============================  ===============================  ==========================================
-``r2-port-cases``              7 of 7 pass in 175 s             ``flush_all_streams`` worst 9,670 cycles,
+``r2-port-cases``              8 of 8 pass in 102 s             ``flush_all_streams`` worst 9,670 cycles,
                                                                 least margin to 676 + 172 k 1,248
 ``r2-port-cases-flush-fault``  PASS, the case fails             a flush walked one step in 4 cycles takes
                                                                 31,881 cycles against 27,508
 ``r2-port-cases-before``       PASS, 5 of 5 fail on df419f5
 ``r2-port-cases-mutant``       PASS, ``stream_symmetry``        survivor 95's bank
                                fails
-``r2-port-cases-pick-mutant``  **FAIL**, both flush cases       survivor 22 is not caught by any port case
-                               pass on the plant
+``r2-port-cases-pick-mutant``  PASS, ``pick_order`` fails in    survivor 22 is caught by ``pick_order``
+                               its first round
 ``r2-tie-case``                PASS, 7 streams together and
                                each alone
 ``r2-tie-mutant``              PASS, 5 of 7 streams fail        survivor 11 is caught by the tie case
@@ -84,8 +84,17 @@ The first plant of survivor 22 (ab11a8b) masked stream 21 in the pick's
 request register. Both flush cases stopped at their watchdog on it, but the
 sign-off's mutant holds the bit only in the pick's search above the stream
 last served, so stream 21 is still picked when the search wraps round. The
-plant now does exactly that, and on it all seven port cases pass with the
-figures of ``r2/rtl``. Survivor 22 has no failing case.
+plant now does exactly that (3d93ccd), and on it the seven port cases of
+that time passed with the figures of ``r2/rtl``. The port case
+``pick_order`` was then written for the order of the set-aside pick. It
+passes on ``r2/rtl`` (165 rounds, 4,998 frames) and fails on the plant in
+its first round::
+
+    pick_order               FAIL: round 0: beats in stream order 30,5,21, the round robin from stream 10 gives 21,30,5 (6 errors in all)
+
+It also fails on df419f5, which has no set-aside frames (order 5, 21, 30),
+so the port-case fault of ``make r2-check-faults`` now expects ``1 passed,
+7 failed``.
 
 Not run: the sign-off of the frozen, 1.0 ECO and 1.1 levels (rebuilt, not
 signed off again here), and ``r2-port-cases-mutant`` with a stream other

@@ -21,6 +21,7 @@ BENCHES = {
     "ports": {"top": "port_cases_tb", "files": ["tests/r2/ports/port_cases_tb.sv"]},
     "race": {"top": "reg_race_tb", "files": ["tests/r2/ports/reg_race_tb.sv"]},
     "load": {"top": "flush_load_tb", "files": ["tests/r2/ports/flush_load_tb.sv"]},
+    "pick": {"top": "pick_order_tb", "files": ["tests/r2/ports/pick_order_tb.sv"]},
 }
 
 CASES = [
@@ -31,6 +32,7 @@ CASES = [
     ("flush_in_step_shuffled", "ports"),
     ("stream_symmetry", "ports"),
     ("flush_all_streams", "load"),
+    ("pick_order", "pick"),
 ]
 
 # Internal signals that the race bench reads by hierarchical name
