@@ -94,7 +94,8 @@ its first round::
 
 It also fails on df419f5, which has no set-aside frames (order 5, 21, 30),
 so the port-case fault of ``make r2-check-faults`` now expects ``1 passed,
-7 failed``.
+7 failed``. With that, ``make r2-check-faults`` at 88f7fe5 caught 13 of 13
+again.
 
 Not run: the sign-off of the frozen, 1.0 ECO and 1.1 levels (rebuilt, not
 signed off again here), and ``r2-port-cases-mutant`` with a stream other
