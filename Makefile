@@ -353,6 +353,7 @@ r2-rtl-equiv: $(R2_BUILD)/layout/2_global.odb
 -include flow/r2_checks.mk
 -include flow/r2_ports.mk
 -include flow/r2_ties.mk
+-include flow/r2_slow_loop.mk
 -include flow/r2_bound_checks.mk
 
 # ECO measures
@@ -731,6 +732,7 @@ ci:
 	step coded-load-check $(MAKE) --no-print-directory coded-load-check; \
 	step coded-early coded_early; \
 	step r2-function r2_function; \
+	step r2-slow-loop $(MAKE) --no-print-directory kit r2-bench r2-slow-loop-case R2_SLOW_LOOP_THREADS=$(THREADS); \
 	step r2-flow r2_flow; \
 	step r2-equivalence $(MAKE) --no-print-directory r2-rtl-equiv; \
 	step r2-early r2_early; \

@@ -125,7 +125,7 @@ r2-bank-check: $(R2_SRC)/tb/oahu_mlse_tb.sv
 	fi
 
 R2_OWN_CHECKS := r2-macro-gates r2-spares r2-spare-clocks r2-chains r2-power-table r2-access-count r2-macro-edges \
-	r2-bank-check r2-port-cases r2-tie-case r2-coded-load-check r2-le1m-load-check r2-merge-check \
+	r2-bank-check r2-port-cases r2-tie-case r2-slow-loop-case r2-coded-load-check r2-le1m-load-check r2-merge-check \
 	r2-scan-shift r2-reset-sim r2-vt-share r2-equiv
 
 r2-checks:
