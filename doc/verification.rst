@@ -691,3 +691,26 @@ its last context write-back. In run ``r2_recheck`` (d06e308) every check of
 ``make r2-checks`` passed on the mended level's final files and sign-off run,
 and ``make r2-check-faults`` caught 13 of 13 faults. Not run on the level:
 ``make merge-mutant-check`` and ``make le1m-mutant-check``.
+
+LE 1M loads at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's LE 1M packets run on the control word at reset, whose phase
+loop takes each frame's whole phase error (``kp_shift`` 0), and they decode
+to the same bits from loads that are well off. A copy of the RTL whose
+estimator loads its accumulate flag ``mac_on`` in every cycle but the symbol
+cycle (``mlse_preamble.sv``, the enable ``c5_now`` inverted) loads ``f`` 340
+where the model loads 408, and it passed every step of CI. The load checks
+see it (the LE 1M load check fails in ``le1m_offset`` and
+``coded_s2_packet`` on that copy), but they compare values inside the block
+and are not part of CI. The slow-loop case (``tests/r2/slow_loop``, ``make
+r2-slow-loop-case``) shows loads at the ports instead: 24 marked packets on
+12 streams at offsets from -150 to +150 kHz, decoded with ``kp_shift`` 3 and
+``ki_shift`` 8, so that the decided bits follow the loaded estimate. In the
+model every packet decodes without error, and a load's ``f`` moved by +24 or
+-24 changes 13 or 21 of the 24 packets. The case runs in CI. At d13624f it
+passed on ``r2/rtl``, and ``make r2-slow-loop-mutant`` failed the case on
+the copy above with 8 mismatched beats, and each of the 12 streams alone.
+A ``theta`` that is 11 degrees off changes 3 of 48 packet runs in the model,
+so the case is weak on ``theta``, and it shows no load of the coded
+estimator.

@@ -47,3 +47,4 @@ release_2_0_mend,2026-12-23,c02fd41,4,signoff,91030,14754,12990,337.9x112.9,59.6
 release_1_2b,2026-12-23,ab11a8b,4,signoff,73777,12426,10638,337.9x112.9,13.8,0,13.8,0,0,signoff run --release on the coded level rebuilt on a new machine (coded_5_final DEF c334003c as release 1.2): SIGNOFF PASS (30 passed; record 16 of 16; 1965 s with -j 6); base run of r2-check-faults
 signoff_r2_recheck,2026-12-23,3ffb1e3,4,signoff,91030,14754,12990,337.9x112.9,59.6,0,12.3,0,0,whole sign-off of the 2.0 database rebuilt from committed files on a new machine (same layout figures as r2_mend_layout): SIGNOFF PASS (30 passed; record 16 of 16; every figure as recorded)
 r2_recheck,2026-12-23,d06e308,4,rtl,,,,,,,,,,own checks of 2.0 all pass (port cases; tie case; 1.x bound checks 12 of 12 each); r2-check-faults 13 of 13 after the macro-edge check scales counts to another release's window; flush_all_streams worst 9670 cycles margin 1248; tie case fails on survivor 11; pick_order fails on survivor 22 (passes on r2/rtl; 8 of 8 port cases)
+r2_slow_loop,2026-12-24,d13624f,4,rtl,,,,,,,,,,slow-loop LE 1M case (24 packets; kp_shift 3; ki_shift 8) passes on r2/rtl in 48 s; fails on mac_on loaded off the symbol cycle (8 mismatches; 12 of 12 streams alone) which passes the locked bench 12 of 12; made a CI step
