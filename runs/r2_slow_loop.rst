@@ -61,8 +61,15 @@ also gives the load of stream 87 above (theta 3423, f 340).
 CI
 --
 
-The case is a step of ``make ci`` (``r2-slow-loop``). See the README for
-the CI run on this commit.
+The case is a step of ``make ci`` (``r2-slow-loop``). ``.ci/run`` from a
+fresh clone of d13624f with an empty HOME passed 18 of 18 steps in 1,583 s::
+
+    === r2-function: pass in 309 s
+    === r2-slow-loop: pass in 46 s
+    ...
+    18 passed, 0 failed
+
+CI aims at 20 minutes and took 26 here; the new step adds 46 s.
 
 Not run: the case at other seeds or clk_core periods, the whole sign-off
 (the RTL, layout and locked bench of the level did not change), and a fault
